@@ -1,0 +1,121 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. A second review of the plan followed with six more cases. Each fault below was worked through a concrete case, and each is fixed in the specification. The last column names the bench run, model or layout run that covers it, and its result at the commit that the README names.
+
+Bench runs are named by their ``+test=`` plusarg (``tb/fse_tb.sv``). Model names refer to ``models.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A, B, A with a one-beat B: A's context was read before A's last beat updated it, so A's second segment carried a stale partial sum, partial price digits and expected MsgSeqNum.
+     - serious
+     - Bypass at the point of use. Each stage keeps its released pieces for 15 advances and takes its own newest copy. The write-back writes whole entries.
+     - Pipeline model; run ``switches``
+   * - R2
+     - 513 sessions each with an order split across segments deadlocked on 512 slots, and an abandoned partial order held its slot for good.
+     - serious
+     - Wait only while a complete record waits for ``rec_ready``, else reassign or drop without consuming the MsgSeqNum. A BeginString inside an open message frees its slot.
+     - Message model; run ``slots``
+   * - R3
+     - With the FIFO empty the fetch started only when the beat became readable, and the context arrived after the two-cycle switch allowance.
+     - serious
+     - Fetch in the FIFO read cycle with a fixed three-cycle latency behind a wait stage. Tag-10 latency counted from the FIFO read.
+     - Pipeline model; run ``latency``
+   * - R4
+     - The held-record macros have no write mask, so writing OrderQty and then Price into one word lost OrderQty.
+     - serious
+     - Open record in a 384-bit register, slot written whole at a mid-order switch, reloaded on return.
+     - Runs ``switches`` and ``slots``
+   * - R5
+     - A Logon with ``95=5`` and ``96=a<SOH>b=c`` was split at the SOH inside the data.
+     - serious
+     - The delimiter decodes data-length tags and masks SOH and ``=`` inside the data.
+     - Run ``rawdata``
+   * - R6
+     - ``tcp_rst_n`` alone with pointers 42 and 40 made the core re-read 216 old beats. ``core_rst_n`` alone re-read 40. ``tcp_ready`` stayed high into reset.
+     - serious
+     - Each reset reaches the partner domain. Either reset empties the FIFO with both pointers at 0 until both sides and the clear are done. Handshakes forced inactive at once. Open messages discarded to the next BeginString by the epoch.
+     - Runs ``tcp_reset`` and ``core_reset``
+   * - R7
+     - ``ring_rst_n`` alone reset the request toggle, which the core took as a phantom write. ``core_rst_n`` alone repeated the last access.
+     - serious
+     - Either reset resets both bridge halves. The node answers core registers with not-ready during reset and clear. The end of the ring reset is stated at the port.
+     - Run ``ring_reset``
+   * - R8
+     - A counterparty ResendRequest above the expected number, during our own pending gap, was never forwarded.
+     - serious
+     - Message type decoded before the sequence verdict. ResendRequest, Logon and Logout above E are served without advancing E.
+     - Message model; run ``sequence``
+   * - R9
+     - The macro row with the register files in it did not fit the core, and a 10 um channel had 364 tracks for 523 nets.
+     - serious
+     - Register files in the datapath region, 26 columns in 13 pairs with 8 to 10 um channels, no logic in channels, pins over the macros on M5 to M7, row checked by the floorplan script.
+     - Floorplan run and ``scripts/check_floorplan.py``
+   * - R10
+     - A west-entry tree summed to about 425 ps at SS in LVT, over the 380 ps insertion limit.
+     - serious
+     - SLVT clock cells, an M7 double-width trunk, and a per-segment budget of 30, 110, 110 and 100 ps.
+     - Not built yet (clock tree)
+   * - R11
+     - Fifteen LVT levels at SS needed SLVT on nearly half of every path, past the 32% cap.
+     - serious
+     - About twelve LVT levels per stage, SLVT only where a path needs it.
+     - Placement run, ``scripts/slvt_share.py``
+   * - R12
+     - 4,348 macro inputs each short of hold at FF took 7.9% of cell area in buffers.
+     - serious
+     - Context macros clocked about 50 ps early, HB-class delay cells for hold, SRAM clocks on the register tree.
+     - Not built yet (clock tree and hold repair)
+   * - R13
+     - Bank 0 lay 360 um from a registered 2:1 at the centre behind four mux levels, 45 ps over the period.
+     - serious
+     - Fetch mux chain registered once midway, three-cycle fetch, early context-macro clock.
+     - Placement run, fetch path quoted in its record
+   * - R14
+     - The unit estimates added up to 76,000 cells, so the lane rule alone would have picked 9 lanes.
+     - minor
+     - The allowance for wrappers, synchronizers, gates and scan is stated, and the first synthesis count sets the lanes.
+     - First synthesis record
+   * - R15
+     - The plan said the FIFO fills only when the core stalls, but four-beat segments with two-cycle switches drain 900 beats a microsecond against 1,000 arriving.
+     - minor
+     - Statement corrected. ``tcp_ready`` back-pressure is legal traffic.
+     - Run ``backpressure``
+   * - S1
+     - A one-beat A at cycle 0, B three beats at 3 to 5, A back at 8: A's bank read still found the old entry, and the delimiter's bypass copy had expired at cycle 8, before A needed it at 12.
+     - serious
+     - Each stage keeps a released piece until its merged entry is written and every fetch that read the bank before that write has passed the stage: 15 advances at every stage.
+     - Pipeline model; run ``switches``
+   * - S2
+     - 512 clients going silent mid-order held every slot, and every other session's orders were dropped again and again.
+     - serious
+     - Slots have an owner. With none free the oldest incomplete slot in rotating order is reassigned, and the loser discards its message without consuming its number.
+     - Run ``slots``
+   * - S3
+     - ``95=99999999`` masked the rest of the connection, including every later BeginString, and a reconnection could not clear the parse state.
+     - serious
+     - A data length past the body end garbles the message and stops the masking. BodyLength is limited by ``MAX_BODY``. Opening a session through the ring clears its parse state.
+     - Run ``rawdata``
+   * - S4
+     - After ``core_rst_n`` alone the cleared contexts lost the expected numbers, and a resend with PossDup released the day's orders again.
+     - serious
+     - Sessions stay closed after the clear until the host opens each through the ring with its expected number.
+     - Run ``core_reset``
+   * - S5
+     - A Logon above the expected number was treated as a gap and never answered. SequenceReset-Reset above E left E unchanged.
+     - serious
+     - Logon above E is answered, then the gap is requested. SequenceReset-Reset sets E to NewSeqNo whatever its MsgSeqNum.
+     - Message model; run ``sequence``
+   * - S6
+     - ``core_rst_n`` falling 10 ps before a ``tcp_clk`` edge changed ``tcp_ready`` asynchronously while the offload engine sampled it, and ``tcp_rst_n`` asserted asynchronously into the running core.
+     - serious
+     - A reset entering a partner domain passes through two more flops for both edges. ``tcp_ready`` after a core reset comes from a ``tcp_clk`` flop.
+     - Crossing check in sign-off; run ``core_reset``

@@ -1,0 +1,273 @@
+Pyrrhotite-FSE specification
+============================
+
+Pyrrhotite-FSE (``fse``) is the FIX tag=value session engine of the order-gateway chip. It takes the in-order TCP payload of 2,048 client sessions from the TCP offload engine to the north, parses each FIX message, checks its checksum, body length and sequence number, and sends one fixed binary record for each accepted order to the risk gate to the south. Resend and session-level descriptors go back north to the transmit path, whose journal is in DRAM. A register ring on its own clock carries configuration, session commands and counters.
+
+The block is one flat hardened level on ASAP7, built for a 1,350 MHz core clock. It takes one 32-byte beat per core cycle (43.2 GB/s) whenever a beat holds no more numeric values than there are converter lanes.
+
+What you see at the ports and registers is in ``interface.rst``. This chapter gives the structure behind it and the sizes and margins that the layout is built to.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 14 20 28
+
+   * - Clock
+     - Source
+     - Period
+     - Uncertainty (setup / hold)
+     - Modes
+   * - ``core_clk``
+     - chip PLL, west pin
+     - 740.7 ps
+     - 20 / 8 ps
+     - func
+   * - ``tcp_clk``
+     - offload engine, west pin
+     - 1,000 ps
+     - 30 / 8 ps
+     - func
+   * - ``ring_clk``
+     - register ring, west pin
+     - 5,000 ps
+     - 100 / 8 ps
+     - func
+   * - ``scan_clk``
+     - test pin, west
+     - 10,000 ps
+     - 100 / 8 ps
+     - shift
+
+The three functional clocks are asynchronous to each other. In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift`` both are 1: a clock mux at the root of each functional clock selects ``scan_clk``, every clock gate is open, the reset synchronizers are held inactive, and every scan flop shifts. Capture is not a signed-off mode.
+
+The sizing parameter is ``CONVERTER_LANES``, a parameter of ``fse`` (8 planned, 2 to 10 accepted). Its default in the RTL is the value that brings the first synthesis nearest 80,000 cells.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``fse_ingress``
+     - tcp
+     - Input register, segment start, byte count limit, SOH mask, FIFO write side.
+   * - ``fse_fifo``
+     - tcp, core
+     - 128 x 320-bit FIFO in five register files, Gray pointers through two-flop synchronizers, show-ahead head register on the core side.
+   * - ``fse_lookahead``
+     - core
+     - FIFO read, session commands, context fetch at the FIFO read, switch bubbles, three-cycle wait stage.
+   * - ``fse_parse``
+     - core
+     - Holds the delimiter network, the converter lanes and the checksum.
+   * - ``fse_delimiter``
+     - core
+     - SOH and ``=`` marks, field boundaries, data-length masking, tag conversion, framing checks, field slots and lane assignment.
+   * - ``fse_converter``
+     - core
+     - One lane each: ASCII decimal to binary, with partial values carried across beats and segments.
+   * - ``fse_checksum``
+     - core
+     - Byte sum and body length, carried across beats and segments, checked at the message end.
+   * - ``fse_context``
+     - core
+     - Eight banks of session context and pending resend ranges, bank mux, write-back merge, context clear.
+   * - ``fse_session``
+     - core
+     - One-cycle sequence check, gap handling, descriptor queue.
+   * - ``fse_record``
+     - core
+     - Open record register, held-record slots, spill and reload, release, output queue.
+   * - ``fse_ring``
+     - ring, core
+     - Ring node, handshake bridge, ring-domain and core-domain registers and counters.
+   * - ``fse_reset``
+     - all
+     - Reset synchronizers of every domain and their copies in the partner domains.
+
+Core pipeline
+-------------
+
+Stages are counted in core cycles from the cycle in which a beat is read from the FIFO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Stage
+     - Unit
+     - Work
+   * - S0
+     - lookahead
+     - FIFO read, fetch issue for a new segment
+   * - S1 to S3
+     - lookahead, context
+     - Bank read, bank mux registered midway, wait stage
+   * - S4 to S6
+     - delimiter
+     - Marks, boundaries, tags, slots, lanes
+   * - S7 to S9
+     - converters, checksum
+     - Values, byte sum, body length, message verdict
+   * - S10
+     - session
+     - Sequence check and descriptors
+   * - S11 to S13
+     - record
+     - Record assembly, release, output queue, write-back merge
+
+A beat whose CheckSum field closes a valid order reaches ``rec_valid`` 14 cycles after its FIFO read, against the limit of 16. The fetch starts in the FIFO read cycle of a segment's first beat even when the FIFO is otherwise empty, so the three-cycle fetch is hidden by the wait stage and a switch costs at most two cycles.
+
+The whole pipeline advances together. It holds for an extra parser pass (more numeric values than lanes, two message ends in one beat, a data length whose data starts in the same beat), while an order waits for a slot behind a complete record that waits for ``rec_ready``, and while a descriptor is due and the descriptor queue is full.
+
+Context and bypass
+~~~~~~~~~~~~~~~~~~
+
+A session's 256-bit context is split into pieces, one for each stage that owns a part of its state: the parse state for the delimiter, the partial value for the converters, the partial sum and length for the checksum, the sequence state for the session engine, and the slot of the open record for record assembly. Each piece travels with the segment's first beat to its stage. The write-back merge at S13 assembles the pieces that the segment's last beat left behind and writes the whole entry.
+
+A short segment can bring a session back before its pieces are in the bank (A, B, A with a one-beat B). Each stage therefore keeps the pieces that it released in a table of six entries, each for 15 pipeline advances, and takes its own newest copy when the session returns. The figure 15 follows from the stage positions: a piece released at stage *s* is in the bank 13 - *s* + 1 advances later, and a fetch that read the bank just before that write reaches stage *s* another *s* advances later, which is 14 advances for every stage. One more advance is kept as margin. A switch costs at least three advances (two bubbles and a beat), so at most five sessions leave a stage within 15 advances. An assertion checks that no table overflows. The context pipeline model (``models.rst``) checks this rule cycle by cycle, including the case in which session A returns while its first bank read still finds the old entry.
+
+A read and a write-back to the same single-port bank in one cycle cost the second switch cycle. Sessions are spread over the banks by the low three bits of the session number.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 36 30
+
+   * - Store
+     - Size
+     - Macros
+     - Clocks
+   * - Ingress FIFO
+     - 128 x 320
+     - 5 x ``fakeregfile_128x64`` (8.36 x 33.6 um)
+     - write ``tcp_clk``, read ``core_clk``
+   * - Session context
+     - 2,048 x 256
+     - 16 x ``fakeram_256x128`` (16.72 x 84 um), 8 banks of two
+     - ``core_clk``
+   * - Pending resend ranges
+     - 2,048 x 64
+     - 8 x ``fakeram_256x64`` (16.72 x 42 um), one a bank
+     - ``core_clk``
+   * - Held records
+     - 512 x 384
+     - 6 x ``fakeram_256x128``, 2 deep by 3 wide
+     - ``core_clk``
+
+A FIFO entry holds the 256 payload bits, the session (11), first and last (2), the byte count (6) and the SOH mask (32), 307 of its 320 bits. Every macro sits behind a wrapper (``fse_sram_256x128``, ``fse_sram_256x64``, ``fse_regfile_128x64``) and has a model of the project's own in ``models/``. The macros have a typical timing view only (218 ps clock to output, 50 ps setup and hold), so sign-off derates them by 10% and their figures are estimates. For IR, each ``fakeram_256x128`` draws 2.0 mW and each smaller macro 1.2 mW.
+
+The context macros have no reset. After ``core_rst_n`` the engine writes all 256 words of every bank in parallel (256 cycles), closing every session, before it takes a beat.
+
+The held-record macros have no write mask. The open record of the current session is assembled in a 384-bit register, and its slot is written whole (one word to each of three macros in one cycle) when its session switches away mid-message, and read back when the session returns.
+
+Resets
+------
+
+Each domain has an asynchronous, active-low reset pin. In its own domain the pin goes through ``fse_reset_sync`` (asynchronous assert, synchronous deassert, two flops with asynchronous clear, held inactive in ``shift``), and the result forces that domain's port handshakes inactive at once. Every other flop has a synchronous reset, registered once per region, because no ASAP7 scan flop has an asynchronous reset.
+
+The halves of a crossing are reset together. Each reset therefore also reaches its partner domains, where it passes through two more flops for both edges, so it asserts and deasserts synchronously there and a running partner never sees an asynchronous change. In the ingress domain, ``tcp_ready`` after a core reset comes from a ``tcp_clk`` flop. What each reset does at the ports, and when it ends, is in ``interface.rst``.
+
+After ``tcp_rst_n`` alone, the core increments an 8-bit epoch number. A session whose parse state carries another epoch hunts for its next BeginString, so the bytes that the offload engine lost are never joined to a new message. The epoch wraps after 256 ingress resets. A session idle across exactly 256 of them would then keep its old parse state, which is accepted.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - From
+     - To
+     - Scheme
+   * - ``tcp_clk``
+     - ``core_clk``
+     - FIFO data in the register files, Gray write pointer through two-flop synchronizers
+   * - ``core_clk``
+     - ``tcp_clk``
+     - Gray read pointer through two-flop synchronizers
+   * - ``ring_clk``
+     - ``core_clk``
+     - Request toggle through a synchronizer, request frame held stable
+   * - ``core_clk``
+     - ``ring_clk``
+     - Acknowledge toggle through a synchronizer, response held stable
+   * - reset pins
+     - own domain
+     - Reset synchronizer
+   * - each reset
+     - partner domains
+     - Reset synchronizer followed by two flops
+
+Each synchronizer is the wrapper ``fse_sync``: two flops with nothing between them, placed together. Each Gray pointer bit changes at most once per source period. Every crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of its source clock's period (1.0 ns at most) with ``set_false_path -hold``. There are no clock groups and no other false paths. The rule of nothing between the flops follows Part 1 of the series on synchronizers (level, edge-detecting and pulse), sections "The basic two flip-flop synchronizer" and "No logic in front of the synchronizer". The two-flop depth rests on the resolution-time argument of the encyclopedia article *Synchronizer*, section "Metastability and Reliability", and on *Clock Domain Crossing and Synchronizers (Part 2): Best Practices*, section "Using Synchronizers to Reduce the Risk of Metastability". A toggle synchronizer carries each ring request and acknowledge, so a request cannot be lost however the two clocks line up, and the frame that it qualifies is held stable from before the toggle until the acknowledge returns.
+
+Throughput and latency
+----------------------
+
+The sustained workload prints ``FIGURE beat_rate_pct N``, where N is 100 times the beats read from the FIFO divided by the core cycles in which a beat was readable, less two cycles for each session switch. The counters ``BEATS``, ``WAIT_CYCLES`` and ``SWITCHES`` give the three numbers, and the testbench checks the first and the last against the traffic it sent. The target is 100.
+
+The ingress FIFO fills in legal traffic. With four-beat segments and two-cycle switches the core takes four beats in six cycles, 900 beats a microsecond, against the 1,000 that ``tcp_clk`` brings, and ``tcp_ready`` then falls. With segments of six beats or more the core keeps up.
+
+The tag-10 latency is counted from the cycle in which the beat that holds the CheckSum field is read from the FIFO, to the first cycle of ``rec_valid``. The limit is 16 cycles when nothing waits ahead, and the pipeline takes 14.
+
+Floorplan
+---------
+
+The die has a 5:1 outline with its long axis east to west, between the TCP offload engine to the north and the risk gate to the south. The core is sized for 62% utilization, counting the synthesized cells with their scan flops, the tap cells and the macros.
+
+The macros cover 37,920 um\ :sup:`2`: 22 ``fakeram_256x128`` of 1,404 um\ :sup:`2`, 8 ``fakeram_256x64`` of 702 um\ :sup:`2` and 5 register files of 281 um\ :sup:`2`. With about 12,000 um\ :sup:`2` of standard cells the core comes to 80,500 um\ :sup:`2`, about 634 by 127 um. The outline is fixed from the real synthesized area at RTL freeze.
+
+The 84 um macros stand in one row along the south edge. The row holds 26 columns of 16.72 um (16 context macros, 6 held-record macros, and the 8 pending-range macros stacked two high) in pairs whose pin edges face a shared channel of 8 to 10 um: 435 um of macros and 130 um of channels, 565 um in all. The fakeram pins lie on the west edge on M4, so each pair is a mirrored (MY) macro, the channel, and an R0 macro. Channels carry no logic, and signals leave the pins over the macros on M5 to M7, since the macros block only M1 to M4. The floorplan script checks the row against the outline and reports what is left for the datapath at the west end. A band about 40 um tall runs along the north edge above the row.
+
+From west to east: the datapath region at full height, where the 256-bit beat lies along the short axis, with the five register files in two columns, the ``tcp_`` pins on the north edge above it, and the clock, reset, scan and ``ring_in_`` pins on the west edge; then the session engine in the band, under the ``desc_`` pins, with context banks 0 to 7 and their pending-range macros in the row below; then the six held-record macros at the east end, under the record assembly, with the ``rec_`` pins on the south edge below them and ``ring_out_`` on the east edge.
+
+The fetch sends the address east along the row, reads the bank, and brings the entry west through the bank mux chain, registered once midway, to the wait stage ahead of the delimiter. This read-compare-writeback loop spans the bank row, about 450 um each way, and is the longest in the block.
+
+Clock tree
+----------
+
+``core_clk`` enters at the west edge. A trunk on M7 with a double-width rule and strong repeaters runs to the centre, and a balanced tree along the long axis feeds local trees of SLVT buffers and clock gates. The budget at the slow corner with derates is 30 ps for the root mux, 110 ps to the centre, 110 ps of distribution and 100 ps of leaves, 350 ps against the 380 ps limit, with skew under 60 ps. The SRAM clock pins hang on the register tree, not on a macro tree of their own.
+
+Scheduled skew is used only on the context macros and the sequence-loop flops. The context macros are clocked about 50 ps early, which shortens the fetch path and meets their hold. Every offset stays within 100 ps and is listed in ``clocking.rst`` with its reason and its measured latency. ``tcp_clk`` and ``ring_clk`` have small local trees.
+
+Power grid
+----------
+
+The grid is a mesh up to M7, with the block's supply pins on M7 under the chip's M8 and M9. Signals stay on M1 to M7. The chip's M8 straps run east to west across the block, VDD and VSS alternating every 12 um, so each rail has a strap every 24 um. Static IR drop is analysed with each rail fed only at the crossings of its M8 straps with the block's M7 pins of the same rail, at the typical corner, with the workload's activity and the macro powers above. The limit is 2% of the supply for each rail, and it is this block's share: the chip grid above M7 has its own.
+
+Scan
+----
+
+Every functional flop is a scan flop, except the flops of the reset synchronizers and of ``fse_sync``, which must not be disturbed by shift and would break their structure. The flops are swapped after the floorplan, and 16 chains are stitched by location after the first global placement. Each chain stays in one clock domain, and no chain ends on a synchronizer's first stage. ``scan_en`` is buffered as a tree. ``scan_out`` is tied low in the RTL and joined to the chains at stitching.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Budget
+   * - Logic per core stage
+     - About 12 LVT levels after a flop (about 530 ps), or a macro read plus 200 um of wire and a 4:1 mux
+   * - Placed setup at SS with scan, gates, OCV and uncertainty
+     - No worse than -37 ps (5% of the period), or the path goes back to the RTL
+   * - ``core_clk`` insertion and skew
+     - 380 ps and 60 ps, scheduled set excluded
+   * - Hold buffers at FF
+     - Under 7% of standard-cell area, planned near 4%
+   * - SLVT cells
+     - At most 32% of cells
+   * - Static IR drop
+     - 2% of the supply on each rail
+   * - Utilization at RTL freeze
+     - 62% (cells, taps and macros over the core)
