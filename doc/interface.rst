@@ -163,7 +163,7 @@ Payload ingress
 
 The offload engine delivers each session's TCP payload in order, as segments of one or more beats. Every beat of a segment carries the same ``tcp_session``. A beat with ``tcp_first`` high starts a segment, and a beat with ``tcp_last`` high ends it. A one-beat segment has both. Segments of different sessions may follow each other in any order, and a session's byte stream may be cut into segments anywhere, inside a field or a tag included.
 
-``tcp_bytes`` of 0 is taken as a beat with no bytes, and values above 32 are taken as 32. A beat that is not the first of a segment but whose session differs from the previous beat's, or that follows a beat with ``tcp_last``, starts a new segment as if ``tcp_first`` were high. Such beats are legal and are never lost.
+``tcp_bytes`` of 0 is taken as a beat with no bytes, and values above 32 are taken as 32. A beat that is not the first of a segment but whose session differs from the previous beat's, or that follows a beat with ``tcp_last``, starts a new segment as if ``tcp_first`` were high. Such beats are legal and are never lost. The first beat after any reset of the ingress or core domain also starts a segment.
 
 The ingress FIFO holds 128 beats. ``tcp_ready`` falls when the FIFO cannot be sure of room for another beat, and also while any reset described under `Resets`_ is in progress. The FIFO fills in legal traffic when segments are short, because every session switch costs the core up to two cycles: four-beat segments drain at 900 beats a microsecond against the 1,000 that ``tcp_clk`` can bring.
 
@@ -438,7 +438,7 @@ The ring is a daisy chain of 64-bit frames on ``ring_clk``. The node forwards ev
      - data
      - Write data in a write request, read data in a read response, and the request's data otherwise.
 
-A request for this node is answered by a response frame with the same address and hops 0. Registers in the ring domain (``ID``, ``STATUS`` and ``LANES``) answer after two cycles. Every other register lives in the core domain and is reached through a handshake bridge. The node then holds the frame, forwards other frames meanwhile, and sends the response when the core has answered, within 8 ``ring_clk`` cycles. A request for this node that arrives while one is held is answered at once with status 3 (busy). Where a held response and a forwarded frame are due in the same cycle, the forwarded frame goes first and the response follows in the next cycle.
+A request for this node is answered by a response frame with the same address and hops 0. Registers in the ring domain (``ID``, ``STATUS`` and ``LANES``) answer after two cycles. Every other register lives in the core domain and is reached through a handshake bridge. The node then holds the frame, forwards other frames meanwhile, and sends the response when the core has answered, within 8 ``ring_clk`` cycles. A request for this node that arrives while one is held is answered at once with status 3 (busy). Where a held response and a forwarded frame are due in the same cycle, the forwarded frame goes first and the response follows in the first cycle in which no forwarded frame is due. The 8-cycle bound therefore holds when the ring master leaves a gap of one cycle between frames at least every few frames.
 
 Registers
 ~~~~~~~~~
@@ -532,7 +532,7 @@ Registers
      - R
      - Bit 0 open, bit 1 gap pending, bit 2 message in progress.
 
-Counters are 32 bits and wrap. Writing a counter loads the written value. If the counter also counts an event in the core cycle of the write, the result is the written value plus that event, so no event is lost. ``MAX_BODY`` keeps its value through a core reset, and the counters are cleared by it. A read of an address not listed, or a write to a read-only one, answers status 2.
+Counters are 32 bits and wrap. Writing a counter loads the written value. An event that meets the write is added to the written value, so no event is lost. ``MAX_BODY`` keeps its value through a core reset and returns to 4,096 after a ring reset. The counters are cleared by a core reset. A read of an address not listed, or a write to a read-only one, answers status 2.
 
 A session command is ordered with the payload at the FIFO read. It travels the pipeline in place of a beat, so beats read before it see the old context of the session and beats read after it see the new one. ``SESSION_EXPECTED`` and ``SESSION_STATE`` report the state after every beat read before the command.
 
@@ -550,9 +550,9 @@ Each domain has its own reset pin. A reset of one domain leaves the other domain
    * - ``tcp_rst_n``
      - ``tcp_ready`` falls at once, without waiting for a clock edge. The FIFO is emptied, with both pointers held at 0. The core finishes the beats already read and then sees no more. Every session that had a message open discards its bytes up to its next BeginString. Sessions stay open and keep their expected numbers.
    * - ``core_rst_n``
-     - ``desc_valid`` and ``rec_valid`` fall at once. Records and descriptors not yet taken are lost. In the ingress domain, ``tcp_ready`` falls at the second or third ``tcp_clk`` edge after ``core_rst_n`` falls, from a register. The FIFO is emptied. The counters are cleared and every session is closed. After the reset the engine clears every context entry (256 cycles) before it takes a beat. The ring node answers core registers with status 1 until the clear is done.
+     - ``desc_valid`` and ``rec_valid`` fall at once. Records and descriptors not yet taken are lost. In the ingress domain, ``tcp_ready`` falls at the second or third ``tcp_clk`` edge after ``core_rst_n`` falls, from a register. The FIFO is emptied. The counters are cleared and every session is closed. After the reset the engine clears every context entry (256 cycles) before it takes a beat. The ring node answers core registers with status 1 until the clear is done, and a request held when the core reset arrives is answered with status 1 even if its write had reached the core.
    * - ``ring_rst_n``
-     - ``ring_out_valid`` falls at once. A frame held by the node is lost. If its write had reached the core it has taken effect. The core half of the bridge is reset too, and the core goes on processing payload.
+     - ``ring_out_valid`` falls at once. A frame held by the node is lost. If its write had reached the core it has taken effect. ``MAX_BODY`` returns to 4,096. The core half of the bridge is reset too, and the core goes on processing payload.
 
 When each reset ends, as seen at the ports:
 

@@ -1,0 +1,591 @@
+// Message parser
+
+module fse_parse
+  import fse_parse_pkg::*;
+#(
+  parameter int CONVERTER_LANES = 8,
+  parameter int COMMAND_BITS = 57
+)
+(
+  input  logic                         clk,
+  input  logic                         rst,
+  input  logic                         advance,
+  input  logic [7:0]                   epoch,
+  input  logic [15:0]                  max_body,
+  output logic                         parse_hold,
+
+  input  logic                         in_valid,
+  input  logic                         in_command,
+  input  logic                         in_command_write,
+  input  logic [COMMAND_BITS-1:0]      in_payload,
+  input  logic [10:0]                  in_session,
+  input  logic                         in_segment_first,
+  input  logic                         in_segment_last,
+  input  logic [255:0]                 in_data,
+  input  logic [5:0]                   in_bytes,
+  input  logic [31:0]                  in_soh_mask,
+  input  parse_piece_t                 in_parse_piece,
+  input  convert_piece_t               in_convert_piece,
+  input  checksum_piece_t              in_checksum_piece,
+
+  output logic                         out_valid,
+  output logic                         out_command,
+  output logic [COMMAND_BITS-1:0]      out_payload,
+  output logic [10:0]                  out_session,
+  output logic                         out_segment_first,
+  output logic                         out_segment_last,
+  output parse_piece_t                 out_parse_piece,
+  output convert_piece_t               out_convert_piece,
+  output checksum_piece_t              out_checksum_piece,
+  output logic                         out_msg_end,
+  output logic                         out_msg_ok,
+  output msg_reason_e                  out_msg_reason,
+  output logic                         out_msg_start,
+  output field_slot_t [FIELD_SLOTS-1:0] out_slots
+);
+
+  localparam int LANES = CONVERTER_LANES;
+  localparam int SIDE_BITS = COMMAND_BITS + CONVERT_PIECE_BITS + CHECKSUM_PIECE_BITS;
+
+  localparam logic [3:0] TABLE_LIFE = 4'd15;
+  localparam int TABLE_ENTRIES = 6;
+
+  // Register the reset for this region
+  logic reset;
+
+  always_ff @(posedge clk) begin
+    reset <= rst;
+  end
+
+  // Stage S4 to S6
+
+  logic                         d_valid;
+  logic                         d_command;
+  logic                         d_command_write;
+  logic [SIDE_BITS-1:0]         d_side;
+  logic [10:0]                  d_session;
+  logic                         d_segment_first;
+  logic                         d_segment_last;
+  logic                         d_hunt;
+  logic [255:0]                 d_data;
+  parse_piece_t                 d_parse_piece;
+  logic [2:0]                   d_event;
+  logic [5:0]                   d_event_position;
+  logic                         d_start;
+  logic [4:0]                   d_start_position;
+  logic                         d_check_sum_start;
+  logic [7:0]                   d_carried_old_sum;
+  logic [2:0]                   d_carried_old_body;
+  logic [7:0]                   d_carried_new_sum;
+  logic [31:0]                  d_sum_mask;
+  logic [31:0]                  d_body_mask;
+  logic [5:0]                   d_window_first;
+  logic [5:0]                   d_window_through;
+  logic [31:0]                  d_pass_mask;
+  logic [2:0]                   d_body_kind;
+  logic [16:0]                  d_body_value;
+  logic [2:0]                   d_body_digits;
+  logic [2:0]                   d_check_kind;
+  logic [16:0]                  d_check_value;
+  logic [2:0]                   d_check_digits;
+  logic [LANES-1:0]             d_lane_valid;
+  logic [LANES-1:0]             d_lane_decimal;
+  logic [LANES-1:0][4:0]        d_lane_start;
+  logic [LANES-1:0][5:0]        d_lane_count;
+  logic [LANES-1:0]             d_lane_continues;
+  logic [LANES-1:0]             d_lane_final;
+  logic [LANES-1:0][4:0]        d_lane_position;
+  logic                         d_carry_valid;
+  logic [3:0]                   d_carry_lane;
+  logic [FIELD_SLOTS-1:0]       d_slot_valid;
+  field_tag_e [FIELD_SLOTS-1:0] d_slot_tag;
+  logic [FIELD_SLOTS-1:0]       d_slot_final;
+  logic [FIELD_SLOTS-1:0][4:0]  d_slot_start;
+  logic [FIELD_SLOTS-1:0][5:0]  d_slot_count;
+  logic [FIELD_SLOTS-1:0][3:0]  d_slot_offset;
+  logic [FIELD_SLOTS-1:0][4:0]  d_slot_position;
+  logic [FIELD_SLOTS-1:0][3:0]  d_slot_lane;
+
+  fse_delimiter #(
+    .LANES        (LANES),
+    .COMMAND_BITS (SIDE_BITS)
+  ) u_delimiter (
+    .clk                 (clk),
+    .rst                 (reset),
+    .advance             (advance),
+    .epoch               (epoch),
+    .max_body            (max_body),
+    .parse_hold          (parse_hold),
+    .in_valid            (in_valid),
+    .in_command          (in_command),
+    .in_command_write    (in_command_write),
+    .in_payload          ({in_payload, in_convert_piece, in_checksum_piece}),
+    .in_session          (in_session),
+    .in_segment_first    (in_segment_first),
+    .in_segment_last     (in_segment_last),
+    .in_data             (in_data),
+    .in_bytes            (in_bytes),
+    .in_soh_mask         (in_soh_mask),
+    .in_parse_piece      (in_parse_piece),
+    .out_valid           (d_valid),
+    .out_command         (d_command),
+    .out_command_write   (d_command_write),
+    .out_payload         (d_side),
+    .out_session         (d_session),
+    .out_segment_first   (d_segment_first),
+    .out_segment_last    (d_segment_last),
+    .out_hunt            (d_hunt),
+    .out_data            (d_data),
+    .out_parse_piece     (d_parse_piece),
+    .out_event           (d_event),
+    .out_event_position  (d_event_position),
+    .out_start           (d_start),
+    .out_start_position  (d_start_position),
+    .out_check_sum_start (d_check_sum_start),
+    .out_carried_old_sum (d_carried_old_sum),
+    .out_carried_old_body(d_carried_old_body),
+    .out_carried_new_sum (d_carried_new_sum),
+    .out_sum_mask        (d_sum_mask),
+    .out_body_mask       (d_body_mask),
+    .out_window_first    (d_window_first),
+    .out_window_through  (d_window_through),
+    .out_pass_mask       (d_pass_mask),
+    .out_body_kind       (d_body_kind),
+    .out_body_value      (d_body_value),
+    .out_body_digits     (d_body_digits),
+    .out_check_kind      (d_check_kind),
+    .out_check_value     (d_check_value),
+    .out_check_digits    (d_check_digits),
+    .out_lane_valid      (d_lane_valid),
+    .out_lane_decimal    (d_lane_decimal),
+    .out_lane_start      (d_lane_start),
+    .out_lane_count      (d_lane_count),
+    .out_lane_continues  (d_lane_continues),
+    .out_lane_final      (d_lane_final),
+    .out_lane_position   (d_lane_position),
+    .out_carry_valid     (d_carry_valid),
+    .out_carry_lane      (d_carry_lane),
+    .out_slot_valid      (d_slot_valid),
+    .out_slot_tag        (d_slot_tag),
+    .out_slot_final      (d_slot_final),
+    .out_slot_start      (d_slot_start),
+    .out_slot_count      (d_slot_count),
+    .out_slot_offset     (d_slot_offset),
+    .out_slot_position   (d_slot_position),
+    .out_slot_lane       (d_slot_lane)
+  );
+
+  logic [COMMAND_BITS-1:0] d_payload;
+  convert_piece_t          d_convert_piece;
+  checksum_piece_t         d_checksum_piece;
+
+  assign {d_payload, d_convert_piece, d_checksum_piece} = d_side;
+
+  logic take_input;
+
+  assign take_input = advance && !parse_hold;
+
+  // Stage S7
+
+  // Register S7
+  logic                                     s8_valid;
+  logic                                     s8_command;
+  logic                                     s8_command_write;
+  logic [COMMAND_BITS-1:0]                  s8_payload;
+  logic [10:0]                              s8_session;
+  logic                                     s8_segment_first;
+  logic                                     s8_segment_last;
+  parse_piece_t                             s8_parse_piece;
+  convert_piece_t                           s8_convert_piece;
+  logic                                     s8_carry_valid;
+  logic [3:0]                               s8_carry_lane;
+  logic                                     s8_lane_first_continues;
+  logic [LANES-1:0][4:0]                    s8_lane_position;
+  logic [FIELD_SLOTS-1:0]                   s8_slot_valid;
+  field_tag_e [FIELD_SLOTS-1:0]             s8_slot_tag;
+  logic [FIELD_SLOTS-1:0]                   s8_slot_final;
+  logic [FIELD_SLOTS-1:0][3:0]              s8_slot_offset;
+  logic [FIELD_SLOTS-1:0][4:0]              s8_slot_position;
+  logic [FIELD_SLOTS-1:0][3:0]              s8_slot_lane;
+  logic [FIELD_SLOTS-1:0][4:0]              s8_slot_start;
+  logic [FIELD_SLOTS-1:0][5:0]              s8_slot_count;
+  logic [255:0]                             s8_data;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s8_valid <= 1'b0;
+    end else if (advance) begin
+      s8_valid <= d_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      s8_command <= d_command;
+      s8_command_write <= d_command_write;
+      s8_payload <= d_payload;
+      s8_session <= d_session;
+      s8_segment_first <= d_segment_first;
+      s8_segment_last <= d_segment_last;
+      s8_parse_piece <= d_parse_piece;
+      s8_convert_piece <= d_convert_piece;
+      s8_carry_valid <= d_carry_valid;
+      s8_carry_lane <= d_carry_lane;
+      s8_lane_first_continues <= d_lane_continues[0];
+      s8_lane_position <= d_lane_position;
+      s8_slot_valid <= d_slot_valid;
+      s8_slot_tag <= d_slot_tag;
+      s8_slot_final <= d_slot_final;
+      s8_slot_offset <= d_slot_offset;
+      s8_slot_position <= d_slot_position;
+      s8_slot_lane <= d_slot_lane;
+      s8_slot_start <= d_slot_start;
+      s8_slot_count <= d_slot_count;
+      s8_data <= d_data;
+    end
+  end
+
+  // Stage S8
+
+  // Choose the partial value that the first lane continues
+  logic           carry_loop_valid;
+  logic [10:0]    carry_loop_session;
+  lane_partial_t  carry_loop;
+  logic [26:0]    carry_loop_fraction;
+  lane_partial_t  carry_in;
+  logic [26:0]    carry_fraction;
+  convert_piece_t convert_choice;
+
+  logic [TABLE_ENTRIES-1:0]       table_valid;
+  logic [TABLE_ENTRIES-1:0][10:0] table_session;
+  convert_piece_t                 table_piece [TABLE_ENTRIES];
+  logic [TABLE_ENTRIES-1:0][3:0]  table_age;
+
+  logic s9_valid;
+  logic s9_command;
+  logic s9_command_write;
+  logic [10:0] s9_session;
+
+  always_comb begin
+    convert_choice = s8_convert_piece;
+    for (int e = 0; e < TABLE_ENTRIES; e++) begin
+      if (table_valid[e] && (table_session[e] == s8_session)) begin
+        convert_choice = table_piece[e];
+      end
+    end
+    if (s9_valid && s9_command && s9_command_write && (s9_session == s8_session)) begin
+      convert_choice = convert_piece_init();
+    end
+    if ((carry_loop_valid && (carry_loop_session == s8_session)) || !s8_segment_first) begin
+      carry_in = carry_loop;
+      carry_fraction = carry_loop_fraction;
+    end else begin
+      carry_in.int_digits = convert_choice.int_digits;
+      carry_in.int_count = convert_choice.int_count;
+      carry_in.fraction_digits = 32'd0;
+      carry_in.fraction_count = convert_choice.fraction_count;
+      carry_in.negative = convert_choice.negative;
+      carry_in.point = convert_choice.point;
+      carry_in.error = 1'b0;
+      carry_fraction = convert_choice.fraction;
+    end
+  end
+
+  // Convert numeric values in the lanes
+  lane_partial_t [LANES-1:0]  lane_partial;
+  logic [LANES-1:0]           lane_valid;
+  logic [LANES-1:0]           lane_error;
+  logic [LANES-1:0][63:0]     lane_number;
+  convert_piece_t [LANES-1:0] lane_piece;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    fse_converter u_lane (
+      .clk            (clk),
+      .rst            (reset),
+      .advance        (advance),
+      .in_valid       (d_lane_valid[l]),
+      .in_decimal     (d_lane_decimal[l]),
+      .in_data        (d_data),
+      .in_start       (d_lane_start[l]),
+      .in_count       (d_lane_count[l]),
+      .in_continues   (d_lane_continues[l]),
+      .in_final       (d_lane_final[l]),
+      .carry_in       (carry_in),
+      .carry_fraction (carry_fraction),
+      .partial        (lane_partial[l]),
+      .out_valid      (lane_valid[l]),
+      .out_error      (lane_error[l]),
+      .out_number     (lane_number[l]),
+      .out_piece      (lane_piece[l])
+    );
+  end
+
+  // Carry the value cut by the beat end
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      carry_loop_valid <= 1'b0;
+    end else if (advance && s8_valid && !s8_command) begin
+      carry_loop_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && s8_valid) begin
+      if (!s8_command) begin
+        carry_loop_session <= s8_session;
+        if (s8_carry_valid) begin
+          carry_loop <= lane_partial[s8_carry_lane];
+          carry_loop_fraction <= ((s8_carry_lane == 4'd0) && s8_lane_first_continues) ? carry_fraction : 27'd0;
+        end
+      end else if (s8_command_write && (s8_session == carry_loop_session)) begin
+        carry_loop <= '0;
+        carry_loop_fraction <= 27'd0;
+      end
+    end
+  end
+
+  // Register S8
+  logic                                     s9_segment_first;
+  logic                                     s9_segment_last;
+  logic [COMMAND_BITS-1:0]                  s9_payload;
+  parse_piece_t                             s9_parse_piece;
+  logic                                     s9_carry_valid;
+  logic [3:0]                               s9_carry_lane;
+  logic [LANES-1:0][4:0]                    s9_lane_position;
+  logic [FIELD_SLOTS-1:0]                   s9_slot_valid;
+  field_tag_e [FIELD_SLOTS-1:0]             s9_slot_tag;
+  logic [FIELD_SLOTS-1:0]                   s9_slot_final;
+  logic [FIELD_SLOTS-1:0][3:0]              s9_slot_offset;
+  logic [FIELD_SLOTS-1:0][4:0]              s9_slot_position;
+  logic [FIELD_SLOTS-1:0][3:0]              s9_slot_lane;
+  logic [FIELD_SLOTS-1:0][4:0]              s9_slot_start;
+  logic [FIELD_SLOTS-1:0][5:0]              s9_slot_count;
+  logic [255:0]                             s9_data;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s9_valid <= 1'b0;
+    end else if (advance) begin
+      s9_valid <= s8_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      s9_command <= s8_command;
+      s9_command_write <= s8_command_write;
+      s9_payload <= s8_payload;
+      s9_session <= s8_session;
+      s9_segment_first <= s8_segment_first;
+      s9_segment_last <= s8_segment_last;
+      s9_parse_piece <= s8_parse_piece;
+      s9_carry_valid <= s8_carry_valid;
+      s9_carry_lane <= s8_carry_lane;
+      s9_lane_position <= s8_lane_position;
+      s9_slot_valid <= s8_slot_valid;
+      s9_slot_tag <= s8_slot_tag;
+      s9_slot_final <= s8_slot_final;
+      s9_slot_offset <= s8_slot_offset;
+      s9_slot_position <= s8_slot_position;
+      s9_slot_lane <= s8_slot_lane;
+      s9_slot_start <= s8_slot_start;
+      s9_slot_count <= s8_slot_count;
+      s9_data <= s8_data;
+    end
+  end
+
+  // Stage S7 to S9
+
+  msg_event_t      message;
+  checksum_piece_t checksum_piece;
+  logic            open_before;
+  logic [5:0]      end_position;
+  logic            message_start;
+  logic [4:0]      start_position;
+
+  fse_checksum #(
+    .LANES (LANES)
+  ) u_checksum (
+    .clk                (clk),
+    .rst                (reset),
+    .advance            (advance),
+    .take_input         (take_input),
+    .max_body           (max_body),
+    .in_valid           (d_valid),
+    .in_command         (d_command),
+    .in_command_write   (d_command_write),
+    .in_session         (d_session),
+    .in_segment_first   (d_segment_first),
+    .in_segment_last    (d_segment_last),
+    .in_hunt            (d_hunt),
+    .in_data            (d_data),
+    .in_piece           (d_checksum_piece),
+    .in_event           (d_event),
+    .in_event_position  (d_event_position),
+    .in_start           (d_start),
+    .in_start_position  (d_start_position),
+    .in_check_sum_start (d_check_sum_start),
+    .in_carried_old_sum (d_carried_old_sum),
+    .in_carried_old_body(d_carried_old_body),
+    .in_carried_new_sum (d_carried_new_sum),
+    .in_sum_mask        (d_sum_mask),
+    .in_body_mask       (d_body_mask),
+    .in_window_first    (d_window_first),
+    .in_window_through  (d_window_through),
+    .in_pass_mask       (d_pass_mask),
+    .in_body_kind       (d_body_kind),
+    .in_body_value      (d_body_value),
+    .in_body_digits     (d_body_digits),
+    .in_check_kind      (d_check_kind),
+    .in_check_value     (d_check_value),
+    .in_check_digits    (d_check_digits),
+    .lane_valid         (lane_valid),
+    .lane_error         (lane_error),
+    .lane_position      (s9_lane_position),
+    .out_event          (message),
+    .out_piece          (checksum_piece),
+    .out_open_before    (open_before),
+    .out_end_position   (end_position),
+    .out_start          (message_start),
+    .out_start_position (start_position)
+  );
+
+  // Stage S9
+
+  // Release the converter piece of a value cut by the segment end
+  convert_piece_t convert_after;
+
+  always_comb begin
+    convert_after = convert_piece_init();
+    if (s9_carry_valid && !s9_command) begin
+      convert_after = lane_piece[s9_carry_lane];
+    end
+  end
+
+  // Keep released converter pieces for sessions that come back soon
+  logic table_write;
+  logic [TABLE_ENTRIES-1:0] table_free;
+
+  assign table_write = advance && s9_valid
+                     && ((s9_command && s9_command_write) || (!s9_command && s9_segment_last));
+
+  always_comb begin
+    for (int e = 0; e < TABLE_ENTRIES; e++) begin
+      table_free[e] = !table_valid[e] || (table_session[e] == s9_session)
+                    || (take_input && (table_age[e] == TABLE_LIFE));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      table_valid <= '0;
+    end else if (take_input || table_write) begin
+      logic placed;
+      placed = 1'b0;
+      for (int e = 0; e < TABLE_ENTRIES; e++) begin
+        if (take_input && (table_age[e] == TABLE_LIFE)) begin
+          table_valid[e] <= 1'b0;
+        end
+        if (table_write && table_valid[e] && (table_session[e] == s9_session)) begin
+          table_valid[e] <= 1'b0;
+        end
+        if (table_write && !placed && table_free[e]) begin
+          table_valid[e] <= 1'b1;
+          placed = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_input || table_write) begin
+      logic placed;
+      placed = 1'b0;
+      for (int e = 0; e < TABLE_ENTRIES; e++) begin
+        if (take_input && (table_age[e] != TABLE_LIFE)) begin
+          table_age[e] <= table_age[e] + 4'd1;
+        end
+        if (table_write && !placed && table_free[e]) begin
+          table_session[e] <= s9_session;
+          table_piece[e] <= convert_after;
+          table_age[e] <= 4'd0;
+          placed = 1'b1;
+        end
+      end
+    end
+  end
+
+  table_overflow: assert property (@(posedge clk) disable iff (reset) table_write |-> |table_free);
+
+  // Capture the text of each slot
+  logic [FIELD_SLOTS-1:0][8*TEXT_BYTES-1:0] text;
+  logic [FIELD_SLOTS-1:0][4:0]              text_count;
+
+  always_comb begin
+    for (int s = 0; s < FIELD_SLOTS; s++) begin
+      logic [4:0]   kept;
+      logic [5:0]   room;
+      logic [5:0]   given;
+      logic [255:0] shifted;
+      kept = kept_bytes(s9_slot_tag[s]);
+      room = (5'(s9_slot_offset[s]) < kept) ? 6'(kept) - 6'(s9_slot_offset[s]) : 6'd0;
+      given = (s9_slot_count[s] < room) ? s9_slot_count[s] : room;
+      shifted = s9_data >> (8 * s9_slot_start[s]);
+      for (int b = 0; b < TEXT_BYTES; b++) begin
+        text[s][8*b +: 8] = (6'(b) < given) ? shifted[8*b +: 8] : 8'd0;
+      end
+      text_count[s] = given[4:0];
+    end
+  end
+
+  // Fill the field slots
+  field_slot_t [FIELD_SLOTS-1:0] slots;
+
+  always_comb begin
+    for (int s = 0; s < FIELD_SLOTS; s++) begin
+      logic after_start;
+      logic in_message;
+      after_start = message_start && (s9_slot_position[s] >= start_position);
+      in_message = after_start || (open_before && (6'(s9_slot_position[s]) < end_position));
+      slots[s].valid = s9_valid && s9_slot_valid[s] && in_message;
+      slots[s].tag = s9_slot_tag[s];
+      slots[s].after_start = after_start;
+      slots[s].is_final = s9_slot_final[s];
+      slots[s].number = is_numeric(s9_slot_tag[s]) ? lane_number[s9_slot_lane[s]] : 64'd0;
+      slots[s].text_offset = s9_slot_offset[s];
+      slots[s].text = text[s];
+      slots[s].text_count = text_count[s];
+    end
+  end
+
+  // Register the outputs
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_valid <= 1'b0;
+      out_msg_end <= 1'b0;
+      out_msg_ok <= 1'b0;
+      out_msg_start <= 1'b0;
+    end else if (advance) begin
+      out_valid <= s9_valid;
+      out_msg_end <= s9_valid && message.msg_end;
+      out_msg_ok <= s9_valid && message.msg_ok;
+      out_msg_start <= s9_valid && message.msg_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      out_command <= s9_command;
+      out_payload <= s9_payload;
+      out_session <= s9_session;
+      out_segment_first <= s9_segment_first;
+      out_segment_last <= s9_segment_last;
+      out_parse_piece <= s9_parse_piece;
+      out_convert_piece <= convert_after;
+      out_checksum_piece <= checksum_piece;
+      out_msg_reason <= message.msg_reason;
+      out_slots <= slots;
+    end
+  end
+
+endmodule

@@ -1,0 +1,67 @@
+// Reset network
+
+module fse_reset (
+  input  logic core_clk,
+  input  logic tcp_clk,
+  input  logic ring_clk,
+  input  logic core_rst_n,
+  input  logic tcp_rst_n,
+  input  logic ring_rst_n,
+  input  logic test_mode,
+  output logic core_rst,
+  output logic tcp_rst,
+  output logic ring_rst,
+  output logic tcp_rst_in_core,
+  output logic core_rst_in_tcp,
+  output logic ring_rst_in_core,
+  output logic core_rst_in_ring
+);
+
+  // Synchronize each reset pin in its own domain
+  fse_reset_sync u_rst_sync_core (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .test_mode (test_mode),
+    .rst       (core_rst)
+  );
+
+  fse_reset_sync u_rst_sync_tcp (
+    .clk       (tcp_clk),
+    .rst_n     (tcp_rst_n),
+    .test_mode (test_mode),
+    .rst       (tcp_rst)
+  );
+
+  fse_reset_sync u_rst_sync_ring (
+    .clk       (ring_clk),
+    .rst_n     (ring_rst_n),
+    .test_mode (test_mode),
+    .rst       (ring_rst)
+  );
+
+  // Carry each reset into its partner domains
+  fse_sync u_sync_tcp_rst_in_core (
+    .clk      (core_clk),
+    .data_in  (tcp_rst),
+    .data_out (tcp_rst_in_core)
+  );
+
+  fse_sync u_sync_core_rst_in_tcp (
+    .clk      (tcp_clk),
+    .data_in  (core_rst),
+    .data_out (core_rst_in_tcp)
+  );
+
+  fse_sync u_sync_ring_rst_in_core (
+    .clk      (core_clk),
+    .data_in  (ring_rst),
+    .data_out (ring_rst_in_core)
+  );
+
+  fse_sync u_sync_core_rst_in_ring (
+    .clk      (ring_clk),
+    .data_in  (core_rst),
+    .data_out (core_rst_in_ring)
+  );
+
+endmodule
