@@ -1,0 +1,12 @@
+# Layout picture
+
+source [file join [file dirname [info script]] settings.tcl]
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Hide the grid and the nets, so that cells and macros show
+save_image -resolution 0.25 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
+  -display_option {{Nets/Signal} false} $::env(PICTURE_PNG)

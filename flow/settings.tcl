@@ -1,0 +1,82 @@
+# Flow settings by stage
+
+# Platform
+set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set site asap7sc7p5t
+set sdc_library_dir /opt/signoff
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+# Slow-corner Liberty, LVT first and SLVT last, macros after the cells
+set vt_list {LVT RVT SLVT}
+set slow_libs {}
+set cell_lefs {}
+foreach vt $vt_list {
+  lappend slow_libs \
+    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+  lappend cell_lefs $lef_dir/asap7sc7p5t_28_[string map {VT ""} $vt]_1x_220121a.lef
+}
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeregfile_128x64}
+set macro_libs {}
+set macro_lefs {}
+foreach master $macro_masters {
+  lappend macro_libs $lib_dir/$master.lib
+  lappend macro_lefs $lef_dir/$master.lef
+}
+
+# Synthesis
+# DFFHQx4 has no scan twin, and scan flops go in by swap after the floorplan.
+set dont_use_synth {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDF*_ASAP7_75t_* DFFLQ*_ASAP7_75t_*}
+
+# Floorplan
+set target_utilization 0.62
+set aspect_ratio 5.0
+set core_margin 2.16
+set channel_width 9.72
+set regfile_gap 2.16
+# Rows stop 5 um from a macro's sides, which clears the 9.72 um channels of rows.
+set macro_halo 2.16
+set macro_halo_x 5.0
+
+# Pins by edge
+set pin_layer_vertical M5
+set pin_layer_horizontal M6
+set pin_edges {
+  tcp       top    {^tcp_(valid|first|last|data|session|bytes|ready)(\[|$)}
+  desc      top    {^desc_}
+  rec       bottom {^rec_}
+  ring_out  right  {^ring_out_}
+  west      left   {^(core_clk|tcp_clk|ring_clk|scan_clk|core_rst_n|tcp_rst_n|ring_rst_n|test_mode|scan_en|scan_in|scan_out|ring_in_)}
+}
+
+# Layers
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Scan
+set scan_chain_count 16
+set scan_strip_height 2.7
+set scan_enable_fanout 24
+set scan_enable_branching 10
+set scan_enable_buffers {BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set scan_output_inverter INVx2_ASAP7_75t_R
+set scan_exclude_rules {
+  {(^|[./])(meta|sync)(\\?\[[0-9]+\\?\])?(\$[_A-Za-z0-9]*)?$} "two-flop synchronizer stage (fse_sync), must stay a plain flop pair"
+  {(reset_sync|rst_sync)[^./]*[./]} "reset synchronizer, asynchronous set and held inactive in shift"
+}
+
+# Placement
+set place_density 0.70
+set global_route_adjustment 0.25
+set dont_use_place {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_*}
