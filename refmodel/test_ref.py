@@ -1,0 +1,70 @@
+# Reference model tests
+
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from fse_ref import (ADDR_SESSION_CLOSE, ADDR_SESSION_OPEN, Engine, Parser, RESEND_REQUEST, frame,
+                     parse_decimal)
+
+
+def feed(data, max_body=4096):
+    parser = Parser()
+    events = []
+    for byte in data:
+        events += parser.feed(byte, max_body)
+    return events
+
+
+def run(engine, session, data):
+    for offset in range(0, len(data), 32):
+        engine.beat(session, data[offset:offset + 32])
+
+
+def test_checksum():
+    # 8=FIX.4.2 gives 542, its SOH 1, 9=5 and SOH 172, 35=0 and SOH 214: 929 mod 256 is 161
+    data = frame(b"35=0\x01", begin_string=b"FIX.4.2")
+    assert data == b"8=FIX.4.2\x019=5\x0135=0\x0110=161\x01"
+    assert feed(data)[0][0] == "valid"
+    assert feed(data.replace(b"10=161", b"10=162"))[0] == ("garbled", "checksum")
+
+
+def test_body_length():
+    # 35=D, 34=12 and 11=AB with their SOHs are 5 + 6 + 6 = 17 bytes
+    body = b"35=D\x0134=12\x0111=AB\x01"
+    data = frame(body)
+    assert b"\x019=17\x01" in data
+    assert feed(data)[-1][0] == "valid"
+    assert feed(frame(body, length_delta=1))[-1][0] == "garbled"
+    assert feed(frame(body, length_delta=-1))[-1][0] == "garbled"
+    assert feed(data, max_body=16)[-1] == ("garbled", "body length above MAX_BODY")
+
+
+def test_gap():
+    engine = Engine()
+    engine.write(ADDR_SESSION_OPEN + 9, 5)
+    run(engine, 9, frame(b"35=D\x0134=7\x0111=X\x01"))
+    assert not engine.records
+    descriptor = engine.descriptors[0]
+    assert (descriptor.kind, descriptor.session, descriptor.begin, descriptor.end) == (RESEND_REQUEST, 9, 5, 0)
+    assert engine.read(ADDR_SESSION_CLOSE + 9) == (0, 0b011)
+    assert engine.read(ADDR_SESSION_OPEN + 9) == (0, 5)
+
+
+def test_gap_fill():
+    engine = Engine()
+    engine.write(ADDR_SESSION_OPEN + 3, 5)
+    run(engine, 3, frame(b"35=4\x0134=5\x01123=Y\x0136=9\x01"))
+    assert engine.read(ADDR_SESSION_OPEN + 3) == (0, 9)
+    run(engine, 3, frame(b"35=D\x0134=9\x0144=-1.234567891\x01"))
+    assert engine.records[0].seq == 9
+    assert engine.records[0].price == -123456789
+    assert engine.read(ADDR_SESSION_CLOSE + 3) == (0, 1)
+
+
+def test_decimal():
+    assert parse_decimal(b"123.45") == 12345000000
+    assert parse_decimal(b"5.") == 500000000
+    assert parse_decimal(b".5") is None
+    assert parse_decimal(b"12345678901") is None
