@@ -17,6 +17,10 @@ module fse_reset (
   output logic core_rst_in_ring
 );
 
+  logic core_rst_cross;
+  logic tcp_rst_cross;
+  logic ring_rst_cross;
+
   // Synchronize each reset pin in its own domain
   fse_reset_sync u_rst_sync_core (
     .clk       (core_clk),
@@ -39,28 +43,50 @@ module fse_reset (
     .rst       (ring_rst)
   );
 
+  // Give the partner domains copies of their own, so that the crossings start at a flop with no other load
+  fse_reset_sync u_rst_sync_core_cross (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .test_mode (test_mode),
+    .rst       (core_rst_cross)
+  );
+
+  fse_reset_sync u_rst_sync_tcp_cross (
+    .clk       (tcp_clk),
+    .rst_n     (tcp_rst_n),
+    .test_mode (test_mode),
+    .rst       (tcp_rst_cross)
+  );
+
+  fse_reset_sync u_rst_sync_ring_cross (
+    .clk       (ring_clk),
+    .rst_n     (ring_rst_n),
+    .test_mode (test_mode),
+    .rst       (ring_rst_cross)
+  );
+
   // Carry each reset into its partner domains
   fse_sync u_sync_tcp_rst_in_core (
     .clk      (core_clk),
-    .data_in  (tcp_rst),
+    .data_in  (tcp_rst_cross),
     .data_out (tcp_rst_in_core)
   );
 
   fse_sync u_sync_core_rst_in_tcp (
     .clk      (tcp_clk),
-    .data_in  (core_rst),
+    .data_in  (core_rst_cross),
     .data_out (core_rst_in_tcp)
   );
 
   fse_sync u_sync_ring_rst_in_core (
     .clk      (core_clk),
-    .data_in  (ring_rst),
+    .data_in  (ring_rst_cross),
     .data_out (ring_rst_in_core)
   );
 
   fse_sync u_sync_core_rst_in_ring (
     .clk      (ring_clk),
-    .data_in  (core_rst),
+    .data_in  (core_rst_cross),
     .data_out (core_rst_in_ring)
   );
 

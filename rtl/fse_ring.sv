@@ -122,14 +122,13 @@ module fse_ring #(
   always_comb begin
     answer_status = STATUS_NO_REG;
     answer_data   = in_data;
-    if (ring_register && !in_op[0]) begin
+    if (core_access && core_down) begin
+      answer_status = STATUS_NOT_READY;
+    end else if (pending) begin
+      answer_status = STATUS_BUSY;
+    end else if (ring_register && !in_op[0]) begin
       answer_status = STATUS_DONE;
       answer_data   = ring_read_data;
-    end else if (core_access && core_down) begin
-      answer_status = STATUS_NOT_READY;
-    end else if (core_access) begin
-      // Reached only while another request is held
-      answer_status = STATUS_BUSY;
     end
   end
 

@@ -81,9 +81,11 @@ module fse_ring_core (
       access_write         <= req_write;
       access_address       <= req_address;
       access_data          <= req_data;
-      access_data_plus_one <= req_data + 32'd1;
     end
   end
+
+  // Add the event after the capture, so that the held frame feeds no adder across the crossing
+  assign access_data_plus_one = access_data + 32'd1;
 
   assign access_session  = |access_address[21:20];
   assign access_register = access_valid & ~access_session;
