@@ -19,7 +19,7 @@ SYNTH_INPUTS = $(RTL_FILES) $(SDC_FILE) tools/synth.tcl flow/settings.tcl
 FLOORPLAN_INPUTS = $(BUILD)/1_synth.v $(SDC_FILE) $(addprefix flow/,settings.tcl load.tcl floorplan.tcl macros.tcl macro_place.py pins.tcl pdn.tcl scan_swap.tcl)
 PLACE_INPUTS = $(BUILD)/2_floorplan.odb $(SDC_FILE) $(addprefix flow/,settings.tcl load.tcl place.tcl scan_stitch.tcl report.tcl)
 
-.PHONY: all synth floorplan place model picture check-floorplan versions clean
+.PHONY: all synth floorplan place model picture check-floorplan versions clean xcheck
 .PHONY: cts route eco gds views signoff bench
 
 all: place
@@ -60,6 +60,18 @@ doc/fse_layout.png: $(BUILD)/3_place.def flow/picture.tcl
 
 model:
 	model/run.sh
+
+# Four-state check that no control output is unknown after reset
+XCHECK_DIR := build/xcheck
+CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
+
+xcheck:
+	@mkdir -p $(XCHECK_DIR)
+	@printf '%s\n' $(CELL_MODELS) $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") models/*.sv tests/xcheck/fse_xcheck_tb.sv > $(XCHECK_DIR)/files.f
+	@echo "xcheck: simulating $$(wc -l < $(XCHECK_DIR)/files.f) files in four states"
+	@$(XCHECK_CMD) $(XCHECK_DIR)/files.f > $(XCHECK_DIR)/xcheck.log 2>&1; status=$$?; \
+	  grep -E "xcheck:|XCHECK" $(XCHECK_DIR)/xcheck.log; \
+	  grep -q "^XCHECK PASS" $(XCHECK_DIR)/xcheck.log && [ $$status -eq 0 ]
 
 versions:
 	@$(TOOL_VERSIONS)
