@@ -90,8 +90,9 @@ module fse
   logic            advance;
   logic            take;
   logic            parse_hold;
-  logic            session_hold;
-  logic            record_hold;
+  logic            session_stall;
+  logic            record_stall;
+  logic            order_coming;
   logic            core_rst_q;
   logic [7:0]      epoch;
   logic            epoch_step;
@@ -101,7 +102,7 @@ module fse
   logic [10:0]     fetch_session;
   logic            slot_valid;
   logic            slot_command;
-  carry_t          slot_carry;
+  payload_t        slot_payload;
   logic [10:0]     slot_session;
   logic            slot_first;
   logic            slot_last;
@@ -115,7 +116,7 @@ module fse
   // Parser output
   logic            done_valid;
   logic            done_command;
-  carry_t          done_carry;
+  payload_t        done_payload;
   logic [10:0]     done_session;
   logic            done_first;
   logic            done_last;
@@ -129,8 +130,7 @@ module fse
   sequence_piece_t side_piece;
   logic            side_pop;
   slot_piece_t     fetched_slot;
-  message_fields_t old_fields;
-  message_fields_t new_fields;
+  fields_t         fields;
   continuation_t   continuation;
   sequence_piece_t merge_sequence;
   slot_piece_t     merge_slot;
@@ -140,7 +140,6 @@ module fse
   logic [63:0]     held_text;
   logic            record_step;
   logic [10:0]     record_session;
-  logic            record_first;
   logic            record_last;
   logic            record_apply;
   logic            record_was_held;
@@ -150,8 +149,6 @@ module fse
   logic            record_start;
   logic            record_start_held;
   logic            record_reset;
-  logic            step_occupied;
-  logic            step_end;
   logic            desc_valid_q;
   logic            rec_valid_q;
 
@@ -247,8 +244,8 @@ module fse
   );
 
   // Move the pipeline unless a stage must wait
-  // An extra parser pass holds only the stages ahead of the parser, so that the parser can drain.
-  assign advance = !session_hold && !record_hold;
+  // Both waits come from registers. An extra parser pass holds only the stages ahead of the parser, so that the parser can drain.
+  assign advance = !session_stall && !record_stall;
   assign take = advance && !parse_hold;
 
   // Count ingress resets seen in the core domain
@@ -267,7 +264,7 @@ module fse
   fse_lookahead u_lookahead (
     .clk           (core_clock),
     .rst           (core_rst),
-    .advance       (take),
+    .take          (take),
     .core_ready    (core_ready),
     .tcp_reset     (tcp_rst_in_core),
     .beat_valid    (beat_valid),
@@ -287,7 +284,7 @@ module fse
     .fetch_session (fetch_session),
     .slot_valid    (slot_valid),
     .slot_command  (slot_command),
-    .slot_carry    (slot_carry),
+    .slot_payload  (slot_payload),
     .slot_session  (slot_session),
     .slot_first    (slot_first),
     .slot_last     (slot_last),
@@ -311,22 +308,19 @@ module fse
     .entry_parse    (entry_parse),
     .entry_convert  (entry_convert),
     .entry_checksum (entry_checksum),
-    .side_push      (take && slot_valid && slot_first && slot_carry.fetched),
     .side_pop       (side_pop),
     .side_piece     (side_piece),
     .done_valid     (done_valid),
     .done_last      (done_last),
     .done_session   (done_session),
-    .done_parse     (done_parse),
-    .done_convert   (done_convert),
-    .done_checksum  (done_checksum),
+    .done_pieces    ({done_parse, done_convert, done_checksum}),
     .merge_sequence (merge_sequence),
     .merge_slot     (merge_slot)
   );
 
   fse_parse #(
     .CONVERTER_LANES (CONVERTER_LANES),
-    .COMMAND_BITS    (CARRY_BITS)
+    .COMMAND_BITS    (PAYLOAD_BITS)
   ) u_parse (
     .clk                (core_clock),
     .rst                (core_rst),
@@ -336,8 +330,8 @@ module fse
     .parse_hold         (parse_hold),
     .in_valid           (slot_valid),
     .in_command         (slot_command),
-    .in_command_write   (slot_carry.write),
-    .in_payload         (slot_carry),
+    .in_command_write   (slot_payload.write),
+    .in_payload         (slot_payload),
     .in_session         (slot_session),
     .in_segment_first   (slot_first),
     .in_segment_last    (slot_last),
@@ -349,7 +343,7 @@ module fse
     .in_checksum_piece  (entry_checksum),
     .out_valid          (done_valid),
     .out_command        (done_command),
-    .out_payload        (done_carry),
+    .out_payload        (done_payload),
     .out_session        (done_session),
     .out_segment_first  (done_first),
     .out_segment_last   (done_last),
@@ -366,9 +360,8 @@ module fse
   fse_capture u_capture (
     .clk          (core_clock),
     .advance      (advance),
-    .fields       (done_fields),
-    .old_fields   (old_fields),
-    .new_fields   (new_fields),
+    .slots        (done_fields),
+    .fields       (fields),
     .continuation (continuation)
   );
 
@@ -377,18 +370,17 @@ module fse
     .rst                (core_rst),
     .advance            (advance),
     .take               (take),
+    .epoch              (epoch),
     .in_valid           (done_valid),
     .in_command         (done_command),
-    .in_carry           (done_carry),
+    .in_payload         (done_payload),
     .in_session         (done_session),
     .in_first           (done_first),
     .in_last            (done_last),
     .in_event           (done_event),
-    .in_message_open    (done_checksum.open),
     .side_piece         (side_piece),
     .side_pop           (side_pop),
-    .old_fields         (old_fields),
-    .new_fields         (new_fields),
+    .fields             (fields),
     .continuation       (continuation),
     .slot_lost          (slot_lost),
     .held_begin         (held_begin),
@@ -396,7 +388,6 @@ module fse
     .held_text          (held_text),
     .record_step        (record_step),
     .record_session     (record_session),
-    .record_first       (record_first),
     .record_last        (record_last),
     .record_apply       (record_apply),
     .record_was_held   (record_was_held),
@@ -412,9 +403,7 @@ module fse
     .desc_valid         (desc_valid_q),
     .desc_ready         (desc_ready),
     .desc_data          (desc_data),
-    .step_occupied      (step_occupied),
-    .step_end           (step_end),
-    .hold               (session_hold),
+    .stall              (session_stall),
     .count_message      (count_event[EVENT_MESSAGES]),
     .count_garbled      (count_event[EVENT_GARBLED]),
     .count_descriptor   (count_event[EVENT_DESCRIPTORS]),
@@ -422,6 +411,18 @@ module fse
     .count_too_low      (count_event[EVENT_SEQ_TOO_LOW]),
     .count_closed_beat  (count_event[EVENT_CLOSED_BEATS])
   );
+
+  // Spot an order type at the parser output, for the wait on the spare slot
+  always_comb begin
+    order_coming = 1'b0;
+    for (int i = 0; i < FIELD_SLOTS; i++) begin
+      if (done_fields[i].valid && (done_fields[i].tag == TAG_MSG_TYPE) && (done_fields[i].text_offset == 4'd0)
+          && ((done_fields[i].text[7:0] == "D") || (done_fields[i].text[7:0] == "F")
+              || (done_fields[i].text[7:0] == "G"))) begin
+        order_coming = 1'b1;
+      end
+    end
+  end
 
   // Take the slot piece of a held message from the fetched admin word
   assign fetched_slot = state_held(side_piece.state) ? slot_piece_t'(side_piece.admin[SLOT_PIECE_BITS-1:0]) : '0;
@@ -435,11 +436,9 @@ module fse
     .in_session         (done_session),
     .in_first           (done_first),
     .fetched_slot       (fetched_slot),
-    .step_valid         (step_occupied),
-    .step_end           (step_end),
+    .order_coming       (order_coming),
     .record_step        (record_step),
     .record_session     (record_session),
-    .record_first       (record_first),
     .record_last        (record_last),
     .record_apply       (record_apply),
     .record_was_held   (record_was_held),
@@ -453,14 +452,13 @@ module fse
     .held_begin         (held_begin),
     .held_end           (held_end),
     .held_text          (held_text),
-    .old_fields         (old_fields),
-    .new_fields         (new_fields),
+    .fields             (fields),
     .continuation       (continuation),
     .merge_slot         (merge_slot),
     .rec_valid          (rec_valid_q),
     .rec_ready          (rec_ready),
     .rec_data           (rec_data),
-    .hold               (record_hold),
+    .stall              (record_stall),
     .count_record       (count_event[EVENT_RECORDS]),
     .count_reassigned   (count_event[EVENT_REASSIGNED])
   );

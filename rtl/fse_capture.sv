@@ -4,155 +4,206 @@ module fse_capture
   import fse_parse_pkg::*;
   import fse_pkg::*;
 (
-  input  logic                              clk,
-  input  logic                              advance,
-  input  field_slot_t [FIELD_SLOTS-1:0]     fields,
-  output message_fields_t                   old_fields,
-  output message_fields_t                   new_fields,
-  output continuation_t                     continuation
+  input  logic                          clk,
+  input  logic                          advance,
+  input  field_slot_t [FIELD_SLOTS-1:0] slots,
+  output fields_t                       fields,
+  output continuation_t                 continuation
 );
 
-  message_fields_t old_next;
-  message_fields_t new_next;
-  continuation_t   continuation_next;
+  typedef logic [FIELD_SLOTS-1:0] slot_mask_t;
 
-  // Keep the bytes below the count, zero the rest
-  function automatic logic [119:0] given_bytes(input logic [119:0] text, input logic [4:0] count);
+  fields_t       fields_next;
+  continuation_t continuation_next;
+
+  slot_mask_t    numeric_start;
+  slot_mask_t    text_start;
+  slot_mask_t    after;
+
+  // Keep only the last slot of a mask
+  function automatic slot_mask_t last_of(input slot_mask_t mask);
+    slot_mask_t last;
+    logic       later;
+    last = '0;
+    later = 1'b0;
+    for (int i = FIELD_SLOTS - 1; i >= 0; i--) begin
+      last[i] = mask[i] && !later;
+      later = later || mask[i];
+    end
+    return last;
+  endfunction
+
+  // Tell which message the last slot of a mask belongs to
+  function automatic part_t part_of(input slot_mask_t last, input slot_mask_t after_start);
+    part_t part;
+    part.new_part = |(last & after_start);
+    part.old_part = |(last & ~after_start);
+    return part;
+  endfunction
+
+  // Zero the text bytes past the given count
+  function automatic logic [119:0] given(input logic [119:0] text, input logic [4:0] count);
     logic [119:0] bytes;
     for (int j = 0; j < TEXT_BYTES; j++) begin
-      bytes[8 * j +: 8] = (j < int'(count)) ? text[8 * j +: 8] : 8'd0;
+      bytes[8 * j +: 8] = (5'(j) < count) ? text[8 * j +: 8] : 8'd0;
     end
     return bytes;
   endfunction
 
-  // Select the last field of each tag for one message
-  function automatic message_fields_t select_fields(input field_slot_t [FIELD_SLOTS-1:0] slots,
-                                                    input logic after_start);
-    message_fields_t selected;
-    logic [119:0]    bytes;
-    logic            numeric;
-    logic            text;
-    selected = '0;
+  // Select the value of the last slot of a mask
+  function automatic logic [63:0] pick_number(input slot_mask_t last, input field_slot_t [FIELD_SLOTS-1:0] from);
+    logic [63:0] value;
+    value = '0;
     for (int i = 0; i < FIELD_SLOTS; i++) begin
-      numeric = slots[i].valid && (slots[i].after_start == after_start) && slots[i].is_final;
-      text = slots[i].valid && (slots[i].after_start == after_start) && (slots[i].text_offset == 4'd0);
-      bytes = given_bytes(slots[i].text, slots[i].text_count);
-      if (numeric) begin
-        case (slots[i].tag)
-          TAG_MSG_SEQ_NUM: begin
-            selected.seq_valid = 1'b1;
-            selected.seq = slots[i].number[31:0];
-          end
-          TAG_NEW_SEQ_NO: begin
-            selected.new_seq_valid = 1'b1;
-            selected.new_seq = slots[i].number[31:0];
-          end
-          TAG_BEGIN_SEQ_NO: begin
-            selected.begin_seq_valid = 1'b1;
-            selected.begin_seq = slots[i].number[31:0];
-          end
-          TAG_END_SEQ_NO: begin
-            selected.end_seq_valid = 1'b1;
-            selected.end_seq = slots[i].number[31:0];
-          end
-          TAG_PRICE: begin
-            selected.price_valid = 1'b1;
-            selected.price = slots[i].number;
-          end
-          TAG_ORDER_QTY: begin
-            selected.quantity_valid = 1'b1;
-            selected.quantity = slots[i].number;
-          end
-          default: begin
-          end
-        endcase
-      end
-      if (text) begin
-        case (slots[i].tag)
-          TAG_MSG_TYPE: begin
-            selected.type_valid = 1'b1;
-            selected.type_final = slots[i].is_final;
-            selected.type_byte = bytes[7:0];
-            selected.type_long = (slots[i].text_count > 5'd1);
-          end
-          TAG_POSS_DUP_FLAG: begin
-            selected.poss_dup_valid = 1'b1;
-            selected.poss_dup = (bytes[7:0] == "Y");
-          end
-          TAG_GAP_FILL_FLAG: begin
-            selected.gap_fill_valid = 1'b1;
-            selected.gap_fill = (bytes[7:0] == "Y");
-          end
-          TAG_RESET_SEQ_NUM_FLAG: begin
-            selected.reset_valid = 1'b1;
-            selected.reset = (bytes[7:0] == "Y");
-          end
-          TAG_SIDE: begin
-            selected.side_valid = 1'b1;
-            selected.side = bytes[7:0];
-          end
-          TAG_ORD_TYPE: begin
-            selected.ord_type_valid = 1'b1;
-            selected.ord_type = bytes[7:0];
-          end
-          TAG_TIME_IN_FORCE: begin
-            selected.time_in_force_valid = 1'b1;
-            selected.time_in_force = bytes[7:0];
-          end
-          TAG_SYMBOL: begin
-            selected.symbol_valid = 1'b1;
-            selected.symbol = bytes[63:0];
-          end
-          TAG_CL_ORD_ID: begin
-            selected.cl_ord_id_valid = 1'b1;
-            selected.cl_ord_id = bytes;
-          end
-          TAG_TEST_REQ_ID: begin
-            selected.test_id_valid = 1'b1;
-            selected.test_id = bytes[63:0];
-          end
-          default: begin
-          end
-        endcase
-      end
+      value = value | ({64{last[i]}} & from[i].number);
     end
-    return selected;
+    return value;
   endfunction
 
-  assign old_next = select_fields(fields, 1'b0);
-  assign new_next = select_fields(fields, 1'b1);
+  function automatic logic [119:0] pick_text(input slot_mask_t last, input field_slot_t [FIELD_SLOTS-1:0] from);
+    logic [119:0] value;
+    value = '0;
+    for (int i = 0; i < FIELD_SLOTS; i++) begin
+      value = value | ({120{last[i]}} & from[i].text);
+    end
+    return value;
+  endfunction
+
+  function automatic logic [4:0] pick_count(input slot_mask_t last, input field_slot_t [FIELD_SLOTS-1:0] from);
+    logic [4:0] value;
+    value = '0;
+    for (int i = 0; i < FIELD_SLOTS; i++) begin
+      value = value | ({5{last[i]}} & from[i].text_count);
+    end
+    return value;
+  endfunction
+
+  // Mark finished numbers and text starts
+  always_comb begin
+    for (int i = 0; i < FIELD_SLOTS; i++) begin
+      numeric_start[i] = slots[i].valid && slots[i].is_final;
+      text_start[i] = slots[i].valid && (slots[i].text_offset == 4'd0);
+      after[i] = slots[i].after_start;
+    end
+  end
+
+  // Select one value per group of tags
+  always_comb begin
+    slot_mask_t  seq_last;
+    slot_mask_t  first_last;
+    slot_mask_t  second_last;
+    slot_mask_t  type_last;
+    slot_mask_t  poss_dup_last;
+    slot_mask_t  gap_fill_last;
+    slot_mask_t  reset_last;
+    slot_mask_t  side_last;
+    slot_mask_t  ord_type_last;
+    slot_mask_t  time_in_force_last;
+    slot_mask_t  symbol_last;
+    slot_mask_t  cl_ord_id_last;
+    slot_mask_t  match [12];
+    logic [119:0] text;
+
+    for (int i = 0; i < FIELD_SLOTS; i++) begin
+      match[0][i] = numeric_start[i] && (slots[i].tag == TAG_MSG_SEQ_NUM);
+      match[1][i] = numeric_start[i] && ((slots[i].tag == TAG_PRICE) || (slots[i].tag == TAG_BEGIN_SEQ_NO)
+                                         || (slots[i].tag == TAG_NEW_SEQ_NO));
+      match[2][i] = numeric_start[i] && ((slots[i].tag == TAG_ORDER_QTY) || (slots[i].tag == TAG_END_SEQ_NO));
+      match[3][i] = text_start[i] && (slots[i].tag == TAG_MSG_TYPE);
+      match[4][i] = text_start[i] && (slots[i].tag == TAG_POSS_DUP_FLAG);
+      match[5][i] = text_start[i] && (slots[i].tag == TAG_GAP_FILL_FLAG);
+      match[6][i] = text_start[i] && (slots[i].tag == TAG_RESET_SEQ_NUM_FLAG);
+      match[7][i] = text_start[i] && (slots[i].tag == TAG_SIDE);
+      match[8][i] = text_start[i] && (slots[i].tag == TAG_ORD_TYPE);
+      match[9][i] = text_start[i] && (slots[i].tag == TAG_TIME_IN_FORCE);
+      match[10][i] = text_start[i] && ((slots[i].tag == TAG_SYMBOL) || (slots[i].tag == TAG_TEST_REQ_ID));
+      match[11][i] = text_start[i] && (slots[i].tag == TAG_CL_ORD_ID);
+    end
+
+    seq_last = last_of(match[0]);
+    first_last = last_of(match[1]);
+    second_last = last_of(match[2]);
+    type_last = last_of(match[3]);
+    poss_dup_last = last_of(match[4]);
+    gap_fill_last = last_of(match[5]);
+    reset_last = last_of(match[6]);
+    side_last = last_of(match[7]);
+    ord_type_last = last_of(match[8]);
+    time_in_force_last = last_of(match[9]);
+    symbol_last = last_of(match[10]);
+    cl_ord_id_last = last_of(match[11]);
+
+    fields_next = '0;
+
+    // Numbers
+    fields_next.seq_part = part_of(seq_last, after);
+    fields_next.seq = pick_number(seq_last, slots)[31:0];
+    fields_next.first_part = part_of(first_last, after);
+    fields_next.first_value = pick_number(first_last, slots);
+    fields_next.first_tag = FIRST_PRICE;
+    for (int i = 0; i < FIELD_SLOTS; i++) begin
+      if (first_last[i] && (slots[i].tag == TAG_BEGIN_SEQ_NO)) begin
+        fields_next.first_tag = FIRST_BEGIN;
+      end
+      if (first_last[i] && (slots[i].tag == TAG_NEW_SEQ_NO)) begin
+        fields_next.first_tag = FIRST_NEW_SEQ;
+      end
+    end
+    fields_next.second_part = part_of(second_last, after);
+    fields_next.second_value = pick_number(second_last, slots);
+
+    // One-byte values
+    fields_next.type_part = part_of(type_last, after);
+    text = given(pick_text(type_last, slots), pick_count(type_last, slots));
+    fields_next.type_byte = text[7:0];
+    fields_next.type_long = pick_count(type_last, slots) > 5'd1;
+    fields_next.poss_dup_part = part_of(poss_dup_last, after);
+    text = given(pick_text(poss_dup_last, slots), pick_count(poss_dup_last, slots));
+    fields_next.poss_dup = text[7:0] == "Y";
+    fields_next.gap_fill_part = part_of(gap_fill_last, after);
+    text = given(pick_text(gap_fill_last, slots), pick_count(gap_fill_last, slots));
+    fields_next.gap_fill = text[7:0] == "Y";
+    fields_next.reset_part = part_of(reset_last, after);
+    text = given(pick_text(reset_last, slots), pick_count(reset_last, slots));
+    fields_next.reset = text[7:0] == "Y";
+    fields_next.side_part = part_of(side_last, after);
+    text = given(pick_text(side_last, slots), pick_count(side_last, slots));
+    fields_next.side = text[7:0];
+    fields_next.ord_type_part = part_of(ord_type_last, after);
+    text = given(pick_text(ord_type_last, slots), pick_count(ord_type_last, slots));
+    fields_next.ord_type = text[7:0];
+    fields_next.time_in_force_part = part_of(time_in_force_last, after);
+    text = given(pick_text(time_in_force_last, slots), pick_count(time_in_force_last, slots));
+    fields_next.time_in_force = text[7:0];
+
+    // Longer text
+    fields_next.symbol_part = part_of(symbol_last, after);
+    text = given(pick_text(symbol_last, slots), pick_count(symbol_last, slots));
+    fields_next.symbol = text[63:0];
+    fields_next.cl_ord_id_part = part_of(cl_ord_id_last, after);
+    fields_next.cl_ord_id = given(pick_text(cl_ord_id_last, slots), pick_count(cl_ord_id_last, slots));
+  end
 
   // Place the bytes of a text field cut by the beat start
   // Only the first field of a beat can continue a value, so one shifter serves every tag.
   always_comb begin
-    field_slot_t  first;
     logic [119:0] bytes;
-    int           offset;
+    logic [3:0]   offset;
     continuation_next = '0;
-    first = '0;
-    for (int i = FIELD_SLOTS - 1; i >= 0; i--) begin
-      if (fields[i].valid && !fields[i].after_start && (fields[i].text_offset != 4'd0)) begin
-        first = fields[i];
-      end
-    end
-    bytes = given_bytes(first.text, first.text_count);
-    offset = int'(first.text_offset);
-    continuation_next.valid = first.valid;
-    continuation_next.is_final = first.is_final;
-    continuation_next.tag = first.tag;
+    bytes = given(slots[0].text, slots[0].text_count);
+    offset = slots[0].text_offset;
+    continuation_next.valid = slots[0].valid && !slots[0].after_start && (offset != 4'd0);
+    continuation_next.tag = slots[0].tag;
     for (int j = 0; j < TEXT_BYTES; j++) begin
-      if ((j >= offset) && (j < offset + int'(first.text_count))) begin
-        continuation_next.mask[j] = 1'b1;
-        continuation_next.bytes[8 * j +: 8] = bytes[8 * (j - offset) +: 8];
-      end
+      continuation_next.mask[j] = (5'(j) >= {1'b0, offset}) && (5'(j) < 5'(offset) + slots[0].text_count);
     end
+    continuation_next.bytes = bytes << (8 * offset);
   end
 
   // Register toward the sequence check
   always_ff @(posedge clk) begin
     if (advance) begin
-      old_fields <= old_next;
-      new_fields <= new_next;
+      fields <= fields_next;
       continuation <= continuation_next;
     end
   end

@@ -5,7 +5,7 @@ module fse_lookahead
 (
   input  logic         clk,
   input  logic         rst,
-  input  logic         advance,
+  input  logic         take,
   input  logic         core_ready,
   input  logic         tcp_reset,
 
@@ -33,7 +33,7 @@ module fse_lookahead
   // Slot toward the parser
   output logic         slot_valid,
   output logic         slot_command,
-  output carry_t       slot_carry,
+  output payload_t     slot_payload,
   output logic [10:0]  slot_session,
   output logic         slot_first,
   output logic         slot_last,
@@ -48,12 +48,13 @@ module fse_lookahead
 );
 
   localparam int WAIT_STAGES = 4;
-  localparam logic [3:0] DRAIN_ADVANCES = 4'd11;
+  localparam logic [3:0] DRAIN_ADVANCES = 4'd12;
 
+  // A command rides in the low data bits, with no bytes
   typedef struct packed {
-    logic         valid;
     logic         command;
-    carry_t       carry;
+    logic         fetched;
+    logic         closing;
     logic [10:0]  session;
     logic         first;
     logic         last;
@@ -67,6 +68,7 @@ module fse_lookahead
   logic        segment_open;
   logic [10:0] segment_session;
   logic        last_valid;
+  logic        last_beat;
   logic [10:0] last_session;
   logic [1:0]  since_last;
   logic        beat_seen;
@@ -76,7 +78,6 @@ module fse_lookahead
   logic [3:0]  drain;
 
   logic        close_segment;
-  logic        candidate_command;
   logic        candidate_beat;
   logic [10:0] candidate_session;
   logic        spacing_ok;
@@ -85,7 +86,10 @@ module fse_lookahead
   logic        issue_beat;
   logic        issue_first;
   logic        recent_same;
+  logic        continue_same;
+  logic        entering_valid;
   wait_slot_t  entering;
+  logic [WAIT_STAGES-1:0] stage_valid;
   wait_slot_t  stage [WAIT_STAGES];
 
   // Register the reset and the clear-done flag
@@ -104,20 +108,20 @@ module fse_lookahead
                            || (beat_valid && (beat_first || (beat_session != segment_session))));
 
   // Choose a command first, then the FIFO head
-  assign candidate_command = cmd_valid;
   assign candidate_beat = beat_valid && !cmd_valid && !epoch_pending;
   assign candidate_session = cmd_valid ? cmd_addr[10:0] : beat_session;
 
   // Put two bubbles between slots of different sessions
   assign spacing_ok = !last_valid || (candidate_session == last_session) || (since_last == 2'd2);
 
-  assign issue = advance && ready_q && !close_segment && spacing_ok && (candidate_command || candidate_beat);
-  assign issue_command = issue && candidate_command;
+  assign issue = take && ready_q && !close_segment && spacing_ok && (cmd_valid || candidate_beat);
+  assign issue_command = issue && cmd_valid;
   assign issue_beat = issue && candidate_beat;
-  assign issue_first = issue_command || (issue_beat && !segment_open);
-
-  // Skip the fetch when the same session left the pipeline one or two slots ago, because every stage then takes its own newest piece
+  // Join a segment to a beat of the same session one or two slots ahead, because every stage still holds its pieces
+  // A command of the same session one or two slots ahead needs no fetch either, for the same reason.
   assign recent_same = last_valid && (candidate_session == last_session) && (since_last != 2'd2);
+  assign continue_same = recent_same && last_beat;
+  assign issue_first = issue_command || (issue_beat && !segment_open && !continue_same);
 
   assign beat_take = issue_beat;
   assign cmd_take = issue_command;
@@ -126,27 +130,31 @@ module fse_lookahead
 
   // Build the entering slot
   always_comb begin
+    entering_valid = 1'b0;
     entering = '0;
-    entering.carry.write = cmd_write;
-    entering.carry.address = cmd_addr;
-    entering.carry.data = cmd_data;
     entering.data = beat_data;
     entering.bytes = beat_bytes;
     entering.soh_mask = beat_soh_mask;
-    if (advance && ready_q && close_segment) begin
-      entering.valid = 1'b1;
+    entering.session = candidate_session;
+    if (ready_q && close_segment) begin
+      entering_valid = 1'b1;
       entering.session = segment_session;
       entering.last = 1'b1;
-      entering.carry.closing = 1'b1;
+      entering.closing = 1'b1;
       entering.bytes = 6'd0;
       entering.soh_mask = 32'd0;
     end else if (issue) begin
-      entering.valid = 1'b1;
+      entering_valid = 1'b1;
       entering.command = issue_command;
-      entering.session = candidate_session;
       entering.first = issue_first;
       entering.last = issue_command || beat_last;
-      entering.carry.fetched = fetch_valid;
+      entering.fetched = fetch_valid;
+    end
+    if (cmd_valid) begin
+      entering.data[31:0] = cmd_data;
+      entering.data[32] = cmd_write;
+      entering.data[33] = (cmd_addr[23:20] == 4'h1);
+      entering.bytes = 6'd0;
     end
   end
 
@@ -156,13 +164,15 @@ module fse_lookahead
       segment_open <= 1'b0;
       segment_session <= '0;
       last_valid <= 1'b0;
+      last_beat <= 1'b0;
       last_session <= '0;
       since_last <= 2'd0;
-    end else if (advance) begin
-      if (entering.valid) begin
+    end else if (take) begin
+      if (entering_valid) begin
         segment_open <= issue_beat && !beat_last;
         segment_session <= entering.session;
         last_valid <= 1'b1;
+        last_beat <= !entering.command;
         last_session <= entering.session;
         since_last <= 2'd0;
       end else if (since_last != 2'd2) begin
@@ -171,7 +181,7 @@ module fse_lookahead
     end
   end
 
-  // Hold new beats after an ingress reset until the closing slot has left the parser
+  // Hold new beats after an ingress reset until the closing slot has passed the sequence check
   always_ff @(posedge clk) begin
     if (rst_q) begin
       tcp_reset_q <= 1'b0;
@@ -182,7 +192,7 @@ module fse_lookahead
       if (tcp_reset && !tcp_reset_q) begin
         epoch_pending <= 1'b1;
         drain <= DRAIN_ADVANCES;
-      end else if (epoch_pending && advance) begin
+      end else if (epoch_pending && take) begin
         if (close_segment) begin
           drain <= DRAIN_ADVANCES;
         end else if (drain != 4'd0) begin
@@ -194,54 +204,43 @@ module fse_lookahead
     end
   end
 
-  assign epoch_step = epoch_pending && advance && !close_segment && (drain == 4'd0);
+  assign epoch_step = epoch_pending && take && !close_segment && (drain == 4'd0);
 
   // Wait stage for the fetch latency
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      for (int i = 0; i < WAIT_STAGES; i++) begin
-        stage[i].valid <= 1'b0;
-      end
-    end else if (advance) begin
-      stage[0].valid <= entering.valid;
-      for (int i = 1; i < WAIT_STAGES; i++) begin
-        stage[i].valid <= stage[i - 1].valid;
-      end
+      stage_valid <= '0;
+    end else if (take) begin
+      stage_valid <= {stage_valid[WAIT_STAGES-2:0], entering_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      stage[0].command <= entering.command;
-      stage[0].carry <= entering.carry;
-      stage[0].session <= entering.session;
-      stage[0].first <= entering.first;
-      stage[0].last <= entering.last;
-      stage[0].data <= entering.data;
-      stage[0].bytes <= entering.bytes;
-      stage[0].soh_mask <= entering.soh_mask;
+    if (take) begin
+      stage[0] <= entering;
       for (int i = 1; i < WAIT_STAGES; i++) begin
-        stage[i].command <= stage[i - 1].command;
-        stage[i].carry <= stage[i - 1].carry;
-        stage[i].session <= stage[i - 1].session;
-        stage[i].first <= stage[i - 1].first;
-        stage[i].last <= stage[i - 1].last;
-        stage[i].data <= stage[i - 1].data;
-        stage[i].bytes <= stage[i - 1].bytes;
-        stage[i].soh_mask <= stage[i - 1].soh_mask;
+        stage[i] <= stage[i - 1];
       end
     end
   end
 
-  assign slot_valid = stage[WAIT_STAGES - 1].valid;
+  assign slot_valid = stage_valid[WAIT_STAGES - 1];
   assign slot_command = stage[WAIT_STAGES - 1].command;
-  assign slot_carry = stage[WAIT_STAGES - 1].carry;
   assign slot_session = stage[WAIT_STAGES - 1].session;
   assign slot_first = stage[WAIT_STAGES - 1].first;
   assign slot_last = stage[WAIT_STAGES - 1].last;
   assign slot_data = stage[WAIT_STAGES - 1].data;
   assign slot_bytes = stage[WAIT_STAGES - 1].bytes;
   assign slot_soh_mask = stage[WAIT_STAGES - 1].soh_mask;
+
+  always_comb begin
+    slot_payload = '0;
+    slot_payload.fetched = stage[WAIT_STAGES - 1].fetched;
+    slot_payload.closing = stage[WAIT_STAGES - 1].closing;
+    slot_payload.write = stage[WAIT_STAGES - 1].data[32];
+    slot_payload.open_page = stage[WAIT_STAGES - 1].data[33];
+    slot_payload.data = stage[WAIT_STAGES - 1].data[31:0];
+  end
 
   // Count beats, waiting cycles and session switches
   always_ff @(posedge clk) begin

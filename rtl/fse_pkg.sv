@@ -8,8 +8,8 @@ package fse_pkg;
   localparam int SLOTS = 512;
   localparam int BYPASS_ENTRIES = 6;
   localparam int BYPASS_ADVANCES = 15;
-  localparam int DESCRIPTOR_DEPTH = 16;
-  localparam int RECORD_DEPTH = 4;
+  localparam int DESCRIPTOR_DEPTH = 4;
+  localparam int SIDE_DEPTH = 4;
 
   // Session state, which also names the message in progress
   typedef enum logic [2:0] {
@@ -31,6 +31,8 @@ package fse_pkg;
   typedef struct packed {
     logic [31:0]    gap_end;
     logic [31:0]    expected;
+    logic [7:0]     epoch;
+    logic           in_message;
     session_state_e state;
     logic [31:0]    seq;
     logic           poss_dup;
@@ -56,26 +58,30 @@ package fse_pkg;
   localparam int CONTEXT_BITS = $bits(context_t);
   localparam int PEND_BITS = 64;
   localparam int ENTRY_BITS = 256;
-  localparam int SPARE_BITS = ENTRY_BITS + PEND_BITS - CONTEXT_BITS;
+
+  // Parser pieces written back with the entry
+  typedef struct packed {
+    parse_piece_t    parse;
+    convert_piece_t  convert;
+    checksum_piece_t checksum;
+  } parser_pieces_t;
 
   // States whose message keeps a held-record slot
   function automatic logic state_held(input session_state_e state);
     return (state == STATE_ORDER) || (state == STATE_TEST) || (state == STATE_RESEND);
   endfunction
 
-  // Slot tag carried unchanged through the parser
+  // Slot payload carried unchanged through the parser
+  // A command uses write, open_page and data; a beat uses fetched and closing.
   typedef struct packed {
     logic        fetched;
     logic        closing;
     logic        write;
-    logic [23:0] address;
+    logic        open_page;
     logic [31:0] data;
-  } carry_t;
+  } payload_t;
 
-  localparam int CARRY_BITS = $bits(carry_t);
-
-  // Session command page of SESSION_OPEN and SESSION_EXPECTED
-  localparam logic [3:0] COMMAND_OPEN_PAGE = 4'h1;
+  localparam int PAYLOAD_BITS = $bits(payload_t);
 
   // Descriptor kinds
   localparam logic [3:0] DESC_RESEND_REQUEST = 4'd1;
@@ -91,6 +97,14 @@ package fse_pkg;
     logic [10:0] session;
     logic [3:0]  kind;
   } descriptor_t;
+
+  // Queued descriptor: the text of a HEARTBEAT and the end of the others share a word
+  typedef struct packed {
+    logic [63:0] tail;
+    logic [31:0] first;
+    logic [10:0] session;
+    logic [2:0]  kind;
+  } queued_descriptor_t;
 
   // Order record
   typedef struct packed {
@@ -121,48 +135,50 @@ package fse_pkg;
   localparam int EVENT_WAIT_CYCLES = 10;
   localparam int EVENT_SWITCHES = 11;
 
-  // Captured fields of one message in one slot, registered after the parser
+  // Where a captured field belongs: the message open at the beat start, or the one that starts in it
   typedef struct packed {
-    logic         seq_valid;
+    logic old_part;
+    logic new_part;
+  } part_t;
+
+  // Fields of one parser slot, one value per group of tags
+  // Tags of a group share a value: Price, BeginSeqNo and NewSeqNo; OrderQty and EndSeqNo; Symbol and TestReqID.
+  typedef struct packed {
+    part_t        seq_part;
     logic [31:0]  seq;
-    logic         new_seq_valid;
-    logic [31:0]  new_seq;
-    logic         begin_seq_valid;
-    logic [31:0]  begin_seq;
-    logic         end_seq_valid;
-    logic [31:0]  end_seq;
-    logic         price_valid;
-    logic [63:0]  price;
-    logic         quantity_valid;
-    logic [63:0]  quantity;
-    logic         type_valid;
-    logic         type_final;
+    part_t        first_part;
+    logic [1:0]   first_tag;
+    logic [63:0]  first_value;
+    part_t        second_part;
+    logic [63:0]  second_value;
+    part_t        type_part;
     logic [7:0]   type_byte;
     logic         type_long;
-    logic         poss_dup_valid;
+    part_t        poss_dup_part;
     logic         poss_dup;
-    logic         gap_fill_valid;
+    part_t        gap_fill_part;
     logic         gap_fill;
-    logic         reset_valid;
+    part_t        reset_part;
     logic         reset;
-    logic         side_valid;
+    part_t        side_part;
     logic [7:0]   side;
-    logic         ord_type_valid;
+    part_t        ord_type_part;
     logic [7:0]   ord_type;
-    logic         time_in_force_valid;
+    part_t        time_in_force_part;
     logic [7:0]   time_in_force;
-    logic         symbol_valid;
+    part_t        symbol_part;
     logic [63:0]  symbol;
-    logic         cl_ord_id_valid;
+    part_t        cl_ord_id_part;
     logic [119:0] cl_ord_id;
-    logic         test_id_valid;
-    logic [63:0]  test_id;
-  } message_fields_t;
+  } fields_t;
+
+  localparam logic [1:0] FIRST_PRICE = 2'd0;
+  localparam logic [1:0] FIRST_BEGIN = 2'd1;
+  localparam logic [1:0] FIRST_NEW_SEQ = 2'd2;
 
   // Continuation of a text field cut by the beat start
   typedef struct packed {
     logic         valid;
-    logic         is_final;
     field_tag_e   tag;
     logic [14:0]  mask;
     logic [119:0] bytes;

@@ -15,12 +15,12 @@ module fse_record
   input  logic              in_first,
   input  slot_piece_t       fetched_slot,
 
+  // Orders coming to the sequence check
+  input  logic              order_coming,
+
   // Sequence check
-  input  logic              step_valid,
-  input  logic              step_end,
   input  logic              record_step,
   input  logic [10:0]       record_session,
-  input  logic              record_first,
   input  logic              record_last,
   input  logic              record_apply,
   input  logic              record_was_held,
@@ -36,8 +36,7 @@ module fse_record
   output logic [63:0]       held_text,
 
   // Captured fields
-  input  message_fields_t   old_fields,
-  input  message_fields_t   new_fields,
+  input  fields_t           fields,
   input  continuation_t     continuation,
 
   output slot_piece_t       merge_slot,
@@ -47,34 +46,30 @@ module fse_record
   input  logic              rec_ready,
   output logic [383:0]      rec_data,
 
-  output logic              hold,
+  output logic              stall,
   output logic              count_record,
   output logic              count_reassigned
 );
 
   typedef struct packed {
-    logic        valid;
     logic [10:0] session;
     logic [3:0]  age;
     slot_piece_t piece;
   } bypass_t;
 
-  typedef struct packed {
-    logic        held;
-    logic [8:0]  slot;
-    record_t     record;
-  } queued_t;
-
   logic            rst_q;
 
   // Reload and stage registers
+  logic [BYPASS_ENTRIES-1:0] table_valid;
   bypass_t         table_entry [BYPASS_ENTRIES];
   slot_piece_t     table_piece;
   logic [2:0]      table_slot;
   logic            table_slot_found;
   logic            reload;
   logic            step_reload;
+  logic            step_resume;
   slot_piece_t     step_base;
+  logic            read_row;
 
   logic            current_valid;
   logic [10:0]     current_session;
@@ -95,22 +90,21 @@ module fse_record
   logic            store_read;
   logic [8:0]      store_read_slot;
   logic            store_write;
-  logic [8:0]      store_write_slot;
-  record_t         store_write_record;
   logic            row_enable [2];
   logic            row_write [2];
   logic [7:0]      row_address [2];
   logic [383:0]    row_data [2];
-  logic            read_row;
 
   // Slots
   logic [SLOTS-1:0] busy;
   logic [9:0]      free_count;
+  logic [9:0]      free_count_next;
   logic [4:0]      scan_group;
   logic [15:0]     group_busy;
   logic            group_found;
   logic [3:0]      group_index;
   logic            spare_valid;
+  logic            spare_valid_next;
   logic [8:0]      spare_slot;
   logic            spare_fill;
   logic            spare_take;
@@ -120,20 +114,14 @@ module fse_record
   logic            take_reassign;
   logic [8:0]      taken_slot;
   logic            free_old;
-  logic [8:0]      free_old_slot;
-  logic            free_port;
-  logic [8:0]      free_port_slot;
-  logic            records_waiting;
+  logic            step_order;
 
-  // Output queue
-  queued_t         queue [RECORD_DEPTH];
-  logic [1:0]      queue_write;
-  logic [1:0]      queue_read;
-  logic [2:0]      queue_count;
+  // Output buffer
   logic            push;
-  logic            pop;
-  logic            port_held;
-  logic [8:0]      port_slot;
+  logic            port_free;
+  logic            buffer_valid;
+  logic            buffer_valid_next;
+  record_t         buffer;
 
   // Register the reset once
   always_ff @(posedge clk) begin
@@ -144,7 +132,7 @@ module fse_record
   always_comb begin
     table_piece = fetched_slot;
     for (int i = 0; i < BYPASS_ENTRIES; i++) begin
-      if (table_entry[i].valid && (table_entry[i].session == in_session)) begin
+      if (table_valid[i] && (table_entry[i].session == in_session)) begin
         table_piece = table_entry[i].piece;
       end
     end
@@ -158,8 +146,13 @@ module fse_record
   always_ff @(posedge clk) begin
     if (rst_q) begin
       step_reload <= 1'b0;
+      step_order <= 1'b0;
+      step_resume <= 1'b0;
     end else if (advance) begin
       step_reload <= reload;
+      step_order <= order_coming;
+      step_resume <= !in_first || (record_step ? (record_session == in_session)
+                                               : (current_valid && (current_session == in_session)));
     end
   end
 
@@ -171,13 +164,18 @@ module fse_record
   end
 
   // Resume the working record or start from the fetched piece
-  assign resume = !record_first || (current_valid && (current_session == record_session));
+  assign resume = step_resume;
   assign reloaded = record_t'(row_data[read_row]);
   assign owner_lost = step_reload && (reloaded.session != record_session);
 
   always_comb begin
     slot_in = resume ? current_slot : step_base;
-    record_in = resume ? current_record : reloaded;
+    record_in = '0;
+    if (resume) begin
+      record_in = current_record;
+    end else if (step_reload) begin
+      record_in = reloaded;
+    end
     if (owner_lost) begin
       slot_in.held = 1'b0;
     end
@@ -189,35 +187,29 @@ module fse_record
   always_comb begin
     record_old = record_in;
     record_old.session = record_session;
-    if (old_fields.type_valid) begin
-      record_old.kind = {2'd0, order_kind(old_fields.type_byte)};
+    if (fields.type_part.old_part) begin
+      record_old.kind = {2'd0, order_kind(fields.type_byte)};
     end
-    if (old_fields.seq_valid) begin
-      record_old.seq = old_fields.seq;
+    if (fields.seq_part.old_part) begin
+      record_old.seq = fields.seq;
     end
-    if (old_fields.poss_dup_valid) begin
-      record_old.poss_dup = old_fields.poss_dup;
+    if (fields.poss_dup_part.old_part) begin
+      record_old.poss_dup = fields.poss_dup;
     end
-    if (old_fields.side_valid) begin
-      record_old.side = old_fields.side;
+    if (fields.side_part.old_part) begin
+      record_old.side = fields.side;
     end
-    if (old_fields.ord_type_valid) begin
-      record_old.ord_type = old_fields.ord_type;
+    if (fields.ord_type_part.old_part) begin
+      record_old.ord_type = fields.ord_type;
     end
-    if (old_fields.time_in_force_valid) begin
-      record_old.time_in_force = old_fields.time_in_force;
+    if (fields.time_in_force_part.old_part) begin
+      record_old.time_in_force = fields.time_in_force;
     end
-    if (old_fields.price_valid) begin
-      record_old.price = old_fields.price;
+    if (fields.first_part.old_part && (fields.first_tag != FIRST_NEW_SEQ)) begin
+      record_old.price = fields.first_value;
     end
-    if (old_fields.begin_seq_valid) begin
-      record_old.price = {32'd0, old_fields.begin_seq};
-    end
-    if (old_fields.quantity_valid) begin
-      record_old.quantity = old_fields.quantity;
-    end
-    if (old_fields.end_seq_valid) begin
-      record_old.quantity = {32'd0, old_fields.end_seq};
+    if (fields.second_part.old_part) begin
+      record_old.quantity = fields.second_value;
     end
     if (continuation.valid && ((continuation.tag == TAG_SYMBOL) || (continuation.tag == TAG_TEST_REQ_ID))) begin
       for (int j = 0; j < 8; j++) begin
@@ -226,11 +218,8 @@ module fse_record
         end
       end
     end
-    if (old_fields.symbol_valid) begin
-      record_old.symbol = old_fields.symbol;
-    end
-    if (old_fields.test_id_valid) begin
-      record_old.symbol = old_fields.test_id;
+    if (fields.symbol_part.old_part) begin
+      record_old.symbol = fields.symbol;
     end
     if (continuation.valid && (continuation.tag == TAG_CL_ORD_ID)) begin
       for (int j = 0; j < TEXT_BYTES; j++) begin
@@ -239,8 +228,8 @@ module fse_record
         end
       end
     end
-    if (old_fields.cl_ord_id_valid) begin
-      record_old.cl_ord_id = old_fields.cl_ord_id;
+    if (fields.cl_ord_id_part.old_part) begin
+      record_old.cl_ord_id = fields.cl_ord_id;
     end
   end
 
@@ -248,16 +237,32 @@ module fse_record
   always_comb begin
     record_new = '0;
     record_new.session = record_session;
-    record_new.kind = {2'd0, order_kind(new_fields.type_byte)};
-    record_new.seq = new_fields.seq;
-    record_new.poss_dup = new_fields.poss_dup_valid && new_fields.poss_dup;
-    record_new.side = new_fields.side;
-    record_new.ord_type = new_fields.ord_type;
-    record_new.time_in_force = new_fields.time_in_force;
-    record_new.price = new_fields.begin_seq_valid ? {32'd0, new_fields.begin_seq} : new_fields.price;
-    record_new.quantity = new_fields.end_seq_valid ? {32'd0, new_fields.end_seq} : new_fields.quantity;
-    record_new.symbol = new_fields.test_id_valid ? new_fields.test_id : new_fields.symbol;
-    record_new.cl_ord_id = new_fields.cl_ord_id;
+    record_new.kind = {2'd0, order_kind(fields.type_byte)};
+    if (fields.seq_part.new_part) begin
+      record_new.seq = fields.seq;
+    end
+    record_new.poss_dup = fields.poss_dup_part.new_part && fields.poss_dup;
+    if (fields.side_part.new_part) begin
+      record_new.side = fields.side;
+    end
+    if (fields.ord_type_part.new_part) begin
+      record_new.ord_type = fields.ord_type;
+    end
+    if (fields.time_in_force_part.new_part) begin
+      record_new.time_in_force = fields.time_in_force;
+    end
+    if (fields.first_part.new_part && (fields.first_tag != FIRST_NEW_SEQ)) begin
+      record_new.price = fields.first_value;
+    end
+    if (fields.second_part.new_part) begin
+      record_new.quantity = fields.second_value;
+    end
+    if (fields.symbol_part.new_part) begin
+      record_new.symbol = fields.symbol;
+    end
+    if (fields.cl_ord_id_part.new_part) begin
+      record_new.cl_ord_id = fields.cl_ord_id;
+    end
   end
 
   assign record_out = record_start ? record_new : (record_apply ? record_old : record_in);
@@ -269,7 +274,7 @@ module fse_record
 
   // Allocate a slot: one freed in this slot, the spare, or the next in rotation
   assign need_slot = record_allocate || record_start_held;
-  assign take_reuse = need_slot && record_discard && slot_in.held;
+  assign take_reuse = need_slot && (record_discard || record_release) && slot_in.held;
   assign spare_take = record_step && need_slot && !take_reuse && spare_valid;
   assign take_reassign = record_step && need_slot && !take_reuse && !spare_valid;
   assign taken_slot = take_reuse ? slot_in.slot : (spare_valid ? spare_slot : reassign_next);
@@ -277,10 +282,9 @@ module fse_record
   always_comb begin
     slot_out = slot_in;
     free_old = 1'b0;
-    free_old_slot = slot_in.slot;
     if (record_reset || record_discard || record_release) begin
       slot_out.held = 1'b0;
-      free_old = (record_reset || record_discard) && slot_in.held && !take_reuse;
+      free_old = record_step && slot_in.held && !take_reuse;
     end
     if (need_slot) begin
       slot_out.held = 1'b1;
@@ -306,21 +310,15 @@ module fse_record
     end
   end
 
-  assign merge_slot = current_slot;
+  assign merge_slot = slot_out;
 
   // Spill the record at a segment end, and claim a reassigned slot at once
+  // The write takes the working record in the next cycle, which still holds it even if the pipeline moves on.
   always_ff @(posedge clk) begin
     if (rst_q) begin
       store_write <= 1'b0;
     end else begin
       store_write <= record_step && slot_out.held && (record_last || take_reassign);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (record_step) begin
-      store_write_slot <= slot_out.slot;
-      store_write_record <= record_out;
     end
   end
 
@@ -330,10 +328,10 @@ module fse_record
       row_enable[r] = 1'b0;
       row_write[r] = 1'b0;
       row_address[r] = store_read_slot[7:0];
-      if (store_write && (store_write_slot[8] == 1'(r))) begin
+      if (store_write && (current_slot.slot[8] == 1'(r))) begin
         row_enable[r] = 1'b1;
         row_write[r] = 1'b1;
-        row_address[r] = store_write_slot[7:0];
+        row_address[r] = current_slot.slot[7:0];
       end else if (store_read && (store_read_slot[8] == 1'(r))) begin
         row_enable[r] = 1'b1;
       end
@@ -345,7 +343,7 @@ module fse_record
     .enable     (row_enable[0]),
     .write      (row_write[0]),
     .address    (row_address[0]),
-    .write_data (store_write_record[127:0]),
+    .write_data (current_record[127:0]),
     .read_data  (row_data[0][127:0])
   );
 
@@ -354,7 +352,7 @@ module fse_record
     .enable     (row_enable[0]),
     .write      (row_write[0]),
     .address    (row_address[0]),
-    .write_data (store_write_record[255:128]),
+    .write_data (current_record[255:128]),
     .read_data  (row_data[0][255:128])
   );
 
@@ -363,7 +361,7 @@ module fse_record
     .enable     (row_enable[0]),
     .write      (row_write[0]),
     .address    (row_address[0]),
-    .write_data (store_write_record[383:256]),
+    .write_data (current_record[383:256]),
     .read_data  (row_data[0][383:256])
   );
 
@@ -372,7 +370,7 @@ module fse_record
     .enable     (row_enable[1]),
     .write      (row_write[1]),
     .address    (row_address[1]),
-    .write_data (store_write_record[127:0]),
+    .write_data (current_record[127:0]),
     .read_data  (row_data[1][127:0])
   );
 
@@ -381,7 +379,7 @@ module fse_record
     .enable     (row_enable[1]),
     .write      (row_write[1]),
     .address    (row_address[1]),
-    .write_data (store_write_record[255:128]),
+    .write_data (current_record[255:128]),
     .read_data  (row_data[1][255:128])
   );
 
@@ -390,14 +388,14 @@ module fse_record
     .enable     (row_enable[1]),
     .write      (row_write[1]),
     .address    (row_address[1]),
-    .write_data (store_write_record[383:256]),
+    .write_data (current_record[383:256]),
     .read_data  (row_data[1][383:256])
   );
 
   // Check that a reload and a spill never meet in one row
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      assert (!(store_write && store_read && (store_write_slot[8] == store_read_slot[8])));
+      assert (!(store_write && store_read && (current_slot.slot[8] == store_read_slot[8])));
     end
   end
 
@@ -406,13 +404,13 @@ module fse_record
     table_slot = '0;
     table_slot_found = 1'b0;
     for (int i = BYPASS_ENTRIES - 1; i >= 0; i--) begin
-      if (!table_entry[i].valid || (take && (table_entry[i].age == 4'(BYPASS_ADVANCES - 1)))) begin
+      if (!table_valid[i] || (take && (table_entry[i].age == 4'(BYPASS_ADVANCES - 1)))) begin
         table_slot = 3'(i);
         table_slot_found = 1'b1;
       end
     end
     for (int i = 0; i < BYPASS_ENTRIES; i++) begin
-      if (table_entry[i].valid && (table_entry[i].session == record_session)) begin
+      if (table_valid[i] && (table_entry[i].session == record_session)) begin
         table_slot = 3'(i);
         table_slot_found = 1'b1;
       end
@@ -421,20 +419,27 @@ module fse_record
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      for (int i = 0; i < BYPASS_ENTRIES; i++) begin
-        table_entry[i].valid <= 1'b0;
-      end
+      table_valid <= '0;
     end else if (advance) begin
       for (int i = 0; i < BYPASS_ENTRIES; i++) begin
-        if (table_entry[i].valid && take) begin
-          table_entry[i].age <= table_entry[i].age + 4'd1;
-          if (table_entry[i].age == 4'(BYPASS_ADVANCES - 1)) begin
-            table_entry[i].valid <= 1'b0;
-          end
+        if (table_valid[i] && take && (table_entry[i].age == 4'(BYPASS_ADVANCES - 1))) begin
+          table_valid[i] <= 1'b0;
         end
       end
       if (record_step && record_last) begin
-        table_entry[table_slot].valid <= 1'b1;
+        table_valid[table_slot] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      for (int i = 0; i < BYPASS_ENTRIES; i++) begin
+        if (table_valid[i] && take) begin
+          table_entry[i].age <= table_entry[i].age + 4'd1;
+        end
+      end
+      if (record_step && record_last) begin
         table_entry[table_slot].session <= record_session;
         table_entry[table_slot].age <= '0;
         table_entry[table_slot].piece <= slot_out;
@@ -463,8 +468,8 @@ module fse_record
   end
 
   assign spare_fill = (!spare_valid || spare_take) && group_found;
-  assign free_port = rec_valid && rec_ready && port_held;
-  assign free_port_slot = port_slot;
+  assign spare_valid_next = spare_fill || (spare_valid && !spare_take);
+  assign free_count_next = free_count + 10'(free_old) - 10'(spare_fill);
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -476,54 +481,50 @@ module fse_record
     end else begin
       if (spare_fill) begin
         busy[{scan_group, group_index}] <= 1'b1;
-        spare_slot <= {scan_group, group_index};
-        spare_valid <= 1'b1;
-      end else if (spare_take) begin
-        spare_valid <= 1'b0;
       end
+      spare_valid <= spare_valid_next;
       if (!group_found) begin
         scan_group <= scan_group + 5'd1;
       end
       if (free_old) begin
-        busy[free_old_slot] <= 1'b0;
+        busy[slot_in.slot] <= 1'b0;
       end
-      if (free_port) begin
-        busy[free_port_slot] <= 1'b0;
-      end
-      free_count <= free_count + 10'(free_old) + 10'(free_port) - 10'(spare_fill);
+      free_count <= free_count_next;
       if (take_reassign) begin
         reassign_next <= reassign_next + 9'd1;
       end
     end
   end
 
-  // Wait for a slot while a complete record waits to be taken
-  assign records_waiting = (queue_count != 3'd0) || rec_valid;
-  assign hold = (step_valid && (old_fields.type_valid || new_fields.type_valid) && !spare_valid
-                 && ((free_count != 10'd0) || records_waiting))
-              || (step_end && (queue_count == 3'(RECORD_DEPTH)));
+  always_ff @(posedge clk) begin
+    if (spare_fill) begin
+      spare_slot <= {scan_group, group_index};
+    end
+  end
 
-  // Queue released records in message-end order
+  // Queue released records in message-end order, one in the buffer and one at the port
   assign push = record_step && record_release;
-  assign pop = (queue_count != 3'd0) && (!rec_valid || rec_ready);
+  assign port_free = !rec_valid || rec_ready;
+  assign buffer_valid_next = (buffer_valid && !port_free) || (push && !port_free);
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      queue_write <= '0;
-      queue_read <= '0;
-      queue_count <= '0;
+      buffer_valid <= 1'b0;
     end else begin
-      queue_write <= queue_write + 2'(push);
-      queue_read <= queue_read + 2'(pop);
-      queue_count <= queue_count + 3'(push) - 3'(pop);
+      buffer_valid <= buffer_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
-      queue[queue_write].held <= slot_in.held;
-      queue[queue_write].slot <= slot_in.slot;
-      queue[queue_write].record <= record_old;
+    if (push && !port_free) begin
+      buffer <= record_old;
+    end
+  end
+
+  // Check that a record never meets a full buffer
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      assert (!(push && buffer_valid));
     end
   end
 
@@ -531,20 +532,26 @@ module fse_record
   always_ff @(posedge clk) begin
     if (rst) begin
       rec_valid <= 1'b0;
-      port_held <= 1'b0;
-    end else if (pop) begin
-      rec_valid <= 1'b1;
-      port_held <= queue[queue_read].held;
-    end else if (rec_ready) begin
-      rec_valid <= 1'b0;
-      port_held <= 1'b0;
+    end else if (port_free) begin
+      rec_valid <= buffer_valid || push;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
-      rec_data <= queue[queue_read].record;
-      port_slot <= queue[queue_read].slot;
+    if (port_free && buffer_valid) begin
+      rec_data <= buffer;
+    end else if (port_free && push) begin
+      rec_data <= record_old;
+    end
+  end
+
+  // Wait while a record is buffered, or while an order comes and the spare slot is still being found
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      stall <= 1'b0;
+    end else begin
+      stall <= buffer_valid_next
+            || ((advance ? order_coming : step_order) && !spare_valid_next && (free_count_next != 10'd0));
     end
   end
 

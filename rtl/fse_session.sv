@@ -8,24 +8,23 @@ module fse_session
   input  logic              rst,
   input  logic              advance,
   input  logic              take,
+  input  logic [7:0]        epoch,
 
   // Parser output
   input  logic              in_valid,
   input  logic              in_command,
-  input  carry_t            in_carry,
+  input  payload_t          in_payload,
   input  logic [10:0]       in_session,
   input  logic              in_first,
   input  logic              in_last,
   input  msg_event_t        in_event,
-  input  logic              in_message_open,
 
   // Fetched piece
   input  sequence_piece_t   side_piece,
   output logic              side_pop,
 
   // Captured fields
-  input  message_fields_t   old_fields,
-  input  message_fields_t   new_fields,
+  input  fields_t           fields,
   input  continuation_t     continuation,
 
   // Record assembly
@@ -35,7 +34,6 @@ module fse_session
   input  logic [63:0]       held_text,
   output logic              record_step,
   output logic [10:0]       record_session,
-  output logic              record_first,
   output logic              record_last,
   output logic              record_apply,
   output logic              record_was_held,
@@ -58,9 +56,7 @@ module fse_session
   input  logic              desc_ready,
   output logic [142:0]      desc_data,
 
-  output logic              step_occupied,
-  output logic              step_end,
-  output logic              hold,
+  output logic              stall,
   output logic              count_message,
   output logic              count_garbled,
   output logic              count_descriptor,
@@ -69,8 +65,9 @@ module fse_session
   output logic              count_closed_beat
 );
 
+  localparam int QUEUE_ENTRIES = DESCRIPTOR_DEPTH + 1;
+
   typedef struct packed {
-    logic            valid;
     logic [10:0]     session;
     logic [3:0]      age;
     sequence_piece_t piece;
@@ -81,12 +78,11 @@ module fse_session
   // Sequence check stage registers
   logic            step_valid;
   logic            step_command;
-  carry_t          step_carry;
+  payload_t        step_payload;
   logic [10:0]     step_session;
-  logic            step_first;
+  logic            step_fresh;
   logic            step_last;
   msg_event_t      step_event;
-  logic            step_message_open;
   sequence_piece_t step_base;
 
   // Working piece of the current session
@@ -94,15 +90,16 @@ module fse_session
   logic [10:0]     current_session;
   sequence_piece_t current;
 
+  logic [BYPASS_ENTRIES-1:0] table_valid;
   bypass_t         table_entry [BYPASS_ENTRIES];
   sequence_piece_t table_piece;
-  logic [BYPASS_ENTRIES-1:0] table_match;
   logic [2:0]      table_slot;
   logic            table_slot_found;
 
   sequence_piece_t piece_in;
   sequence_piece_t piece_old;
   sequence_piece_t piece_out;
+  logic            stale;
   logic            open;
   logic            data_slot;
   logic            type_to_other;
@@ -114,6 +111,12 @@ module fse_session
   logic [31:0]     new_seq;
   logic            equal;
   logic            above;
+  logic            pending;
+  logic            new_above;
+  logic            past_end;
+  logic            at_end;
+  logic            new_past_end;
+  logic            gap_close;
   logic            lost;
   logic [31:0]     expected_next;
   logic [31:0]     gap_next;
@@ -123,23 +126,30 @@ module fse_session
   logic            valid_message;
   logic            duplicate;
   logic            too_low;
-  descriptor_t     act;
+  queued_descriptor_t act;
   logic            act_valid;
-  descriptor_t     request;
+  queued_descriptor_t request;
   logic            request_valid;
   logic [31:0]     done_data;
 
   // Descriptor queue
-  descriptor_t     queue [DESCRIPTOR_DEPTH];
-  logic [3:0]      queue_write;
-  logic [3:0]      queue_read;
-  logic [4:0]      queue_count;
-  logic            queue_tight;
+  queued_descriptor_t queue [QUEUE_ENTRIES];
+  logic [2:0]      queue_write;
+  logic [2:0]      queue_second;
+  logic [2:0]      queue_read;
+  logic [2:0]      queue_count;
+  logic [2:0]      queue_count_next;
   logic            push_first;
   logic            push_second;
-  descriptor_t     push_first_data;
+  queued_descriptor_t push_first_data;
   logic [1:0]      push_count;
   logic            pop;
+  logic            port_next;
+
+  // Step a queue pointer around the entries
+  function automatic logic [2:0] step_pointer(input logic [2:0] pointer);
+    return (pointer == 3'(QUEUE_ENTRIES - 1)) ? 3'd0 : pointer + 3'd1;
+  endfunction
 
   // Register the reset once
   always_ff @(posedge clk) begin
@@ -150,14 +160,13 @@ module fse_session
   always_comb begin
     table_piece = side_piece;
     for (int i = 0; i < BYPASS_ENTRIES; i++) begin
-      table_match[i] = table_entry[i].valid && (table_entry[i].session == in_session);
-      if (table_match[i]) begin
+      if (table_valid[i] && (table_entry[i].session == in_session)) begin
         table_piece = table_entry[i].piece;
       end
     end
   end
 
-  assign side_pop = advance && in_valid && in_first && in_carry.fetched;
+  assign side_pop = advance && in_valid && in_first && in_payload.fetched;
 
   // Register the slot for the sequence check
   always_ff @(posedge clk) begin
@@ -171,52 +180,64 @@ module fse_session
   always_ff @(posedge clk) begin
     if (advance) begin
       step_command <= in_command;
-      step_carry <= in_carry;
+      step_payload <= in_payload;
       step_session <= in_session;
-      step_first <= in_first;
+      step_fresh <= in_first && !(step_valid ? (step_session == in_session)
+                                             : (current_valid && (current_session == in_session)));
       step_last <= in_last;
       step_event <= in_event;
-      step_message_open <= in_message_open;
       step_base <= table_piece;
     end
   end
 
   // Take the working piece unless a segment of another session starts
-  assign piece_in = (step_first && !(current_valid && (current_session == step_session))) ? step_base : current;
+  // The choice is made as the slot is registered, from the session that the working piece will hold then.
+  assign piece_in = step_fresh ? step_base : current;
   assign open = (piece_in.state != STATE_CLOSED);
   assign data_slot = step_valid && !step_command;
+
+  // A message left open before an ingress reset is dropped, as the parser hunts again
+  assign stale = data_slot && open && (piece_in.epoch != epoch) && piece_in.in_message;
 
   // Apply the fields of the message open at the beat start
   always_comb begin
     piece_old = piece_in;
     type_to_other = 1'b0;
     old_became_held = 1'b0;
-    if (old_fields.type_valid && (piece_in.state == STATE_OTHER)) begin
-      piece_old.state = type_state(old_fields.type_byte, old_fields.type_long);
+    if (stale) begin
+      piece_old.state = STATE_OTHER;
+      piece_old.in_message = 1'b0;
+      piece_old.seq = '0;
+      piece_old.poss_dup = 1'b0;
+      piece_old.admin = '0;
+    end
+    if (fields.type_part.old_part && (piece_old.state == STATE_OTHER)) begin
+      piece_old.state = type_state(fields.type_byte, fields.type_long);
       old_became_held = state_held(piece_old.state);
     end
-    if (continuation.valid && (continuation.tag == TAG_MSG_TYPE) && continuation.mask[1] && (piece_in.state != STATE_OTHER)) begin
+    if (continuation.valid && (continuation.tag == TAG_MSG_TYPE) && continuation.mask[1]
+        && (piece_old.state != STATE_OTHER)) begin
       piece_old.state = STATE_OTHER;
       type_to_other = 1'b1;
     end
-    if (old_fields.seq_valid) begin
-      piece_old.seq = old_fields.seq;
+    if (fields.seq_part.old_part) begin
+      piece_old.seq = fields.seq;
     end
-    if (old_fields.poss_dup_valid) begin
-      piece_old.poss_dup = old_fields.poss_dup;
+    if (fields.poss_dup_part.old_part) begin
+      piece_old.poss_dup = fields.poss_dup;
     end
     case (piece_old.state)
       STATE_LOGON: begin
-        if (old_fields.reset_valid) begin
-          piece_old.admin[0] = old_fields.reset;
+        if (fields.reset_part.old_part) begin
+          piece_old.admin[0] = fields.reset;
         end
       end
       STATE_SEQ_RESET: begin
-        if (old_fields.new_seq_valid) begin
-          piece_old.admin[31:0] = old_fields.new_seq;
+        if (fields.first_part.old_part && (fields.first_tag == FIRST_NEW_SEQ)) begin
+          piece_old.admin[31:0] = fields.first_value[31:0];
         end
-        if (old_fields.gap_fill_valid) begin
-          piece_old.admin[32] = old_fields.gap_fill;
+        if (fields.gap_fill_part.old_part) begin
+          piece_old.admin[32] = fields.gap_fill;
         end
       end
       default: begin
@@ -230,6 +251,11 @@ module fse_session
   assign new_seq = piece_old.admin[31:0];
   assign equal = (seq == expected);
   assign above = (seq > expected);
+  assign pending = (piece_old.gap_end != 32'd0);
+  assign new_above = (new_seq > expected);
+  assign past_end = (expected > piece_old.gap_end);
+  assign at_end = (expected >= piece_old.gap_end);
+  assign new_past_end = (new_seq > piece_old.gap_end);
   assign lost = state_held(piece_old.state) && slot_lost;
   assign garbled = data_slot && open && step_event.msg_end && !step_event.msg_ok;
   assign valid_message = data_slot && open && step_event.msg_end && step_event.msg_ok;
@@ -246,33 +272,38 @@ module fse_session
     act.first = seq;
     act_valid = 1'b0;
     request = '0;
-    request.kind = DESC_RESEND_REQUEST;
+    request.kind = DESC_RESEND_REQUEST[2:0];
     request.session = step_session;
     request.first = expected;
     request_valid = 1'b0;
+    gap_close = pending && past_end;
     if (lost) begin
       expected_next = expected;
     end else if ((piece_old.state == STATE_LOGON) && piece_old.admin[0]) begin
       expected_next = seq + 32'd1;
       gap_next = '0;
-      act.kind = DESC_LOGON;
+      gap_close = 1'b0;
       act_valid = 1'b1;
     end else if ((piece_old.state == STATE_SEQ_RESET) && !piece_old.admin[32]) begin
-      if (new_seq > expected) begin
+      if (new_above) begin
         expected_next = new_seq;
+        gap_close = pending && new_past_end;
       end
     end else if (equal) begin
       if (piece_old.state == STATE_SEQ_RESET) begin
-        if (new_seq > expected) begin
+        if (new_above) begin
           expected_next = new_seq;
+          gap_close = pending && new_past_end;
         end
       end else begin
         expected_next = expected + 32'd1;
+        gap_close = pending && at_end;
       end
       release_order = (piece_old.state == STATE_ORDER);
       act_valid = (piece_old.state == STATE_LOGON) || (piece_old.state == STATE_LOGOUT)
                || (piece_old.state == STATE_RESEND) || (piece_old.state == STATE_TEST);
     end else if (above) begin
+      gap_close = 1'b0;
       act_valid = (piece_old.state == STATE_LOGON) || (piece_old.state == STATE_LOGOUT)
                || (piece_old.state == STATE_RESEND);
       if (piece_old.gap_end == 32'd0) begin
@@ -286,24 +317,24 @@ module fse_session
     end else begin
       too_low = 1'b1;
       close_session = 1'b1;
-      act.kind = DESC_LOGOUT;
-      act.last = 32'd1;
+      act.kind = DESC_LOGOUT[2:0];
+      act.tail = 64'd1;
       act_valid = 1'b1;
     end
 
     // Fill in the descriptor of the message type
     if (!too_low) begin
       case (piece_old.state)
-        STATE_LOGON: act.kind = DESC_LOGON;
-        STATE_LOGOUT: act.kind = DESC_LOGOUT;
+        STATE_LOGON: act.kind = DESC_LOGON[2:0];
+        STATE_LOGOUT: act.kind = DESC_LOGOUT[2:0];
         STATE_RESEND: begin
-          act.kind = DESC_RESEND;
+          act.kind = DESC_RESEND[2:0];
           act.first = held_begin;
-          act.last = held_end;
+          act.tail = {32'd0, held_end};
         end
         STATE_TEST: begin
-          act.kind = DESC_HEARTBEAT;
-          act.text = held_text;
+          act.kind = DESC_HEARTBEAT[2:0];
+          act.tail = held_text;
         end
         default: begin
         end
@@ -311,7 +342,8 @@ module fse_session
     end
 
     // Close the gap once the expected number passes its end
-    if ((gap_next != 32'd0) && (expected_next > gap_next)) begin
+    // Each case compares the numbers it started from, so that no compare waits for the increment.
+    if (gap_close) begin
       gap_next = '0;
     end
   end
@@ -321,24 +353,28 @@ module fse_session
     piece_out = piece_in;
     done_data = '0;
     if (step_valid && step_command) begin
-      if (step_carry.address[23:20] == COMMAND_OPEN_PAGE) begin
+      if (step_payload.open_page) begin
         done_data = piece_in.expected;
-        if (step_carry.write) begin
+        if (step_payload.write) begin
           piece_out = '0;
+          piece_out.epoch = epoch;
           piece_out.state = STATE_OTHER;
-          piece_out.expected = step_carry.data;
+          piece_out.expected = step_payload.data;
         end
       end else begin
-        done_data = {29'd0, open && step_message_open, piece_in.gap_end != 32'd0, open};
-        if (step_carry.write) begin
+        done_data = {29'd0, open && piece_in.in_message && (piece_in.epoch == epoch), piece_in.gap_end != 32'd0, open};
+        if (step_payload.write) begin
           piece_out = '0;
+          piece_out.epoch = epoch;
           piece_out.expected = piece_in.expected;
         end
       end
     end else if (data_slot && open) begin
       piece_out = piece_old;
+      piece_out.epoch = epoch;
       if (step_event.msg_end) begin
         piece_out.state = STATE_OTHER;
+        piece_out.in_message = 1'b0;
         piece_out.seq = '0;
         piece_out.poss_dup = 1'b0;
         piece_out.admin = '0;
@@ -352,23 +388,26 @@ module fse_session
       end
       if (step_event.msg_start && (piece_out.state != STATE_CLOSED)) begin
         piece_out.state = STATE_OTHER;
+        piece_out.in_message = 1'b1;
         piece_out.seq = '0;
         piece_out.poss_dup = 1'b0;
         piece_out.admin = '0;
-        if (new_fields.type_valid) begin
-          piece_out.state = type_state(new_fields.type_byte, new_fields.type_long);
+        if (fields.type_part.new_part) begin
+          piece_out.state = type_state(fields.type_byte, fields.type_long);
         end
-        if (new_fields.seq_valid) begin
-          piece_out.seq = new_fields.seq;
+        if (fields.seq_part.new_part) begin
+          piece_out.seq = fields.seq;
         end
-        if (new_fields.poss_dup_valid) begin
-          piece_out.poss_dup = new_fields.poss_dup;
+        if (fields.poss_dup_part.new_part) begin
+          piece_out.poss_dup = fields.poss_dup;
         end
         case (piece_out.state)
-          STATE_LOGON: piece_out.admin[0] = new_fields.reset_valid && new_fields.reset;
+          STATE_LOGON: piece_out.admin[0] = fields.reset_part.new_part && fields.reset;
           STATE_SEQ_RESET: begin
-            piece_out.admin[31:0] = new_fields.new_seq;
-            piece_out.admin[32] = new_fields.gap_fill_valid && new_fields.gap_fill;
+            if (fields.first_part.new_part && (fields.first_tag == FIRST_NEW_SEQ)) begin
+              piece_out.admin[31:0] = fields.first_value[31:0];
+            end
+            piece_out.admin[32] = fields.gap_fill_part.new_part && fields.gap_fill;
           end
           default: begin
           end
@@ -394,20 +433,20 @@ module fse_session
     end
   end
 
-  assign merge_sequence = current;
+  assign merge_sequence = piece_out;
 
   // Choose the bypass entry of a release: the same session, else a free one
   always_comb begin
     table_slot = '0;
     table_slot_found = 1'b0;
     for (int i = BYPASS_ENTRIES - 1; i >= 0; i--) begin
-      if (!table_entry[i].valid || (take && (table_entry[i].age == 4'(BYPASS_ADVANCES - 1)))) begin
+      if (!table_valid[i] || (take && (table_entry[i].age == 4'(BYPASS_ADVANCES - 1)))) begin
         table_slot = 3'(i);
         table_slot_found = 1'b1;
       end
     end
     for (int i = 0; i < BYPASS_ENTRIES; i++) begin
-      if (table_entry[i].valid && (table_entry[i].session == step_session)) begin
+      if (table_valid[i] && (table_entry[i].session == step_session)) begin
         table_slot = 3'(i);
         table_slot_found = 1'b1;
       end
@@ -418,20 +457,27 @@ module fse_session
   // Entries age with the slots taken ahead of the parser, because a slot fetched before the write-back can wait out extra parser passes.
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      for (int i = 0; i < BYPASS_ENTRIES; i++) begin
-        table_entry[i].valid <= 1'b0;
-      end
+      table_valid <= '0;
     end else if (advance) begin
       for (int i = 0; i < BYPASS_ENTRIES; i++) begin
-        if (table_entry[i].valid && take) begin
-          table_entry[i].age <= table_entry[i].age + 4'd1;
-          if (table_entry[i].age == 4'(BYPASS_ADVANCES - 1)) begin
-            table_entry[i].valid <= 1'b0;
-          end
+        if (table_valid[i] && take && (table_entry[i].age == 4'(BYPASS_ADVANCES - 1))) begin
+          table_valid[i] <= 1'b0;
         end
       end
       if (step_valid && step_last) begin
-        table_entry[table_slot].valid <= 1'b1;
+        table_valid[table_slot] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      for (int i = 0; i < BYPASS_ENTRIES; i++) begin
+        if (table_valid[i] && take) begin
+          table_entry[i].age <= table_entry[i].age + 4'd1;
+        end
+      end
+      if (step_valid && step_last) begin
         table_entry[table_slot].session <= step_session;
         table_entry[table_slot].age <= '0;
         table_entry[table_slot].piece <= piece_out;
@@ -449,24 +495,28 @@ module fse_session
   // Tell record assembly what the slot does
   assign record_step = advance && step_valid;
   assign record_session = step_session;
-  assign record_first = step_first;
   assign record_last = step_last;
   assign record_apply = data_slot && open;
-  assign record_was_held = state_held(piece_in.state);
+  assign record_was_held = state_held(piece_in.state) && !stale;
   assign record_release = valid_message && release_order;
-  assign record_discard = data_slot && open && step_event.msg_end && state_held(piece_old.state) && !(valid_message && release_order);
+  assign record_discard = data_slot && open && step_event.msg_end && state_held(piece_old.state)
+                        && !(valid_message && release_order);
   assign record_allocate = data_slot && open && old_became_held && !step_event.msg_end;
   assign record_start = data_slot && step_event.msg_start && (piece_out.state != STATE_CLOSED);
   assign record_start_held = record_start && state_held(piece_out.state);
-  assign record_reset = (step_valid && step_command && step_carry.write && state_held(piece_in.state))
-                      || (data_slot && open && type_to_other && state_held(piece_in.state));
+  assign record_reset = (step_valid && step_command && step_payload.write && state_held(piece_in.state))
+                      || (data_slot && open && type_to_other && state_held(piece_in.state))
+                      || (stale && state_held(piece_in.state));
 
   // Push the descriptors of the verdict, the action first
   assign push_first = advance && valid_message && (act_valid || request_valid);
   assign push_second = advance && valid_message && act_valid && request_valid;
   assign push_first_data = act_valid ? act : request;
   assign push_count = {1'b0, push_first} + {1'b0, push_second};
-  assign pop = (queue_count != 5'd0) && (!desc_valid || desc_ready);
+  assign pop = (queue_count != 3'd0) && (!desc_valid || desc_ready);
+  assign queue_second = step_pointer(queue_write);
+  assign queue_count_next = queue_count + 3'(push_count) - 3'(pop);
+  assign port_next = pop || (desc_valid && !desc_ready);
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -474,26 +524,37 @@ module fse_session
       queue_read <= '0;
       queue_count <= '0;
     end else begin
-      queue_write <= queue_write + 4'(push_count);
-      queue_read <= queue_read + 4'(pop);
-      queue_count <= queue_count + 5'(push_count) - 5'(pop);
+      if (push_second) begin
+        queue_write <= step_pointer(queue_second);
+      end else if (push_first) begin
+        queue_write <= queue_second;
+      end
+      if (pop) begin
+        queue_read <= step_pointer(queue_read);
+      end
+      queue_count <= queue_count_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push_first) begin
-      queue[queue_write] <= push_first_data;
-    end
-    if (push_second) begin
-      queue[queue_write + 4'd1] <= request;
+    for (int i = 0; i < QUEUE_ENTRIES; i++) begin
+      if (push_first && (queue_write == 3'(i))) begin
+        queue[i] <= push_first_data;
+      end else if (push_second && (queue_second == 3'(i))) begin
+        queue[i] <= request;
+      end
     end
   end
 
-  // Wait at a message end while fewer than two entries are free
-  assign queue_tight = (queue_count > 5'(DESCRIPTOR_DEPTH - 2));
-  assign step_occupied = step_valid;
-  assign step_end = step_valid && step_event.msg_end;
-  assign hold = step_end && queue_tight;
+  // Wait from the next cycle while the stored descriptors pass the queue depth
+  // A message that finds the queue full still leaves its descriptors in the spare entries, so the wait can be registered.
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      stall <= 1'b0;
+    end else begin
+      stall <= (4'(queue_count_next) + 4'(port_next)) > 4'(DESCRIPTOR_DEPTH);
+    end
+  end
 
   // Drive the descriptor port from registers
   always_ff @(posedge clk) begin
@@ -508,7 +569,15 @@ module fse_session
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      desc_data <= queue[queue_read];
+      desc_data <= '0;
+      desc_data[3:0] <= {1'b0, queue[queue_read].kind};
+      desc_data[14:4] <= queue[queue_read].session;
+      desc_data[46:15] <= queue[queue_read].first;
+      if (queue[queue_read].kind == DESC_HEARTBEAT[2:0]) begin
+        desc_data[142:79] <= queue[queue_read].tail;
+      end else begin
+        desc_data[78:47] <= queue[queue_read].tail[31:0];
+      end
     end
   end
 
@@ -527,17 +596,17 @@ module fse_session
     end
   end
 
-  assign count_message = advance && valid_message;
+  assign count_message = advance && valid_message && !lost;
   assign count_garbled = advance && garbled;
   assign count_descriptor = desc_valid && desc_ready;
   assign count_duplicate = advance && valid_message && duplicate && !lost;
   assign count_too_low = advance && valid_message && too_low && !lost;
-  assign count_closed_beat = advance && data_slot && !open && !step_carry.closing;
+  assign count_closed_beat = advance && data_slot && !open && !step_payload.closing;
 
   // Check the descriptor queue bounds
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      assert (queue_count + 5'(push_count) <= 5'(DESCRIPTOR_DEPTH) + 5'(pop));
+      assert (queue_count + 3'(push_count) <= 3'(QUEUE_ENTRIES) + 3'(pop));
     end
   end
 
