@@ -119,3 +119,8 @@ Bench runs are named by their ``+test=`` plusarg (``tb/fse_tb.sv``). Model names
      - serious
      - A reset entering a partner domain passes through two more flops for both edges. ``tcp_ready`` after a core reset comes from a ``tcp_clk`` flop.
      - Crossing check in sign-off; run ``core_reset``
+   * - L1
+     - Found in the core-control area cut: an order that also carries tag 7, 16, 36 or 112 has the later of the two values in its Price, OrderQty or Symbol field, because those tags share storage in the open record.
+     - minor
+     - None. The shared storage saves about 300 flops, and orders do not carry those tags. The rule is stated in ``interface.rst``.
+     - Not tested

@@ -332,9 +332,11 @@ Every valid message of an open session is counted in ``MESSAGES``.
 Held records and slots
 ~~~~~~~~~~~~~~~~~~~~~~
 
-An order is assembled while its bytes arrive and is held in one of 512 record slots while its message is open across segments. A slot is taken when a message's MsgType shows an order, and freed when the message ends (released or discarded) or when a BeginString inside it ends it as garbled.
+An order is assembled while its bytes arrive and is held in one of 512 record slots while its message is open across segments. A slot is taken when a message's MsgType shows an order, a TestRequest or a ResendRequest, whose fields must also survive a session switch. It is freed when the message ends (released or discarded) or when a BeginString inside it ends it as garbled. A released record leaves its slot at once and waits in the output registers, so a complete record never holds a slot.
 
-When an order needs a slot and none is free, the engine first waits while a complete record is waiting for ``rec_ready``, since its slot frees as soon as it is taken. Otherwise it reassigns the slot of an incomplete order, taking the slots in rotating order. The session that owned the slot then discards that message when it returns, without consuming its MsgSeqNum, and the event is counted in ``REASSIGNED``. If no slot can be had at all the new order is dropped without consuming its MsgSeqNum and counted in ``DROPPED``. In both cases the next message of that session shows a gap, and the RESEND_REQUEST recovers the order.
+When a message needs a slot and none is free, the engine reassigns the slot of an incomplete message, taking the slots in rotating order. The session that owned the slot then discards that message when it returns, without consuming its MsgSeqNum, and the event is counted in ``REASSIGNED``. The next message of that session then shows a gap, and the RESEND_REQUEST recovers it. Because every slot in use belongs to an incomplete message, a slot can always be reassigned, and ``DROPPED`` (orders dropped for want of any slot) stays 0.
+
+Within one message, BeginSeqNo and NewSeqNo share storage with Price, EndSeqNo with OrderQty, and TestReqID with Symbol. An order that also carries tag 7, 16, 36 or 112 therefore has the value of whichever of the two tags came later in that record field.
 
 Order records
 -------------
@@ -408,7 +410,7 @@ Descriptors
      - text
      - HEARTBEAT: TestReqID, first 8 bytes, byte 0 in bits 86:79. Otherwise 0.
 
-Descriptors leave in the order in which their messages end. A Logon above E gives its LOGON descriptor before the RESEND_REQUEST for the gap. The descriptor queue holds 16 descriptors. While it is full and ``desc_ready`` is low, the pipeline waits when a message that needs a descriptor ends.
+Descriptors leave in the order in which their messages end. A Logon above E gives its LOGON descriptor before the RESEND_REQUEST for the gap. The descriptor queue holds six descriptors. While more than four are waiting, the pipeline stops until the transmit path takes one.
 
 Register ring
 -------------

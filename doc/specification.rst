@@ -124,7 +124,7 @@ Stages are counted in core cycles from the cycle in which a beat is read from th
 
 A beat whose CheckSum field closes a valid order reaches ``rec_valid`` 14 cycles after its FIFO read, against the limit of 16. The fetch starts in the FIFO read cycle of a segment's first beat even when the FIFO is otherwise empty, so the three-cycle fetch is hidden by the wait stage and a switch costs at most two cycles.
 
-The whole pipeline advances together. It holds for an extra parser pass (more numeric values than lanes, two message ends in one beat, a data length whose data starts in the same beat), while an order waits for a slot behind a complete record that waits for ``rec_ready``, and while a descriptor is due and the descriptor queue is full.
+The whole pipeline advances together. S0 to S3 hold for an extra parser pass (more numeric values than lanes, two message ends in one beat, a data length whose data starts in the same beat), while the later stages drain. The whole pipeline stops while both record output registers are full, while the spare slot for the next order is still being found, and while more than four descriptors wait. Every stall comes from a register, so the stop signal adds no logic depth to the stages it holds.
 
 Context and bypass
 ~~~~~~~~~~~~~~~~~~

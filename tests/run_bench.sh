@@ -32,8 +32,10 @@ if [ -f design.json ]; then
   mapfile -t plusargs < <(read_design plusargs)
 fi
 if [ -z "$rtl_files" ]; then
-  rtl_files="$(ls rtl/*_pkg.sv 2>/dev/null) $(ls rtl/*.sv | grep -v '_pkg\.sv$') $(ls models/*.sv 2>/dev/null)"
+  rtl_files="$(ls rtl/*_pkg.sv 2>/dev/null) $(ls rtl/*.sv | grep -v '_pkg\.sv$')"
 fi
+# Add the project's macro models, which sign-off takes from its macro entries
+rtl_files="$rtl_files $(ls models/*.sv)"
 if [ -z "$bench_files" ]; then
   bench_files=$(ls tb/*.sv)
 fi
