@@ -31,8 +31,8 @@ module fse_checksum
   input  logic [7:0]            in_carried_new_sum,
   input  logic [31:0]           in_sum_mask,
   input  logic [31:0]           in_body_mask,
-  input  logic [5:0]            in_window_first,
-  input  logic [5:0]            in_window_through,
+  input  logic [5:0]            in_window_low,
+  input  logic [5:0]            in_window_limit,
   input  logic [31:0]           in_pass_mask,
   input  logic [2:0]            in_body_kind,
   input  logic [16:0]           in_body_value,
@@ -81,95 +81,41 @@ module fse_checksum
     end
   end
 
-  // Sum and count the bytes of each message
-  logic [7:0] sum_old;
-  logic [7:0] sum_new;
-  logic [5:0] body_old;
-  logic [5:0] body_new;
+  // Sum the bytes of each message in four groups, and count them
+  // The groups are added in S8 to keep the byte masks and the adder tree out of one stage.
+  logic [3:0][7:0] sum_old;
+  logic [3:0][7:0] sum_new;
+  logic [5:0]      body_old;
+  logic [5:0]      body_new;
 
   always_comb begin
-    sum_old = 8'd0;
-    sum_new = 8'd0;
+    sum_old = '0;
+    sum_new = '0;
     body_old = 6'd0;
     body_new = 6'd0;
     for (int k = 0; k < 32; k++) begin
-      sum_old = sum_old + ((in_sum_mask[k] && old_region[k]) ? in_data[8*k +: 8] : 8'd0);
-      sum_new = sum_new + ((in_sum_mask[k] && new_region[k]) ? in_data[8*k +: 8] : 8'd0);
+      sum_old[k/8] = sum_old[k/8] + ((in_sum_mask[k] && old_region[k]) ? in_data[8*k +: 8] : 8'd0);
+      sum_new[k/8] = sum_new[k/8] + ((in_sum_mask[k] && new_region[k]) ? in_data[8*k +: 8] : 8'd0);
       body_old = body_old + 6'(in_body_mask[k] && old_region[k]);
       body_new = body_new + 6'(in_body_mask[k] && new_region[k]);
     end
 
     // Move tag bytes of the previous beat to the message they belong to
-    sum_old = sum_old + in_carried_old_sum;
     body_old = body_old + 6'(in_carried_old_body);
-    sum_new = sum_new + in_carried_new_sum;
   end
 
-  // Register S7
-  logic            s8_valid;
-  logic            s8_command;
-  logic            s8_command_write;
-  logic [10:0]     s8_session;
-  logic            s8_segment_first;
-  logic            s8_segment_last;
-  logic            s8_hunt;
-  checksum_piece_t s8_piece;
-  logic [2:0]      s8_event;
-  logic [5:0]      s8_event_position;
-  logic            s8_start;
-  logic [4:0]      s8_start_position;
-  logic            s8_check_sum_start;
-  logic [7:0]      s8_sum_old;
-  logic [7:0]      s8_sum_new;
-  logic [5:0]      s8_body_old;
-  logic [5:0]      s8_body_new;
-  logic [5:0]      s8_window_first;
-  logic [5:0]      s8_window_through;
-  logic [2:0]      s8_body_kind;
-  logic [16:0]     s8_body_value;
-  logic [2:0]      s8_body_digits;
-  logic [2:0]      s8_check_kind;
-  logic [16:0]     s8_check_value;
-  logic [2:0]      s8_check_digits;
+  // Count the body bytes ahead of and through the data window
+  logic [5:0] body_ahead;
+  logic [5:0] body_through;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      s8_valid <= 1'b0;
-    end else if (advance) begin
-      s8_valid <= in_valid;
+  always_comb begin
+    body_ahead = 6'd0;
+    body_through = 6'd0;
+    for (int k = 0; k < 32; k++) begin
+      body_ahead = body_ahead + 6'(in_body_mask[k] && (6'(k) < in_window_low));
+      body_through = body_through + 6'(in_body_mask[k] && (6'(k) < in_window_limit));
     end
   end
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      s8_command <= in_command;
-      s8_command_write <= in_command_write;
-      s8_session <= in_session;
-      s8_segment_first <= in_segment_first;
-      s8_segment_last <= in_segment_last;
-      s8_hunt <= in_hunt;
-      s8_piece <= in_piece;
-      s8_event <= in_event;
-      s8_event_position <= in_event_position;
-      s8_start <= in_start;
-      s8_start_position <= in_start_position;
-      s8_check_sum_start <= in_check_sum_start;
-      s8_sum_old <= sum_old;
-      s8_sum_new <= sum_new;
-      s8_body_old <= body_old;
-      s8_body_new <= body_new;
-      s8_window_first <= in_window_first;
-      s8_window_through <= in_window_through;
-      s8_body_kind <= in_body_kind;
-      s8_body_value <= in_body_value;
-      s8_body_digits <= in_body_digits;
-      s8_check_kind <= in_check_kind;
-      s8_check_value <= in_check_value;
-      s8_check_digits <= in_check_digits;
-    end
-  end
-
-  // Stage S8
 
   // Declare the S9 registers
   logic            s9_valid;
@@ -188,41 +134,130 @@ module fse_checksum
   logic [5:0]      s9_event_position;
   logic [4:0]      s9_start_position;
 
-  // Choose the message state at the start of the pass
+  // Declare the S8 registers
+  logic            s8_use_loop;
+  logic            s8_valid;
+  logic            s8_command;
+  logic            s8_command_write;
+  logic [10:0]     s8_session;
+  logic            s8_segment_first;
+  logic            s8_segment_last;
+  checksum_piece_t s8_piece;
+  logic [2:0]      s8_event;
+  logic [5:0]      s8_event_position;
+  logic            s8_start;
+  logic [4:0]      s8_start_position;
+  logic            s8_check_sum_start;
+  logic [3:0][7:0] s8_sum_old_group;
+  logic [3:0][7:0] s8_sum_new_group;
+  logic [7:0]      s8_carried_old_sum;
+  logic [7:0]      s8_carried_new_sum;
+  logic [5:0]      s8_body_old;
+  logic [5:0]      s8_body_new;
+  logic [5:0]      s8_window_first;
+  logic [5:0]      s8_window_through;
+  logic [2:0]      s8_body_kind;
+  logic [16:0]     s8_body_value;
+  logic [2:0]      s8_body_digits;
+  logic [2:0]      s8_check_kind;
+  logic [16:0]     s8_check_value;
+  logic [2:0]      s8_check_digits;
+
+  // Look up the starting piece one stage early
+  // The lookup sees the table as it will be in S8, so it takes the piece written and the entries aged in this cycle into account.
   logic            loop_valid;
   logic [10:0]     loop_session;
   checksum_piece_t loop_piece;
   logic            beat;
-  checksum_piece_t table_choice;
-  checksum_piece_t state;
+  logic            table_write;
 
   logic [TABLE_ENTRIES-1:0]       table_valid;
   logic [TABLE_ENTRIES-1:0][10:0] table_session;
   checksum_piece_t                table_piece [TABLE_ENTRIES];
   logic [TABLE_ENTRIES-1:0][3:0]  table_age;
 
+  logic            next_use_loop;
+  checksum_piece_t next_piece;
+
+  always_comb begin
+    logic forward;
+    forward = beat ? (s8_session == in_session) : (loop_valid && (loop_session == in_session));
+    next_piece = in_piece;
+    for (int e = 0; e < TABLE_ENTRIES; e++) begin
+      if (table_valid[e] && !(take_input && (table_age[e] == TABLE_LIFE)) && (table_session[e] == in_session)) begin
+        next_piece = table_piece[e];
+      end
+    end
+    if (table_write && (s9_session == in_session)) begin
+      next_piece = out_piece;
+    end
+    if (s8_valid && s8_command && s8_command_write && (s8_session == in_session)) begin
+      next_piece = checksum_piece_init();
+    end
+    if (in_hunt) begin
+      next_piece = checksum_piece_init();
+    end
+    next_use_loop = (forward || !in_segment_first) && !in_hunt;
+  end
+
+  // Register S7
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s8_valid <= 1'b0;
+    end else if (advance) begin
+      s8_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      s8_command <= in_command;
+      s8_command_write <= in_command_write;
+      s8_session <= in_session;
+      s8_segment_first <= in_segment_first;
+      s8_segment_last <= in_segment_last;
+      s8_use_loop <= next_use_loop;
+      s8_piece <= next_piece;
+      s8_event <= in_event;
+      s8_event_position <= in_event_position;
+      s8_start <= in_start;
+      s8_start_position <= in_start_position;
+      s8_check_sum_start <= in_check_sum_start;
+      s8_sum_old_group <= sum_old;
+      s8_sum_new_group <= sum_new;
+      s8_carried_old_sum <= in_carried_old_sum;
+      s8_carried_new_sum <= in_carried_new_sum;
+      s8_body_old <= body_old;
+      s8_body_new <= body_new;
+      s8_window_first <= body_ahead;
+      s8_window_through <= body_through;
+      s8_body_kind <= in_body_kind;
+      s8_body_value <= in_body_value;
+      s8_body_digits <= in_body_digits;
+      s8_check_kind <= in_check_kind;
+      s8_check_value <= in_check_value;
+      s8_check_digits <= in_check_digits;
+    end
+  end
+
+  // Stage S8
+
+  // Finish the byte sums of the pass
+  logic [7:0] s8_sum_old;
+  logic [7:0] s8_sum_new;
+
+  assign s8_sum_old = s8_sum_old_group[0] + s8_sum_old_group[1] + s8_sum_old_group[2] + s8_sum_old_group[3]
+                    + s8_carried_old_sum;
+  assign s8_sum_new = s8_sum_new_group[0] + s8_sum_new_group[1] + s8_sum_new_group[2] + s8_sum_new_group[3]
+                    + s8_carried_new_sum;
+
+  // Choose the message state at the start of the pass
+  checksum_piece_t state;
+
   assign beat = s8_valid && !s8_command;
 
   always_comb begin
-    table_choice = s8_piece;
-    for (int e = 0; e < TABLE_ENTRIES; e++) begin
-      if (table_valid[e] && (table_session[e] == s8_session)) begin
-        table_choice = table_piece[e];
-      end
-    end
-    if (s9_valid && s9_command && s9_command_write && (s9_session == s8_session)) begin
-      table_choice = checksum_piece_init();
-    end
-    if (loop_valid && (loop_session == s8_session)) begin
-      state = loop_piece;
-    end else if (s8_segment_first) begin
-      state = table_choice;
-    end else begin
-      state = loop_piece;
-    end
-    if (s8_hunt) begin
-      state = checksum_piece_init();
-    end
+    state = s8_use_loop ? loop_piece : s8_piece;
   end
 
   // Scale a partial decimal value by the digits that follow it
@@ -251,6 +286,7 @@ module fse_checksum
                                        input logic            use_body,
                                        input logic            use_check,
                                        input logic            check_start,
+                                       input logic [16:0]     appended,
                                        input logic [15:0]     limit);
     checksum_piece_t result;
     logic [16:0] length;
@@ -278,11 +314,11 @@ module fse_checksum
           result.body = s8_body_value[15:0];
         end
         VALUE_CONTINUED: begin
-          length = append_digits(17'(piece.body), s8_body_digits, s8_body_value);
+          length = appended;
           length_done = 1'b1;
         end
         VALUE_CONT_PARTIAL: begin
-          combined = append_digits(17'(piece.body), s8_body_digits, s8_body_value);
+          combined = appended;
           result.body = combined[16] ? 16'hFFFF : combined[15:0];
         end
         default: begin
@@ -327,7 +363,7 @@ module fse_checksum
       combined = s8_check_value;
       total_digits = 4'(s8_check_digits);
       if ((s8_check_kind == VALUE_CONTINUED) || (s8_check_kind == VALUE_CONT_PARTIAL)) begin
-        combined = append_digits(17'(piece.body[9:0]), s8_check_digits, s8_check_value);
+        combined = appended;
         total_digits = 4'(piece.body[12:10]) + 4'(s8_check_digits);
       end
       if ((s8_check_kind == VALUE_NEW_PARTIAL) || (s8_check_kind == VALUE_CONT_PARTIAL)) begin
@@ -338,6 +374,16 @@ module fse_checksum
     return result;
   endfunction
 
+  // Append the digits of the value that continues from the previous beat
+  // Only the first field of a beat continues, so body length and checksum share one scaler.
+  logic        check_continues;
+  logic [16:0] head_append;
+
+  assign check_continues = (s8_check_kind == VALUE_CONTINUED) || (s8_check_kind == VALUE_CONT_PARTIAL);
+  assign head_append = append_digits(check_continues ? 17'(state.body[9:0]) : 17'(state.body),
+                                     check_continues ? s8_check_digits : s8_body_digits,
+                                     check_continues ? s8_check_value : s8_body_value);
+
   // Assemble the received checksum
   logic [16:0] check_combined;
   logic [9:0]  check_value;
@@ -347,8 +393,8 @@ module fse_checksum
   always_comb begin
     check_combined = s8_check_value;
     check_total = 4'(s8_check_digits);
-    if ((s8_check_kind == VALUE_CONTINUED) || (s8_check_kind == VALUE_CONT_PARTIAL)) begin
-      check_combined = append_digits(17'(state.body[9:0]), s8_check_digits, s8_check_value);
+    if (check_continues) begin
+      check_combined = head_append;
       check_total = 4'(state.body[12:10]) + 4'(s8_check_digits);
     end
     check_value = (check_combined > 17'd1023) ? 10'h3FF : check_combined[9:0];
@@ -375,9 +421,9 @@ module fse_checksum
     ends = (s8_event != EVENT_NONE) && open_before;
     starts = s8_start;
     old_progress = follow(state, s8_sum_old, s8_body_old, s8_window_first, s8_window_through, !starts, 1'b1,
-                          s8_check_sum_start, max_body);
+                          s8_check_sum_start, head_append, max_body);
     new_progress = follow(fresh, s8_sum_new, s8_body_new, 6'd0, 6'd0, 1'b1, 1'b0,
-                          1'b0, max_body);
+                          1'b0, s8_body_value, max_body);
     natural_end = ends && (s8_event == EVENT_CHECK_SUM);
     final_sum = state.sum + s8_sum_old;
     check_match = check_complete && (check_total == 4'd3) && (check_value == 10'(final_sum));
@@ -538,7 +584,6 @@ module fse_checksum
   assign out_start_position = s9_start_position;
 
   // Keep released pieces for sessions that come back soon
-  logic table_write;
   logic [TABLE_ENTRIES-1:0] table_free;
 
   assign table_write = advance && s9_valid

@@ -35,6 +35,9 @@ module fse_delimiter
   output logic                    out_segment_last,
   output logic                    out_hunt,
   output logic [255:0]            out_data,
+  output logic [31:0]             out_digit,
+  output logic [31:0]             out_point,
+  output logic [31:0]             out_minus,
   output parse_piece_t            out_parse_piece,
 
   output logic [2:0]              out_event,
@@ -47,8 +50,8 @@ module fse_delimiter
   output logic [7:0]              out_carried_new_sum,
   output logic [31:0]             out_sum_mask,
   output logic [31:0]             out_body_mask,
-  output logic [5:0]              out_window_first,
-  output logic [5:0]              out_window_through,
+  output logic [5:0]              out_window_low,
+  output logic [5:0]              out_window_limit,
   output logic [31:0]             out_pass_mask,
 
   output logic [2:0]              out_body_kind,
@@ -61,7 +64,7 @@ module fse_delimiter
   output logic [LANES-1:0]        out_lane_valid,
   output logic [LANES-1:0]        out_lane_decimal,
   output logic [LANES-1:0][4:0]   out_lane_start,
-  output logic [LANES-1:0][5:0]   out_lane_count,
+  output logic [LANES-1:0][5:0]   out_lane_end,
   output logic [LANES-1:0]        out_lane_continues,
   output logic [LANES-1:0]        out_lane_final,
   output logic [LANES-1:0][4:0]   out_lane_position,
@@ -75,7 +78,7 @@ module fse_delimiter
   output logic [FIELD_SLOTS-1:0][5:0] out_slot_count,
   output logic [FIELD_SLOTS-1:0][3:0] out_slot_offset,
   output logic [FIELD_SLOTS-1:0][4:0] out_slot_position,
-  output logic [FIELD_SLOTS-1:0][3:0] out_slot_lane
+  output logic [FIELD_SLOTS-1:LONG_SLOTS][3:0] out_slot_lane
 );
 
   localparam int N = BEAT_BYTES;
@@ -839,29 +842,46 @@ module fse_delimiter
     end
   end
 
+  // Send long text fields to the first slots and the other fields to the rest
+  logic [N-1:0] need_long;
+
+  always_comb begin
+    for (int k = 0; k < N; k++) begin
+      need_long[k] = need_slot[k] && is_long_text(field_class[k]);
+    end
+    if (head_value) begin
+      need_long[pass_start] = need_slot[pass_start] && is_long_text(state.field);
+    end
+  end
+
   // Count lanes, slots and events up to each position
   logic [N:0][3:0] lanes_through;
-  logic [N:0][3:0] slots_through;
+  logic [N:0][3:0] longs_through;
+  logic [N:0][3:0] others_through;
   logic [N:0][3:0] events_through;
   logic [N:0]      last_event_begin;
   logic [N-1:0]    body_before;
 
   always_comb begin
     logic [N:0][3:0] entry_lane;
-    logic [N:0][3:0] entry_slot;
+    logic [N:0][3:0] entry_long;
+    logic [N:0][3:0] entry_other;
     logic [N:0][3:0] entry_event;
     logic [N:0][8:0] entry;
     logic [N:0][8:0] result;
     for (int k = 0; k < N; k++) begin
       entry_lane[k] = 4'(need_lane[k]);
-      entry_slot[k] = 4'(need_slot[k]);
+      entry_long[k] = 4'(need_long[k]);
+      entry_other[k] = 4'(need_slot[k] && !need_long[k]);
       entry_event[k] = 4'(has_event[k]);
     end
     entry_lane[N] = 4'd0;
-    entry_slot[N] = 4'd0;
+    entry_long[N] = 4'd0;
+    entry_other[N] = 4'd0;
     entry_event[N] = 4'd0;
     lanes_through = scan_count(entry_lane);
-    slots_through = scan_count(entry_slot);
+    longs_through = scan_count(entry_long);
+    others_through = scan_count(entry_other);
     events_through = scan_count(entry_event);
     entry[0] = '0;
     for (int k = 1; k <= N; k++) begin
@@ -908,7 +928,8 @@ module fse_delimiter
       events_before = events_through[k] - 4'(has_event[k]);
       cut_at[k] = field_start[k] && (5'(k) > pass_start)
                 && ((lanes_through[k] > 4'(LANES))
-                    || (slots_through[k] > 4'(FIELD_SLOTS))
+                    || (longs_through[k] > 4'(LONG_SLOTS))
+                    || (others_through[k] > 4'(FIELD_SLOTS - LONG_SLOTS))
                     || (has_event[k] && ((events_before >= 4'd2)
                         || ((events_before == 4'd1)
                             && !((event_at[k] == EVENT_BEGIN) && !last_event_begin[k] && !body_before[k]))))
@@ -1019,23 +1040,14 @@ module fse_delimiter
     end
   end
 
-  // Count the body bytes ahead of and through the data window
-  logic [5:0] window_first;
-  logic [5:0] window_through;
+  // Bound the data window for the body count
+  // The body bytes ahead of and inside the window are counted after the register, out of this stage.
+  logic [5:0] window_limit;
 
   always_comb begin
-    window_first = 6'd0;
-    window_through = 6'd0;
-    for (int k = 0; k < N; k++) begin
-      if (body_mask[k] && (6'(k) < window_low)) begin
-        window_first = window_first + 6'd1;
-      end
-      if (body_mask[k] && (17'(k) < window_end)) begin
-        window_through = window_through + 6'd1;
-      end
-    end
+    window_limit = (window_end > 17'd32) ? 6'd32 : window_end[5:0];
     if (!window_on) begin
-      window_through = 6'd0;
+      window_limit = 6'd0;
     end
   end
 
@@ -1085,6 +1097,7 @@ module fse_delimiter
   // Describe each fragment
   logic [N-1:0][4:0] fragment_start;
   logic [N-1:0][5:0] fragment_count;
+  logic [N-1:0][5:0] fragment_end;
   logic [N-1:0]      fragment_final;
   logic [N-1:0]      fragment_continues;
   field_tag_e        fragment_tag [N];
@@ -1107,6 +1120,7 @@ module fse_delimiter
       end
       fragment_start[k] = value_start[4:0];
       fragment_count[k] = (value_end > value_start) ? value_end - value_start : 6'd0;
+      fragment_end[k] = (value_end > value_start) ? value_end : 6'(value_start[4:0]);
       fragment_final[k] = ends_in_beat[k];
     end
   end
@@ -1115,7 +1129,7 @@ module fse_delimiter
   logic [LANES-1:0]             lane_valid;
   logic [LANES-1:0]             lane_decimal;
   logic [LANES-1:0][4:0]        lane_start;
-  logic [LANES-1:0][5:0]        lane_count;
+  logic [LANES-1:0][5:0]        lane_end;
   logic [LANES-1:0]             lane_continues;
   logic [LANES-1:0]             lane_final;
   logic [LANES-1:0][4:0]        lane_position;
@@ -1128,13 +1142,13 @@ module fse_delimiter
   logic [FIELD_SLOTS-1:0][5:0]  slot_count;
   logic [FIELD_SLOTS-1:0][3:0]  slot_offset;
   logic [FIELD_SLOTS-1:0][4:0]  slot_position;
-  logic [FIELD_SLOTS-1:0][3:0]  slot_lane;
+  logic [FIELD_SLOTS-1:LONG_SLOTS][3:0] slot_lane;
 
   always_comb begin
     lane_valid = '0;
     lane_decimal = '0;
     lane_start = '0;
-    lane_count = '0;
+    lane_end = '0;
     lane_continues = '0;
     lane_final = '0;
     lane_position = '0;
@@ -1149,7 +1163,7 @@ module fse_delimiter
             lane_valid[l] = 1'b1;
             lane_decimal[l] = is_decimal(fragment_tag[k]);
             lane_start[l] = fragment_start[k];
-            lane_count[l] = fragment_count[k];
+            lane_end[l] = fragment_end[k];
             lane_continues[l] = fragment_continues[k];
             lane_final[l] = fragment_final[k];
             lane_position[l] = 5'(k);
@@ -1176,7 +1190,7 @@ module fse_delimiter
     slot_lane = '0;
     for (int k = 0; k < N; k++) begin
       logic [3:0] index;
-      index = slots_through[k] - 4'd1;
+      index = need_long[k] ? longs_through[k] - 4'd1 : others_through[k] + 4'(LONG_SLOTS - 1);
       if (in_pass[k] && need_slot[k]) begin
         for (int s = 0; s < FIELD_SLOTS; s++) begin
           if (index == 4'(s)) begin
@@ -1187,7 +1201,9 @@ module fse_delimiter
             slot_count[s] = fragment_count[k];
             slot_offset[s] = fragment_offset[k];
             slot_position[s] = 5'(k);
-            slot_lane[s] = lanes_through[k] - 4'd1;
+            if (s >= LONG_SLOTS) begin
+              slot_lane[s] = lanes_through[k] - 4'd1;
+            end
           end
         end
       end
@@ -1413,6 +1429,19 @@ module fse_delimiter
 
   table_overflow: assert property (@(posedge clk) disable iff (rst) table_write |-> |table_free);
 
+  // Classify the bytes once for every converter lane
+  logic [N-1:0] digit;
+  logic [N-1:0] point;
+  logic [N-1:0] minus;
+
+  always_comb begin
+    for (int k = 0; k < N; k++) begin
+      digit[k] = (s6_data[8*k +: 8] >= 8'h30) && (s6_data[8*k +: 8] <= 8'h39);
+      point[k] = s6_data[8*k +: 8] == 8'h2E;
+      minus[k] = s6_data[8*k +: 8] == 8'h2D;
+    end
+  end
+
   // Register the pass for the converter stages
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1432,6 +1461,9 @@ module fse_delimiter
       out_segment_last <= s6_segment_last && !more;
       out_hunt <= hunt;
       out_data <= s6_data;
+      out_digit <= digit;
+      out_point <= point;
+      out_minus <= minus;
       out_parse_piece <= s6_command ? parse_piece_init(epoch) : after;
       out_event <= beat ? pass_event : EVENT_NONE;
       out_event_position <= pass_event_position;
@@ -1444,8 +1476,8 @@ module fse_delimiter
                               && (continued_class == TAG_BEGIN_STRING)) ? carried_sum : 8'd0;
       out_sum_mask <= sum_mask;
       out_body_mask <= body_mask;
-      out_window_first <= window_first;
-      out_window_through <= window_through;
+      out_window_low <= window_low;
+      out_window_limit <= window_limit;
       out_pass_mask <= in_pass;
       out_body_kind <= beat ? body_kind : VALUE_NONE;
       out_body_value <= body_value;
@@ -1456,7 +1488,7 @@ module fse_delimiter
       out_lane_valid <= live ? lane_valid : '0;
       out_lane_decimal <= lane_decimal;
       out_lane_start <= lane_start;
-      out_lane_count <= lane_count;
+      out_lane_end <= lane_end;
       out_lane_continues <= lane_continues;
       out_lane_final <= lane_final;
       out_lane_position <= lane_position;

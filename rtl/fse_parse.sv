@@ -68,6 +68,9 @@ module fse_parse
   logic                         d_segment_last;
   logic                         d_hunt;
   logic [255:0]                 d_data;
+  logic [31:0]                  d_digit;
+  logic [31:0]                  d_point;
+  logic [31:0]                  d_minus;
   parse_piece_t                 d_parse_piece;
   logic [2:0]                   d_event;
   logic [5:0]                   d_event_position;
@@ -79,8 +82,8 @@ module fse_parse
   logic [7:0]                   d_carried_new_sum;
   logic [31:0]                  d_sum_mask;
   logic [31:0]                  d_body_mask;
-  logic [5:0]                   d_window_first;
-  logic [5:0]                   d_window_through;
+  logic [5:0]                   d_window_low;
+  logic [5:0]                   d_window_limit;
   logic [31:0]                  d_pass_mask;
   logic [2:0]                   d_body_kind;
   logic [16:0]                  d_body_value;
@@ -91,7 +94,7 @@ module fse_parse
   logic [LANES-1:0]             d_lane_valid;
   logic [LANES-1:0]             d_lane_decimal;
   logic [LANES-1:0][4:0]        d_lane_start;
-  logic [LANES-1:0][5:0]        d_lane_count;
+  logic [LANES-1:0][5:0]        d_lane_end;
   logic [LANES-1:0]             d_lane_continues;
   logic [LANES-1:0]             d_lane_final;
   logic [LANES-1:0][4:0]        d_lane_position;
@@ -104,7 +107,7 @@ module fse_parse
   logic [FIELD_SLOTS-1:0][5:0]  d_slot_count;
   logic [FIELD_SLOTS-1:0][3:0]  d_slot_offset;
   logic [FIELD_SLOTS-1:0][4:0]  d_slot_position;
-  logic [FIELD_SLOTS-1:0][3:0]  d_slot_lane;
+  logic [FIELD_SLOTS-1:LONG_SLOTS][3:0] d_slot_lane;
 
   fse_delimiter #(
     .LANES        (LANES),
@@ -136,6 +139,9 @@ module fse_parse
     .out_segment_last    (d_segment_last),
     .out_hunt            (d_hunt),
     .out_data            (d_data),
+    .out_digit           (d_digit),
+    .out_point           (d_point),
+    .out_minus           (d_minus),
     .out_parse_piece     (d_parse_piece),
     .out_event           (d_event),
     .out_event_position  (d_event_position),
@@ -147,8 +153,8 @@ module fse_parse
     .out_carried_new_sum (d_carried_new_sum),
     .out_sum_mask        (d_sum_mask),
     .out_body_mask       (d_body_mask),
-    .out_window_first    (d_window_first),
-    .out_window_through  (d_window_through),
+    .out_window_low      (d_window_low),
+    .out_window_limit    (d_window_limit),
     .out_pass_mask       (d_pass_mask),
     .out_body_kind       (d_body_kind),
     .out_body_value      (d_body_value),
@@ -159,7 +165,7 @@ module fse_parse
     .out_lane_valid      (d_lane_valid),
     .out_lane_decimal    (d_lane_decimal),
     .out_lane_start      (d_lane_start),
-    .out_lane_count      (d_lane_count),
+    .out_lane_end        (d_lane_end),
     .out_lane_continues  (d_lane_continues),
     .out_lane_final      (d_lane_final),
     .out_lane_position   (d_lane_position),
@@ -187,15 +193,51 @@ module fse_parse
 
   // Stage S7
 
+  // Look up the converter piece one stage early
+  // The lookup sees the table as it will be in S8, so it takes the piece written and the entries aged in this cycle into account.
+  logic           carry_loop_valid;
+  logic [10:0]    carry_loop_session;
+  logic           table_write;
+  convert_piece_t convert_after;
+
+  logic [TABLE_ENTRIES-1:0]       table_valid;
+  logic [TABLE_ENTRIES-1:0][10:0] table_session;
+  convert_piece_t                 table_piece [TABLE_ENTRIES];
+  logic [TABLE_ENTRIES-1:0][3:0]  table_age;
+
+  logic            s8_valid;
+  logic            s8_command;
+  logic            s8_command_write;
+  logic [10:0]     s8_session;
+  logic [10:0]     s9_session;
+  logic            next_use_loop;
+  convert_piece_t  next_piece;
+
+  always_comb begin
+    logic forward;
+    forward = (s8_valid && !s8_command) ? (s8_session == d_session)
+                                        : (carry_loop_valid && (carry_loop_session == d_session));
+    next_piece = d_convert_piece;
+    for (int e = 0; e < TABLE_ENTRIES; e++) begin
+      if (table_valid[e] && !(take_input && (table_age[e] == TABLE_LIFE)) && (table_session[e] == d_session)) begin
+        next_piece = table_piece[e];
+      end
+    end
+    if (table_write && (s9_session == d_session)) begin
+      next_piece = convert_after;
+    end
+    if (s8_valid && s8_command && s8_command_write && (s8_session == d_session)) begin
+      next_piece = convert_piece_init();
+    end
+    next_use_loop = forward || !d_segment_first;
+  end
+
   // Register S7
-  logic                                     s8_valid;
-  logic                                     s8_command;
-  logic                                     s8_command_write;
   logic [COMMAND_BITS-1:0]                  s8_payload;
-  logic [10:0]                              s8_session;
   logic                                     s8_segment_first;
   logic                                     s8_segment_last;
   parse_piece_t                             s8_parse_piece;
+  logic                                     s8_use_loop;
   convert_piece_t                           s8_convert_piece;
   logic                                     s8_carry_valid;
   logic [3:0]                               s8_carry_lane;
@@ -206,7 +248,7 @@ module fse_parse
   logic [FIELD_SLOTS-1:0]                   s8_slot_final;
   logic [FIELD_SLOTS-1:0][3:0]              s8_slot_offset;
   logic [FIELD_SLOTS-1:0][4:0]              s8_slot_position;
-  logic [FIELD_SLOTS-1:0][3:0]              s8_slot_lane;
+  logic [FIELD_SLOTS-1:LONG_SLOTS][3:0]     s8_slot_lane;
   logic [FIELD_SLOTS-1:0][4:0]              s8_slot_start;
   logic [FIELD_SLOTS-1:0][5:0]              s8_slot_count;
   logic [255:0]                             s8_data;
@@ -228,7 +270,8 @@ module fse_parse
       s8_segment_first <= d_segment_first;
       s8_segment_last <= d_segment_last;
       s8_parse_piece <= d_parse_piece;
-      s8_convert_piece <= d_convert_piece;
+      s8_use_loop <= next_use_loop;
+      s8_convert_piece <= next_piece;
       s8_carry_valid <= d_carry_valid;
       s8_carry_lane <= d_carry_lane;
       s8_lane_first_continues <= d_lane_continues[0];
@@ -248,46 +291,28 @@ module fse_parse
   // Stage S8
 
   // Choose the partial value that the first lane continues
-  logic           carry_loop_valid;
-  logic [10:0]    carry_loop_session;
   lane_partial_t  carry_loop;
   logic [26:0]    carry_loop_fraction;
   lane_partial_t  carry_in;
   logic [26:0]    carry_fraction;
-  convert_piece_t convert_choice;
-
-  logic [TABLE_ENTRIES-1:0]       table_valid;
-  logic [TABLE_ENTRIES-1:0][10:0] table_session;
-  convert_piece_t                 table_piece [TABLE_ENTRIES];
-  logic [TABLE_ENTRIES-1:0][3:0]  table_age;
 
   logic s9_valid;
   logic s9_command;
   logic s9_command_write;
-  logic [10:0] s9_session;
 
   always_comb begin
-    convert_choice = s8_convert_piece;
-    for (int e = 0; e < TABLE_ENTRIES; e++) begin
-      if (table_valid[e] && (table_session[e] == s8_session)) begin
-        convert_choice = table_piece[e];
-      end
-    end
-    if (s9_valid && s9_command && s9_command_write && (s9_session == s8_session)) begin
-      convert_choice = convert_piece_init();
-    end
-    if ((carry_loop_valid && (carry_loop_session == s8_session)) || !s8_segment_first) begin
+    if (s8_use_loop) begin
       carry_in = carry_loop;
       carry_fraction = carry_loop_fraction;
     end else begin
-      carry_in.int_digits = convert_choice.int_digits;
-      carry_in.int_count = convert_choice.int_count;
+      carry_in.int_digits = s8_convert_piece.int_digits;
+      carry_in.int_count = s8_convert_piece.int_count;
       carry_in.fraction_digits = 32'd0;
-      carry_in.fraction_count = convert_choice.fraction_count;
-      carry_in.negative = convert_choice.negative;
-      carry_in.point = convert_choice.point;
+      carry_in.fraction_count = s8_convert_piece.fraction_count;
+      carry_in.negative = s8_convert_piece.negative;
+      carry_in.point = s8_convert_piece.point;
       carry_in.error = 1'b0;
-      carry_fraction = convert_choice.fraction;
+      carry_fraction = s8_convert_piece.fraction;
     end
   end
 
@@ -296,18 +321,22 @@ module fse_parse
   logic [LANES-1:0]           lane_valid;
   logic [LANES-1:0]           lane_error;
   logic [LANES-1:0][63:0]     lane_number;
-  convert_piece_t [LANES-1:0] lane_piece;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    fse_converter u_lane (
+    fse_converter #(
+      .CONTINUES (l == 0)
+    ) u_lane (
       .clk            (clk),
       .rst            (reset),
       .advance        (advance),
       .in_valid       (d_lane_valid[l]),
       .in_decimal     (d_lane_decimal[l]),
       .in_data        (d_data),
+      .in_digit       (d_digit),
+      .in_point       (d_point),
+      .in_minus       (d_minus),
       .in_start       (d_lane_start[l]),
-      .in_count       (d_lane_count[l]),
+      .in_end         (d_lane_end[l]),
       .in_continues   (d_lane_continues[l]),
       .in_final       (d_lane_final[l]),
       .carry_in       (carry_in),
@@ -315,8 +344,7 @@ module fse_parse
       .partial        (lane_partial[l]),
       .out_valid      (lane_valid[l]),
       .out_error      (lane_error[l]),
-      .out_number     (lane_number[l]),
-      .out_piece      (lane_piece[l])
+      .out_number     (lane_number[l])
     );
   end
 
@@ -350,14 +378,13 @@ module fse_parse
   logic [COMMAND_BITS-1:0]                  s9_payload;
   parse_piece_t                             s9_parse_piece;
   logic                                     s9_carry_valid;
-  logic [3:0]                               s9_carry_lane;
   logic [LANES-1:0][4:0]                    s9_lane_position;
   logic [FIELD_SLOTS-1:0]                   s9_slot_valid;
   field_tag_e [FIELD_SLOTS-1:0]             s9_slot_tag;
   logic [FIELD_SLOTS-1:0]                   s9_slot_final;
   logic [FIELD_SLOTS-1:0][3:0]              s9_slot_offset;
   logic [FIELD_SLOTS-1:0][4:0]              s9_slot_position;
-  logic [FIELD_SLOTS-1:0][3:0]              s9_slot_lane;
+  logic [FIELD_SLOTS-1:LONG_SLOTS][3:0]     s9_slot_lane;
   logic [FIELD_SLOTS-1:0][4:0]              s9_slot_start;
   logic [FIELD_SLOTS-1:0][5:0]              s9_slot_count;
   logic [255:0]                             s9_data;
@@ -380,7 +407,6 @@ module fse_parse
       s9_segment_last <= s8_segment_last;
       s9_parse_piece <= s8_parse_piece;
       s9_carry_valid <= s8_carry_valid;
-      s9_carry_lane <= s8_carry_lane;
       s9_lane_position <= s8_lane_position;
       s9_slot_valid <= s8_slot_valid;
       s9_slot_tag <= s8_slot_tag;
@@ -430,8 +456,8 @@ module fse_parse
     .in_carried_new_sum (d_carried_new_sum),
     .in_sum_mask        (d_sum_mask),
     .in_body_mask       (d_body_mask),
-    .in_window_first    (d_window_first),
-    .in_window_through  (d_window_through),
+    .in_window_low      (d_window_low),
+    .in_window_limit    (d_window_limit),
     .in_pass_mask       (d_pass_mask),
     .in_body_kind       (d_body_kind),
     .in_body_value      (d_body_value),
@@ -453,17 +479,20 @@ module fse_parse
   // Stage S9
 
   // Release the converter piece of a value cut by the segment end
-  convert_piece_t convert_after;
 
   always_comb begin
     convert_after = convert_piece_init();
     if (s9_carry_valid && !s9_command) begin
-      convert_after = lane_piece[s9_carry_lane];
+      convert_after.int_digits = carry_loop.int_digits;
+      convert_after.int_count = carry_loop.int_count;
+      convert_after.fraction = 27'(digits_to_binary({8'd0, carry_loop.fraction_digits})) + carry_loop_fraction;
+      convert_after.fraction_count = carry_loop.fraction_count;
+      convert_after.negative = carry_loop.negative;
+      convert_after.point = carry_loop.point;
     end
   end
 
   // Keep released converter pieces for sessions that come back soon
-  logic table_write;
   logic [TABLE_ENTRIES-1:0] table_free;
 
   assign table_write = advance && s9_valid
@@ -523,18 +552,49 @@ module fse_parse
 
   always_comb begin
     for (int s = 0; s < FIELD_SLOTS; s++) begin
-      logic [4:0]   kept;
-      logic [5:0]   room;
-      logic [5:0]   given;
-      logic [255:0] shifted;
+      logic [4:0] kept;
+      logic [4:0] room;
       kept = kept_bytes(s9_slot_tag[s]);
-      room = (5'(s9_slot_offset[s]) < kept) ? 6'(kept) - 6'(s9_slot_offset[s]) : 6'd0;
-      given = (s9_slot_count[s] < room) ? s9_slot_count[s] : room;
-      shifted = s9_data >> (8 * s9_slot_start[s]);
-      for (int b = 0; b < TEXT_BYTES; b++) begin
-        text[s][8*b +: 8] = (6'(b) < given) ? shifted[8*b +: 8] : 8'd0;
+      room = (5'(s9_slot_offset[s]) < kept) ? kept - 5'(s9_slot_offset[s]) : 5'd0;
+      if (s < LONG_SLOTS) begin
+        text[s] = (8*TEXT_BYTES)'(s9_data >> (8 * s9_slot_start[s]));
+      end else begin
+        text[s] = (8*TEXT_BYTES)'((8*SHORT_TEXT_BYTES)'(s9_data >> (8 * s9_slot_start[s])));
       end
-      text_count[s] = given[4:0];
+      text_count[s] = (s9_slot_count[s] < 6'(room)) ? s9_slot_count[s][4:0] : room;
+    end
+  end
+
+  // Pick the number of each slot
+  // Numeric fields sit in the short slots, and none takes a lane above its place among them, because every
+  // earlier lane ends in the beat and holds a short slot too.
+  logic [FIELD_SLOTS-1:0][63:0] slot_number;
+
+  for (genvar s = 0; s < FIELD_SLOTS; s++) begin : g_number
+    if (s < LONG_SLOTS) begin : g_text
+      assign slot_number[s] = 64'd0;
+
+      long_slot_text: assert property (@(posedge clk) disable iff (reset)
+        (s9_valid && s9_slot_valid[s]) |-> is_long_text(s9_slot_tag[s]));
+    end else begin : g_numeric
+      localparam int REACH = (s - LONG_SLOTS + 1 < LANES) ? s - LONG_SLOTS + 1 : LANES;
+
+      if (REACH == 1) begin : g_first
+        assign slot_number[s] = lane_number[0];
+      end else begin : g_select
+        localparam int WIDTH = $clog2(REACH);
+
+        logic [WIDTH-1:0] index;
+
+        assign index = s9_slot_lane[s][WIDTH-1:0];
+        assign slot_number[s] = (32'(index) < REACH) ? lane_number[index] : lane_number[0];
+      end
+
+      short_slot_field: assert property (@(posedge clk) disable iff (reset)
+        (s9_valid && s9_slot_valid[s]) |-> !is_long_text(s9_slot_tag[s]));
+
+      slot_lane_reach: assert property (@(posedge clk) disable iff (reset)
+        (s9_valid && s9_slot_valid[s] && is_numeric(s9_slot_tag[s])) |-> (32'(s9_slot_lane[s]) < REACH));
     end
   end
 
@@ -551,7 +611,7 @@ module fse_parse
       slots[s].tag = s9_slot_tag[s];
       slots[s].after_start = after_start;
       slots[s].is_final = s9_slot_final[s];
-      slots[s].number = is_numeric(s9_slot_tag[s]) ? lane_number[s9_slot_lane[s]] : 64'd0;
+      slots[s].number = slot_number[s];
       slots[s].text_offset = s9_slot_offset[s];
       slots[s].text = text[s];
       slots[s].text_count = text_count[s];

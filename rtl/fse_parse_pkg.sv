@@ -5,6 +5,8 @@ package fse_parse_pkg;
   localparam int BEAT_BYTES = 32;
   localparam int FIELD_SLOTS = 8;
   localparam int TEXT_BYTES = 15;
+  localparam int LONG_SLOTS = 2;
+  localparam int SHORT_TEXT_BYTES = 2;
 
   // Field classes
   // Codes 1 to 16 are the tags given to session and record in the field
@@ -204,6 +206,11 @@ package fse_parse_pkg;
       TAG_GAP_FILL_FLAG, TAG_RESET_SEQ_NUM_FLAG: return 5'd1;
       default:         return 5'd0;
     endcase
+  endfunction
+
+  // Text tags that keep more bytes than a short slot holds
+  function automatic logic is_long_text(input field_tag_e tag);
+    return kept_bytes(tag) > 5'(SHORT_TEXT_BYTES);
   endfunction
 
   // Initial pieces of an opened or closed session
