@@ -525,13 +525,15 @@ module fse_delimiter
   logic head_data;
   logic pending;
   logic settle;
+  logic head_body_length;
 
   assign head_tag = state.mode == MODE_TAG;
   assign head_continued = head_tag && (state.tag_count != 3'd0);
   assign head_value = state.mode == MODE_VALUE;
   assign head_data = state.mode == MODE_DATA;
   assign pending = head_tag && state.data_pending;
-  assign settle = beat && head_value && (state.field == TAG_DATA_LENGTH) && !settled;
+  assign head_body_length = head_value && (state.field == TAG_BODY_LENGTH) && (state.field_index == 2'd2);
+  assign settle = beat && head_value && ((state.field == TAG_DATA_LENGTH) || head_body_length) && !settled;
   assign live = beat && !settle;
 
   // Finish a tag cut by the beat end
@@ -612,10 +614,17 @@ module fse_delimiter
   logic        window_closes;
   logic        window_bad_end;
 
+  // Drop the data of a field that would run past the body end
+  logic [16:0] body_end_start;
+  logic        data_past;
+
+  assign body_end_start = 17'(pass_start) + 17'(state.body_left);
+
   always_comb begin
-    window_on = head_data || (pending && tag_ok[pass_start]);
     window_low = head_data ? 6'd0 : equal_position[pass_start] + 6'd1;
     window_end = 17'(window_low) + 17'(state.data_count);
+    data_past = pending && tag_ok[pass_start] && state.body_known && (window_end >= body_end_start);
+    window_on = head_data || (pending && tag_ok[pass_start] && !data_past);
     for (int k = 0; k < N; k++) begin
       data_mask[k] = window_on && (6'(k) >= window_low) && (17'(k) < window_end);
     end
@@ -818,6 +827,9 @@ module fse_delimiter
     end
     if (pending && window_bad_end) begin
       event_at[pass_start] = EVENT_FRAMING;
+    end
+    if (data_past) begin
+      event_at[pass_start] = EVENT_DATA_PAST;
     end
   end
 
@@ -1157,7 +1169,7 @@ module fse_delimiter
     for (int k = 0; k < N; k++) begin
       logic [3:0] index;
       index = lanes_through[k] - 4'd1;
-      if (in_pass[k] && need_lane[k]) begin
+      if ((in_pass[k] || ((k == 0) && (s6_bytes == 6'd0))) && need_lane[k]) begin
         for (int l = 0; l < LANES; l++) begin
           if (index == 4'(l)) begin
             lane_valid[l] = 1'b1;
@@ -1206,6 +1218,45 @@ module fse_delimiter
             end
           end
         end
+      end
+    end
+  end
+
+  // Find the body end after the last BodyLength of the pass
+  logic [N-1:0] body_open;
+  logic         body_known_end;
+  logic [16:0]  body_end_pass;
+
+  always_comb begin
+    logic        found;
+    logic        known;
+    logic [16:0] body_end;
+    logic [4:0]  position;
+    found = 1'b0;
+    known = 1'b0;
+    body_end = 17'd0;
+    position = 5'd0;
+    for (int k = 0; k < N; k++) begin
+      body_open[k] = field_start[k] && body_length[k] && (field_index[k] == 2'd1) && decoded[k][20];
+      if (start_in_pass[k] && body_length[k] && (field_index[k] == 2'd1) && ends_in_beat[k]) begin
+        found = 1'b1;
+        position = 5'(k);
+        known = decoded[k][21] && (decoded[k][19:17] != 3'd0) && (decoded[k][16:0] <= 17'(max_body));
+        body_end = 17'(next_delimiter[k][5:0]) + 17'd1 + decoded[k][16:0];
+      end
+    end
+    if (head_body_length && ends_in_beat[pass_start] && !(found && (position != pass_start))) begin
+      found = 1'b1;
+      position = pass_start;
+      known = s6_lead_run[21] && (settle_value <= 17'(max_body));
+      body_end = 17'(next_delimiter[pass_start][5:0]) + 17'd1 + settle_value;
+    end
+    body_known_end = found ? known : state.body_known;
+    body_end_pass = found ? body_end : body_end_start;
+    for (int k = 0; k < N; k++) begin
+      if (start_in_pass[k] && begin_string[k] && !(pending && (5'(k) == pass_start))
+          && (!found || (5'(k) > position))) begin
+        body_known_end = 1'b0;
       end
     end
   end
@@ -1285,7 +1336,7 @@ module fse_delimiter
         after.field = field_class[last];
         after.value_offset = (s6_bytes - equal_position[last] - 6'd1 > 6'd15) ? 4'hF
                            : 4'(s6_bytes - equal_position[last] - 6'd1);
-        after.data_count = length_open[last] ? decoded[last][15:0] : 16'd0;
+        after.data_count = (length_open[last] || body_open[last]) ? decoded[last][15:0] : 16'd0;
         if (bad_tag[last]) begin
           after.value_offset = 4'hF;
         end
@@ -1293,7 +1344,7 @@ module fse_delimiter
     end else if (head_value) begin
       after.value_offset = (5'(state.value_offset) + 5'(s6_bytes) > 5'd15) ? 4'hF
                          : 4'(state.value_offset) + 4'(s6_bytes);
-      if (state.field == TAG_DATA_LENGTH) begin
+      if ((state.field == TAG_DATA_LENGTH) || head_body_length) begin
         after.data_count = settle_value[15:0];
       end
     end else begin
@@ -1301,6 +1352,16 @@ module fse_delimiter
       after.data_pending = 1'b0;
       after.field = TAG_OTHER;
       after.value_offset = 4'hF;
+    end
+
+    // Carry the body end, counted from the next pass
+    after.body_known = body_known_end;
+    after.body_left = (body_end_pass > 17'(pass_end)) ? 16'(body_end_pass - 17'(pass_end)) : 16'd0;
+
+    // Pass an empty beat through unchanged
+    if (s6_bytes == 6'd0) begin
+      after = state;
+      after.epoch = epoch;
     end
   end
 

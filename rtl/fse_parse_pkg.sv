@@ -64,6 +64,8 @@ package fse_parse_pkg;
     field_tag_e  field;
     logic [3:0]  value_offset;
     logic [15:0] data_count;
+    logic        body_known;
+    logic [15:0] body_left;
   } parse_piece_t;
 
   // Converter piece
