@@ -142,8 +142,8 @@ module fse_delimiter
     for (int l = 0; l < 6; l++) begin
       for (int k = 0; k <= N; k++) begin
         next[k] = level[k];
-        if (k >= (1 << l)) begin
-          sum = 5'(level[k]) + 5'(level[k - (1 << l)]);
+        if (((k >> l) & 1) == 1) begin
+          sum = 5'(level[k]) + 5'(level[((k >> l) << l) - 1]);
           next[k] = sum[4] ? 4'hF : sum[3:0];
         end
       end
@@ -367,7 +367,7 @@ module fse_delimiter
   logic [N-1:0]                      candidate_mask;
   logic [CANDIDATES-1:0]             candidate_valid;
   logic [CANDIDATES-1:0][4:0]        candidate_position;
-  logic [CANDIDATES-1:0][21:0]       candidate_run;
+  logic [CANDIDATES-1:0][22:0]       candidate_run;
 
   always_comb begin
     logic [N-1:0] remaining;
@@ -388,16 +388,19 @@ module fse_delimiter
       end
       remaining[candidate_position[c]] = 1'b0;
       value_start = 6'(candidate_position[c]) + 6'(s5_run[candidate_position[c]]) + 6'd1;
-      candidate_run[c] = run_value(s5_nibble, s5_run, s5_soh_mask, s5_bytes, value_start);
+      candidate_run[c][21:0] = run_value(s5_nibble, s5_run, s5_soh_mask, s5_bytes, value_start);
+      candidate_run[c][22] = candidate_run[c][16:0] <= 17'(max_body);
     end
   end
 
   // Decode the digits at the start of the beat, and after its first tag
   logic [21:0] lead_run;
-  logic [21:0] lead_value_run;
+  logic [21:0] lead_value_digits;
+  logic [22:0] lead_value_run;
 
   assign lead_run = run_value(s5_nibble, s5_run, s5_soh_mask, s5_bytes, 6'd0);
-  assign lead_value_run = run_value(s5_nibble, s5_run, s5_soh_mask, s5_bytes, 6'(s5_run[0]) + 6'd1);
+  assign lead_value_digits = run_value(s5_nibble, s5_run, s5_soh_mask, s5_bytes, 6'(s5_run[0]) + 6'd1);
+  assign lead_value_run = {lead_value_digits[16:0] <= 17'(max_body), lead_value_digits};
 
   // Declare the S6 registers
   logic                    s6_valid;
@@ -417,9 +420,9 @@ module fse_delimiter
   field_tag_e              s6_class [N];
   logic [CANDIDATES-1:0]       s6_candidate_valid;
   logic [CANDIDATES-1:0][4:0]  s6_candidate_position;
-  logic [CANDIDATES-1:0][21:0] s6_candidate_run;
+  logic [CANDIDATES-1:0][22:0] s6_candidate_run;
   logic [21:0]             s6_lead_run;
-  logic [21:0]             s6_lead_value_run;
+  logic [22:0]             s6_lead_value_run;
 
   // Look up the newest released parse piece of the session
   logic [TABLE_ENTRIES-1:0]     table_valid;
@@ -533,7 +536,7 @@ module fse_delimiter
   assign head_data = state.mode == MODE_DATA;
   assign pending = head_tag && state.data_pending;
   assign head_body_length = head_value && (state.field == TAG_BODY_LENGTH) && (state.field_index == 2'd2);
-  assign settle = beat && head_value && ((state.field == TAG_DATA_LENGTH) || head_body_length) && !settled;
+  assign settle = beat && head_value && (state.field == TAG_DATA_LENGTH) && !settled;
   assign live = beat && !settle;
 
   // Finish a tag cut by the beat end
@@ -738,7 +741,7 @@ module fse_delimiter
   logic [N-1:0]       length_fault;
   logic [N-1:0]       length_open;
   logic [N-1:0][15:0] length_value;
-  logic [N-1:0][21:0] decoded;
+  logic [N-1:0][22:0] decoded;
 
   always_comb begin
     for (int k = 0; k < N; k++) begin
@@ -782,7 +785,7 @@ module fse_delimiter
       digits = decoded[k][19:17];
       length_open[k] = field_start[k] && (field_class[k] == TAG_DATA_LENGTH) && open;
       length_ok[k] = field_start[k] && (field_class[k] == TAG_DATA_LENGTH) && ended
-                   && (digits != 3'd0) && (decoded[k][16:0] <= 17'(max_body));
+                   && (digits != 3'd0) && decoded[k][22];
       length_fault[k] = field_start[k] && (field_class[k] == TAG_DATA_LENGTH) && !open && !length_ok[k];
       length_value[k] = decoded[k][15:0];
     end
@@ -809,7 +812,7 @@ module fse_delimiter
         if (begin_string[k]) begin
           event_at[k] = EVENT_BEGIN;
         end else if (bad_tag[k] || violation[k] || length_fault[k]) begin
-          event_at[k] = (length_fault[k] && decoded[k][21] && (decoded[k][16:0] > 17'(max_body)))
+          event_at[k] = (length_fault[k] && decoded[k][21] && !decoded[k][22])
                       ? EVENT_DATA_PAST : EVENT_FRAMING;
         end else if (field_class[k] == TAG_CHECK_SUM) begin
           event_at[k] = EVENT_CHECK_SUM;
@@ -1113,7 +1116,6 @@ module fse_delimiter
   logic [N-1:0]      fragment_final;
   logic [N-1:0]      fragment_continues;
   field_tag_e        fragment_tag [N];
-  logic [N-1:0][3:0] fragment_offset;
 
   always_comb begin
     for (int k = 0; k < N; k++) begin
@@ -1123,12 +1125,10 @@ module fse_delimiter
       value_end = ends_in_beat[k] ? 6'(next_delimiter[k][5:0]) : s6_bytes;
       fragment_continues[k] = 1'b0;
       fragment_tag[k] = field_class[k];
-      fragment_offset[k] = 4'd0;
       if (head_value && (k == 32'(pass_start))) begin
         value_start = 6'(k);
         fragment_continues[k] = state.value_offset != 4'd0;
         fragment_tag[k] = state.field;
-        fragment_offset[k] = state.value_offset;
       end
       fragment_start[k] = value_start[4:0];
       fragment_count[k] = (value_end > value_start) ? value_end - value_start : 6'd0;
@@ -1173,17 +1173,17 @@ module fse_delimiter
         for (int l = 0; l < LANES; l++) begin
           if (index == 4'(l)) begin
             lane_valid[l] = 1'b1;
-            lane_decimal[l] = is_decimal(fragment_tag[k]);
-            lane_start[l] = fragment_start[k];
-            lane_end[l] = fragment_end[k];
-            lane_continues[l] = fragment_continues[k];
-            lane_final[l] = fragment_final[k];
-            lane_position[l] = 5'(k);
+            lane_decimal[l] = lane_decimal[l] | is_decimal(fragment_tag[k]);
+            lane_start[l] = lane_start[l] | fragment_start[k];
+            lane_end[l] = lane_end[l] | fragment_end[k];
+            lane_continues[l] = lane_continues[l] | fragment_continues[k];
+            lane_final[l] = lane_final[l] | fragment_final[k];
+            lane_position[l] = lane_position[l] | 5'(k);
           end
         end
         if (!fragment_final[k]) begin
           carry_valid = 1'b1;
-          carry_lane = index;
+          carry_lane = carry_lane | index;
         end
       end
     end
@@ -1207,18 +1207,22 @@ module fse_delimiter
         for (int s = 0; s < FIELD_SLOTS; s++) begin
           if (index == 4'(s)) begin
             slot_valid[s] = 1'b1;
-            slot_tag[s] = fragment_tag[k];
-            slot_final[s] = fragment_final[k];
-            slot_start[s] = fragment_start[k];
-            slot_count[s] = fragment_count[k];
-            slot_offset[s] = fragment_offset[k];
-            slot_position[s] = 5'(k);
+            slot_tag[s] = field_tag_e'(slot_tag[s] | fragment_tag[k]);
+            slot_final[s] = slot_final[s] | fragment_final[k];
+            slot_start[s] = slot_start[s] | fragment_start[k];
+            slot_count[s] = slot_count[s] | fragment_count[k];
+            slot_position[s] = slot_position[s] | 5'(k);
             if (s >= LONG_SLOTS) begin
-              slot_lane[s] = lanes_through[k] - 4'd1;
+              slot_lane[s] = slot_lane[s] | (lanes_through[k] - 4'd1);
             end
           end
         end
       end
+    end
+
+    // Only the fragment at the pass start continues a value
+    if (head_value && in_pass[pass_start] && need_slot[pass_start]) begin
+      slot_offset[need_long[pass_start] ? 0 : LONG_SLOTS] = state.value_offset;
     end
   end
 
@@ -1230,29 +1234,33 @@ module fse_delimiter
   always_comb begin
     logic        found;
     logic        known;
-    logic [16:0] body_end;
+    logic [5:0]  body_first;
+    logic [16:0] body_value_end;
     logic [4:0]  position;
     found = 1'b0;
     known = 1'b0;
-    body_end = 17'd0;
+    body_first = 6'd0;
+    body_value_end = 17'd0;
     position = 5'd0;
+    if (head_body_length && ends_in_beat[pass_start]) begin
+      found = 1'b1;
+      position = pass_start;
+      known = s6_lead_run[21] && (settle_next <= 17'(max_body));
+      body_first = next_delimiter[pass_start][5:0] + 6'd1;
+      body_value_end = settle_next;
+    end
     for (int k = 0; k < N; k++) begin
       body_open[k] = field_start[k] && body_length[k] && (field_index[k] == 2'd1) && decoded[k][20];
       if (start_in_pass[k] && body_length[k] && (field_index[k] == 2'd1) && ends_in_beat[k]) begin
         found = 1'b1;
         position = 5'(k);
-        known = decoded[k][21] && (decoded[k][19:17] != 3'd0) && (decoded[k][16:0] <= 17'(max_body));
-        body_end = 17'(next_delimiter[k][5:0]) + 17'd1 + decoded[k][16:0];
+        known = decoded[k][21] && (decoded[k][19:17] != 3'd0) && decoded[k][22];
+        body_first = next_delimiter[k][5:0] + 6'd1;
+        body_value_end = decoded[k][16:0];
       end
     end
-    if (head_body_length && ends_in_beat[pass_start] && !(found && (position != pass_start))) begin
-      found = 1'b1;
-      position = pass_start;
-      known = s6_lead_run[21] && (settle_value <= 17'(max_body));
-      body_end = 17'(next_delimiter[pass_start][5:0]) + 17'd1 + settle_value;
-    end
     body_known_end = found ? known : state.body_known;
-    body_end_pass = found ? body_end : body_end_start;
+    body_end_pass = found ? 17'(body_first) + body_value_end : body_end_start;
     for (int k = 0; k < N; k++) begin
       if (start_in_pass[k] && begin_string[k] && !(pending && (5'(k) == pass_start))
           && (!found || (5'(k) > position))) begin
@@ -1344,8 +1352,11 @@ module fse_delimiter
     end else if (head_value) begin
       after.value_offset = (5'(state.value_offset) + 5'(s6_bytes) > 5'd15) ? 4'hF
                          : 4'(state.value_offset) + 4'(s6_bytes);
-      if ((state.field == TAG_DATA_LENGTH) || head_body_length) begin
+      if (state.field == TAG_DATA_LENGTH) begin
         after.data_count = settle_value[15:0];
+      end
+      if (head_body_length) begin
+        after.data_count = settle_next[16] ? 16'hFFFF : settle_next[15:0];
       end
     end else begin
       after.mode = MODE_VALUE;
