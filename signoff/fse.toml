@@ -1,0 +1,86 @@
+include = "signoff/fse.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/fse/1_synth.v"
+def = "build/fse/6_final.def"
+gds = "build/fse/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/fse_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fse_shift.sdc"]
+
+# Ports
+# Drive every input from a BUFx2 and load every output with 5 fF, in both modes.
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# Give the scan ports half the scan period outside the block.
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Macros
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["*wr_gray", "*rd_gray"]
+reason = "Gray pointers of the ingress FIFO, each bit through its own fse_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*req_toggle", "*ack_toggle"]
+reason = "request and acknowledge toggles of the ring bridge, each through an fse_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*req_frame", "*rsp_data"]
+reason = "request frame and response data of the ring bridge, held stable until the toggle that follows them has passed its synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*"]
+to = ["*u_sync_*.meta"]
+reason = "status flags and the resets carried into partner domains, each through its own fse_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "tcp_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset pin enters through asynchronous-assert reset synchronizers of fse_reset_sync"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps in the scan flops and stitches the chains after synthesis"
+
+# Power
+[power]
+workload = "test=workload"
+# Placeholder, to be filled from the grid: the points where the chip's M8 straps cross the block's M7 supply
+# pins, as ["M7", x, y] in um. While the lists are empty, each rail is fed over all of its M7 pins, which reads low.
+sources.VDD = []
+sources.VSS = []
