@@ -98,6 +98,13 @@ module fse_delimiter
 
   localparam int CANDIDATES = 3;
 
+  localparam int TAG_PATTERNS = 24;
+  localparam logic [11:0] PATTERN [TAG_PATTERNS] = '{
+    12'h007, 12'h008, 12'h009, 12'h010, 12'h011, 12'h016, 12'h034, 12'h035,
+    12'h036, 12'h038, 12'h040, 12'h043, 12'h044, 12'h054, 12'h055, 12'h059,
+    12'h090, 12'h093, 12'h095, 12'h112, 12'h123, 12'h141, 12'h212, 12'h354
+  };
+
   localparam logic [3:0] TABLE_LIFE = 4'd15;
   localparam int TABLE_ENTRIES = 6;
 
@@ -259,11 +266,38 @@ module fse_delimiter
   logic [N-1:0]      x_tag_ok;
   logic [N-1:0]      x_tag_open;
   field_tag_e        x_class [N];
+  logic [N-1:0][9:0] x_digit_is;
+
+  always_comb begin
+    for (int k = 0; k < N; k++) begin
+      for (int d = 0; d < 10; d++) begin
+        x_digit_is[k][d] = x_digit[k] && (x_data[8*k +: 4] == 4'(d));
+      end
+    end
+  end
+
+  // Match the tags of interest followed by '=' at every position
+  always_comb begin
+    for (int j = 0; j < N; j++) begin
+      x_class[j] = TAG_OTHER;
+      for (int t = 0; t < TAG_PATTERNS; t++) begin
+        logic hit;
+        int   length;
+        length = (PATTERN[t] < 12'h010) ? 1 : ((PATTERN[t] < 12'h100) ? 2 : 3);
+        hit = (j + length < N) && x_equal[(j + length) % N];
+        for (int i = 0; i < length; i++) begin
+          hit = hit && (j + i < N) && x_digit_is[(j + i) % N][PATTERN[t][4*(length-1-i) +: 4]];
+        end
+        if (hit) begin
+          x_class[j] = field_tag_e'(x_class[j] | tag_class(PATTERN[t]));
+        end
+      end
+    end
+  end
 
   always_comb begin
     for (int j = 0; j < N; j++) begin
       logic        alive;
-      logic [11:0] digits;
       x_run[j] = 3'd0;
       alive = 1'b1;
       for (int i = 0; i < 6; i++) begin
@@ -276,13 +310,6 @@ module fse_delimiter
                   && (j + 32'(x_run[j]) < N) && x_equal[(j + 32'(x_run[j])) % N];
       x_tag_open[j] = (6'(j) + 6'(x_run[j]) == x_bytes) && (x_run[j] <= 3'd5)
                     && ((x_run[j] == 3'd0) || (x_data[8*j +: 8] != 8'h30));
-      digits = 12'd0;
-      for (int i = 0; i < 3; i++) begin
-        if (3'(i) < x_run[j]) begin
-          digits = {digits[7:0], x_data[8*((j + i) % N) +: 4]};
-        end
-      end
-      x_class[j] = (x_tag_ok[j] && (x_run[j] <= 3'd3)) ? tag_class(digits) : TAG_OTHER;
     end
   end
 
@@ -1138,6 +1165,12 @@ module fse_delimiter
   end
 
   // Compact fragments into lanes and slots
+  // A field that takes a lane or slot holds at least three bytes (7=<SOH>), and only the first can be a
+  // fragment continued at the pass start, so the n-th of them cannot start before byte 3n-2.
+  function automatic int first_reach(input int order);
+    return (order == 0) ? 0 : 3 * order - 2;
+  endfunction
+
   logic [LANES-1:0]             lane_valid;
   logic [LANES-1:0]             lane_decimal;
   logic [LANES-1:0][4:0]        lane_start;
@@ -1171,7 +1204,7 @@ module fse_delimiter
       index = lanes_through[k] - 4'd1;
       if ((in_pass[k] || ((k == 0) && (s6_bytes == 6'd0))) && need_lane[k]) begin
         for (int l = 0; l < LANES; l++) begin
-          if (index == 4'(l)) begin
+          if ((k >= first_reach(l)) && (index == 4'(l))) begin
             lane_valid[l] = 1'b1;
             lane_decimal[l] = lane_decimal[l] | is_decimal(fragment_tag[k]);
             lane_start[l] = lane_start[l] | fragment_start[k];
@@ -1205,7 +1238,7 @@ module fse_delimiter
       index = need_long[k] ? longs_through[k] - 4'd1 : others_through[k] + 4'(LONG_SLOTS - 1);
       if (in_pass[k] && need_slot[k]) begin
         for (int s = 0; s < FIELD_SLOTS; s++) begin
-          if (index == 4'(s)) begin
+          if ((k >= first_reach((s < LONG_SLOTS) ? s : s - LONG_SLOTS)) && (index == 4'(s))) begin
             slot_valid[s] = 1'b1;
             slot_tag[s] = field_tag_e'(slot_tag[s] | fragment_tag[k]);
             slot_final[s] = slot_final[s] | fragment_final[k];
