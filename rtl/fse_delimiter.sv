@@ -767,7 +767,6 @@ module fse_delimiter
   logic [N-1:0]       length_ok;
   logic [N-1:0]       length_fault;
   logic [N-1:0]       length_open;
-  logic [N-1:0][15:0] length_value;
   logic [N-1:0][22:0] decoded;
 
   always_comb begin
@@ -775,14 +774,29 @@ module fse_delimiter
       decoded[k] = '0;
       for (int c = 0; c < CANDIDATES; c++) begin
         if (s6_candidate_valid[c] && (s6_candidate_position[c] == 5'(k))) begin
-          decoded[k] = s6_candidate_run[c];
+          decoded[k] = {s6_candidate_run[c][22:17], 17'd0};
         end
       end
     end
     if (head_continued) begin
-      decoded[0] = s6_lead_value_run;
+      decoded[0] = {s6_lead_value_run[22:17], 17'd0};
     end
   end
+
+  // Look up the decoded value of a field by its position
+  function automatic logic [16:0] value_at(input logic [4:0] position);
+    logic [16:0] value;
+    value = 17'd0;
+    for (int c = 0; c < CANDIDATES; c++) begin
+      if (s6_candidate_valid[c] && (s6_candidate_position[c] == position)) begin
+        value = value | s6_candidate_run[c][16:0];
+      end
+    end
+    if (head_continued && (position == 5'd0)) begin
+      value = s6_lead_value_run[16:0];
+    end
+    return value;
+  endfunction
 
   // Settle the value of a length cut by the beat end
   logic [16:0] settle_next;
@@ -814,13 +828,11 @@ module fse_delimiter
       length_ok[k] = field_start[k] && (field_class[k] == TAG_DATA_LENGTH) && ended
                    && (digits != 3'd0) && decoded[k][22];
       length_fault[k] = field_start[k] && (field_class[k] == TAG_DATA_LENGTH) && !open && !length_ok[k];
-      length_value[k] = decoded[k][15:0];
     end
     if (head_value && (state.field == TAG_DATA_LENGTH)) begin
       length_open[pass_start] = s6_lead_run[20] && (6'(lead_length) == s6_bytes);
       length_ok[pass_start] = s6_lead_run[21] && (settle_value <= 17'(max_body));
       length_fault[pass_start] = !length_open[pass_start] && !length_ok[pass_start];
-      length_value[pass_start] = settle_value[15:0];
     end
   end
 
@@ -1100,6 +1112,10 @@ module fse_delimiter
   logic [2:0]  check_kind;
   logic [16:0] check_value;
   logic [2:0]  check_digits;
+  logic        body_found;
+  logic [4:0]  body_position;
+  logic        check_found;
+  logic [4:0]  check_position;
 
   always_comb begin
     body_kind = VALUE_NONE;
@@ -1120,19 +1136,31 @@ module fse_delimiter
       check_value = s6_lead_run[16:0];
       check_digits = s6_lead_run[19:17];
     end
+    body_found = 1'b0;
+    body_position = 5'd0;
+    check_found = 1'b0;
+    check_position = 5'd0;
     for (int k = N - 1; k >= 0; k--) begin
       logic [2:0] kind;
       kind = decoded[k][21] ? VALUE_NEW : (decoded[k][20] ? VALUE_NEW_PARTIAL : VALUE_BAD);
       if (start_in_pass[k] && (field_class[k] == TAG_BODY_LENGTH) && (field_index[k] == 2'd1)) begin
         body_kind = kind;
-        body_value = decoded[k][16:0];
+        body_found = 1'b1;
+        body_position = 5'(k);
         body_digits = decoded[k][19:17];
       end
       if (start_in_pass[k] && (field_class[k] == TAG_CHECK_SUM)) begin
         check_kind = kind;
-        check_value = decoded[k][16:0];
+        check_found = 1'b1;
+        check_position = 5'(k);
         check_digits = decoded[k][19:17];
       end
+    end
+    if (body_found) begin
+      body_value = value_at(body_position);
+    end
+    if (check_found) begin
+      check_value = value_at(check_position);
     end
   end
 
@@ -1289,8 +1317,10 @@ module fse_delimiter
         position = 5'(k);
         known = decoded[k][21] && (decoded[k][19:17] != 3'd0) && decoded[k][22];
         body_first = next_delimiter[k][5:0] + 6'd1;
-        body_value_end = decoded[k][16:0];
       end
+    end
+    if (found && !(head_body_length && (position == pass_start))) begin
+      body_value_end = value_at(position);
     end
     body_known_end = found ? known : state.body_known;
     body_end_pass = found ? 17'(body_first) + body_value_end : body_end_start;
@@ -1341,7 +1371,13 @@ module fse_delimiter
         end
       end
       if (after.data_pending) begin
-        after.data_count = length_value[any_start ? last : pass_start];
+        if (any_start) begin
+          after.data_count = value_at(last)[15:0];
+        end else if (head_value && (state.field == TAG_DATA_LENGTH)) begin
+          after.data_count = settle_value[15:0];
+        end else begin
+          after.data_count = value_at(pass_start)[15:0];
+        end
       end
     end else if (window_on && (window_end >= 17'(s6_bytes)) && (!any_start || (last == pass_start))) begin
       after.mode = MODE_DATA;
@@ -1377,7 +1413,7 @@ module fse_delimiter
         after.field = field_class[last];
         after.value_offset = (s6_bytes - equal_position[last] - 6'd1 > 6'd15) ? 4'hF
                            : 4'(s6_bytes - equal_position[last] - 6'd1);
-        after.data_count = (length_open[last] || body_open[last]) ? decoded[last][15:0] : 16'd0;
+        after.data_count = (length_open[last] || body_open[last]) ? value_at(last)[15:0] : 16'd0;
         if (bad_tag[last]) begin
           after.value_offset = 4'hF;
         end
