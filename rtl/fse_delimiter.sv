@@ -313,6 +313,29 @@ module fse_delimiter
     end
   end
 
+  // Rank the BodyLength tags by what precedes them
+  // Tag 9 elsewhere in a body would take a decoder that the real BodyLength needs. A tag 9 whose previous
+  // field in the beat is tag 8 is decoded first, one whose previous field lies in an earlier beat only when
+  // a decoder is left, and any other never.
+  logic [N-1:0] x_body_candidate;
+  logic [N-1:0] x_body_unsure;
+
+  always_comb begin
+    logic [N:0][8:0] entry;
+    logic [N:0][8:0] result;
+    entry[0] = '0;
+    for (int k = 1; k <= N; k++) begin
+      entry[k] = {(k < N) && x_soh_mask[k-1], 7'd0, (k < N) && (x_class[k % N] == TAG_BEGIN_STRING)};
+    end
+    result = scan_last(entry);
+    x_body_candidate[0] = 1'b0;
+    x_body_unsure[0] = 1'b1;
+    for (int j = 1; j < N; j++) begin
+      x_body_candidate[j] = result[j-1][8] && result[j-1][0];
+      x_body_unsure[j] = !result[j-1][8];
+    end
+  end
+
   // Register S4
   logic                    s5_valid;
   logic                    s5_command;
@@ -328,6 +351,8 @@ module fse_delimiter
   logic [N-1:0][2:0]       s5_run;
   logic [N-1:0]            s5_tag_ok;
   logic [N-1:0]            s5_tag_open;
+  logic [N-1:0]            s5_body_candidate;
+  logic [N-1:0]            s5_body_unsure;
   field_tag_e              s5_class [N];
 
   always_ff @(posedge clk) begin
@@ -353,6 +378,8 @@ module fse_delimiter
       s5_run <= x_run;
       s5_tag_ok <= x_tag_ok;
       s5_tag_open <= x_tag_open;
+      s5_body_candidate <= x_body_candidate;
+      s5_body_unsure <= x_body_unsure;
       s5_class <= x_class;
     end
   end
@@ -398,22 +425,32 @@ module fse_delimiter
 
   always_comb begin
     logic [N-1:0] remaining;
+    logic [N-1:0] late;
+    logic [N-1:0] start;
     for (int j = 0; j < N; j++) begin
-      candidate_mask[j] = s5_tag_ok[j] && ((j == 0) || s5_soh_mask[(j + N - 1) % N])
-                        && ((s5_class[j] == TAG_BODY_LENGTH) || (s5_class[j] == TAG_DATA_LENGTH)
-                            || (s5_class[j] == TAG_CHECK_SUM));
+      start[j] = s5_tag_ok[j] && ((j == 0) || s5_soh_mask[(j + N - 1) % N]);
+      candidate_mask[j] = start[j]
+                        && (((s5_class[j] == TAG_BODY_LENGTH) && s5_body_candidate[j])
+                            || (s5_class[j] == TAG_DATA_LENGTH) || (s5_class[j] == TAG_CHECK_SUM));
+      late[j] = start[j] && (s5_class[j] == TAG_BODY_LENGTH) && s5_body_unsure[j];
     end
     remaining = candidate_mask;
     for (int c = 0; c < CANDIDATES; c++) begin
       logic [5:0] value_start;
-      candidate_valid[c] = |remaining;
+      logic [N-1:0] pick;
+      pick = (|remaining) ? remaining : late;
+      candidate_valid[c] = |pick;
       candidate_position[c] = 5'd0;
       for (int j = N - 1; j >= 0; j--) begin
-        if (remaining[j]) begin
+        if (pick[j]) begin
           candidate_position[c] = 5'(j);
         end
       end
-      remaining[candidate_position[c]] = 1'b0;
+      if (|remaining) begin
+        remaining[candidate_position[c]] = 1'b0;
+      end else begin
+        late[candidate_position[c]] = 1'b0;
+      end
       value_start = 6'(candidate_position[c]) + 6'(s5_run[candidate_position[c]]) + 6'd1;
       candidate_run[c][21:0] = run_value(s5_nibble, s5_run, s5_soh_mask, s5_bytes, value_start);
       candidate_run[c][22] = candidate_run[c][16:0] <= 17'(max_body);
@@ -645,15 +682,22 @@ module fse_delimiter
   logic        window_bad_end;
 
   // Drop the data of a field that would run past the body end
+  // The room left behind the data is taken from the carried counts alone, which keeps the comparison off
+  // the window path.
   logic [16:0] body_end_start;
+  logic [16:0] body_room;
+  logic [2:0]  pending_tag_bytes;
   logic        data_past;
 
   assign body_end_start = 17'(pass_start) + 17'(state.body_left);
+  assign body_room = 17'(state.body_left) - 17'(state.data_count);
+  assign pending_tag_bytes = head_continued ? lead_length : s6_run[pass_start];
 
   always_comb begin
     window_low = head_data ? 6'd0 : equal_position[pass_start] + 6'd1;
     window_end = 17'(window_low) + 17'(state.data_count);
-    data_past = pending && tag_ok[pass_start] && state.body_known && (window_end >= body_end_start);
+    data_past = pending && tag_ok[pass_start] && state.body_known
+              && ($signed(body_room) <= $signed(17'(pending_tag_bytes) + 17'd1));
     window_on = head_data || (pending && tag_ok[pass_start] && !data_past);
     for (int k = 0; k < N; k++) begin
       data_mask[k] = window_on && (6'(k) >= window_low) && (17'(k) < window_end);
