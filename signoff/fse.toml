@@ -1,4 +1,4 @@
-include = "signoff/fse.limits.toml"
+include = ["signoff/fse.limits.toml", "signoff/fse.power.toml"]
 design = "design.json"
 
 [files]
@@ -80,7 +80,3 @@ reason = "the layout flow swaps in the scan flops and stitches the chains after 
 # Power
 [power]
 workload = "test=workload"
-# Placeholder, to be filled from the grid: the points where the chip's M8 straps cross the block's M7 supply
-# pins, as ["M7", x, y] in um. While the lists are empty, each rail is fed over all of its M7 pins, which reads low.
-sources.VDD = []
-sources.VSS = []
