@@ -18,7 +18,7 @@ Bench runs are named by their ``+test=`` plusarg (``tb/fse_tb.sv``). Model names
      - A, B, A with a one-beat B: A's context was read before A's last beat updated it, so A's second segment carried a stale partial sum, partial price digits and expected MsgSeqNum.
      - serious
      - Bypass at the point of use. Each stage keeps its released pieces for 15 advances and takes its own newest copy. The write-back writes whole entries.
-     - Pipeline model; run ``switches``
+     - Pipeline model; run ``switch``
    * - R2
      - 513 sessions each with an order split across segments deadlocked on 512 slots, and an abandoned partial order held its slot for good.
      - serious
@@ -33,7 +33,7 @@ Bench runs are named by their ``+test=`` plusarg (``tb/fse_tb.sv``). Model names
      - The held-record macros have no write mask, so writing OrderQty and then Price into one word lost OrderQty.
      - serious
      - Open record in a 384-bit register, slot written whole at a mid-order switch, reloaded on return.
-     - Runs ``switches`` and ``slots``
+     - Runs ``switch`` and ``slots``
    * - R5
      - A Logon with ``95=5`` and ``96=a<SOH>b=c`` was split at the SOH inside the data.
      - serious
@@ -93,7 +93,7 @@ Bench runs are named by their ``+test=`` plusarg (``tb/fse_tb.sv``). Model names
      - A one-beat A at cycle 0, B three beats at 3 to 5, A back at 8: A's bank read still found the old entry, and the delimiter's bypass copy had expired at cycle 8, before A needed it at 12.
      - serious
      - Each stage keeps a released piece until its merged entry is written and every fetch that read the bank before that write has passed the stage: 15 advances at every stage.
-     - Pipeline model; run ``switches``
+     - Pipeline model; run ``switch``
    * - S2
      - 512 clients going silent mid-order held every slot, and every other session's orders were dropped again and again.
      - serious
@@ -124,3 +124,23 @@ Bench runs are named by their ``+test=`` plusarg (``tb/fse_tb.sv``). Model names
      - minor
      - None. The shared storage saves about 300 flops, and orders do not carry those tags. The rule is stated in ``interface.rst``.
      - Not tested
+   * - M1
+     - Found by the message model: a counterparty that resends after its own Logout, or a Logout above E, made the engine send a RESEND_REQUEST after its LOGOUT, and a gap pending at close was never requested again.
+     - serious
+     - A LOGOUT closes the session, a Logout above E opens no gap, and opening a session clears the gap. Not built yet except the last.
+     - Message model; bench tests ``resend_after_logout``, ``logout_above_expected``, ``logout_during_gap`` not written yet
+   * - M2
+     - Found by the message model: a resent order lost again while its gap was pending left the gap flag set, so no new request followed and the order was never delivered.
+     - serious
+     - A lost message clears the pending-gap flag. Not built yet.
+     - Message model; bench test ``resent_order_dropped`` not written yet
+   * - M3
+     - Found by the message model: a TestRequest above E was discarded and later replaced by a GapFill, so it was never answered.
+     - minor
+     - Answer a TestRequest above E with HEARTBEAT without advancing E. Not built yet.
+     - Message model; bench test ``test_request_above_expected`` not written yet
+   * - M4
+     - Found by the pipeline model: with each piece kept only as many cycles as its stage lies behind the fetch, A at 0, B at 3 to 5 and A at 8 used a stale parse piece at 12.
+     - serious
+     - Keep released pieces for 15 advances at every stage (the second review's case 1).
+     - Pipeline model; run ``switch``

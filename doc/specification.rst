@@ -135,6 +135,34 @@ A short segment can bring a session back before its pieces are in the bank (A, B
 
 A read and a write-back to the same single-port bank in one cycle cost the second switch cycle. Sessions are spread over the banks by the low three bits of the session number.
 
+Rules from the models
+~~~~~~~~~~~~~~~~~~~~~
+
+The two Murphi models (``models.rst``) decided the rules below. The pipeline rules and three of the message rules are built. Four message rules found by the message model are not built yet: the RTL, the reference model and the testbench still follow the earlier rules of ``interface.rst`` for them, and each stands in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Rule
+     - State
+   * - Opening a session clears a gap that was pending when it closed.
+     - built
+   * - SequenceReset-Reset is decided before the sequence verdict and never opens a gap.
+     - built
+   * - The engine takes a message only while the descriptor queue has room for two descriptors.
+     - built
+   * - A LOGOUT descriptor, reason 0 or 1, closes the session.
+     - not built (reason 1 only)
+   * - A Logout above E is answered with its LOGOUT descriptor and opens no gap.
+     - not built
+   * - A TestRequest above E is answered with a HEARTBEAT descriptor without advancing E.
+     - not built
+   * - A lost message (garbled, or an order whose slot was reassigned) clears the pending-gap flag, so the next message above E sends a new RESEND_REQUEST.
+     - not built
+   * - A switch costs exactly two bubbles, a fetch read wins over a write-back to the same bank, and each stage table keeps a released piece for 15 of its own advances in six entries.
+     - built
+
 Memories
 --------
 
