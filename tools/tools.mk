@@ -14,3 +14,28 @@ TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; $(SIM_TOOL) -
 
 # Four-state reset check
 XCHECK_CMD = $(SIM_TOOL) sim --top fse_xcheck_tb --seed 1 -f
+
+# Equivalence of the last netlist against the RTL
+# The scan outputs leave both sides, since the chains drive them, and scan_en is held at 0. The check runs in
+# the build folder's real path, because it refuses inputs reached through a link.
+EQUIV_REF_CMD = $(SYNTH_TOOL) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(MACRO_NAMES)) --remove-port scan_out
+EQUIV_CMD = $(EQUIV_TOOL) --config
+define EQUIV_JOB
+input_paths:
+  - ['$(EQUIV_NAME)/reference.v', '$(EQUIV_NAME)/reference.v.boxes']
+  - ['$(EQUIV_NAME)/netlist.v', '$(EQUIV_NAME)/reference.v.boxes']
+verilog_design1_top: '$(DESIGN)'
+verilog_design2_top: '$(DESIGN)'
+liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: [core_clk, tcp_clk, ring_clk, scan_clk]
+hints: ['1_synth_stages']
+constants: {scan_en: 0}
+control_rule: off
+budget_wall_s: $(EQUIV_WALL_S)
+report_json: '$(EQUIV_NAME)/report.json'
+log_file: '$(EQUIV_NAME)/check.log'
+endef
+export EQUIV_JOB
