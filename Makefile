@@ -18,9 +18,27 @@ STAGE = scripts/run_stage.sh
 SYNTH_INPUTS = $(RTL_FILES) $(SDC_FILE) tools/synth.tcl flow/settings.tcl
 FLOORPLAN_INPUTS = $(BUILD)/1_synth.v $(SDC_FILE) $(addprefix flow/,settings.tcl load.tcl floorplan.tcl macros.tcl macro_place.py pins.tcl pdn.tcl scan_swap.tcl)
 PLACE_INPUTS = $(BUILD)/2_floorplan.odb $(SDC_FILE) $(addprefix flow/,settings.tcl load.tcl place.tcl scan_stitch.tcl report.tcl)
+CTS_INPUTS = $(BUILD)/3_place.odb $(SDC_FILE) $(addprefix flow/,settings.tcl load_corners.tcl cts.tcl report.tcl clock_report.tcl)
+ROUTE_INPUTS = $(BUILD)/4_cts.odb $(SDC_FILE) $(addprefix flow/,settings.tcl load_corners.tcl route.tcl report.tcl clock_report.tcl)
+ECO_INPUTS = $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(SDC_FILE) $(addprefix flow/,settings.tcl load_corners.tcl eco.tcl report.tcl clock_report.tcl)
+VIEW_INPUTS = $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(SDC_FILE) $(addprefix flow/,settings.tcl load_corners.tcl views.tcl)
+VIEWS = $(BUILD)/views
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+CELL_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
+MACRO_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,fakeram_256x128.lef fakeram_256x64.lef fakeregfile_128x64.lef)
+CELL_GDS = $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+MACRO_NAMES = fakeram_256x128 fakeram_256x64 fakeregfile_128x64
+EQUIV_LIBS = $(sort $(wildcard $(foreach vt,LVT RVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
+  $(addprefix $(PLATFORM_DIR)/lib/NLDM/,$(addsuffix .lib,$(MACRO_NAMES)))
+EQUIV_NAME = equivalence
+EQUIV_DIR = $(BUILD)/$(EQUIV_NAME)
+EQUIV_NETLIST ?= $(BUILD)/6_final.v
+EQUIV_WALL_S = 3600
+comma := ,
+space := $(subst ,, )
 
 .PHONY: all synth floorplan place model picture check-floorplan versions clean xcheck
-.PHONY: cts route eco gds views signoff bench
+.PHONY: cts route eco gds views equivalence layout-checks signoff bench
 
 all: place
 
@@ -43,8 +61,60 @@ place: floorplan
 	  env INPUT_DB=$(BUILD)/2_floorplan.odb STAGE=place $(LAYOUT_CMD) flow/place.tcl
 	@python3 scripts/slvt_share.py $(BUILD)/3_place.def --out $(BUILD)/reports/place_slvt.txt
 
+# Clock trees, macro clocks, skew schedule and repair at two corners
+cts: place
+	@$(STAGE) cts $(BUILD) "$(CTS_INPUTS)" "$(BUILD)/4_cts.odb $(BUILD)/4_cts.def" \
+	  env INPUT_DB=$(BUILD)/3_place.odb STAGE=cts $(LAYOUT_CMD) flow/cts.tcl
+
+# Global and detailed routing, fill
+route: cts
+	@$(STAGE) route $(BUILD) "$(ROUTE_INPUTS)" "$(BUILD)/5_route.odb $(BUILD)/5_route.def $(BUILD)/5_route.spef" \
+	  env INPUT_DB=$(BUILD)/4_cts.odb STAGE=route $(LAYOUT_CMD) flow/route.tcl
+
+# Repair on extracted parasitics, incremental route and fill
+eco: route
+	@$(STAGE) eco $(BUILD) "$(ECO_INPUTS)" "$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef" \
+	  env INPUT_DB=$(BUILD)/5_route.odb STAGE=final $(LAYOUT_CMD) flow/eco.tcl
+	@python3 scripts/slvt_share.py $(BUILD)/6_final.def --out $(BUILD)/reports/final_slvt.txt
+
+# Cell layouts merged into the routed design
+gds: eco
+	@$(STAGE) gds $(BUILD) "$(BUILD)/6_final.def flow/gds.py" "$(BUILD)/6_final.gds" \
+	  python3 flow/gds.py --def $(BUILD)/6_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --out $(BUILD)/6_final.gds
+
+# Hand-off views, each corner's timing in a session of its own
+views: eco
+	@$(STAGE) views_abstract $(BUILD) "$(VIEW_INPUTS)" "$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc $(VIEWS)/$(DESIGN).spef" \
+	  env INPUT_DB=$(BUILD)/6_final.odb VIEW=abstract CORNERS=slow $(LAYOUT_CMD) flow/views.tcl
+	@$(STAGE) views_slow $(BUILD) "$(VIEW_INPUTS)" "$(VIEWS)/$(DESIGN)_slow.lib" \
+	  env INPUT_DB=$(BUILD)/6_final.odb VIEW=timing CORNERS=slow $(LAYOUT_CMD) flow/views.tcl
+	@$(STAGE) views_fast $(BUILD) "$(VIEW_INPUTS)" "$(VIEWS)/$(DESIGN)_fast.lib" \
+	  env INPUT_DB=$(BUILD)/6_final.odb VIEW=timing CORNERS=fast $(LAYOUT_CMD) flow/views.tcl
+
+# Equivalence of the last netlist against the RTL, run from the real folder
+equivalence: eco
+	@mkdir -p $(EQUIV_DIR)
+	@echo "equivalence: writing the reference from $(words $(RTL_FILES)) RTL files"
+	@$(EQUIV_REF_CMD) -o $(EQUIV_DIR)/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 || { tail -n 20 $(EQUIV_DIR)/reference.log; exit 1; }
+	@python3 scripts/remove_ports.py $(EQUIV_NETLIST) --top $(DESIGN) --port scan_out --out $(EQUIV_DIR)/netlist.v
+	@echo "$$EQUIV_JOB" > $(EQUIV_DIR)/job.yaml
+	@echo "equivalence: checking $(EQUIV_NETLIST), log in $(EQUIV_DIR)/run.log"
+	@cd "$$(cd $(BUILD) && pwd -P)" && $(EQUIV_CMD) $(EQUIV_NAME)/job.yaml > $(EQUIV_NAME)/run.log 2>&1; status=$$?; \
+	  tail -n 15 $(EQUIV_NAME)/run.log; echo "equivalence: exit $$status"; exit $$status
+
+# Own layout checks, each run even after a failure
+layout-checks:
+	@status=0; \
+	python3 scripts/clock_tree.py $(BUILD)/reports/final_clock_sinks.txt --schedule $(BUILD)/reports/skew_schedule.txt \
+	  --out $(BUILD)/reports/final_clock_check.txt || status=1; \
+	python3 scripts/hold_area.py $(BUILD)/6_final.def --lef $(CELL_LEFS) $(MACRO_LEFS) --out $(BUILD)/reports/final_hold_area.txt || status=1; \
+	python3 scripts/sync_placement.py $(BUILD)/6_final.def || status=1; \
+	python3 scripts/check_floorplan.py $(BUILD)/6_final.def || status=1; \
+	exit $$status
+
 # Later stages
-cts route eco gds views signoff bench:
+signoff bench:
 	@echo "$@: not written yet"
 	@exit 1
 

@@ -1,7 +1,9 @@
 # Stage reports
 
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
-estimate_parasitics -placement
+if {![info exists extracted]} {
+  estimate_parasitics -placement
+}
 
 # Report slack and the worst paths
 report_wns > $report_dir/${stage}_wns.txt

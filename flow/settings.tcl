@@ -80,3 +80,25 @@ set scan_exclude_rules {
 set place_density 0.70
 set global_route_adjustment 0.25
 set dont_use_place {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_*}
+
+# Fast-corner Liberty, in the same order
+set fast_libs [string map {_SS_ _FF_} $slow_libs]
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_wire_layer M5
+set clock_max_skew 40
+set macro_clock_buffer BUFx12_ASAP7_75t_SL
+set macro_clock_late_limit 20
+set context_macro_pattern {^u_context\.u_ctx_bank[0-9]+_(lo|hi)\.u_macro$}
+set context_clock_offset 50
+set context_branch_level 5
+set clock_offset_limit 100
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_margin 5
+
+# Routing and ECO
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+set rc_rules $platform_dir/rcx_patterns.rules
+set signoff_corners {slow SS fast FF}
