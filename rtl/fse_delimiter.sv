@@ -1,4 +1,4 @@
-// Delimiter network
+// Field delimiter
 
 module fse_delimiter
   import fse_parse_pkg::*;
@@ -89,17 +89,17 @@ module fse_delimiter
   localparam logic [2:0] EVENT_FRAMING   = 3'd3;
   localparam logic [2:0] EVENT_DATA_PAST = 3'd4;
 
-  localparam logic [2:0] VALUE_NONE          = 3'd0;
-  localparam logic [2:0] VALUE_NEW           = 3'd1;
-  localparam logic [2:0] VALUE_NEW_PARTIAL   = 3'd2;
-  localparam logic [2:0] VALUE_CONTINUED     = 3'd3;
-  localparam logic [2:0] VALUE_CONT_PARTIAL  = 3'd4;
-  localparam logic [2:0] VALUE_BAD           = 3'd5;
+  localparam logic [2:0] VALUE_NONE         = 3'd0;
+  localparam logic [2:0] VALUE_NEW          = 3'd1;
+  localparam logic [2:0] VALUE_NEW_PARTIAL  = 3'd2;
+  localparam logic [2:0] VALUE_CONTINUED    = 3'd3;
+  localparam logic [2:0] VALUE_CONT_PARTIAL = 3'd4;
+  localparam logic [2:0] VALUE_BAD          = 3'd5;
 
-  localparam int CANDIDATES = 3;
+  localparam int DECODERS = 3;
 
-  localparam int TAG_PATTERNS = 24;
-  localparam logic [11:0] PATTERN [TAG_PATTERNS] = '{
+  localparam int TAGS = 24;
+  localparam logic [11:0] TAG_DIGITS [TAGS] = '{
     12'h007, 12'h008, 12'h009, 12'h010, 12'h011, 12'h016, 12'h034, 12'h035,
     12'h036, 12'h038, 12'h040, 12'h043, 12'h044, 12'h054, 12'h055, 12'h059,
     12'h090, 12'h093, 12'h095, 12'h112, 12'h123, 12'h141, 12'h212, 12'h354
@@ -108,196 +108,143 @@ module fse_delimiter
   localparam logic [3:0] TABLE_LIFE = 4'd15;
   localparam int TABLE_ENTRIES = 6;
 
-  // Prefix scans, bit 8 marks a valid entry
-  function automatic logic [N:0][8:0] scan_last(input logic [N:0][8:0] entry);
+  // Last marked entry at or below each index, bit 8 marks an entry
+  function automatic logic [N:0][8:0] last_marked(input logic [N:0][8:0] entry);
     logic [N:0][8:0] level;
-    logic [N:0][8:0] next;
     level = entry;
-    for (int l = 0; l < 6; l++) begin
+    for (int span = 1; span <= N; span = span * 2) begin
+      logic [N:0][8:0] next;
       for (int k = 0; k <= N; k++) begin
-        next[k] = level[k];
-        if ((k >= (1 << l)) && !level[k][8]) begin
-          next[k] = level[k - (1 << l)];
-        end
+        next[k] = (k >= span && !level[k][8]) ? level[k - span] : level[k];
       end
       level = next;
     end
     return level;
   endfunction
 
-  function automatic logic [N:0][8:0] scan_next(input logic [N:0][8:0] entry);
-    logic [N:0][8:0] level;
-    logic [N:0][8:0] next;
-    level = entry;
-    for (int l = 0; l < 6; l++) begin
-      for (int k = 0; k <= N; k++) begin
-        next[k] = level[k];
-        if ((k + (1 << l) <= N) && !level[k][8]) begin
-          next[k] = level[k + (1 << l)];
-        end
-      end
-      level = next;
-    end
-    return level;
-  endfunction
-
-  function automatic logic [N:0][3:0] scan_count(input logic [N:0][3:0] entry);
+  // Running count of set flags, saturating at 15
+  function automatic logic [N:0][3:0] running_count(input logic [N:0] flag);
     logic [N:0][3:0] level;
-    logic [N:0][3:0] next;
-    logic [4:0]      sum;
-    level = entry;
-    for (int l = 0; l < 6; l++) begin
+    for (int k = 0; k <= N; k++) begin
+      level[k] = 4'(flag[k]);
+    end
+    for (int span = 1; span <= N; span = span * 2) begin
+      logic [N:0][3:0] next;
       for (int k = 0; k <= N; k++) begin
-        next[k] = level[k];
-        if (((k >> l) & 1) == 1) begin
-          sum = 5'(level[k]) + 5'(level[((k >> l) << l) - 1]);
-          next[k] = sum[4] ? 4'hF : sum[3:0];
-        end
+        logic [4:0] sum;
+        sum = 5'(level[k]) + ((k >= span) ? 5'(level[k - span]) : 5'd0);
+        next[k] = sum[4] ? 4'hF : sum[3:0];
       end
       level = next;
     end
     return level;
   endfunction
 
-  // Stage S4
+  // Running count of set flags, saturating at 3
+  function automatic logic [N:0][1:0] running_count_3(input logic [N:0] flag);
+    logic [N:0][1:0] level;
+    for (int k = 0; k <= N; k++) begin
+      level[k] = 2'(flag[k]);
+    end
+    for (int span = 1; span <= N; span = span * 2) begin
+      logic [N:0][1:0] next;
+      for (int k = 0; k <= N; k++) begin
+        logic [2:0] sum;
+        sum = 3'(level[k]) + ((k >= span) ? 3'(level[k - span]) : 3'd0);
+        next[k] = sum[2] ? 2'd3 : sum[1:0];
+      end
+      level = next;
+    end
+    return level;
+  endfunction
 
-  // Control the advance of S4 to S6
+  // Running count of set flags, saturating at 7
+  function automatic logic [N:0][2:0] running_count_7(input logic [N:0] flag);
+    logic [N:0][2:0] level;
+    for (int k = 0; k <= N; k++) begin
+      level[k] = 3'(flag[k]);
+    end
+    for (int span = 1; span <= N; span = span * 2) begin
+      logic [N:0][2:0] next;
+      for (int k = 0; k <= N; k++) begin
+        logic [3:0] sum;
+        sum = 4'(level[k]) + ((k >= span) ? 4'(level[k - span]) : 4'd0);
+        next[k] = sum[3] ? 3'd7 : sum[2:0];
+      end
+      level = next;
+    end
+    return level;
+  endfunction
+
+  // Control
+
   logic more;
-  logic move;
-  logic skid_full;
-  logic take_input;
+  logic step;
+  logic wait_full;
 
-  assign move = advance && !more;
-  assign take_input = advance && !parse_hold;
-
-  // Hold one slot while the network runs an extra pass
-  logic                    skid_valid;
-  logic                    skid_command;
-  logic                    skid_command_write;
-  logic [COMMAND_BITS-1:0] skid_payload;
-  logic [10:0]             skid_session;
-  logic                    skid_segment_first;
-  logic                    skid_segment_last;
-  logic [255:0]            skid_data;
-  logic [5:0]              skid_bytes;
-  logic [31:0]             skid_soh_mask;
-  parse_piece_t            skid_parse_piece;
+  assign parse_hold = wait_full;
+  assign step = advance && !wait_full;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      skid_full <= 1'b0;
+      wait_full <= 1'b0;
     end else if (advance) begin
-      skid_full <= !move;
+      wait_full <= more;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_input && !move) begin
-      skid_valid <= in_valid;
-      skid_command <= in_command;
-      skid_command_write <= in_command_write;
-      skid_payload <= in_payload;
-      skid_session <= in_session;
-      skid_segment_first <= in_segment_first;
-      skid_segment_last <= in_segment_last;
-      skid_data <= in_data;
-      skid_bytes <= in_bytes;
-      skid_soh_mask <= in_soh_mask;
-      skid_parse_piece <= in_parse_piece;
-    end
-  end
-
-  assign parse_hold = skid_full;
-
-  // Select the slot entering the network
-  logic                    x_valid;
-  logic                    x_command;
-  logic                    x_command_write;
-  logic [COMMAND_BITS-1:0] x_payload;
-  logic [10:0]             x_session;
-  logic                    x_segment_first;
-  logic                    x_segment_last;
-  logic [255:0]            x_data;
-  logic [5:0]              x_bytes;
-  logic [31:0]             x_soh_mask;
-  parse_piece_t            x_parse_piece;
-
-  always_comb begin
-    if (skid_full) begin
-      x_valid = skid_valid;
-      x_command = skid_command;
-      x_command_write = skid_command_write;
-      x_payload = skid_payload;
-      x_session = skid_session;
-      x_segment_first = skid_segment_first;
-      x_segment_last = skid_segment_last;
-      x_data = skid_data;
-      x_bytes = skid_bytes;
-      x_soh_mask = skid_soh_mask;
-      x_parse_piece = skid_parse_piece;
-    end else begin
-      x_valid = in_valid;
-      x_command = in_command;
-      x_command_write = in_command_write;
-      x_payload = in_payload;
-      x_session = in_session;
-      x_segment_first = in_segment_first;
-      x_segment_last = in_segment_last;
-      x_data = in_data;
-      x_bytes = in_bytes;
-      x_soh_mask = in_soh_mask;
-      x_parse_piece = in_parse_piece;
-    end
-  end
+  // Stage S4
 
   // Classify bytes
-  logic [N-1:0] x_digit;
-  logic [N-1:0] x_equal;
+  logic [N-1:0]      x_digit;
+  logic [N-1:0]      x_equal;
+  logic [N-1:0][9:0] x_figure;
 
   always_comb begin
     for (int k = 0; k < N; k++) begin
-      x_digit[k] = (6'(k) < x_bytes) && (x_data[8*k +: 8] >= 8'h30) && (x_data[8*k +: 8] <= 8'h39);
-      x_equal[k] = (6'(k) < x_bytes) && (x_data[8*k +: 8] == 8'h3D);
+      logic in_beat;
+      in_beat = 6'(k) < in_bytes;
+      x_digit[k] = in_beat && (in_data[8*k +: 8] >= 8'h30) && (in_data[8*k +: 8] <= 8'h39);
+      x_equal[k] = in_beat && (in_data[8*k +: 8] == 8'h3D);
+      for (int d = 0; d < 10; d++) begin
+        x_figure[k][d] = x_digit[k] && (in_data[8*k +: 4] == 4'(d));
+      end
     end
   end
 
-  // Read a tag at every position
+  // Match the tags of interest at every position
+  field_tag_e x_code [N];
+
+  always_comb begin
+    for (int j = 0; j < N; j++) begin
+      logic [4:0] code;
+      code = 5'd0;
+      for (int t = 0; t < TAGS; t++) begin
+        int   width;
+        logic hit;
+        width = (TAG_DIGITS[t] < 12'h010) ? 1 : ((TAG_DIGITS[t] < 12'h100) ? 2 : 3);
+        hit = (j + width < N) && x_equal[(j + width) % N];
+        for (int i = 0; i < width; i++) begin
+          hit = hit && x_figure[(j + i) % N][TAG_DIGITS[t][4*(width-1-i) +: 4]];
+        end
+        if (hit) begin
+          code = code | tag_class(TAG_DIGITS[t]);
+        end
+      end
+      x_code[j] = field_tag_e'(code);
+    end
+  end
+
+  // Frame the tag at every position
   logic [N-1:0][2:0] x_run;
   logic [N-1:0]      x_tag_ok;
   logic [N-1:0]      x_tag_open;
-  field_tag_e        x_class [N];
-  logic [N-1:0][9:0] x_digit_is;
-
-  always_comb begin
-    for (int k = 0; k < N; k++) begin
-      for (int d = 0; d < 10; d++) begin
-        x_digit_is[k][d] = x_digit[k] && (x_data[8*k +: 4] == 4'(d));
-      end
-    end
-  end
-
-  // Match the tags of interest followed by '=' at every position
-  always_comb begin
-    for (int j = 0; j < N; j++) begin
-      x_class[j] = TAG_OTHER;
-      for (int t = 0; t < TAG_PATTERNS; t++) begin
-        logic hit;
-        int   length;
-        length = (PATTERN[t] < 12'h010) ? 1 : ((PATTERN[t] < 12'h100) ? 2 : 3);
-        hit = (j + length < N) && x_equal[(j + length) % N];
-        for (int i = 0; i < length; i++) begin
-          hit = hit && (j + i < N) && x_digit_is[(j + i) % N][PATTERN[t][4*(length-1-i) +: 4]];
-        end
-        if (hit) begin
-          x_class[j] = field_tag_e'(x_class[j] | tag_class(PATTERN[t]));
-        end
-      end
-    end
-  end
+  logic [N:0]        x_free;
 
   always_comb begin
     for (int j = 0; j < N; j++) begin
-      logic        alive;
+      logic alive;
+      logic leading_zero;
       x_run[j] = 3'd0;
       alive = 1'b1;
       for (int i = 0; i < 6; i++) begin
@@ -306,33 +253,37 @@ module fse_delimiter
           x_run[j] = 3'(i + 1);
         end
       end
-      x_tag_ok[j] = (x_run[j] != 3'd0) && (x_run[j] <= 3'd5) && (x_data[8*j +: 8] != 8'h30)
+      leading_zero = x_figure[j][0];
+      x_tag_ok[j] = (x_run[j] != 3'd0) && (x_run[j] <= 3'd5) && !leading_zero
                   && (j + 32'(x_run[j]) < N) && x_equal[(j + 32'(x_run[j])) % N];
-      x_tag_open[j] = (6'(j) + 6'(x_run[j]) == x_bytes) && (x_run[j] <= 3'd5)
-                    && ((x_run[j] == 3'd0) || (x_data[8*j +: 8] != 8'h30));
+      x_tag_open[j] = (6'(j) + 6'(x_run[j]) == in_bytes) && (x_run[j] <= 3'd5) && !leading_zero;
+    end
+    x_free[0] = 1'b1;
+    for (int k = 1; k <= N; k++) begin
+      x_free[k] = in_soh_mask[k-1] && (6'(k) < in_bytes);
     end
   end
 
-  // Rank the BodyLength tags by what precedes them
-  // Tag 9 elsewhere in a body would take a decoder that the real BodyLength needs. A tag 9 whose previous
-  // field in the beat is tag 8 is decoded first, one whose previous field lies in an earlier beat only when
-  // a decoder is left, and any other never.
-  logic [N-1:0] x_body_candidate;
-  logic [N-1:0] x_body_unsure;
+  // Rank the BodyLength tags by the field before them
+  // A tag 9 decodes first when the field before it in the beat is tag 8, only when a decoder is left when
+  // that field lies in an earlier beat, and never otherwise, so that a tag 9 inside a body cannot take the
+  // decoder of the real BodyLength.
+  logic [N-1:0] x_body_first;
+  logic [N-1:0] x_body_late;
 
   always_comb begin
     logic [N:0][8:0] entry;
-    logic [N:0][8:0] result;
+    logic [N:0][8:0] last;
     entry[0] = '0;
     for (int k = 1; k <= N; k++) begin
-      entry[k] = {(k < N) && x_soh_mask[k-1], 7'd0, (k < N) && (x_class[k % N] == TAG_BEGIN_STRING)};
+      entry[k] = {(k < N) && in_soh_mask[k-1], 7'd0, (k < N) && (x_code[k % N] == TAG_BEGIN_STRING)};
     end
-    result = scan_last(entry);
-    x_body_candidate[0] = 1'b0;
-    x_body_unsure[0] = 1'b1;
+    last = last_marked(entry);
+    x_body_first[0] = 1'b0;
+    x_body_late[0] = 1'b1;
     for (int j = 1; j < N; j++) begin
-      x_body_candidate[j] = result[j-1][8] && result[j-1][0];
-      x_body_unsure[j] = !result[j-1][8];
+      x_body_first[j] = last[j-1][8] && last[j-1][0];
+      x_body_late[j] = !last[j-1][8];
     end
   end
 
@@ -346,47 +297,50 @@ module fse_delimiter
   logic                    s5_segment_last;
   logic [255:0]            s5_data;
   logic [5:0]              s5_bytes;
-  logic [31:0]             s5_soh_mask;
+  logic [31:0]             s5_soh;
   parse_piece_t            s5_parse_piece;
+  logic [N-1:0]            s5_equal;
   logic [N-1:0][2:0]       s5_run;
   logic [N-1:0]            s5_tag_ok;
   logic [N-1:0]            s5_tag_open;
-  logic [N-1:0]            s5_body_candidate;
-  logic [N-1:0]            s5_body_unsure;
-  field_tag_e              s5_class [N];
+  logic [N:0]              s5_free;
+  logic [N-1:0]            s5_body_first;
+  logic [N-1:0]            s5_body_late;
+  field_tag_e              s5_code [N];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       s5_valid <= 1'b0;
-    end else if (move) begin
-      s5_valid <= x_valid && (skid_full || take_input);
+    end else if (step) begin
+      s5_valid <= in_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (move) begin
-      s5_command <= x_command;
-      s5_command_write <= x_command_write;
-      s5_payload <= x_payload;
-      s5_session <= x_session;
-      s5_segment_first <= x_segment_first;
-      s5_segment_last <= x_segment_last;
-      s5_data <= x_data;
-      s5_bytes <= x_bytes;
-      s5_soh_mask <= x_soh_mask;
-      s5_parse_piece <= x_parse_piece;
+    if (step) begin
+      s5_command <= in_command;
+      s5_command_write <= in_command_write;
+      s5_payload <= in_payload;
+      s5_session <= in_session;
+      s5_segment_first <= in_segment_first;
+      s5_segment_last <= in_segment_last;
+      s5_data <= in_data;
+      s5_bytes <= in_bytes;
+      s5_soh <= in_soh_mask;
+      s5_parse_piece <= in_parse_piece;
+      s5_equal <= x_equal;
       s5_run <= x_run;
       s5_tag_ok <= x_tag_ok;
       s5_tag_open <= x_tag_open;
-      s5_body_candidate <= x_body_candidate;
-      s5_body_unsure <= x_body_unsure;
-      s5_class <= x_class;
+      s5_free <= x_free;
+      s5_body_first <= x_body_first;
+      s5_body_late <= x_body_late;
+      s5_code <= x_code;
     end
   end
 
   // Stage S5
 
-  // Take the digit values
   logic [N-1:0][3:0] s5_nibble;
 
   always_comb begin
@@ -395,148 +349,279 @@ module fse_delimiter
     end
   end
 
-  // Decode the digit run that starts at a position
-  function automatic logic [21:0] run_value(input logic [N-1:0][3:0] nibble,
-                                            input logic [N-1:0][2:0] run,
-                                            input logic [N-1:0]      soh,
-                                            input logic [5:0]        bytes,
-                                            input logic [5:0]        start);
-    logic [2:0]  length;
+  // Decode up to five digits from a value start
+  // Result: ended by SOH, open at the beat end, digit count, value.
+  function automatic logic [21:0] read_digits(input logic [N-1:0][3:0] nibble,
+                                              input logic [N-1:0][2:0] run,
+                                              input logic [31:0]       soh,
+                                              input logic [5:0]        bytes,
+                                              input logic [5:0]        start);
+    logic [2:0]  count;
     logic [39:0] digits;
-    logic        ended;
-    logic        open;
-    length = (start < 6'(N)) ? run[start[4:0]] : 3'd0;
+    logic [5:0]  stop;
+    count = (start < 6'(N)) ? run[start[4:0]] : 3'd0;
     digits = 40'd0;
     for (int i = 0; i < 5; i++) begin
-      if (3'(i) < length) begin
+      if (3'(i) < count) begin
         digits = {digits[35:0], nibble[(32'(start) + i) % N]};
       end
     end
-    ended = (start + 6'(length) < 6'(N)) && soh[5'(start + 6'(length))] && (length <= 3'd5);
-    open = (start + 6'(length) == bytes) && (length <= 3'd5);
-    return {ended, open, length, digits_to_binary(digits)[16:0]};
+    stop = start + 6'(count);
+    return {(stop < 6'(N)) && soh[stop[4:0]] && (count <= 3'd5),
+            (stop == bytes) && (count <= 3'd5),
+            count,
+            digits_to_binary(digits)[16:0]};
   endfunction
 
-  // Find the first length, body length and checksum fields
-  logic [N-1:0]                      candidate_mask;
-  logic [CANDIDATES-1:0]             candidate_valid;
-  logic [CANDIDATES-1:0][4:0]        candidate_position;
-  logic [CANDIDATES-1:0][22:0]       candidate_run;
+  // Describe the digits at every value start
+  logic [N:0][2:0] x_value_count;
+  logic [N:0]      x_value_ended;
+  logic [N:0]      x_value_open;
 
   always_comb begin
-    logic [N-1:0] remaining;
-    logic [N-1:0] late;
-    logic [N-1:0] start;
-    for (int j = 0; j < N; j++) begin
-      start[j] = s5_tag_ok[j] && ((j == 0) || s5_soh_mask[(j + N - 1) % N]);
-      candidate_mask[j] = start[j]
-                        && (((s5_class[j] == TAG_BODY_LENGTH) && s5_body_candidate[j])
-                            || (s5_class[j] == TAG_DATA_LENGTH) || (s5_class[j] == TAG_CHECK_SUM));
-      late[j] = start[j] && (s5_class[j] == TAG_BODY_LENGTH) && s5_body_unsure[j];
+    for (int v = 0; v <= N; v++) begin
+      logic [5:0] stop;
+      x_value_count[v] = (v < N) ? s5_run[v % N] : 3'd0;
+      stop = 6'(v) + 6'(x_value_count[v]);
+      x_value_ended[v] = (stop < 6'(N)) && s5_soh[stop[4:0]] && (x_value_count[v] <= 3'd5);
+      x_value_open[v] = (stop == s5_bytes) && (x_value_count[v] <= 3'd5);
     end
-    remaining = candidate_mask;
-    for (int c = 0; c < CANDIDATES; c++) begin
-      logic [5:0] value_start;
+  end
+
+  // Pick the first length, BodyLength and CheckSum fields
+  // Decoder c takes the c-th first-choice field, or a late BodyLength when fewer first-choice fields
+  // are in the beat. Ranks are counted in parallel rather than by repeated search.
+  logic [N:0]                x_first;
+  logic [N:0]                x_late;
+  logic [DECODERS-1:0]       x_decoder_valid;
+  logic [DECODERS-1:0][4:0]  x_decoder_position;
+  logic [DECODERS-1:0][24:0] x_decoder_window;
+
+  always_comb begin
+    logic [N:0][1:0] first_before;
+    logic [N:0][1:0] late_before;
+    logic [1:0]      first_total;
+    x_first = '0;
+    x_late = '0;
+    for (int j = 0; j < N; j++) begin
+      logic start;
+      start = s5_tag_ok[j] && s5_free[j];
+      x_first[j + 1] = start && (((s5_code[j] == TAG_BODY_LENGTH) && s5_body_first[j])
+                                 || (s5_code[j] == TAG_DATA_LENGTH) || (s5_code[j] == TAG_CHECK_SUM));
+      x_late[j + 1] = start && (s5_code[j] == TAG_BODY_LENGTH) && s5_body_late[j];
+    end
+    first_before = running_count_3(x_first);
+    late_before = running_count_3(x_late);
+    first_total = first_before[N];
+    for (int c = 0; c < DECODERS; c++) begin
       logic [N-1:0] pick;
-      pick = (|remaining) ? remaining : late;
-      candidate_valid[c] = |pick;
-      candidate_position[c] = 5'd0;
-      for (int j = N - 1; j >= 0; j--) begin
+      logic [N:0]   at_value;
+      for (int j = 0; j < N; j++) begin
+        pick[j] = (x_first[j + 1] && (first_before[j] == 2'(c)))
+                || (x_late[j + 1] && (first_total <= 2'(c)) && (late_before[j] == 2'(c) - first_total));
+      end
+      x_decoder_valid[c] = |pick;
+      x_decoder_position[c] = 5'd0;
+      for (int j = 0; j < N; j++) begin
         if (pick[j]) begin
-          candidate_position[c] = 5'(j);
+          x_decoder_position[c] = x_decoder_position[c] | 5'(j);
         end
       end
-      if (|remaining) begin
-        remaining[candidate_position[c]] = 1'b0;
-      end else begin
-        late[candidate_position[c]] = 1'b0;
+      at_value = '0;
+      for (int j = 0; j < N; j++) begin
+        for (int w = 1; w <= 5; w++) begin
+          if (j + w + 1 <= N) begin
+            at_value[j + w + 1] = at_value[j + w + 1] || (pick[j] && (s5_run[j] == 3'(w)));
+          end
+        end
       end
-      value_start = 6'(candidate_position[c]) + 6'(s5_run[candidate_position[c]]) + 6'd1;
-      candidate_run[c][21:0] = run_value(s5_nibble, s5_run, s5_soh_mask, s5_bytes, value_start);
-      candidate_run[c][22] = candidate_run[c][16:0] <= 17'(max_body);
+      x_decoder_window[c] = '0;
+      for (int v = 0; v <= N; v++) begin
+        logic [19:0] nibbles;
+        for (int i = 0; i < 5; i++) begin
+          nibbles[4*(4-i) +: 4] = (v + i < N) ? s5_nibble[(v + i) % N] : 4'd0;
+        end
+        if (at_value[v]) begin
+          x_decoder_window[c] = x_decoder_window[c]
+                              | {x_value_ended[v], x_value_open[v], x_value_count[v], nibbles};
+        end
+      end
     end
   end
 
-  // Decode the digits at the start of the beat, and after its first tag
-  logic [21:0] lead_run;
-  logic [21:0] lead_value_digits;
-  logic [22:0] lead_value_run;
+  // Decode the digits that open the beat and those after its first tag
+  logic [21:0] x_lead;
+  logic [21:0] x_lead_value;
 
-  assign lead_run = run_value(s5_nibble, s5_run, s5_soh_mask, s5_bytes, 6'd0);
-  assign lead_value_digits = run_value(s5_nibble, s5_run, s5_soh_mask, s5_bytes, 6'(s5_run[0]) + 6'd1);
-  assign lead_value_run = {lead_value_digits[16:0] <= 17'(max_body), lead_value_digits};
+  assign x_lead = read_digits(s5_nibble, s5_run, s5_soh, s5_bytes, 6'd0);
+  assign x_lead_value = read_digits(s5_nibble, s5_run, s5_soh, s5_bytes, 6'(s5_run[0]) + 6'd1);
 
-  // Declare the S6 registers
-  logic                    s6_valid;
-  logic                    s6_command;
-  logic                    s6_command_write;
-  logic [COMMAND_BITS-1:0] s6_payload;
-  logic [10:0]             s6_session;
-  logic                    s6_segment_first;
-  logic                    s6_segment_last;
-  logic [255:0]            s6_data;
-  logic [5:0]              s6_bytes;
-  logic [31:0]             s6_soh_mask;
-  parse_piece_t            s6_parse_piece;
-  logic [N-1:0][2:0]       s6_run;
-  logic [N-1:0]            s6_tag_ok;
-  logic [N-1:0]            s6_tag_open;
-  field_tag_e              s6_class [N];
-  logic [CANDIDATES-1:0]       s6_candidate_valid;
-  logic [CANDIDATES-1:0][4:0]  s6_candidate_position;
-  logic [CANDIDATES-1:0][22:0] s6_candidate_run;
-  logic [21:0]             s6_lead_run;
-  logic [22:0]             s6_lead_value_run;
-
-  // Look up the newest released parse piece of the session
-  logic [TABLE_ENTRIES-1:0]     table_valid;
-  logic [TABLE_ENTRIES-1:0][10:0] table_session;
-  parse_piece_t                 table_piece [TABLE_ENTRIES];
-  logic [TABLE_ENTRIES-1:0][3:0]  table_age;
-  parse_piece_t                 s5_selected_piece;
+  // Take the last five bytes of the beat
+  logic [5:1][3:0] x_tail;
 
   always_comb begin
-    s5_selected_piece = s5_parse_piece;
-    for (int e = 0; e < TABLE_ENTRIES; e++) begin
-      if (table_valid[e] && (table_session[e] == s5_session)) begin
-        s5_selected_piece = table_piece[e];
-      end
-    end
-    if (s6_valid && s6_command && s6_command_write && (s6_session == s5_session)) begin
-      s5_selected_piece = parse_piece_init(epoch);
+    for (int i = 1; i <= 5; i++) begin
+      logic [5:0] position;
+      position = s5_bytes - 6'(i);
+      x_tail[i] = position[5] ? 4'd0 : s5_nibble[position[4:0]];
     end
   end
 
-  // Register S5
+  // Hold one beat while the last stage runs an extra pass
+  logic                      wait_valid;
+  logic                      wait_command;
+  logic                      wait_command_write;
+  logic [COMMAND_BITS-1:0]   wait_payload;
+  logic [10:0]               wait_session;
+  logic                      wait_segment_first;
+  logic                      wait_segment_last;
+  logic [255:0]              wait_data;
+  logic [5:0]                wait_bytes;
+  logic [31:0]               wait_soh;
+  parse_piece_t              wait_parse_piece;
+  logic [N-1:0]              wait_equal;
+  logic [N-1:0][2:0]         wait_run;
+  logic [N-1:0]              wait_tag_ok;
+  logic [N-1:0]              wait_tag_open;
+  logic [N:0]                wait_free;
+  field_tag_e                wait_code [N];
+  logic [DECODERS-1:0]       wait_decoder_valid;
+  logic [DECODERS-1:0][4:0]  wait_decoder_position;
+  logic [DECODERS-1:0][24:0] wait_decoder_window;
+  logic [21:0]               wait_lead;
+  logic [22:0]               wait_lead_value;
+  logic [5:1][3:0]           wait_tail;
+
+  always_ff @(posedge clk) begin
+    if (advance && more && !wait_full) begin
+      wait_valid <= s5_valid;
+      wait_command <= s5_command;
+      wait_command_write <= s5_command_write;
+      wait_payload <= s5_payload;
+      wait_session <= s5_session;
+      wait_segment_first <= s5_segment_first;
+      wait_segment_last <= s5_segment_last;
+      wait_data <= s5_data;
+      wait_bytes <= s5_bytes;
+      wait_soh <= s5_soh;
+      wait_parse_piece <= s5_parse_piece;
+      wait_equal <= s5_equal;
+      wait_run <= s5_run;
+      wait_tag_ok <= s5_tag_ok;
+      wait_tag_open <= s5_tag_open;
+      wait_free <= s5_free;
+      wait_code <= s5_code;
+      wait_decoder_valid <= x_decoder_valid;
+      wait_decoder_position <= x_decoder_position;
+      wait_decoder_window <= x_decoder_window;
+      wait_lead <= x_lead;
+      wait_lead_value <= {x_lead_value[16:0] <= 17'(max_body), x_lead_value};
+      wait_tail <= x_tail;
+    end
+  end
+
+  // Stage S6 registers
+  logic                      s6_valid;
+  logic                      s6_command;
+  logic                      s6_command_write;
+  logic [COMMAND_BITS-1:0]   s6_payload;
+  logic [10:0]               s6_session;
+  logic                      s6_segment_first;
+  logic                      s6_segment_last;
+  logic [255:0]              s6_data;
+  logic [5:0]                s6_bytes;
+  logic [31:0]               s6_soh;
+  parse_piece_t              s6_parse_piece;
+  logic [N-1:0]              s6_equal;
+  logic [N-1:0][2:0]         s6_run;
+  logic [N-1:0]              s6_tag_ok;
+  logic [N-1:0]              s6_tag_open;
+  logic [N:0]                s6_free;
+  field_tag_e                s6_code [N];
+  logic [DECODERS-1:0]       s6_decoder_valid;
+  logic [DECODERS-1:0][4:0]  s6_decoder_position;
+  logic [DECODERS-1:0][24:0] s6_decoder_window;
+  logic [21:0]               s6_lead;
+  logic [22:0]               s6_lead_value;
+  logic [5:1][3:0]           s6_tail;
+
+  // Look up the newest released parse piece of the entering session
+  logic [TABLE_ENTRIES-1:0]       table_valid;
+  logic [TABLE_ENTRIES-1:0][10:0] table_session;
+  parse_piece_t                   table_piece [TABLE_ENTRIES];
+  logic [TABLE_ENTRIES-1:0][3:0]  table_age;
+  logic [10:0]                    entering_session;
+  parse_piece_t                   entering_piece;
+
+  assign entering_session = wait_full ? wait_session : s5_session;
+
+  always_comb begin
+    entering_piece = wait_full ? wait_parse_piece : s5_parse_piece;
+    for (int e = 0; e < TABLE_ENTRIES; e++) begin
+      if (table_valid[e] && (table_session[e] == entering_session)) begin
+        entering_piece = table_piece[e];
+      end
+    end
+    if (s6_valid && s6_command && s6_command_write && (s6_session == entering_session)) begin
+      entering_piece = parse_piece_init(epoch);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       s6_valid <= 1'b0;
-    end else if (move) begin
-      s6_valid <= s5_valid;
+    end else if (advance && !more) begin
+      s6_valid <= wait_full ? wait_valid : s5_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (move) begin
-      s6_command <= s5_command;
-      s6_command_write <= s5_command_write;
-      s6_payload <= s5_payload;
-      s6_session <= s5_session;
-      s6_segment_first <= s5_segment_first;
-      s6_segment_last <= s5_segment_last;
-      s6_data <= s5_data;
-      s6_bytes <= s5_bytes;
-      s6_soh_mask <= s5_soh_mask;
-      s6_parse_piece <= s5_selected_piece;
-      s6_run <= s5_run;
-      s6_tag_ok <= s5_tag_ok;
-      s6_tag_open <= s5_tag_open;
-      s6_class <= s5_class;
-      s6_candidate_valid <= candidate_valid;
-      s6_candidate_position <= candidate_position;
-      s6_candidate_run <= candidate_run;
-      s6_lead_run <= lead_run;
-      s6_lead_value_run <= lead_value_run;
+    if (advance && !more) begin
+      s6_parse_piece <= entering_piece;
+      s6_session <= entering_session;
+      if (wait_full) begin
+        s6_command <= wait_command;
+        s6_command_write <= wait_command_write;
+        s6_payload <= wait_payload;
+        s6_segment_first <= wait_segment_first;
+        s6_segment_last <= wait_segment_last;
+        s6_data <= wait_data;
+        s6_bytes <= wait_bytes;
+        s6_soh <= wait_soh;
+        s6_equal <= wait_equal;
+        s6_run <= wait_run;
+        s6_tag_ok <= wait_tag_ok;
+        s6_tag_open <= wait_tag_open;
+        s6_free <= wait_free;
+        s6_code <= wait_code;
+        s6_decoder_valid <= wait_decoder_valid;
+        s6_decoder_position <= wait_decoder_position;
+        s6_decoder_window <= wait_decoder_window;
+        s6_lead <= wait_lead;
+        s6_lead_value <= wait_lead_value;
+        s6_tail <= wait_tail;
+      end else begin
+        s6_command <= s5_command;
+        s6_command_write <= s5_command_write;
+        s6_payload <= s5_payload;
+        s6_segment_first <= s5_segment_first;
+        s6_segment_last <= s5_segment_last;
+        s6_data <= s5_data;
+        s6_bytes <= s5_bytes;
+        s6_soh <= s5_soh;
+        s6_equal <= s5_equal;
+        s6_run <= s5_run;
+        s6_tag_ok <= s5_tag_ok;
+        s6_tag_open <= s5_tag_open;
+        s6_free <= s5_free;
+        s6_code <= s5_code;
+        s6_decoder_valid <= x_decoder_valid;
+        s6_decoder_position <= x_decoder_position;
+        s6_decoder_window <= x_decoder_window;
+        s6_lead <= x_lead;
+        s6_lead_value <= {x_lead_value[16:0] <= 17'(max_body), x_lead_value};
+        s6_tail <= x_tail;
+      end
     end
   end
 
@@ -552,22 +637,16 @@ module fse_delimiter
   logic [10:0]  loop_session;
   parse_piece_t loop_piece;
 
-  // Classify the bytes of the beat
-  logic [N-1:0]      equal;
   logic [N-1:0][3:0] nibble;
-  logic [N-1:0]      soh;
 
   always_comb begin
     for (int k = 0; k < N; k++) begin
-      equal[k] = (6'(k) < s6_bytes) && (s6_data[8*k +: 8] == 8'h3D);
       nibble[k] = s6_data[8*k +: 4];
     end
-    soh = s6_soh_mask;
   end
 
   // Choose the state at the start of the pass
   logic         beat;
-  logic         live;
   logic         forward;
   logic         hunt;
   parse_piece_t state;
@@ -592,6 +671,7 @@ module fse_delimiter
   logic head_data;
   logic pending;
   logic settle;
+  logic live;
   logic head_body_length;
 
   assign head_tag = state.mode == MODE_TAG;
@@ -638,58 +718,52 @@ module fse_delimiter
         end
       end
     end
-    continued_ok = (6'(lead_length) < s6_bytes) && equal[5'(lead_length)] && (continued_count <= 4'd5);
+    continued_ok = (6'(lead_length) < s6_bytes) && s6_equal[5'(lead_length)] && (continued_count <= 4'd5);
     continued_open = (6'(lead_length) == s6_bytes) && (continued_count <= 4'd5);
     continued_class = (continued_ok && (continued_count <= 4'd3)) ? tag_class(continued_digits) : TAG_OTHER;
   end
 
-  // Add up the tag bytes that came with the previous beat
+  // Sum the tag bytes carried from the previous beat
   logic [7:0] carried_sum;
   logic       carried_old;
 
   assign carried_old = live && head_continued && !continued_open
                      && (continued_class != TAG_BEGIN_STRING) && (continued_class != TAG_CHECK_SUM);
-
   assign carried_sum = 8'(state.tag_count) * 8'h30 + 8'(digit_total(state.tag_digits, state.tag_count));
 
-  // Read the tag of a field starting at each position
+  // Apply the continued tag at position 0
   logic [N-1:0]      tag_ok;
   logic [N-1:0]      tag_open;
-  field_tag_e        tag_class_at [N];
+  field_tag_e        tag_code [N];
   logic [N-1:0][5:0] equal_position;
 
   always_comb begin
     for (int j = 0; j < N; j++) begin
       tag_ok[j] = s6_tag_ok[j];
       tag_open[j] = s6_tag_open[j];
-      tag_class_at[j] = s6_class[j];
+      tag_code[j] = s6_code[j];
       equal_position[j] = 6'(j) + 6'(s6_run[j]);
     end
     if (head_continued) begin
       tag_ok[0] = continued_ok;
       tag_open[0] = continued_open;
-      tag_class_at[0] = continued_class;
+      tag_code[0] = continued_class;
       equal_position[0] = 6'(lead_length);
     end
   end
 
-  // Mask the data of a length-prefixed field
+  // Place the data window
+  // Every byte between the pass start and the window start belongs to a tag, so the window acts as a
+  // single threshold: an SOH delimits a field only at or above mask_end.
   logic        window_on;
   logic [5:0]  window_low;
   logic [16:0] window_end;
-  logic [N-1:0] data_mask;
-  logic        window_closes;
+  logic [5:0]  mask_end;
   logic        window_bad_end;
-
-  // Drop the data of a field that would run past the body end
-  // The room left behind the data is taken from the carried counts alone, which keeps the comparison off
-  // the window path.
-  logic [16:0] body_end_start;
   logic [16:0] body_room;
   logic [2:0]  pending_tag_bytes;
   logic        data_past;
 
-  assign body_end_start = 17'(pass_start) + 17'(state.body_left);
   assign body_room = 17'(state.body_left) - 17'(state.data_count);
   assign pending_tag_bytes = head_continued ? lead_length : s6_run[pass_start];
 
@@ -699,45 +773,64 @@ module fse_delimiter
     data_past = pending && tag_ok[pass_start] && state.body_known
               && ($signed(body_room) <= $signed(17'(pending_tag_bytes) + 17'd1));
     window_on = head_data || (pending && tag_ok[pass_start] && !data_past);
-    for (int k = 0; k < N; k++) begin
-      data_mask[k] = window_on && (6'(k) >= window_low) && (17'(k) < window_end);
+    if (!window_on) begin
+      mask_end = 6'(pass_start);
+    end else if (window_end > 17'd32) begin
+      mask_end = 6'd32;
+    end else begin
+      mask_end = window_end[5:0];
     end
-    window_closes = window_on && (window_end < 17'(s6_bytes));
-    window_bad_end = window_closes && !soh[window_end[4:0]];
+    window_bad_end = window_on && (window_end < 17'(s6_bytes)) && !s6_soh[window_end[4:0]];
   end
 
   // Find delimiters and field starts
-  logic [N-1:0] at_or_after_start;
+  logic [N-1:0] open_side;
   logic [N-1:0] delimiter;
+  logic [N-1:0] at_or_after_start;
   logic [N:0]   field_start;
 
   always_comb begin
     for (int k = 0; k < N; k++) begin
+      open_side[k] = 6'(k) >= mask_end;
+      delimiter[k] = s6_soh[k] && open_side[k];
       at_or_after_start[k] = 5'(k) >= pass_start;
-      delimiter[k] = soh[k] && !data_mask[k] && at_or_after_start[k];
     end
     field_start = '0;
     for (int k = 0; k < N; k++) begin
       if (k == 32'(pass_start)) begin
         field_start[k] = head_tag && (6'(k) < s6_bytes);
       end else if (k > 0) begin
-        field_start[k] = at_or_after_start[k] && delimiter[k-1] && (6'(k) < s6_bytes);
+        field_start[k] = s6_free[k] && open_side[k-1];
       end
     end
   end
 
-  // Locate the delimiter that ends each field
-  logic [N:0][8:0] next_delimiter;
+  // Find the next SOH at or after every position
+  logic [N:0][5:0] next_soh;
 
   always_comb begin
-    logic [N:0][8:0] entry;
-    for (int k = 0; k <= N; k++) begin
-      entry[k] = {(k < N) ? delimiter[k % N] : 1'b0, 8'(k)};
+    next_soh[N] = 6'd32;
+    for (int k = N - 1; k >= 0; k--) begin
+      next_soh[k] = s6_soh[k] ? 6'(k) : next_soh[k+1];
     end
-    next_delimiter = scan_next(entry);
   end
 
-  // Find the previous two field starts of every position
+  // Locate the delimiter that ends each field
+  logic [N-1:0]      ends_in_beat;
+  logic [N-1:0][4:0] field_end;
+
+  always_comb begin
+    logic [5:0] after_mask;
+    after_mask = mask_end[5] ? 6'd32 : next_soh[mask_end[4:0]];
+    for (int k = 0; k < N; k++) begin
+      logic [5:0] found;
+      found = open_side[k] ? next_soh[k] : after_mask;
+      ends_in_beat[k] = !found[5];
+      field_end[k] = found[4:0];
+    end
+  end
+
+  // Find the two field starts before every position
   logic [N:0] begin_string;
   logic [N:0] body_length;
   logic [N:0] previous_valid;
@@ -748,10 +841,10 @@ module fse_delimiter
 
   always_comb begin
     logic [N:0][8:0] entry;
-    logic [N:0][8:0] result;
+    logic [N:0][8:0] last;
     for (int k = 0; k < N; k++) begin
-      begin_string[k] = tag_ok[k] && (tag_class_at[k] == TAG_BEGIN_STRING);
-      body_length[k] = tag_ok[k] && (tag_class_at[k] == TAG_BODY_LENGTH);
+      begin_string[k] = tag_ok[k] && (tag_code[k] == TAG_BEGIN_STRING);
+      body_length[k] = tag_ok[k] && (tag_code[k] == TAG_BODY_LENGTH);
     end
     begin_string[N] = 1'b0;
     body_length[N] = 1'b0;
@@ -759,28 +852,28 @@ module fse_delimiter
     for (int k = 1; k <= N; k++) begin
       entry[k] = {field_start[k-1], 6'd0, begin_string[k-1], body_length[k-1]};
     end
-    result = scan_last(entry);
+    last = last_marked(entry);
     for (int k = 0; k <= N; k++) begin
-      previous_valid[k] = result[k][8];
-      previous_begin[k] = result[k][1];
-      previous_body[k] = result[k][0];
+      previous_valid[k] = last[k][8];
+      previous_begin[k] = last[k][1];
+      previous_body[k] = last[k][0];
     end
     entry[0] = '0;
     for (int k = 1; k <= N; k++) begin
       entry[k] = {field_start[k-1], 6'd0, previous_valid[k-1], previous_begin[k-1]};
     end
-    result = scan_last(entry);
+    last = last_marked(entry);
     for (int k = 0; k <= N; k++) begin
-      second_valid[k] = result[k][1];
-      second_begin[k] = result[k][0];
+      second_valid[k] = last[k][1];
+      second_begin[k] = last[k][0];
     end
   end
 
   // Check the order of the first three fields
-  logic [N:0][1:0]   field_index;
-  logic [N-1:0]      violation;
-  logic [N-1:0]      bad_tag;
-  field_tag_e        field_class [N];
+  logic [N:0][1:0] field_index;
+  logic [N-1:0]    violation;
+  logic [N-1:0]    bad_tag;
+  field_tag_e      field_class [N];
 
   always_comb begin
     for (int k = 0; k <= N; k++) begin
@@ -797,9 +890,9 @@ module fse_delimiter
     for (int k = 0; k < N; k++) begin
       violation[k] = field_start[k] && tag_ok[k] && !begin_string[k]
                    && (((field_index[k] == 2'd1) && !body_length[k])
-                       || ((field_index[k] == 2'd2) && (tag_class_at[k] != TAG_MSG_TYPE)));
+                       || ((field_index[k] == 2'd2) && (tag_code[k] != TAG_MSG_TYPE)));
       bad_tag[k] = field_start[k] && !tag_ok[k] && !tag_open[k];
-      field_class[k] = (tag_ok[k] && !violation[k]) ? tag_class_at[k] : TAG_OTHER;
+      field_class[k] = (tag_ok[k] && !violation[k]) ? tag_code[k] : TAG_OTHER;
     end
     if (pending) begin
       violation[pass_start] = 1'b0;
@@ -807,42 +900,43 @@ module fse_delimiter
     end
   end
 
-  // Match each length field with its decoded value
-  logic [N-1:0]       length_ok;
-  logic [N-1:0]       length_fault;
-  logic [N-1:0]       length_open;
+  // Convert the decoder windows to binary
+  logic [DECODERS-1:0][22:0] decoder_value;
+
+  always_comb begin
+    for (int c = 0; c < DECODERS; c++) begin
+      logic [2:0]  count;
+      logic [39:0] digits;
+      count = s6_decoder_window[c][22:20];
+      digits = 40'd0;
+      for (int i = 0; i < 5; i++) begin
+        if (3'(i) < count) begin
+          digits = {digits[35:0], s6_decoder_window[c][4*(4-i) +: 4]};
+        end
+      end
+      decoder_value[c][21:0] = {s6_decoder_window[c][24:23], count, digits_to_binary(digits)[16:0]};
+      decoder_value[c][22] = decoder_value[c][16:0] <= 17'(max_body);
+    end
+  end
+
+  // Attach the decoded values to their fields
   logic [N-1:0][22:0] decoded;
 
   always_comb begin
     for (int k = 0; k < N; k++) begin
       decoded[k] = '0;
-      for (int c = 0; c < CANDIDATES; c++) begin
-        if (s6_candidate_valid[c] && (s6_candidate_position[c] == 5'(k))) begin
-          decoded[k] = {s6_candidate_run[c][22:17], 17'd0};
+      for (int c = 0; c < DECODERS; c++) begin
+        if (s6_decoder_valid[c] && (s6_decoder_position[c] == 5'(k))) begin
+          decoded[k] = decoder_value[c];
         end
       end
     end
     if (head_continued) begin
-      decoded[0] = {s6_lead_value_run[22:17], 17'd0};
+      decoded[0] = s6_lead_value;
     end
   end
 
-  // Look up the decoded value of a field by its position
-  function automatic logic [16:0] value_at(input logic [4:0] position);
-    logic [16:0] value;
-    value = 17'd0;
-    for (int c = 0; c < CANDIDATES; c++) begin
-      if (s6_candidate_valid[c] && (s6_candidate_position[c] == position)) begin
-        value = value | s6_candidate_run[c][16:0];
-      end
-    end
-    if (head_continued && (position == 5'd0)) begin
-      value = s6_lead_value_run[16:0];
-    end
-    return value;
-  endfunction
-
-  // Settle the value of a length cut by the beat end
+  // Settle a length value cut by the beat end
   logic [16:0] settle_next;
   logic [33:0] settle_product;
   logic [33:0] settle_scale;
@@ -856,60 +950,55 @@ module fse_delimiter
       3'd4: settle_scale = 34'd10000;
       default: settle_scale = 34'd100000;
     endcase
-    settle_product = 34'(state.data_count) * settle_scale + 34'(s6_lead_run[16:0]);
+    settle_product = 34'(state.data_count) * settle_scale + 34'(s6_lead[16:0]);
     settle_next = (settle_product > 34'h1FFFF) ? 17'h1FFFF : settle_product[16:0];
   end
 
+  // Judge every length field
+  logic [N-1:0] length_ok;
+  logic [N-1:0] length_fault;
+  logic [N-1:0] length_open;
+
   always_comb begin
     for (int k = 0; k < N; k++) begin
-      logic ended;
-      logic open;
-      logic [2:0] digits;
-      ended = decoded[k][21];
-      open = decoded[k][20];
-      digits = decoded[k][19:17];
-      length_open[k] = field_start[k] && (field_class[k] == TAG_DATA_LENGTH) && open;
-      length_ok[k] = field_start[k] && (field_class[k] == TAG_DATA_LENGTH) && ended
-                   && (digits != 3'd0) && decoded[k][22];
-      length_fault[k] = field_start[k] && (field_class[k] == TAG_DATA_LENGTH) && !open && !length_ok[k];
+      logic is_length;
+      is_length = field_start[k] && (field_class[k] == TAG_DATA_LENGTH);
+      length_open[k] = is_length && decoded[k][20];
+      length_ok[k] = is_length && decoded[k][21] && (decoded[k][19:17] != 3'd0) && decoded[k][22];
+      length_fault[k] = is_length && !decoded[k][20] && !length_ok[k];
     end
     if (head_value && (state.field == TAG_DATA_LENGTH)) begin
-      length_open[pass_start] = s6_lead_run[20] && (6'(lead_length) == s6_bytes);
-      length_ok[pass_start] = s6_lead_run[21] && (settle_value <= 17'(max_body));
+      length_open[pass_start] = s6_lead[20] && (6'(lead_length) == s6_bytes);
+      length_ok[pass_start] = s6_lead[21] && (settle_value <= 17'(max_body));
       length_fault[pass_start] = !length_open[pass_start] && !length_ok[pass_start];
     end
   end
 
   // Classify the event of each field
   logic [N-1:0][2:0] event_at;
-  logic [N-1:0]      ends_in_beat;
   logic              head_fragment;
 
   assign head_fragment = head_value || head_data;
 
   always_comb begin
     for (int k = 0; k < N; k++) begin
-      ends_in_beat[k] = next_delimiter[k][8];
       event_at[k] = EVENT_NONE;
       if (field_start[k]) begin
         if (begin_string[k]) begin
           event_at[k] = EVENT_BEGIN;
         end else if (bad_tag[k] || violation[k] || length_fault[k]) begin
-          event_at[k] = (length_fault[k] && decoded[k][21] && !decoded[k][22])
-                      ? EVENT_DATA_PAST : EVENT_FRAMING;
+          event_at[k] = (length_fault[k] && decoded[k][21] && !decoded[k][22]) ? EVENT_DATA_PAST : EVENT_FRAMING;
         end else if (field_class[k] == TAG_CHECK_SUM) begin
           event_at[k] = EVENT_CHECK_SUM;
         end
       end
     end
-    if (head_fragment) begin
-      if (head_data && window_bad_end) begin
-        event_at[pass_start] = EVENT_FRAMING;
-      end else if (head_value && (state.field == TAG_CHECK_SUM) && ends_in_beat[pass_start]) begin
-        event_at[pass_start] = EVENT_CHECK_SUM;
-      end else if (head_value && (state.field == TAG_DATA_LENGTH) && length_fault[pass_start]) begin
-        event_at[pass_start] = (s6_lead_run[21] && (settle_value > 17'(max_body))) ? EVENT_DATA_PAST : EVENT_FRAMING;
-      end
+    if (head_data && window_bad_end) begin
+      event_at[pass_start] = EVENT_FRAMING;
+    end else if (head_value && (state.field == TAG_CHECK_SUM) && ends_in_beat[pass_start]) begin
+      event_at[pass_start] = EVENT_CHECK_SUM;
+    end else if (head_value && (state.field == TAG_DATA_LENGTH) && length_fault[pass_start]) begin
+      event_at[pass_start] = (s6_lead[21] && (settle_value > 17'(max_body))) ? EVENT_DATA_PAST : EVENT_FRAMING;
     end
     if (pending && window_bad_end) begin
       event_at[pass_start] = EVENT_FRAMING;
@@ -919,82 +1008,70 @@ module fse_delimiter
     end
   end
 
-  // Mark what each fragment needs
-  logic [N-1:0] need_lane;
-  logic [N-1:0] need_slot;
-  logic [N:0]   has_event;
+  // Mark what each field needs
+  logic [N:0] need_lane;
+  logic [N:0] need_slot;
+  logic [N:0] need_long;
+  logic [N:0] need_other;
+  logic [N:0] has_event;
 
   always_comb begin
+    need_lane = '0;
+    need_slot = '0;
+    need_long = '0;
+    need_other = '0;
+    has_event = '0;
     for (int k = 0; k < N; k++) begin
       need_lane[k] = field_start[k] && is_numeric(field_class[k]);
       need_slot[k] = field_start[k] && is_reported(field_class[k])
                    && (!is_numeric(field_class[k]) || ends_in_beat[k]);
+      need_long[k] = need_slot[k] && is_long_text(field_class[k]);
       has_event[k] = event_at[k] != EVENT_NONE;
     end
-    has_event[N] = 1'b0;
     if (head_value) begin
-      need_lane[pass_start] = is_numeric(state.field);
-      need_slot[pass_start] = is_reported(state.field)
+      need_lane[6'(pass_start)] = is_numeric(state.field);
+      need_slot[6'(pass_start)] = is_reported(state.field)
                             && (is_numeric(state.field) ? ends_in_beat[pass_start]
                                                         : (5'(state.value_offset) < kept_bytes(state.field)));
+      need_long[6'(pass_start)] = need_slot[6'(pass_start)] && is_long_text(state.field);
     end
-  end
-
-  // Send long text fields to the first slots and the other fields to the rest
-  logic [N-1:0] need_long;
-
-  always_comb begin
     for (int k = 0; k < N; k++) begin
-      need_long[k] = need_slot[k] && is_long_text(field_class[k]);
-    end
-    if (head_value) begin
-      need_long[pass_start] = need_slot[pass_start] && is_long_text(state.field);
+      need_other[k] = need_slot[k] && !need_long[k];
     end
   end
 
   // Count lanes, slots and events up to each position
   logic [N:0][3:0] lanes_through;
-  logic [N:0][3:0] longs_through;
-  logic [N:0][3:0] others_through;
-  logic [N:0][3:0] events_through;
+  logic [N:0][1:0] longs_through;
+  logic [N:0][2:0] others_through;
+  logic [N:0][1:0] events_through;
   logic [N:0]      last_event_begin;
   logic [N-1:0]    body_before;
 
   always_comb begin
-    logic [N:0][3:0] entry_lane;
-    logic [N:0][3:0] entry_long;
-    logic [N:0][3:0] entry_other;
-    logic [N:0][3:0] entry_event;
     logic [N:0][8:0] entry;
-    logic [N:0][8:0] result;
-    for (int k = 0; k < N; k++) begin
-      entry_lane[k] = 4'(need_lane[k]);
-      entry_long[k] = 4'(need_long[k]);
-      entry_other[k] = 4'(need_slot[k] && !need_long[k]);
-      entry_event[k] = 4'(has_event[k]);
-    end
-    entry_lane[N] = 4'd0;
-    entry_long[N] = 4'd0;
-    entry_other[N] = 4'd0;
-    entry_event[N] = 4'd0;
-    lanes_through = scan_count(entry_lane);
-    longs_through = scan_count(entry_long);
-    others_through = scan_count(entry_other);
-    events_through = scan_count(entry_event);
+    logic [N:0][8:0] last;
+    logic [N:0]      first_body;
+    logic            seen;
+    lanes_through = running_count(need_lane);
+    longs_through = running_count_3(need_long);
+    others_through = running_count_7(need_other);
+    events_through = running_count_3(has_event);
     entry[0] = '0;
     for (int k = 1; k <= N; k++) begin
       entry[k] = {has_event[k-1], 7'd0, event_at[k-1] == EVENT_BEGIN};
     end
-    result = scan_last(entry);
+    last = last_marked(entry);
     for (int k = 0; k <= N; k++) begin
-      last_event_begin[k] = result[k][0];
+      last_event_begin[k] = last[k][0];
     end
+    first_body = '0;
     for (int k = 0; k < N; k++) begin
-      logic seen;
-      seen = 1'b0;
-      for (int i = 0; i < k; i++) begin
-        seen = seen || (field_start[i] && body_length[i] && (field_index[i] == 2'd1));
-      end
+      first_body[k + 1] = field_start[k] && body_length[k] && (field_index[k] == 2'd1);
+    end
+    seen = 1'b0;
+    for (int k = 0; k < N; k++) begin
+      seen = seen || first_body[k];
       body_before[k] = seen;
     end
   end
@@ -1004,14 +1081,14 @@ module fse_delimiter
 
   always_comb begin
     logic [N:0][8:0] entry;
-    logic [N:0][8:0] result;
+    logic [N:0][8:0] last;
     for (int k = 0; k < N; k++) begin
       entry[k] = {field_start[k] || ((k == 32'(pass_start)) && head_fragment), 7'd0, length_ok[k]};
     end
     entry[N] = '0;
-    result = scan_last(entry);
+    last = last_marked(entry);
     for (int k = 0; k < N; k++) begin
-      length_end[k] = delimiter[k] && result[k][0];
+      length_end[k] = delimiter[k] && last[k][0];
     end
   end
 
@@ -1022,15 +1099,18 @@ module fse_delimiter
 
   always_comb begin
     for (int k = 0; k < N; k++) begin
-      logic [3:0] events_before;
-      events_before = events_through[k] - 4'(has_event[k]);
+      logic [1:0] events_before;
+      logic       second_event;
+      events_before = (k > 0) ? events_through[(k + N) % (N + 1)] : 2'd0;
+      second_event = has_event[k]
+                   && ((events_before >= 2'd2)
+                       || ((events_before == 2'd1)
+                           && !((event_at[k] == EVENT_BEGIN) && !last_event_begin[k] && !body_before[k])));
       cut_at[k] = field_start[k] && (5'(k) > pass_start)
                 && ((lanes_through[k] > 4'(LANES))
-                    || (longs_through[k] > 4'(LONG_SLOTS))
-                    || (others_through[k] > 4'(FIELD_SLOTS - LONG_SLOTS))
-                    || (has_event[k] && ((events_before >= 4'd2)
-                        || ((events_before == 4'd1)
-                            && !((event_at[k] == EVENT_BEGIN) && !last_event_begin[k] && !body_before[k]))))
+                    || (longs_through[k] > 2'(LONG_SLOTS))
+                    || (others_through[k] > 3'(FIELD_SLOTS - LONG_SLOTS))
+                    || second_event
                     || ((k > 0) && length_end[(k + N - 1) % N]));
     end
     pass_end = s6_bytes;
@@ -1072,7 +1152,7 @@ module fse_delimiter
       if (in_pass[k] && has_event[k] && ((event_at[k] != EVENT_CHECK_SUM) || ends_in_beat[k])) begin
         pass_event = event_at[k];
         if (event_at[k] == EVENT_CHECK_SUM) begin
-          pass_event_position = 6'(next_delimiter[k][5:0]) + 6'd1;
+          pass_event_position = 6'(field_end[k]) + 6'd1;
         end else if ((event_at[k] == EVENT_FRAMING) && (k == 32'(pass_start)) && window_bad_end) begin
           pass_event_position = 6'(window_end[4:0]);
         end else begin
@@ -1091,29 +1171,29 @@ module fse_delimiter
     end
   end
 
-  // Leave out a tag still open at the beat end until its field is known
+  // Leave out a tag still open at the beat end
   logic [N-1:0] open_tail;
 
   always_comb begin
     logic [N:0][8:0] entry;
-    logic [N:0][8:0] result;
+    logic [N:0][8:0] last;
     for (int k = 0; k < N; k++) begin
       entry[k] = {field_start[k], 7'd0, tag_open[k]};
     end
     entry[N] = '0;
-    result = scan_last(entry);
+    last = last_marked(entry);
     for (int k = 0; k < N; k++) begin
-      open_tail[k] = result[k][8] && result[k][0] && !cut;
+      open_tail[k] = last[k][8] && last[k][0] && !cut;
     end
   end
 
-  // Attribute every byte to its field
+  // Attribute every byte to the checksum and the body
   logic [N-1:0] sum_mask;
   logic [N-1:0] body_mask;
 
   always_comb begin
     logic [N:0][8:0] entry;
-    logic [N:0][8:0] result;
+    logic [N:0][8:0] last;
     logic            head_check;
     logic            head_body;
     head_check = head_value && (state.field == TAG_CHECK_SUM);
@@ -1126,11 +1206,11 @@ module fse_delimiter
                   !begin_string[k] && (field_index[k] != 2'd1) && (field_class[k] != TAG_CHECK_SUM)};
     end
     entry[N] = '0;
-    result = scan_last(entry);
+    last = last_marked(entry);
     for (int k = 0; k < N; k++) begin
-      if (result[k][8]) begin
-        sum_mask[k] = in_pass[k] && !result[k][1] && !open_tail[k];
-        body_mask[k] = in_pass[k] && result[k][0] && !open_tail[k];
+      if (last[k][8]) begin
+        sum_mask[k] = in_pass[k] && !last[k][1] && !open_tail[k];
+        body_mask[k] = in_pass[k] && last[k][0] && !open_tail[k];
       end else begin
         sum_mask[k] = in_pass[k] && !head_check;
         body_mask[k] = in_pass[k] && head_body;
@@ -1139,7 +1219,6 @@ module fse_delimiter
   end
 
   // Bound the data window for the body count
-  // The body bytes ahead of and inside the window are counted after the register, out of this stage.
   logic [5:0] window_limit;
 
   always_comb begin
@@ -1149,36 +1228,49 @@ module fse_delimiter
     end
   end
 
-  // Report body length and checksum digits
+  // Look up the decoded value of a field by its position
+  function automatic logic [16:0] value_at(input logic [4:0] position);
+    logic [16:0] value;
+    value = 17'd0;
+    for (int c = 0; c < DECODERS; c++) begin
+      if (s6_decoder_valid[c] && (s6_decoder_position[c] == position)) begin
+        value = value | decoder_value[c][16:0];
+      end
+    end
+    if (head_continued && (position == 5'd0)) begin
+      value = s6_lead_value[16:0];
+    end
+    return value;
+  endfunction
+
+  // Report the BodyLength and CheckSum digits
   logic [2:0]  body_kind;
   logic [16:0] body_value;
   logic [2:0]  body_digits;
   logic [2:0]  check_kind;
   logic [16:0] check_value;
   logic [2:0]  check_digits;
-  logic        body_found;
-  logic [4:0]  body_position;
-  logic        check_found;
-  logic [4:0]  check_position;
 
   always_comb begin
+    logic       body_found;
+    logic [4:0] body_position;
+    logic       check_found;
+    logic [4:0] check_position;
     body_kind = VALUE_NONE;
     body_value = 17'd0;
     body_digits = 3'd0;
     check_kind = VALUE_NONE;
     check_value = 17'd0;
     check_digits = 3'd0;
-    if (head_value && (state.field == TAG_BODY_LENGTH) && (state.field_index == 2'd2)) begin
-      body_kind = s6_lead_run[21] ? VALUE_CONTINUED
-                : (s6_lead_run[20] ? VALUE_CONT_PARTIAL : VALUE_BAD);
-      body_value = s6_lead_run[16:0];
-      body_digits = s6_lead_run[19:17];
+    if (head_body_length) begin
+      body_kind = s6_lead[21] ? VALUE_CONTINUED : (s6_lead[20] ? VALUE_CONT_PARTIAL : VALUE_BAD);
+      body_value = s6_lead[16:0];
+      body_digits = s6_lead[19:17];
     end
     if (head_value && (state.field == TAG_CHECK_SUM)) begin
-      check_kind = s6_lead_run[21] ? VALUE_CONTINUED
-                 : (s6_lead_run[20] ? VALUE_CONT_PARTIAL : VALUE_BAD);
-      check_value = s6_lead_run[16:0];
-      check_digits = s6_lead_run[19:17];
+      check_kind = s6_lead[21] ? VALUE_CONTINUED : (s6_lead[20] ? VALUE_CONT_PARTIAL : VALUE_BAD);
+      check_value = s6_lead[16:0];
+      check_digits = s6_lead[19:17];
     end
     body_found = 1'b0;
     body_position = 5'd0;
@@ -1208,37 +1300,35 @@ module fse_delimiter
     end
   end
 
-  // Describe each fragment
-  logic [N-1:0][4:0] fragment_start;
-  logic [N-1:0][5:0] fragment_count;
-  logic [N-1:0][5:0] fragment_end;
-  logic [N-1:0]      fragment_final;
-  logic [N-1:0]      fragment_continues;
-  field_tag_e        fragment_tag [N];
+  // Describe the value of each field
+  logic [N-1:0][4:0] value_start;
+  logic [N-1:0][5:0] value_count;
+  logic [N-1:0][5:0] value_end;
+  logic [N-1:0]      value_continues;
+  field_tag_e        value_tag [N];
 
   always_comb begin
     for (int k = 0; k < N; k++) begin
-      logic [5:0] value_start;
-      logic [5:0] value_end;
-      value_start = equal_position[k] + 6'd1;
-      value_end = ends_in_beat[k] ? 6'(next_delimiter[k][5:0]) : s6_bytes;
-      fragment_continues[k] = 1'b0;
-      fragment_tag[k] = field_class[k];
+      logic [5:0] first;
+      logic [5:0] stop;
+      first = equal_position[k] + 6'd1;
+      stop = ends_in_beat[k] ? 6'(field_end[k]) : s6_bytes;
+      value_continues[k] = 1'b0;
+      value_tag[k] = field_class[k];
       if (head_value && (k == 32'(pass_start))) begin
-        value_start = 6'(k);
-        fragment_continues[k] = state.value_offset != 4'd0;
-        fragment_tag[k] = state.field;
+        first = 6'(k);
+        value_continues[k] = state.value_offset != 4'd0;
+        value_tag[k] = state.field;
       end
-      fragment_start[k] = value_start[4:0];
-      fragment_count[k] = (value_end > value_start) ? value_end - value_start : 6'd0;
-      fragment_end[k] = (value_end > value_start) ? value_end : 6'(value_start[4:0]);
-      fragment_final[k] = ends_in_beat[k];
+      value_start[k] = first[4:0];
+      value_count[k] = (stop > first) ? stop - first : 6'd0;
+      value_end[k] = (stop > first) ? stop : 6'(first[4:0]);
     end
   end
 
-  // Compact fragments into lanes and slots
-  // A field that takes a lane or slot holds at least three bytes (7=<SOH>), and only the first can be a
-  // fragment continued at the pass start, so the n-th of them cannot start before byte 3n-2.
+  // Compact the fields into lanes and slots
+  // A field with a lane or slot takes at least three bytes (7=<SOH>) and only the first can continue a
+  // value at the pass start, so the n-th of them cannot start before byte 3n-2.
   function automatic int first_reach(input int order);
     return (order == 0) ? 0 : 3 * order - 2;
   endfunction
@@ -1278,15 +1368,15 @@ module fse_delimiter
         for (int l = 0; l < LANES; l++) begin
           if ((k >= first_reach(l)) && (index == 4'(l))) begin
             lane_valid[l] = 1'b1;
-            lane_decimal[l] = lane_decimal[l] | is_decimal(fragment_tag[k]);
-            lane_start[l] = lane_start[l] | fragment_start[k];
-            lane_end[l] = lane_end[l] | fragment_end[k];
-            lane_continues[l] = lane_continues[l] | fragment_continues[k];
-            lane_final[l] = lane_final[l] | fragment_final[k];
+            lane_decimal[l] = lane_decimal[l] | is_decimal(value_tag[k]);
+            lane_start[l] = lane_start[l] | value_start[k];
+            lane_end[l] = lane_end[l] | value_end[k];
+            lane_continues[l] = lane_continues[l] | value_continues[k];
+            lane_final[l] = lane_final[l] | ends_in_beat[k];
             lane_position[l] = lane_position[l] | 5'(k);
           end
         end
-        if (!fragment_final[k]) begin
+        if (!ends_in_beat[k]) begin
           carry_valid = 1'b1;
           carry_lane = carry_lane | index;
         end
@@ -1307,15 +1397,15 @@ module fse_delimiter
     slot_lane = '0;
     for (int k = 0; k < N; k++) begin
       logic [3:0] index;
-      index = need_long[k] ? longs_through[k] - 4'd1 : others_through[k] + 4'(LONG_SLOTS - 1);
+      index = need_long[k] ? 4'(longs_through[k]) - 4'd1 : 4'(others_through[k]) + 4'(LONG_SLOTS - 1);
       if (in_pass[k] && need_slot[k]) begin
         for (int s = 0; s < FIELD_SLOTS; s++) begin
           if ((k >= first_reach((s < LONG_SLOTS) ? s : s - LONG_SLOTS)) && (index == 4'(s))) begin
             slot_valid[s] = 1'b1;
-            slot_tag[s] = field_tag_e'(slot_tag[s] | fragment_tag[k]);
-            slot_final[s] = slot_final[s] | fragment_final[k];
-            slot_start[s] = slot_start[s] | fragment_start[k];
-            slot_count[s] = slot_count[s] | fragment_count[k];
+            slot_tag[s] = field_tag_e'(slot_tag[s] | value_tag[k]);
+            slot_final[s] = slot_final[s] | ends_in_beat[k];
+            slot_start[s] = slot_start[s] | value_start[k];
+            slot_count[s] = slot_count[s] | value_count[k];
             slot_position[s] = slot_position[s] | 5'(k);
             if (s >= LONG_SLOTS) begin
               slot_lane[s] = slot_lane[s] | (lanes_through[k] - 4'd1);
@@ -1324,10 +1414,8 @@ module fse_delimiter
         end
       end
     end
-
-    // Only the fragment at the pass start continues a value
-    if (head_value && in_pass[pass_start] && need_slot[pass_start]) begin
-      slot_offset[need_long[pass_start] ? 0 : LONG_SLOTS] = state.value_offset;
+    if (head_value && in_pass[pass_start] && need_slot[6'(pass_start)]) begin
+      slot_offset[need_long[6'(pass_start)] ? 0 : LONG_SLOTS] = state.value_offset;
     end
   end
 
@@ -1340,19 +1428,19 @@ module fse_delimiter
     logic        found;
     logic        known;
     logic [5:0]  body_first;
-    logic [16:0] body_value_end;
+    logic [16:0] body_size;
     logic [4:0]  position;
     found = 1'b0;
     known = 1'b0;
     body_first = 6'd0;
-    body_value_end = 17'd0;
+    body_size = 17'd0;
     position = 5'd0;
     if (head_body_length && ends_in_beat[pass_start]) begin
       found = 1'b1;
       position = pass_start;
-      known = s6_lead_run[21] && (settle_next <= 17'(max_body));
-      body_first = next_delimiter[pass_start][5:0] + 6'd1;
-      body_value_end = settle_next;
+      known = s6_lead[21] && (settle_next <= 17'(max_body));
+      body_first = 6'(field_end[pass_start]) + 6'd1;
+      body_size = settle_next;
     end
     for (int k = 0; k < N; k++) begin
       body_open[k] = field_start[k] && body_length[k] && (field_index[k] == 2'd1) && decoded[k][20];
@@ -1360,14 +1448,14 @@ module fse_delimiter
         found = 1'b1;
         position = 5'(k);
         known = decoded[k][21] && (decoded[k][19:17] != 3'd0) && decoded[k][22];
-        body_first = next_delimiter[k][5:0] + 6'd1;
+        body_first = 6'(field_end[k]) + 6'd1;
       end
     end
     if (found && !(head_body_length && (position == pass_start))) begin
-      body_value_end = value_at(position);
+      body_size = value_at(position);
     end
     body_known_end = found ? known : state.body_known;
-    body_end_pass = found ? 17'(body_first) + body_value_end : body_end_start;
+    body_end_pass = found ? 17'(body_first) + body_size : 17'(pass_start) + 17'(state.body_left);
     for (int k = 0; k < N; k++) begin
       if (start_in_pass[k] && begin_string[k] && !(pending && (5'(k) == pass_start))
           && (!found || (5'(k) > position))) begin
@@ -1376,29 +1464,42 @@ module fse_delimiter
     end
   end
 
+  // Read the digits of a tag still open at the beat end
+  // Such a tag runs from its start to the last byte, so its digits depend only on the byte count and
+  // the tag length.
+  logic [5:0][11:0] tail_digits;
+
+  always_comb begin
+    tail_digits[0] = 12'd0;
+    tail_digits[1] = {8'd0, s6_tail[1]};
+    tail_digits[2] = {4'd0, s6_tail[2], s6_tail[1]};
+    tail_digits[3] = {s6_tail[3], s6_tail[2], s6_tail[1]};
+    tail_digits[4] = 12'(s6_tail[4]) + 12'(s6_tail[3]) + 12'(s6_tail[2]) + 12'(s6_tail[1]);
+    tail_digits[5] = tail_digits[4] + 12'(s6_tail[5]);
+  end
+
   // Work out the state after the pass
   parse_piece_t after;
 
   always_comb begin
     logic [N:0][8:0] entry;
-    logic [N:0][8:0] result;
+    logic [N:0][8:0] last_start;
     logic [4:0]      last;
     logic            any_start;
     logic            end_delimiter;
-    logic [5:0]      final_byte;
+    logic [4:0]      final_byte;
     after = state;
     after.epoch = epoch;
-    final_byte = pass_end - 6'd1;
+    final_byte = 5'(pass_end - 6'd1);
 
-    // Find the last field start of the pass
     for (int k = 0; k < N; k++) begin
       entry[k] = {start_in_pass[k], 3'd0, 5'(k)};
     end
     entry[N] = '0;
-    result = scan_last(entry);
-    any_start = result[N][8];
-    last = result[N][4:0];
-    end_delimiter = (pass_end != 6'd0) && delimiter[final_byte[4:0]];
+    last_start = last_marked(entry);
+    any_start = last_start[N][8];
+    last = last_start[N][4:0];
+    end_delimiter = (pass_end != 6'd0) && delimiter[final_byte];
 
     if (cut || end_delimiter) begin
       after.mode = MODE_TAG;
@@ -1407,13 +1508,8 @@ module fse_delimiter
       after.field = TAG_OTHER;
       after.value_offset = 4'd0;
       after.field_index = cut ? field_index[pass_end[4:0]] : field_index[N];
-      after.data_pending = 1'b0;
+      after.data_pending = length_end[final_byte];
       after.data_count = 16'd0;
-      for (int k = 0; k < N; k++) begin
-        if (length_end[k] && (6'(k) == final_byte)) begin
-          after.data_pending = 1'b1;
-        end
-      end
       if (after.data_pending) begin
         if (any_start) begin
           after.data_count = value_at(last)[15:0];
@@ -1435,16 +1531,7 @@ module fse_delimiter
         after.mode = MODE_TAG;
         after.field_index = field_index[last];
         after.tag_count = (head_continued && (last == 5'd0)) ? continued_count[2:0] : s6_run[last];
-        after.tag_digits = 12'd0;
-        for (int i = 0; i < 5; i++) begin
-          if (3'(i) < s6_run[last]) begin
-            if (s6_run[last] <= 3'd3) begin
-              after.tag_digits = {after.tag_digits[7:0], nibble[(32'(last) + i) % N]};
-            end else begin
-              after.tag_digits = after.tag_digits + 12'(nibble[(32'(last) + i) % N]);
-            end
-          end
-        end
+        after.tag_digits = (s6_run[last] <= 3'd5) ? tail_digits[s6_run[last]] : 12'd0;
         if (head_continued && (last == 5'd0)) begin
           after.tag_digits = continued_digits;
         end
@@ -1478,7 +1565,7 @@ module fse_delimiter
       after.value_offset = 4'hF;
     end
 
-    // Carry the body end, counted from the next pass
+    // Count the body end from the next pass
     after.body_known = body_known_end;
     after.body_left = (body_end_pass > 17'(pass_end)) ? 16'(body_end_pass - 17'(pass_end)) : 16'd0;
 
@@ -1536,23 +1623,29 @@ module fse_delimiter
   end
 
   // Keep released pieces for sessions that come back soon
-  logic table_write;
-  logic [10:0] table_write_session;
+  logic         table_write;
   parse_piece_t table_write_piece;
+  logic [TABLE_ENTRIES-1:0] table_free;
 
   assign table_write = advance && s6_valid
                      && ((s6_command && s6_command_write) || (beat && s6_segment_last && !more));
-  assign table_write_session = s6_session;
   assign table_write_piece = s6_command ? parse_piece_init(epoch) : after;
+
+  always_comb begin
+    for (int e = 0; e < TABLE_ENTRIES; e++) begin
+      table_free[e] = !table_valid[e] || (table_session[e] == s6_session)
+                    || (step && (table_age[e] == TABLE_LIFE));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       table_valid <= '0;
-    end else if (take_input || table_write) begin
-      logic              placed;
+    end else if (step || table_write) begin
+      logic                     placed;
       logic [TABLE_ENTRIES-1:0] valid_next;
       valid_next = table_valid;
-      if (take_input) begin
+      if (step) begin
         for (int e = 0; e < TABLE_ENTRIES; e++) begin
           if (table_age[e] == TABLE_LIFE) begin
             valid_next[e] = 1'b0;
@@ -1562,7 +1655,7 @@ module fse_delimiter
       placed = 1'b0;
       if (table_write) begin
         for (int e = 0; e < TABLE_ENTRIES; e++) begin
-          if (valid_next[e] && (table_session[e] == table_write_session)) begin
+          if (valid_next[e] && (table_session[e] == s6_session)) begin
             valid_next[e] = 1'b0;
           end
         end
@@ -1578,21 +1671,18 @@ module fse_delimiter
   end
 
   always_ff @(posedge clk) begin
-    if (take_input || table_write) begin
-      logic              placed;
-      logic [TABLE_ENTRIES-1:0] free;
+    if (step || table_write) begin
+      logic placed;
       for (int e = 0; e < TABLE_ENTRIES; e++) begin
-        free[e] = !table_valid[e] || (take_input && (table_age[e] == TABLE_LIFE))
-                || (table_session[e] == table_write_session);
-        if (take_input && (table_age[e] != TABLE_LIFE)) begin
+        if (step && (table_age[e] != TABLE_LIFE)) begin
           table_age[e] <= table_age[e] + 4'd1;
         end
       end
       placed = 1'b0;
       if (table_write) begin
         for (int e = 0; e < TABLE_ENTRIES; e++) begin
-          if (!placed && free[e]) begin
-            table_session[e] <= table_write_session;
+          if (!placed && table_free[e]) begin
+            table_session[e] <= s6_session;
             table_piece[e] <= table_write_piece;
             table_age[e] <= 4'd0;
             placed = 1'b1;
@@ -1602,19 +1692,9 @@ module fse_delimiter
     end
   end
 
-  // Check that a release always finds a free entry
-  logic [TABLE_ENTRIES-1:0] table_free;
-
-  always_comb begin
-    for (int e = 0; e < TABLE_ENTRIES; e++) begin
-      table_free[e] = !table_valid[e] || (table_session[e] == table_write_session)
-                    || (take_input && (table_age[e] == TABLE_LIFE));
-    end
-  end
-
   table_overflow: assert property (@(posedge clk) disable iff (rst) table_write |-> |table_free);
 
-  // Classify the bytes once for every converter lane
+  // Classify the bytes for the converter lanes
   logic [N-1:0] digit;
   logic [N-1:0] point;
   logic [N-1:0] minus;
@@ -1657,8 +1737,8 @@ module fse_delimiter
       out_check_sum_start <= beat && pass_check_sum_start;
       out_carried_old_sum <= carried_old ? carried_sum : 8'd0;
       out_carried_old_body <= (carried_old && (state.field_index != 2'd1)) ? state.tag_count : 3'd0;
-      out_carried_new_sum <= (live && head_continued && continued_ok
-                              && (continued_class == TAG_BEGIN_STRING)) ? carried_sum : 8'd0;
+      out_carried_new_sum <= (live && head_continued && continued_ok && (continued_class == TAG_BEGIN_STRING))
+                             ? carried_sum : 8'd0;
       out_sum_mask <= sum_mask;
       out_body_mask <= body_mask;
       out_window_low <= window_low;
