@@ -38,7 +38,7 @@ comma := ,
 space := $(subst ,, )
 
 .PHONY: all synth floorplan place model picture check-floorplan versions clean xcheck
-.PHONY: cts route eco gds views equivalence layout-checks signoff bench
+.PHONY: cts route eco gds views equivalence layout-checks signoff bench power-sources
 
 all: place
 
@@ -113,10 +113,22 @@ layout-checks:
 	python3 scripts/check_floorplan.py $(BUILD)/6_final.def || status=1; \
 	exit $$status
 
-# Later stages
-signoff bench:
-	@echo "$@: not written yet"
-	@exit 1
+# Feed points of the IR analysis, from the final grid
+power-sources: eco
+	python3 scripts/power_sources.py $(BUILD)/6_final.def --out signoff/fse.power.toml
+
+# Testbench on the RTL, every run
+bench:
+	bash tests/run_bench.sh
+
+# Whole sign-off from a clean build, then the own checks
+signoff: gds views power-sources
+	@status=0; \
+	signoff run signoff/fse.toml -j 8 || status=1; \
+	$(MAKE) layout-checks || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) equivalence || status=1; \
+	exit $$status
 
 # Checks and pictures
 check-floorplan:

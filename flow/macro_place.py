@@ -19,6 +19,7 @@ def main():
     plan = json.load(open(sys.argv[1]))
     x0, y0, x1, y1 = plan["core"]
     channel = plan["channel"]
+    spacer = plan["macro_gap"]
     site = plan["site_width"]
     halo_x = plan["halo_x"]
     macros = {group: [m for m in plan["macros"] if m["group"] == group] for group in ("context", "pending", "hold", "fifo")}
@@ -55,14 +56,14 @@ def main():
         if index % 2 == 0:
             x = snap(x + channel, site)
         else:
-            x = snap(x, site)
+            x = snap(x + spacer, site)
     row_length = offsets[-1] + widths[-1]
     placed_west = math.floor(round((x1 - row_length - x0) / site, 6)) * site + x0
     row_end = placed_west + row_length
     datapath = placed_west - halo_x - x0
     print(f"macro_place: {len(columns)} columns in {len(columns) // 2} pairs, row {row_length:.2f} um of {x1 - x0:.2f} um core width")
     print(f"macro_place: datapath region at the west end {datapath:.2f} um wide")
-    tallest = max(sum(m["height"] for m in column) for column in columns)
+    tallest = max(sum(m["height"] + spacer for m in column) - spacer for column in columns)
     if tallest > y1 - y0:
         sys.exit(f"macro_place: FAIL a column of {tallest:.2f} um is taller than the core")
     if placed_west - halo_x < x0 or row_end > x1 + 1e-6:
@@ -77,9 +78,12 @@ def main():
         y = y0
         for macro in column:
             lines.append(f"place_macro -macro_name {{{macro['name']}}} -location {{{x:.3f} {y:.3f}}} -orientation {orientation}")
-            y += macro["height"]
+            y += macro["height"] + spacer
         if index % 2 == 0:
-            top = max(sum(m["height"] for m in pair) for pair in columns[index:index + 2])
+            top = max(sum(m["height"] + spacer for m in pair) for pair in columns[index:index + 2])
+            blockages.append((x + widths[index], y0, placed_west + offsets[index + 1], y0 + top))
+        elif index + 1 < len(columns):
+            top = max(sum(m["height"] + spacer for m in pair) for pair in columns[index:index + 2])
             blockages.append((x + widths[index], y0, placed_west + offsets[index + 1], y0 + top))
 
     # Stack the FIFO register files in two columns at the west edge, pins facing east

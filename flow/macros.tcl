@@ -34,8 +34,8 @@ puts $plan_file "{"
 puts $plan_file [format {"core": [%.4f, %.4f, %.4f, %.4f],} \
   [expr {[$core_rect xMin] / double($dbu)}] [expr {[$core_rect yMin] / double($dbu)}] \
   [expr {[$core_rect xMax] / double($dbu)}] [expr {[$core_rect yMax] / double($dbu)}]]
-puts $plan_file [format {"channel": %.4f, "halo_x": %.4f, "halo_y": %.4f, "regfile_gap": %.4f, "site_width": 0.054, "row_height": 0.27,} \
-  $channel_width $macro_halo_x $macro_halo $regfile_gap]
+puts $plan_file [format {"channel": %.4f, "halo_x": %.4f, "halo_y": %.4f, "regfile_gap": %.4f, "macro_gap": %.4f, "site_width": 0.054, "row_height": 0.27,} \
+  $channel_width $macro_halo_x $macro_halo $regfile_gap $macro_gap]
 puts $plan_file "\"macros\": \[[join $macro_list {, }]\]"
 puts $plan_file "}"
 close $plan_file

@@ -40,6 +40,8 @@ set aspect_ratio 5.0
 set core_margin 2.16
 set channel_width 9.72
 set regfile_gap 2.16
+# Keep abutting and stacked macros 1.08 um apart, because their M4 edges break the spacing rule when they touch.
+set macro_gap 1.08
 # Rows stop 5 um from a macro's sides, which clears the 9.72 um channels of rows.
 set macro_halo 2.16
 set macro_halo_x 5.0

@@ -279,7 +279,7 @@ def main():
     def next_stage(net, index):
         # Follow buffers and inverters that repair or the odd-length fix put in
         frontier = [net]
-        for _ in range(8):
+        for _ in range(16):
             following = []
             for current in frontier:
                 terms = design["nets"].get(current, [])

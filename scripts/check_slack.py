@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Flow slack against the pending list
+# Flow slack and router markers against the pending list
 
 import argparse
 import re
@@ -43,22 +43,31 @@ def main():
     setup = read_figure(args.reports / f"{args.stage}_wns.txt", r"(?m)^wns max (-?[0-9.]+)\s*$", "setup")
     hold = read_figure(args.reports / f"{args.stage}_hold.txt", r"(?m)^worst slack min (-?[0-9.]+)\s*$", "hold")
     rows = pending_rows(args.pending)
+    figures = [("setup", setup), ("hold", hold)]
     print(f"check_slack: {args.stage} setup {setup:.1f} ps, hold {hold:.1f} ps")
+
+    # Read the router's markers where the stage routed
+    summary = args.reports / f"{args.stage}_summary.txt"
+    if args.stage != "place":
+        markers = read_figure(summary, r"(?m)^drc_markers (\d+)\s*$", "router marker")
+        print(f"check_slack: {args.stage} router markers {markers:.0f}")
+        figures.append(("drc", -markers))
 
     # Hold each negative figure to a pending row of its own
     failed = False
-    for kind, value in (("setup", setup), ("hold", hold)):
+    for kind, value in figures:
         key = f"flow_{args.stage}_{kind}"
+        shown = f"{-value:.0f} router markers" if kind == "drc" else f"{kind} slack {value:.1f} ps"
         if value >= 0:
             if key in rows:
-                print(f"check_slack: FAIL, {key} is listed but {kind} slack is {value:.1f} ps, so the row must go")
+                print(f"check_slack: FAIL, {key} is listed but the stage has {shown}, so the row must go")
                 failed = True
             continue
         if key not in rows:
-            print(f"check_slack: FAIL, {kind} slack {value:.1f} ps at {args.stage} is not listed as {key}")
+            print(f"check_slack: FAIL, {shown} at {args.stage} is not listed as {key}")
             failed = True
         else:
-            print(f"check_slack: {kind} slack {value:.1f} ps is listed: {rows[key]}")
+            print(f"check_slack: {shown} is listed: {rows[key]}")
     if failed:
         sys.exit(1)
     print("check_slack: PASS")
