@@ -1,0 +1,48 @@
+Runs
+====
+
+Each row is one run of the flow. Runs of the sign-off command's function checks have records of their own (run 03). Figures are from the run's own reports, at the slow corner for setup and the fast corner for hold. A dash means the run did not reach the stage that gives the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - GR overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 01
+     - 2b6d122
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 23,719
+     - ``01_first_synthesis.rst``
+   * - 02
+     - 2b6d122
+     - placement
+     - -3,974
+     - -32,858
+     - -4.3 (ideal clocks)
+     - 0
+     - -
+     - 63,171 (with macros)
+     - ``02_first_placement.rst``
+   * - 04
+     - f4b0848
+     - GDS
+     - -2,454
+     - -14,286
+     - +8.6
+     - 0
+     - 0
+     - 17,643 (synthesis)
+     - ``04_first_route.rst``
