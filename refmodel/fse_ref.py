@@ -11,6 +11,12 @@ LENGTH_TAGS = {90, 93, 95, 212, 354}
 DECIMAL_TAGS = {38, 44}
 TEXT_TAGS = {35: 2, 11: 15, 55: 8, 54: 1, 40: 1, 59: 1, 43: 1, 123: 1, 141: 1, 112: 8}
 ORDER_KINDS = {b"D": 1, b"F": 2, b"G": 3}
+HELD_TYPES = {b"D", b"F", b"G", b"1", b"2"}
+
+# Record fields that other tags share within one message
+PRICE_GROUP = (44, 7, 36)
+QUANTITY_GROUP = (38, 16)
+SYMBOL_GROUP = (55, 112)
 
 RESEND_REQUEST = 1
 RESEND = 2
@@ -78,6 +84,22 @@ def bytes_to_int(data):
     return int.from_bytes(data, "little")
 
 
+def latest(fields, group):
+    """The tag of a group that came last in the message, or None."""
+    present = [tag for tag in group if tag in fields]
+    if not present:
+        return None
+    positions = fields.get("positions", {})
+    return max(present, key=lambda tag: positions.get(tag, 0))
+
+
+def shared_number(fields, group, decimal_tag):
+    tag = latest(fields, group)
+    if tag is None:
+        return 0
+    return parse_decimal(fields[tag]) if tag == decimal_tag else int(fields[tag])
+
+
 class Record:
     def __init__(self, session, fields):
         self.session = session
@@ -87,9 +109,9 @@ class Record:
         self.side = fields.get(54, b"\0")[0]
         self.ord_type = fields.get(40, b"\0")[0]
         self.time_in_force = fields.get(59, b"\0")[0]
-        self.price = parse_decimal(fields[44]) if 44 in fields else 0
-        self.quantity = parse_decimal(fields[38]) if 38 in fields else 0
-        self.symbol = text_field(fields.get(55, b""), 8)
+        self.price = shared_number(fields, PRICE_GROUP, 44)
+        self.quantity = shared_number(fields, QUANTITY_GROUP, 38)
+        self.symbol = text_field(fields.get(latest(fields, SYMBOL_GROUP) or 55, b""), 8)
         self.cl_ord_id = text_field(fields.get(11, b""), 15)
 
     def pack(self):
@@ -146,7 +168,7 @@ class Parser:
         self.field_state = "value"
         self.tag = bytearray(b"8")
         self.value = bytearray()
-        self.fields = {}
+        self.fields = {"positions": {}}
         self.field_count = 0
         self.sum = sum(first_bytes)
         self.body_length = None
@@ -160,7 +182,7 @@ class Parser:
         self.mode = "hunt"
 
     def feed(self, byte, max_body):
-        """Return a list of events: ('order',), ('valid', fields), ('garbled', reason)."""
+        """Return a list of events: ('held',), ('valid', fields), ('garbled', reason)."""
         events = []
         if self.mode == "hunt":
             if byte == ord("=") and self.history[-1] == ord("8") and self.history[-2] == SOH:
@@ -288,9 +310,10 @@ class Parser:
         if tag in TEXT_TAGS:
             value = text_field(value, TEXT_TAGS[tag])
         self.fields[tag] = value
-        if tag == 35 and value.rstrip(b"\0") in ORDER_KINDS:
+        self.fields["positions"][tag] = self.field_count
+        if tag == 35 and value.rstrip(b"\0") in HELD_TYPES:
             self.order = True
-            events.append(("order",))
+            events.append(("held",))
 
     def in_message(self):
         return self.mode == "msg"
@@ -404,7 +427,7 @@ class Engine:
 
     def event(self, number, event):
         session = self.sessions[number]
-        if event[0] == "order":
+        if event[0] == "held":
             self.take_slot(number)
             return
         lost = session.lost
@@ -508,11 +531,12 @@ class Engine:
         elif msg_type == b"5":
             self.descriptor(LOGOUT, number, received, 0)
         elif msg_type == b"2":
-            begin = int(fields.get(7, b"0"))
-            end = int(fields.get(16, b"0"))
+            begin = shared_number(fields, PRICE_GROUP, 44)
+            end = shared_number(fields, QUANTITY_GROUP, 38)
             self.descriptor(RESEND, number, begin, end)
         elif msg_type == b"1":
-            self.descriptor(HEARTBEAT, number, received, 0, fields.get(112, b""))
+            text = fields.get(latest(fields, SYMBOL_GROUP) or 112, b"")
+            self.descriptor(HEARTBEAT, number, received, 0, text)
 
 
 # Message building

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # FSE bench case generator
 
+import itertools
 import os
 import random
 import sys
@@ -154,15 +155,16 @@ class Case:
                 assert len(self.engine.records) == records + 1
                 self.measured.add(records)
 
-    def segment(self, session, data, sizes=None, idle=0, measure_last=False):
-        """Send data as one segment, in full beats unless sizes are given."""
+    def segment(self, session, data, sizes=None, idle=0, measure_last=False, opened=True, close=True):
+        """Send data as one segment, in full beats unless sizes are given; a segment may be left open."""
         if sizes is None:
             sizes = [32] * (len(data) // 32) + ([len(data) % 32] if len(data) % 32 else [])
         assert sum(sizes) == len(data) and sizes
         offset = 0
         for index, size in enumerate(sizes):
-            self.beat(session, data[offset:offset + size], first=index == 0, last=index == len(sizes) - 1,
-                      idle=idle if index == 0 else 0, measure=measure_last and index == len(sizes) - 1)
+            self.beat(session, data[offset:offset + size], first=opened and index == 0,
+                      last=close and index == len(sizes) - 1, idle=idle if index == 0 else 0,
+                      measure=measure_last and index == len(sizes) - 1)
             offset += size
 
     def ring_write(self, address, data, status=None):
@@ -443,6 +445,18 @@ def gen_workload():
     case.write()
 
 
+def crowded_order(rng, seq):
+    """An order whose fields take several parser passes in most beats."""
+    fields = []
+    for _ in range(rng.randint(2, 4)):
+        fields += [(11, random_id(rng, 1, 3)), (55, random_id(rng, 1, 3))]
+    fields += [(7, str(rng.randint(1, 9))) for _ in range(rng.randint(3, 9))]
+    fields += [(54, rng.choice("12")), (44, random_decimal(rng, 3, 4)), (38, random_decimal(rng, 3, 2))]
+    for _ in range(rng.randint(0, 3)):
+        fields += [(55, random_id(rng, 1, 9)), (11, random_id(rng, 1, 16))]
+    return message(b"D", seq, fields)
+
+
 def gen_switch():
     case = Case("switch", 102)
     rng = case.random
@@ -506,6 +520,73 @@ def gen_switch():
     for session in later[:12]:
         case.ring_read(ADDR_SESSION_OPEN + session)
         case.ring_read(ADDR_SESSION_CLOSE + session)
+
+    case.mark("commands between the beats")
+    owner, other = sessions[0], sessions[1]
+    commands = ["open other", "state of other", "close unused", "expected of owner"]
+    layouts = [(False, False), (False, True), (True, True)]
+    for variant, (command, (close, opened)) in enumerate(itertools.product(commands, layouts)):
+        data = order_message(rng, expected[owner], b"D")
+        expected[owner] += 1
+        cut = data.rindex(b"\x0144=") + 5
+        case.segment(owner, data[:cut], close=close)
+        case.sync(quiet=40)
+        if command == "open other":
+            expected[other] = 5000 + variant
+            case.ring_write(ADDR_SESSION_OPEN + other, expected[other])
+        elif command == "state of other":
+            case.ring_read(ADDR_SESSION_CLOSE + other)
+        elif command == "close unused":
+            case.ring_write(ADDR_SESSION_CLOSE + 2000 + variant, 0)
+        else:
+            case.ring_read(ADDR_SESSION_OPEN + owner)
+        case.segment(owner, data[cut:], opened=opened)
+        case.sync(quiet=40)
+
+    case.mark("rapid rotation")
+    rotation = distinct_sessions(rng, 24)
+    rotation = [session for session in rotation if session not in expected][:8]
+    for session in rotation:
+        expected[session] = rng.randint(100, 99999)
+        case.ring_write(ADDR_SESSION_OPEN + session, expected[session])
+    streams = {session: bytearray() for session in rotation}
+    for round_number in range(12):
+        ring = rotation[:5 + round_number % 4]
+        if round_number % 3 == 2:
+            case.ready(READY_RANDOM, READY_RANDOM, 60, 60)
+        for _ in range(40):
+            for session in ring:
+                while len(streams[session]) < 64:
+                    streams[session] += next_order(session)
+                size = rng.randint(1, 32)
+                case.segment(session, bytes(streams[session][:size]), close=rng.random() < 0.8)
+                del streams[session][:size]
+        case.ready()
+    for session in rotation:
+        if streams[session]:
+            case.segment(session, bytes(streams[session]))
+            streams[session].clear()
+    case.sync()
+
+    case.mark("rapid rotation, crowded beats")
+    for round_number in range(16):
+        ring = rotation[:6 + round_number % 3]
+        for turn in range(30 * len(ring)):
+            session = ring[turn % len(ring)] if round_number % 2 else rng.choice(ring)
+            while len(streams[session]) < 64:
+                streams[session] += crowded_order(rng, expected[session])
+                expected[session] += 1
+            size = rng.randint(24, 32)
+            case.segment(session, bytes(streams[session][:size]), close=rng.random() < 0.9)
+            del streams[session][:size]
+    for session in rotation:
+        if streams[session]:
+            case.segment(session, bytes(streams[session]))
+            streams[session].clear()
+    case.sync()
+    case.segment(other, next_order(other))
+    case.sync()
+
     case.counters()
     case.write()
 
@@ -681,11 +762,150 @@ def gen_rawdata():
     send(session, good)
     seq[session] += 1
     case.sync()
+
+    case.mark("numeric fields packed in a beat")
+    seq[sessions[3]] = packed_numeric(case, sessions[3], seq[sessions[3]])
+    case.sync()
+
+    case.mark("long text fields cut by beats")
+    seq[sessions[4]] = text_cuts(case, sessions[4], seq[sessions[4]])
+    case.sync()
     for session in sessions:
         case.ring_read(ADDR_SESSION_OPEN + session)
         case.ring_read(ADDR_SESSION_CLOSE + session)
     case.counters()
     case.write()
+
+
+def run_fields(tag, count, rng):
+    return [(tag, str(rng.randint(1, 9))) for _ in range(count)]
+
+
+def seventh_lane_layout(target):
+    """A value continued into the beat (0 to 3 bytes) and six field lengths, one field starting at target."""
+    for head in range(4):
+        count = 6 if head == 0 else 5
+        for sizes in itertools.product((4, 5, 6), repeat=count):
+            starts = [head + sum(sizes[:index]) for index in range(count)]
+            if target in starts + ([0] if head else []) and head + sum(sizes) <= 27:
+                return head, list(sizes)
+    raise ValueError(f"no layout starts a field at {target}")
+
+
+def packed_numeric(case, session, seq):
+    """Orders whose numeric fields fill a beat, the last of them often cut by the beat end."""
+    rng = case.random
+    plans = [
+        (run_fields(7, 6, rng) + [(44, "12.345678")], "44=12.34", [(38, "100")]),
+        (run_fields(7, 6, rng) + [(44, "-7.5")], "44=-7.", [(38, "250")]),
+        (run_fields(7, 6, rng) + [(44, "123.25")], "44=12", [(38, "3")]),
+        (run_fields(7, 6, rng) + [(44, "0.00000001")], "44=0.000", [(38, "1")]),
+        (run_fields(7, 6, rng) + [(38, "2.125")], "38=2.1", [(44, "99.5")]),
+        (run_fields(7, 6, rng) + [(38, "45.6")], "38=45.", [(44, "1")]),
+        (run_fields(7, 4, rng) + [(44, "5.5")], None, [(38, "10")]),
+        (run_fields(7, 4, rng) + [(44, "-0.25")], None, [(38, "12.5")]),
+        (run_fields(16, 4, rng) + [(38, "3.25")], None, [(44, "8")]),
+        (run_fields(16, 4, rng) + [(38, "77")], None, [(44, "8.125")]),
+        (run_fields(7, 5, rng) + [(44, "9.87")], None, [(38, "4")]),
+        (run_fields(16, 5, rng) + [(38, "6.5")], None, [(44, "2")]),
+        (run_fields(7, 8, rng), None, [(44, "1.5"), (38, "5")]),
+        (run_fields(7, 12, rng), None, [(44, "31.25"), (38, "6")]),
+        (run_fields(7, 4, rng) + run_fields(16, 2, rng) + [(44, "6.75")], "44=6.7", [(38, "9")]),
+    ]
+    for run, cut_text, tail in plans:
+        fields = [(11, random_id(rng, 4, 10, "P")), (55, rng.choice(SYMBOLS)), (54, "1")] + run + tail
+        fields += [(40, "2"), (59, "0")]
+        data = message(b"D", seq, fields)
+        seq += 1
+        start = data.index(b"\x0154=1\x01") + 6
+        text = b"".join(b"%d=%s\x01" % (tag, value.encode()) for tag, value in run)
+        width = min(len(text), 32)
+        if cut_text:
+            width = len(text) - len(b"%d=%s\x01" % (run[-1][0], run[-1][1].encode())) + len(cut_text)
+        assert width <= 32
+        case.segment(session, data, cut_sizes(len(data), [start, start + width]))
+
+    # Start a numeric field at every position ahead of a cut seventh one
+    for target in range(24):
+        head, sizes = seventh_lane_layout(target)
+        run = [(7, str(rng.randint(10 ** (size - 4), 10 ** (size - 3) - 1))) for size in sizes]
+        lead = [(38, "1" * max(head - 1, 1))] if head else []
+        fraction = "".join(rng.choice("0123456789") for _ in range(rng.randint(1, 7)))
+        tag, other = (44, 38) if target % 2 else (38, 44)
+        fields = [(11, random_id(rng, 4, 10, "R")), (55, rng.choice(SYMBOLS)), (54, "1")] + lead + run
+        whole = str(rng.randint(1, 9)) * min(2, 28 - head - sum(sizes))
+        fields += [(tag, "%s.%s" % (whole, fraction)), (40, "2"), (other, "5")]
+        data = message(b"D", seq, fields)
+        seq += 1
+        lead_size = len(lead[0][1]) + 4 if head else 0
+        start = data.index(b"\x0154=1\x01") + 6 + lead_size - head
+        point = data.index(b".", start + head + sum(sizes))
+        end = min(point + 1 + rng.randint(0, len(fraction) - 1), start + 32)
+        case.segment(session, data, cut_sizes(len(data), [start, end]))
+
+    # Start the final Price, OrderQty and MsgSeqNum at every beat position
+    for tag in (44, 38, 34):
+        for position in range(32):
+            fields = [(11, random_id(rng, 4, 10, "S")), (55, rng.choice(SYMBOLS)), (54, "1"), (40, "2")]
+            fields += [(44, random_decimal(rng, 4, 4)), (38, random_decimal(rng, 3, 2))]
+            if tag == 34:
+                fields.append((34, str(seq)))
+            else:
+                fields.append((tag, random_decimal(rng, 5, 6)))
+            data = message(b"D", seq, fields)
+            seq += 1
+            start = data.rindex(b"\x01%d=" % tag) + 1
+            case.segment(session, data, cut_sizes(len(data), [max(start - position, 1)]))
+
+    # Start EndSeqNo of a ResendRequest at every beat position
+    for position in range(32):
+        fields = [(7, str(rng.randint(1, 400))), (58, "R" * rng.randint(1, 40)), (16, str(rng.randint(0, 900)))]
+        data = message(b"2", seq, fields)
+        seq += 1
+        start = data.index(b"\x0116=") + 1
+        case.segment(session, data, cut_sizes(len(data), [max(start - position, 1)]))
+
+    # Slide the same packed run across every beat position
+    run = run_fields(7, 6, rng) + [(44, "12.3456")]
+    for shift in range(32):
+        fields = [(11, random_id(rng, 4, 10, "Q")), (55, rng.choice(SYMBOLS)), (54, "2")] + run + [(38, "7")]
+        data = message(b"D", seq, fields)
+        seq += 1
+        start = data.index(b"\x0154=2\x01") + 6
+        case.segment(session, data, cut_sizes(len(data), [max(start - shift, 1)]))
+    return seq
+
+
+def text_cuts(case, session, seq):
+    """Orders whose ClOrdID and Symbol are cut by a beat at every offset, and beats with two long values."""
+    rng = case.random
+    alphabet = "0123456789ABCDEFGHJKLMNPQRSTUVWXYZ"
+    for length in range(2, 17):
+        for offset in range(1, length):
+            cl_ord_id = "".join(rng.choice(alphabet) for _ in range(length))
+            data = message(b"D", seq, [(11, cl_ord_id), (55, "IBM"), (54, "1"), (38, "1"), (44, "2")])
+            seq += 1
+            cut = data.index(b"\x0111=") + 4 + offset
+            case.segment(session, data, cut_sizes(len(data), [cut]))
+    for length in range(2, 10):
+        for offset in range(1, length):
+            symbol = "".join(rng.choice(alphabet) for _ in range(length))
+            data = message(b"D", seq, [(11, "CUT" + str(seq)), (55, symbol), (54, "2"), (38, "3"), (44, "4")])
+            seq += 1
+            cut = data.index(b"\x0155=") + 4 + offset
+            case.segment(session, data, cut_sizes(len(data), [cut]))
+
+    # Put two long values in one beat, with digits in the eighth byte of the second
+    pairs = [((11, "AB"), (55, "ABCDEFG1")), ((55, "XY"), (11, "CL000123456789")), ((11, "X"), (55, "1234567890")),
+             ((55, "Z"), (11, "0123456789012345")), ((11, "12345678"), (55, "87654321"))]
+    for first, second in pairs:
+        for shift in (0, 3):
+            fields = [(54, "1"), first, second, (38, "1"), (44, "1")]
+            data = message(b"D", seq, fields)
+            seq += 1
+            start = data.index(b"\x0154=1\x01") + 6 - shift
+            case.segment(session, data, cut_sizes(len(data), [start]))
+    return seq
 
 
 def gen_sequence():
@@ -853,6 +1073,91 @@ def gen_sequence():
     send("widen", order(210))
     case.sync()
     state("widen")
+
+    case.mark("MsgType and CheckSum in one beat")
+    short, between = 1200, 1202
+    seq, between_seq = 10, 60
+    case.open_sessions([short, between], [seq, between_seq])
+    short_bodies = [
+        b"35=D\x0134=%d\x0111=SB\x0155=AB\x01",
+        b"35=F\x0134=%d\x0111=S7\x0154=1\x01",
+        b"35=G\x0134=%d\x0144=2.5\x01",
+        b"35=1\x0134=%d\x01112=PING\x01",
+        b"35=2\x0134=%d\x017=3\x0116=4\x01",
+        b"35=0\x0134=%d\x01",
+    ]
+    for index in range(24):
+        data = frame(short_bodies[index % len(short_bodies)] % seq, begin_string=b"FIX.4.2")
+        seq += 1
+        type_start = data.index(b"\x0135=") + 1
+        cut = [type_start, type_start - 3, type_start - 1, 10][index // len(short_bodies)]
+        case.segment(short, data[:cut])
+        if index % 2:
+            case.segment(between, order(between_seq))
+            between_seq += 1
+        case.segment(short, data[cut:])
+    case.sync()
+    case.ring_read(ADDR_SESSION_OPEN + short)
+
+    case.mark("MsgType cut by a beat")
+    for value, cut in ((b"D", 1), (b"D", 0), (b"5", 1), (b"2", 0), (b"G", 1), (b"1", 0)):
+        data = frame(b"35=" + value + b"\x0134=%d\x0111=TYPECUT\x0155=XY\x01" % seq)
+        seq += 1
+        value_start = data.index(b"\x0135=") + 4
+        case.segment(short, data, cut_sizes(len(data), [value_start + cut]))
+    case.sync()
+    case.ring_read(ADDR_SESSION_OPEN + short)
+    case.ring_read(ADDR_SESSION_CLOSE + short)
+
+    case.mark("slots freed by discarded messages")
+    session = 1201
+    seq = 1000
+    case.ring_write(ADDR_SESSION_OPEN + session, seq)
+    for index in range(540):
+        kind = index % 3
+        if kind == 0:
+            data = admin_message(rng, b"1", seq, [(112, "LEAK%d" % index)])
+            seq += 1
+        elif kind == 1:
+            data = frame(body(b"D", seq, order_fields(rng, b"D")), checksum_delta=1 + index % 7)
+        else:
+            data = order_message(rng, seq - 1 - index % 5, poss_dup=True)
+        type_end = data.index(b"\x0135=") + 6
+        case.segment(session, data, cut_sizes(len(data), [type_end]))
+    for _ in range(8):
+        case.segment(session, order_message(rng, seq))
+        seq += 1
+    case.sync()
+    case.ring_read(ADDR_SESSION_OPEN + session)
+
+    # Keep a two-byte MsgType whole when a beat ends after its first byte
+    case.mark("two-byte MsgType cut")
+    seq = case.engine.sessions[short].expected
+    for value in (b"DX", b"AB", b"1Z", b"0A"):
+        data = frame(b"35=" + value + b"\x0134=%d\x0111=TYPECUT\x0155=XY\x01" % seq)
+        seq += 1
+        case.segment(short, data, cut_sizes(len(data), [data.index(b"\x0135=") + 5]))
+    case.sync()
+    case.ring_read(ADDR_SESSION_OPEN + short)
+
+    # Read a session's registers while its message is open, then let another session in
+    case.mark("session read amid a message")
+    reader, other = 1203, 1204
+    seq, other_seq = 300, 900
+    case.open_sessions([reader, other], [seq, other_seq])
+    for variant in range(4):
+        data = order_message(rng, seq)
+        seq += 1
+        cut = data.index(b"\x0155=")
+        case.segment(reader, data[:cut])
+        case.sync(quiet=40)
+        case.ring_read((ADDR_SESSION_CLOSE if variant % 2 else ADDR_SESSION_OPEN) + reader)
+        case.segment(other, order_message(rng, other_seq))
+        other_seq += 1
+        case.sync(quiet=60)
+        case.segment(reader, data[cut:])
+        case.sync(quiet=40)
+    case.ring_read(ADDR_SESSION_OPEN + reader)
     case.counters()
     case.write()
 
@@ -1038,6 +1343,65 @@ def gen_garbled():
         case.beat(other, rest[:32], first=False, last=len(rest) <= 32)
         rest = rest[32:]
     case.sync()
+
+    case.mark("bad value at every beat position")
+    for position in range(32):
+        tag, value = [(44, "12x4"), (38, "7.5.1"), (44, "-"), (38, "123456789012")][position % 4]
+        fields = order_fields(rng, b"D") + [(tag, value), (58, "TAIL")]
+        bad = frame(body(b"D", seq[session], fields))
+        start = bad.rindex(b"\x01%d=" % tag) + 1
+        case.segment(session, bad, cut_sizes(len(bad), [max(start - position, 1)]))
+        case.segment(session, good(session))
+    case.sync()
+    case.ring_read(ADDR_SESSION_OPEN + session)
+
+    case.mark("bad second lane at every position")
+    for position in range(1, 32):
+        tag, value = [(44, "12x4"), (38, "7..5"), (44, "1-2"), (38, "9E")][position % 4]
+        lead = (38, "1" * max(position - 1, 1)) if position < 4 else (7, "1")
+        fields = [(11, random_id(rng, 4, 8)), (58, "LEAD-TEXT-VALUE-" * 2), lead, (tag, value)]
+        fields += [(7, str(index + 2)) for index in range(4)] + [(54, "1"), (40, "2")]
+        bad = frame(body(b"D", seq[session], fields))
+        start = bad.index(b"\x01%d=%s\x01" % (tag, value.encode())) + 1 - position
+        case.segment(session, bad, cut_sizes(len(bad), [start]))
+        case.segment(session, good(session))
+    case.sync()
+    case.ring_read(ADDR_SESSION_OPEN + session)
+
+    case.mark("BeginString at every beat position")
+    for begin_string in (b"FIX.4.4", b"FIXT.1.1", b"FIX", b"F", b"FIX.4.4.EXTENDED.VERSION"):
+        stream = b""
+        for position in range(32):
+            fields = order_fields(rng, b"D")
+            if len(begin_string) < 4:
+                fields = [(11, random_id(rng, 2, 6)), (54, "1"), (38, "5")]
+            for pad in range(1, 40):
+                data = frame(body(b"D", seq[session], fields + [(58, "F" * pad)]), begin_string=begin_string)
+                if len(data) % 32 == 1:
+                    break
+            seq[session] += 1
+            stream += data
+        case.segment(session, stream)
+        case.sync(quiet=80)
+    case.ring_read(ADDR_SESSION_OPEN + session)
+
+    case.mark("long BeginString, field at 13")
+    for third in (35, 49):
+        for begin_string, extra in ((b"FIX.4.4.EXTENDED", 0), (b"FIX.4.4.EXTENDED.V", 900), (b"FIX.4.4.EXT", -1)):
+            fields = order_fields(rng, b"D") + ([(58, "N" * extra)] if extra > 0 else [])
+            if extra < 0:
+                fields = [(11, "SHORT"), (54, "2")]
+            data = body(b"D", seq[session], fields)
+            if third == 49:
+                data = b"49=X\x01" + data
+            data = frame(data, begin_string=begin_string)
+            length_start = data.index(b"\x019=") + 1
+            case.segment(session, data, cut_sizes(len(data), [length_start - 13]))
+            if third == 35:
+                seq[session] += 1
+            case.segment(session, good(session))
+    case.sync()
+    case.ring_read(ADDR_SESSION_OPEN + session)
 
     case.mark("garbage in a closed session")
     case.ring_write(ADDR_SESSION_CLOSE + sessions[2], 0)

@@ -68,3 +68,27 @@ def test_decimal():
     assert parse_decimal(b"5.") == 500000000
     assert parse_decimal(b".5") is None
     assert parse_decimal(b"12345678901") is None
+
+
+def test_shared_storage():
+    engine = Engine()
+    engine.write(ADDR_SESSION_OPEN + 4, 1)
+    run(engine, 4, frame(b"35=D\x0134=1\x0144=2.5\x017=9\x0138=3\x0116=4\x0155=SYM\x01"))
+    run(engine, 4, frame(b"35=D\x0134=2\x017=9\x0144=2.5\x0116=4\x0138=3\x01"))
+    first, second = engine.records
+    assert (first.price, first.quantity, first.symbol) == (9, 4, b"SYM\0\0\0\0\0")
+    assert (second.price, second.quantity) == (250000000, 300000000)
+    run(engine, 4, frame(b"35=1\x0134=3\x01112=PING\x0155=XY\x01"))
+    assert engine.descriptors[-1].text == b"XY\0\0\0\0\0\0"
+
+
+def test_test_request_holds_slot():
+    engine = Engine()
+    for session in range(513):
+        engine.write(ADDR_SESSION_OPEN + session, 1)
+    head = frame(b"35=1\x0134=1\x01112=OPEN\x01")[:-12]
+    for session in range(512):
+        run(engine, session, head)
+    assert engine.counters["REASSIGNED"] == 0
+    run(engine, 512, frame(b"35=2\x0134=1\x017=1\x0116=0\x01")[:-12])
+    assert engine.counters["REASSIGNED"] == 1
