@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. A second review of the plan followed with six more cases. Each fault below was worked through a concrete case, and each is fixed in the specification. The last column names the bench run, model or layout run that covers it, and its result at the commit that the README names.
+The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. A second review of the plan followed with six more cases. Each fault below was worked through a concrete case, and each is fixed in the specification. The last column names the bench run, model or layout run that covers it. Every bench run named passes at commit b704e72, except ``sequence``, which keeps two failing tests for RTL misses listed in ``signoff/pending``.
 
 Bench runs are named by their ``+test=`` plusarg (``tb/fse_tb.sv``). Model names refer to ``models.rst``.
 
@@ -58,27 +58,27 @@ Bench runs are named by their ``+test=`` plusarg (``tb/fse_tb.sv``). Model names
      - The macro row with the register files in it did not fit the core, and a 10 um channel had 364 tracks for 523 nets.
      - serious
      - Register files in the datapath region, 26 columns in 13 pairs with 8 to 10 um channels, no logic in channels, pins over the macros on M5 to M7, row checked by the floorplan script.
-     - Floorplan run and ``scripts/check_floorplan.py``
+     - ``scripts/check_floorplan.py`` passes on run 04 (row 574.5 um in a 688.5 um core, 15 channels of 8 to 10 um, none holding cells), and global route has no overflow
    * - R10
      - A west-entry tree summed to about 425 ps at SS in LVT, over the 380 ps insertion limit.
      - serious
      - SLVT clock cells, an M7 double-width trunk, and a per-segment budget of 30, 110, 110 and 100 ps.
-     - Not built yet (clock tree)
+     - ``scripts/clock_tree.py`` on run 04: insertion 465 ps, over the limit, and still open
    * - R11
      - Fifteen LVT levels at SS needed SLVT on nearly half of every path, past the 32% cap.
      - serious
      - About twelve LVT levels per stage, SLVT only where a path needs it.
-     - Placement run, ``scripts/slvt_share.py``
+     - ``scripts/slvt_share.py`` on run 04: 10.3% SLVT, but setup is still 2,454 ps short in the delimiter, which is open
    * - R12
      - 4,348 macro inputs each short of hold at FF took 7.9% of cell area in buffers.
      - serious
      - Context macros clocked about 50 ps early, HB-class delay cells for hold, SRAM clocks on the register tree.
-     - Not built yet (clock tree and hold repair)
+     - ``scripts/hold_area.py`` on run 04: 0.45% of cell area
    * - R13
      - Bank 0 lay 360 um from a registered 2:1 at the centre behind four mux levels, 45 ps over the period.
      - serious
      - Fetch mux chain registered once midway, three-cycle fetch, early context-macro clock.
-     - Placement run, fetch path quoted in its record
+     - Not yet quoted: the fetch path is hidden behind the delimiter's worse paths in every run so far
    * - R14
      - The unit estimates added up to 76,000 cells, so the lane rule alone would have picked 9 lanes.
      - minor
@@ -118,7 +118,7 @@ Bench runs are named by their ``+test=`` plusarg (``tb/fse_tb.sv``). Model names
      - ``core_rst_n`` falling 10 ps before a ``tcp_clk`` edge changed ``tcp_ready`` asynchronously while the offload engine sampled it, and ``tcp_rst_n`` asserted asynchronously into the running core.
      - serious
      - A reset entering a partner domain passes through two more flops for both edges. ``tcp_ready`` after a core reset comes from a ``tcp_clk`` flop.
-     - Crossing check in sign-off; run ``core_reset``
+     - Run ``core_reset`` passes; the sign-off crossing check passed in the func mode on a trial layout, and has not run on run 04
    * - L1
      - Found in the core-control area cut: an order that also carries tag 7, 16, 36 or 112 has the later of the two values in its Price, OrderQty or Symbol field, because those tags share storage in the open record.
      - minor
