@@ -312,6 +312,7 @@ module fse
     .side_piece     (side_piece),
     .done_valid     (done_valid),
     .done_last      (done_last),
+    .done_read      (done_command && !done_payload.write),
     .done_session   (done_session),
     .done_pieces    ({done_parse, done_convert, done_checksum}),
     .merge_sequence (merge_sequence),

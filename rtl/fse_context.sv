@@ -24,6 +24,7 @@ module fse_context
   // Parser pieces after the parser
   input  logic              done_valid,
   input  logic              done_last,
+  input  logic              done_read,
   input  logic [10:0]       done_session,
   input  parser_pieces_t    done_pieces,
 
@@ -57,6 +58,7 @@ module fse_context
 
   logic                    late_valid;
   logic                    late_last;
+  logic                    late_read;
   logic [10:0]             late_session;
   parser_pieces_t          late_pieces;
 
@@ -194,6 +196,7 @@ module fse_context
   always_ff @(posedge clk) begin
     if (advance) begin
       late_last <= done_last;
+      late_read <= done_read;
       late_session <= done_session;
       late_pieces <= done_pieces;
     end
@@ -212,6 +215,7 @@ module fse_context
 
   // Hold the write-back for one cycle when the fetch reads its bank
   // Fetches are three slots apart, so the retry never meets another read.
+  // A session read is never written back, because the parser gives it initial pieces that would erase an open message.
   assign write_conflict = read_valid && (write_session[2:0] == read_bank);
 
   always_ff @(posedge clk) begin
@@ -219,7 +223,7 @@ module fse_context
       write_pending <= 1'b0;
       write_session <= '0;
       write_word <= '0;
-    end else if (advance && late_valid && late_last) begin
+    end else if (advance && late_valid && late_last && !late_read) begin
       write_pending <= 1'b1;
       write_session <= late_session;
       write_word <= merged;
@@ -230,7 +234,7 @@ module fse_context
 
   // Check that a held write-back is never replaced by another session
   always_ff @(posedge clk) begin
-    if (!rst_q && write_pending && write_conflict && advance && late_valid && late_last) begin
+    if (!rst_q && write_pending && write_conflict && advance && late_valid && late_last && !late_read) begin
       assert (late_session == write_session);
     end
   end
