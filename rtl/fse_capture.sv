@@ -185,19 +185,39 @@ module fse_capture
   end
 
   // Place the bytes of a text field cut by the beat start
-  // Only the first field of a beat can continue a value, so one shifter serves every tag.
+  // Only the first field of a beat can continue a value, so the first long slot and the first short slot never
+  // both continue one. A cut two-byte MsgType continues in the short slot and gives only its mask, because the
+  // sequence check reads none of its bytes.
   always_comb begin
     logic [119:0] bytes;
     logic [3:0]   offset;
+    logic         long_cut;
+    logic         short_cut;
+    logic [3:0]   short_offset;
     continuation_next = '0;
+
+    // Shift the long slot
     bytes = given(slots[0].text, slots[0].text_count);
     offset = slots[0].text_offset;
-    continuation_next.valid = slots[0].valid && !slots[0].after_start && (offset != 4'd0);
-    continuation_next.tag = slots[0].tag;
+    long_cut = slots[0].valid && !slots[0].after_start && (offset != 4'd0);
     for (int j = 0; j < TEXT_BYTES; j++) begin
-      continuation_next.mask[j] = (5'(j) >= {1'b0, offset}) && (5'(j) < 5'(offset) + slots[0].text_count);
+      continuation_next.mask[j] = long_cut && (5'(j) >= {1'b0, offset})
+                                && (5'(j) < 5'(offset) + slots[0].text_count);
     end
     continuation_next.bytes = bytes << (8 * offset);
+
+    // Mark the bytes of the short slot
+    short_offset = slots[LONG_SLOTS].text_offset;
+    short_cut = slots[LONG_SLOTS].valid && !slots[LONG_SLOTS].after_start && (short_offset != 4'd0);
+    for (int j = 0; j < SHORT_TEXT_BYTES; j++) begin
+      if (short_cut && (5'(j) >= {1'b0, short_offset})
+          && (5'(j) < 5'(short_offset) + slots[LONG_SLOTS].text_count)) begin
+        continuation_next.mask[j] = 1'b1;
+      end
+    end
+
+    continuation_next.valid = long_cut || short_cut;
+    continuation_next.tag = short_cut ? slots[LONG_SLOTS].tag : slots[0].tag;
   end
 
   // Register toward the sequence check
