@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. A second review of the plan followed with six more cases. Each fault below was worked through a concrete case, and each is fixed in the specification. The last column names the bench run, model or layout run that covers it. Every bench run named passes at commit b704e72, except ``sequence``, which keeps two failing tests for RTL misses listed in ``signoff/pending``.
+The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. A second review of the plan followed with six more cases. Each fault below was worked through a concrete case, and each is fixed in the specification. The last column names the bench run, model or layout run that covers it. Every bench run named passes at commit 838cce0.
 
 Bench runs are named by their ``+test=`` plusarg (``tb/fse_tb.sv``). Model names refer to ``models.rst``.
 
@@ -144,3 +144,13 @@ Bench runs are named by their ``+test=`` plusarg (``tb/fse_tb.sv``). Model names
      - serious
      - Keep released pieces for 15 advances at every stage (the second review's case 1).
      - Pipeline model; run ``switch``
+   * - L2
+     - Found by the extended bench: a two-byte MsgType cut by a beat after its first byte was taken as the one-byte type, so ``DX`` was released as a NewOrderSingle.
+     - serious
+     - The capture stage continues a short text field from the first short slot as it does a long one.
+     - Run ``sequence``
+   * - L3
+     - Found by the extended bench: a SESSION_EXPECTED or SESSION_STATE read of a session with an open message wrote the parser's initial pieces back to the bank, and the message was lost when the session returned after another's traffic.
+     - serious
+     - A read command never writes its session's context back.
+     - Run ``sequence``
