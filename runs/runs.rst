@@ -46,3 +46,13 @@ Each row is one run of the flow. Runs of the sign-off command's function checks 
      - 0
      - 17,643 (synthesis)
      - ``04_first_route.rst``
+   * - 05
+     - 838cce0
+     - ECO (routed)
+     - -2,633
+     - -14,510
+     - +7.5
+     - 0
+     - 0
+     - 17,642 (synthesis)
+     - ``05_route_after_fixes.rst``
