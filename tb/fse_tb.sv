@@ -146,7 +146,7 @@ module fse_tb;
   logic [399:0] table_record_mem [TABLE_ENTRIES];
   int table_entries = 0;
 
-  // Report helpers
+  // Report tasks
   function automatic void say(input string text);
     if (!finished) $display("%10.1f ns  %s", $realtime, text);
   endfunction
