@@ -23,6 +23,8 @@ ROUTE_INPUTS = $(BUILD)/4_cts.odb $(SDC_FILE) $(addprefix flow/,settings.tcl loa
 ECO_INPUTS = $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(SDC_FILE) $(addprefix flow/,settings.tcl load_corners.tcl eco.tcl report.tcl clock_report.tcl)
 VIEW_INPUTS = $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(SDC_FILE) $(addprefix flow/,settings.tcl load_corners.tcl views.tcl)
 VIEWS = $(BUILD)/views
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 CELL_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
 MACRO_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,fakeram_256x128.lef fakeram_256x64.lef fakeregfile_128x64.lef)
