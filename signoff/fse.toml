@@ -1,6 +1,9 @@
 include = ["signoff/fse.limits.toml", "signoff/fse.power.toml"]
 design = "design.json"
 
+# Double every tool's time-out for a flat block of this size
+patience = 2
+
 [files]
 synth = "build/fse/1_synth.v"
 def = "build/fse/6_final.def"
