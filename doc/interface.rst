@@ -295,7 +295,9 @@ For each valid message of an open session, with expected number E and received M
      - E becomes NewSeqNo if NewSeqNo is above E, whatever N is. A lower NewSeqNo is ignored.
    * - N = E
      - The message is accepted. For SequenceReset-GapFill, E becomes NewSeqNo if it is above E, else E is unchanged. For any other message E becomes E+1. The message is then acted on (below).
-   * - N > E, and the message is a Logon, Logout or ResendRequest
+   * - N > E, and the message is a Logout
+     - The LOGOUT descriptor is sent and the session is closed (below). E is unchanged and no gap is requested, because the counterparty is leaving. The gap is requested after the next Logon.
+   * - N > E, and the message is a Logon, ResendRequest or TestRequest
      - The message is acted on, E is unchanged, and the gap is handled as below.
    * - N > E, any other message
      - The message is discarded, and the gap is handled as below.
@@ -305,6 +307,8 @@ For each valid message of an open session, with expected number E and received M
      - A LOGOUT descriptor with reason 1 (MsgSeqNum too low) is sent, the session is closed, and the event is counted in ``SEQ_TOO_LOW``.
 
 Gap handling for N > E: if no gap is pending, a RESEND_REQUEST descriptor for E to 0 (0 means every later message) is sent and the pending range becomes E to N. If a gap is already pending, no new descriptor is sent and the range end becomes the larger of its end and N. A pending gap closes when E passes the range end.
+
+A lost message clears a pending gap, so the next message above E sends a new RESEND_REQUEST for E to 0. A message is lost when an open session discards it as garbled, or discards an order whose slot was reassigned (``REASSIGNED``). Without this, a resent message that is lost again would never be requested a second time.
 
 Acting on a message:
 
@@ -319,7 +323,7 @@ Acting on a message:
    * - ``A`` (Logon)
      - LOGON descriptor.
    * - ``5`` (Logout)
-     - LOGOUT descriptor with reason 0. The session stays open until the host closes it.
+     - LOGOUT descriptor with reason 0, and the session is closed. It discards its bytes until the host opens it again, which also clears a pending gap.
    * - ``2`` (ResendRequest)
      - RESEND descriptor for BeginSeqNo to EndSeqNo.
    * - ``1`` (TestRequest)

@@ -138,7 +138,7 @@ A read and a write-back to the same single-port bank in one cycle cost the secon
 Rules from the models
 ~~~~~~~~~~~~~~~~~~~~~
 
-The two Murphi models (``models.rst``) decided the rules below. The pipeline rules and three of the message rules are built. Four message rules found by the message model are not built yet: the RTL, the reference model and the testbench still follow the earlier rules of ``interface.rst`` for them, and each stands in ``signoff/pending``.
+The two Murphi models (``models.rst``) decided the rules below. The pipeline rules and three of the message rules are built. The other four message rules are stated in ``interface.rst``. Until the table below marks a rule built, the RTL does not follow it, and it stands in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
