@@ -15,6 +15,9 @@ TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; $(SIM_TOOL) -
 # Four-state reset check
 XCHECK_CMD = $(SIM_TOOL) sim --top fse_xcheck_tb --seed 1 -f
 
+# Scan shift simulation of the routed netlist, which takes its file list last
+SCAN_SIM_CMD = $(SIM_TOOL) sim --top scan_shift_tb --seed 1 -nospecify -f
+
 # Equivalence of the last netlist against the RTL
 # The scan outputs leave both sides, since the chains drive them, and scan_en is held at 0. The check runs in
 # the build folder's real path, because it refuses inputs reached through a link.
