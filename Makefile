@@ -40,7 +40,7 @@ comma := ,
 space := $(subst ,, )
 
 .PHONY: all synth floorplan place model picture check-floorplan versions clean xcheck
-.PHONY: cts route eco gds views equivalence layout-checks signoff bench power-sources
+.PHONY: cts route eco gds views equivalence layout-checks signoff bench power-sources scan-shift
 
 all: place
 
@@ -130,6 +130,7 @@ signoff: gds views power-sources
 	$(MAKE) layout-checks || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) equivalence || status=1; \
+	$(MAKE) scan-shift || status=1; \
 	exit $$status
 
 # Checks and pictures
@@ -156,6 +157,15 @@ xcheck:
 	@$(XCHECK_CMD) $(XCHECK_DIR)/files.f > $(XCHECK_DIR)/xcheck.log 2>&1; status=$$?; \
 	  grep -E "xcheck:|XCHECK" $(XCHECK_DIR)/xcheck.log; \
 	  grep -q "^XCHECK PASS" $(XCHECK_DIR)/xcheck.log && [ $$status -eq 0 ]
+
+# Shift through every chain of the last netlist
+SCAN_NETLIST ?= $(BUILD)/6_final.v
+SCAN_DIR ?= $(BUILD)/scan_shift
+
+scan-shift:
+	@python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --order $(BUILD)/scan_chains.order \
+	  --listing $(BUILD)/reports/scan_chains.txt --cells $(CELL_MODELS) --macros $(wildcard models/*.sv) \
+	  --tb tb/scan_shift_tb.sv --out $(SCAN_DIR) --sim "$(SCAN_SIM_CMD)"
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -65,6 +65,7 @@ step floorplan python3 scripts/check_floorplan.py build/fse/3_place.def --settin
 step place_slack python3 scripts/check_slack.py build/fse/reports place signoff/pending
 step route make eco THREADS=8
 step final_slack python3 scripts/check_slack.py build/fse/reports final signoff/pending
+step scan_shift make scan-shift
 finish_step function
 finish_step early
 
