@@ -308,7 +308,7 @@ For each valid message of an open session, with expected number E and received M
 
 Gap handling for N > E: if no gap is pending, a RESEND_REQUEST descriptor for E to 0 (0 means every later message) is sent and the pending range becomes E to N. If a gap is already pending, no new descriptor is sent and the range end becomes the larger of its end and N. A pending gap closes when E passes the range end.
 
-A lost message clears a pending gap, so the next message above E sends a new RESEND_REQUEST for E to 0. A message is lost when an open session discards it as garbled, or discards an order whose slot was reassigned (``REASSIGNED``). Without this, a resent message that is lost again would never be requested a second time.
+A lost message clears a pending gap, so the next message above E sends a new RESEND_REQUEST for E to 0. A message is lost when an open session discards it as garbled, or discards a message whose slot was reassigned (``REASSIGNED``). Without this, a resent message that is lost again would never be requested a second time.
 
 Acting on a message:
 
