@@ -62,6 +62,9 @@ place: floorplan
 	@$(STAGE) place $(BUILD) "$(PLACE_INPUTS)" "$(BUILD)/3_place.odb $(BUILD)/3_place.def" \
 	  env INPUT_DB=$(BUILD)/2_floorplan.odb STAGE=place $(LAYOUT_CMD) flow/place.tcl
 	@python3 scripts/slvt_share.py $(BUILD)/3_place.def --out $(BUILD)/reports/place_slvt.txt
+	@env INPUT_DB=$(BUILD)/3_place.odb STAGE=place CORNERS=slow $(LAYOUT_CMD) flow/fetch_paths.tcl > $(BUILD)/logs/place_fetch_paths.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/logs/place_fetch_paths.log; exit 1; }
+	@grep "^fetch_paths:" $(BUILD)/logs/place_fetch_paths.log
 
 # Clock trees, macro clocks, skew schedule and repair at two corners
 cts: place
@@ -78,6 +81,9 @@ eco: route
 	@$(STAGE) eco $(BUILD) "$(ECO_INPUTS)" "$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef" \
 	  env INPUT_DB=$(BUILD)/5_route.odb STAGE=final $(LAYOUT_CMD) flow/eco.tcl
 	@python3 scripts/slvt_share.py $(BUILD)/6_final.def --out $(BUILD)/reports/final_slvt.txt
+	@env INPUT_DB=$(BUILD)/6_final.odb STAGE=final CORNERS=slow $(LAYOUT_CMD) flow/fetch_paths.tcl > $(BUILD)/logs/final_fetch_paths.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/logs/final_fetch_paths.log; exit 1; }
+	@grep "^fetch_paths:" $(BUILD)/logs/final_fetch_paths.log
 
 # Cell layouts merged into the routed design
 gds: eco

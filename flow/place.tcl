@@ -3,6 +3,103 @@
 source [file join [file dirname [info script]] load.tcl]
 set_dont_use $dont_use_place
 
+# Keep each half of the fetch mux between its four banks
+# Each half register also feeds the sequence store at the east end, which pulls it and its 4:1 mux away from
+# the banks and stretches the mux over the whole row. A region in the band above the middle of its banks
+# holds the registers and the mux gates before them, so the register sits midway, as the fetch plan has it.
+# The placer closes a region to all other cells, so it is kept to about three times their area.
+proc fetch_cone {iterm depth} {
+  set found {}
+  set net [$iterm getNet]
+  if {$net eq "NULL" || $depth == 0} {
+    return $found
+  }
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential]} {
+      continue
+    }
+    lappend found $inst
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        lappend found {*}[fetch_cone $input [expr {$depth - 1}]]
+      }
+    }
+  }
+  return $found
+}
+
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set band_bottom 0
+foreach inst [$block getInsts] {
+  if {[regexp $context_macro_pattern [$inst getName]]} {
+    set band_bottom [expr {max($band_bottom, [[$inst getBBox] yMax])}]
+  }
+}
+foreach {half first_bank} {low 0 high 4} {
+  set left 1e12
+  set right 0
+  for {set bank $first_bank} {$bank < $first_bank + 4} {incr bank} {
+    foreach side {lo hi} {
+      set macro [$block findInst u_context.u_ctx_bank${bank}_${side}.u_macro]
+      if {$macro eq "NULL"} {
+        error "place: context macro of bank $bank ($side) is missing"
+      }
+      set left [expr {min($left, [[$macro getBBox] xMin])}]
+      set right [expr {max($right, [[$macro getBBox] xMax])}]
+    }
+  }
+
+  # Collect the registers and their mux cones
+  set members [dict create]
+  set registers 0
+  foreach inst [$block getInsts] {
+    if {![regexp "^u_context\\.${half}_half\\\\?\\\[" [$inst getName]]} {
+      continue
+    }
+    dict set members [$inst getName] $inst
+    incr registers
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] eq "D"} {
+        foreach cell [fetch_cone $iterm $fetch_cone_depth] {
+          dict set members [$cell getName] $cell
+        }
+      }
+    }
+  }
+  if {$registers == 0} {
+    error "place: no register found for the $half half of the fetch mux"
+  }
+  set area 0
+  dict for {name inst} $members {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+
+  # Size the region from its cells' area
+  set width [expr {int($fetch_region_width * $dbu)}]
+  set height [expr {int(ceil(3 * $area / $width / $row_height)) * $row_height}]
+  set middle [expr {($left + $right) / 2}]
+  set bottom [expr {$band_bottom + int($fetch_region_gap * $dbu)}]
+  if {$bottom + $height > [$core yMax]} {
+    error "place: the $half fetch region does not fit in the band"
+  }
+  set region [odb::dbRegion_create $block fetch_${half}_half]
+  odb::dbBox_create $region [expr {$middle - $width / 2}] $bottom [expr {$middle + $width / 2}] [expr {$bottom + $height}]
+  set group [odb::dbGroup_create $region fetch_${half}_half]
+  dict for {name inst} $members {
+    $group addInst $inst
+  }
+  puts [format "place: %d %s-half fetch registers and %d mux cells held in %.1f by %.1f um at x %.1f um" $registers \
+    $half [expr {[dict size $members] - $registers}] [expr {$width / double($dbu)}] [expr {$height / double($dbu)}] \
+    [expr {$middle / double($dbu)}]]
+}
+
 # Place, then stitch the chains by location
 global_placement -timing_driven -density $place_density -skip_io
 source [file join [file dirname [info script]] scan_stitch.tcl]

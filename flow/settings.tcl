@@ -83,6 +83,11 @@ set place_density 0.70
 set global_route_adjustment 0.25
 set dont_use_place {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_*}
 
+# Fetch mux halves, held above the middle of their banks, in um
+set fetch_region_width 40
+set fetch_region_gap 4
+set fetch_cone_depth 3
+
 # Fast-corner Liberty, in the same order
 set fast_libs [string map {_SS_ _FF_} $slow_libs]
 
