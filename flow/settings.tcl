@@ -34,6 +34,9 @@ foreach master $macro_masters {
 # DFFHQx4 has no scan twin, and scan flops go in by swap after the floorplan.
 set dont_use_synth {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDF*_ASAP7_75t_* DFFLQ*_ASAP7_75t_*}
 
+# Bound on paths into the parser's registers in synthesis, in ps, near what they reach
+set synth_parser_bound 3200
+
 # Floorplan
 set target_utilization 0.62
 set aspect_ratio 5.0
