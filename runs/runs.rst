@@ -56,3 +56,13 @@ Each row is one run of the flow. Runs of the sign-off command's function checks 
      - 0
      - 17,642 (synthesis)
      - ``05_route_after_fixes.rst``
+   * - 06
+     - 838cce0 (flow 5d266ef)
+     - placement (trials)
+     - -4,134
+     - -19,943
+     - -3.0 (ideal clocks)
+     - 0 (trial route)
+     - -
+     - 54,839 with macros (synthesis)
+     - ``06_placement_trials.rst``
