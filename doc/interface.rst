@@ -538,7 +538,7 @@ Registers
    * - 0x200000 + s
      - ``SESSION_STATE``
      - R
-     - Bit 0 open, bit 1 gap pending, bit 2 message in progress.
+     - Bit 0 open, bit 1 gap pending, bit 2 message in progress. Bits 1 and 2 read 0 while the session is closed.
 
 Counters are 32 bits and wrap. Writing a counter loads the written value. An event that meets the write is added to the written value, so no event is lost. ``MAX_BODY`` keeps its value through a core reset and returns to 4,096 after a ring reset. The counters are cleared by a core reset. A read of an address not listed, or a write to a read-only one, answers status 2.
 
