@@ -154,3 +154,13 @@ Bench runs are named by their ``+test=`` plusarg (``tb/fse_tb.sv``). Model names
      - serious
      - A read command never writes its session's context back.
      - Run ``sequence``
+   * - L4
+     - Found by the fetch report of run 05: each half register of the fetch mux also feeds the sequence store at the east end, so the placer spread the 4:1 mux over the whole row. Bank 3 read through 640 um of wire and missed by 546 ps at placement and 985 ps after routing.
+     - serious
+     - Each half register and its mux gates are held in a region above the middle of their four banks, as the fetch plan places them (``flow/place.tcl``).
+     - Run 06: worst bank +146 ps at placement; ``flow/fetch_paths.tcl`` quotes every bank after placement and the ECO stage
+   * - L5
+     - Found by the placement listing of run 06: the parser's miss made synthesis aim every core path at about three times the period, so the session engine, context and record, which meet 740.7 ps when built alone, missed by about 2 ns at placement.
+     - serious
+     - Synthesis bounds the paths into the parser's registers apart from the clock, so the other units are built for the period (``tools/synth.tcl``). The parser itself still misses.
+     - Run 06: those units' misses at placement fell by 0.6 to 1.0 ns
