@@ -123,6 +123,7 @@ module fse_session
   logic            close_session;
   logic            release_order;
   logic            garbled;
+  logic            logout;
   logic            valid_message;
   logic            duplicate;
   logic            too_low;
@@ -257,6 +258,7 @@ module fse_session
   assign at_end = (expected >= piece_old.gap_end);
   assign new_past_end = (new_seq > piece_old.gap_end);
   assign lost = state_held(piece_old.state) && slot_lost;
+  assign logout = (piece_old.state == STATE_LOGOUT);
   assign garbled = data_slot && open && step_event.msg_end && !step_event.msg_ok;
   assign valid_message = data_slot && open && step_event.msg_end && step_event.msg_ok;
 
@@ -277,8 +279,12 @@ module fse_session
     request.first = expected;
     request_valid = 1'b0;
     gap_close = pending && past_end;
+
+    // Drop the pending gap of a lost message
+    // A resent message can be lost again, and only a new RESEND_REQUEST from the next message above E recovers it.
     if (lost) begin
       expected_next = expected;
+      gap_next = '0;
     end else if ((piece_old.state == STATE_LOGON) && piece_old.admin[0]) begin
       expected_next = seq + 32'd1;
       gap_next = '0;
@@ -300,13 +306,19 @@ module fse_session
         gap_close = pending && at_end;
       end
       release_order = (piece_old.state == STATE_ORDER);
-      act_valid = (piece_old.state == STATE_LOGON) || (piece_old.state == STATE_LOGOUT)
+      close_session = logout;
+      act_valid = (piece_old.state == STATE_LOGON) || logout
                || (piece_old.state == STATE_RESEND) || (piece_old.state == STATE_TEST);
     end else if (above) begin
       gap_close = 1'b0;
-      act_valid = (piece_old.state == STATE_LOGON) || (piece_old.state == STATE_LOGOUT)
-               || (piece_old.state == STATE_RESEND);
-      if (piece_old.gap_end == 32'd0) begin
+      close_session = logout;
+      act_valid = (piece_old.state == STATE_LOGON) || logout
+               || (piece_old.state == STATE_RESEND) || (piece_old.state == STATE_TEST);
+
+      // Leave the gap to the next Logon, as the counterparty is leaving
+      if (logout) begin
+        gap_next = piece_old.gap_end;
+      end else if (piece_old.gap_end == 32'd0) begin
         request_valid = 1'b1;
         gap_next = seq;
       end else if (seq > piece_old.gap_end) begin
@@ -362,7 +374,7 @@ module fse_session
           piece_out.expected = step_payload.data;
         end
       end else begin
-        done_data = {29'd0, open && piece_in.in_message && (piece_in.epoch == epoch), piece_in.gap_end != 32'd0, open};
+        done_data = {29'd0, open && piece_in.in_message && (piece_in.epoch == epoch), open && (piece_in.gap_end != 32'd0), open};
         if (step_payload.write) begin
           piece_out = '0;
           piece_out.epoch = epoch;
@@ -384,6 +396,11 @@ module fse_session
           if (close_session) begin
             piece_out.state = STATE_CLOSED;
           end
+        end
+
+        // Drop the pending gap of a garbled message
+        if (garbled) begin
+          piece_out.gap_end = '0;
         end
       end
       if (step_event.msg_start && (piece_out.state != STATE_CLOSED)) begin
