@@ -432,10 +432,14 @@ class Engine:
             return
         lost = session.lost
         self.free_slot(number)
+
+        # Clear the gap on a lost message, so that the next message above E requests it again
         if event[0] == "garbled":
             self.count("GARBLED")
+            session.gap = False
             return
         if lost:
+            session.gap = False
             return
         self.count("MESSAGES")
         self.sequence(number, event[1])
@@ -512,9 +516,12 @@ class Engine:
                 self.advance(session, expected + 1)
             self.act(number, msg_type, received, fields)
         elif received > expected:
-            if msg_type in (b"A", b"5", b"2"):
+            if msg_type in (b"A", b"5", b"2", b"1"):
                 self.act(number, msg_type, received, fields)
-            self.gap(number, received)
+
+            # Leave the gap of a Logout to the next Logon, as the counterparty is leaving
+            if msg_type != b"5":
+                self.gap(number, received)
         elif poss_dup:
             self.count("DUPLICATES")
         else:
@@ -530,6 +537,7 @@ class Engine:
             self.descriptor(LOGON, number, received)
         elif msg_type == b"5":
             self.descriptor(LOGOUT, number, received, 0)
+            self.sessions[number].open = False
         elif msg_type == b"2":
             begin = shared_number(fields, PRICE_GROUP, 44)
             end = shared_number(fields, QUANTITY_GROUP, 38)

@@ -571,6 +571,12 @@ def gen_switch():
     case.mark("rapid rotation, crowded beats")
     for round_number in range(16):
         ring = rotation[:6 + round_number % 3]
+
+        # Stop the pipeline now and then while every lane is busy
+        if round_number % 4 == 3:
+            case.ready(READY_RANDOM, READY_RANDOM, 30, 40)
+        elif round_number % 4 == 0:
+            case.ready()
         for turn in range(30 * len(ring)):
             session = ring[turn % len(ring)] if round_number % 2 else rng.choice(ring)
             while len(streams[session]) < 64:
@@ -579,6 +585,7 @@ def gen_switch():
             size = rng.randint(24, 32)
             case.segment(session, bytes(streams[session][:size]), close=rng.random() < 0.9)
             del streams[session][:size]
+    case.ready()
     for session in rotation:
         if streams[session]:
             case.segment(session, bytes(streams[session]))
@@ -1018,10 +1025,13 @@ def gen_sequence():
 
     case.mark("logout")
     send("logout", admin_message(rng, b"5", 3, [(58, "END OF DAY")]))
-    send("logout", admin_message(rng, b"5", 9))
-    case.free_descriptors.add(len(case.engine.descriptors) - 2)
     case.sync()
     state("logout")
+    case.ring_read(ADDR_SESSION_OPEN + s["logout"])
+    send("logout", admin_message(rng, b"5", 9))
+    case.sync()
+    state("logout")
+    case.counter("CLOSED_BEATS")
 
     case.mark("logon with reset flag")
     send("relogon", order(503))
@@ -1062,7 +1072,7 @@ def gen_sequence():
     case.mark("gap widened then closed")
     send("widen", order(203))
     send("widen", order(207))
-    send("widen", admin_message(rng, b"5", 210))
+    send("widen", admin_message(rng, b"2", 210, [(7, "1"), (16, "0")]))
     case.sync()
     state("widen")
     for seq in range(200, 210):
@@ -1105,6 +1115,12 @@ def gen_sequence():
         seq += 1
         value_start = data.index(b"\x0135=") + 4
         case.segment(short, data, cut_sizes(len(data), [value_start + cut]))
+
+        # Reopen the session that the Logout closed
+        if value == b"5":
+            case.sync()
+            case.ring_read(ADDR_SESSION_CLOSE + short, mask=1)
+            case.ring_write(ADDR_SESSION_OPEN + short, seq)
     case.sync()
     case.ring_read(ADDR_SESSION_OPEN + short)
     case.ring_read(ADDR_SESSION_CLOSE + short)
@@ -1158,8 +1174,128 @@ def gen_sequence():
         case.segment(reader, data[cut:])
         case.sync(quiet=40)
     case.ring_read(ADDR_SESSION_OPEN + reader)
+    case.mark("counters")
     case.counters()
+    message_rules(case)
     case.write()
+
+
+def message_rules(case):
+    """The counterexamples of the message model, each on a session of its own opened at 1."""
+    rng = case.random
+    names = ["resend_after_logout", "logout_above_expected", "logout_during_gap", "resent_order_dropped",
+             "reset_above_expected", "test_request_above_expected"]
+    s = dict(zip(names, [410, 523, 836, 1149, 1462, 1775]))
+    case.open_sessions([s[name] for name in names], [1] * len(names))
+    case.sync()
+
+    def send(name, data):
+        case.segment(s[name], data)
+
+    def lost(msg_type, seq, fields=(), poss_dup=False):
+        fields = ([(43, "Y")] if poss_dup else []) + [(52, STAMP)] + list(fields)
+        return message(msg_type, seq, fields, checksum_delta=5)
+
+    def order(seq, poss_dup=False):
+        return order_message(rng, seq, poss_dup=poss_dup)
+
+    def logon(seq):
+        return admin_message(rng, b"A", seq, [(98, "0"), (108, "30")])
+
+    def gap_fill(seq, new_seq):
+        return admin_message(rng, b"4", seq, [(123, "Y"), (36, str(new_seq))], poss_dup=True)
+
+    counted = ["MESSAGES", "GARBLED", "RECORDS", "DESCRIPTORS", "CLOSED_BEATS"]
+
+    # Start the counters of each scenario from 0, so that a miss shows in its own scenario only
+    def begin(name):
+        case.mark(name)
+        for counter in counted:
+            case.ring_write(COUNTERS[counter], 0)
+        return name
+
+    # Read expected number and state; a closed session shows only its open bit
+    def check(name):
+        case.sync()
+        case.ring_read(ADDR_SESSION_OPEN + s[name])
+        if case.engine.sessions[s[name]].open:
+            case.ring_read(ADDR_SESSION_CLOSE + s[name])
+        else:
+            case.ring_read(ADDR_SESSION_CLOSE + s[name], mask=1)
+        case.counters(counted)
+
+    name = begin("resend_after_logout")
+    send(name, logon(2))
+    send(name, lost(b"D", 3, [(11, "LOST3")]))
+    check(name)
+    send(name, admin_message(rng, b"5", 4))
+    check(name)
+    send(name, order(1, poss_dup=True))
+    send(name, gap_fill(2, 3))
+    send(name, lost(b"D", 3, [(11, "LOST3")], poss_dup=True))
+    send(name, gap_fill(4, 5))
+    check(name)
+
+    name = begin("logout_above_expected")
+    send(name, logon(1))
+    send(name, lost(b"4", 2, [(36, "3")]))
+    send(name, lost(b"0", 3))
+    send(name, admin_message(rng, b"5", 4))
+    check(name)
+
+    name = begin("logout_during_gap")
+    send(name, logon(2))
+    send(name, admin_message(rng, b"0", 3))
+    send(name, admin_message(rng, b"0", 4))
+    check(name)
+    send(name, admin_message(rng, b"5", 5))
+    check(name)
+    case.ring_write(ADDR_SESSION_OPEN + s[name], 1)
+    check(name)
+    send(name, logon(6))
+    check(name)
+    send(name, order(1, poss_dup=True))
+    send(name, gap_fill(2, 7))
+    send(name, order(7))
+    check(name)
+
+    name = begin("resent_order_dropped")
+    send(name, logon(1))
+    send(name, lost(b"D", 2, [(11, "LOST2")]))
+    send(name, order(3))
+    check(name)
+    send(name, lost(b"D", 2, [(11, "LOST2")], poss_dup=True))
+    check(name)
+    send(name, order(3, poss_dup=True))
+    send(name, gap_fill(4, 5))
+    check(name)
+    send(name, order(2, poss_dup=True))
+    send(name, order(3, poss_dup=True))
+    send(name, gap_fill(4, 5))
+    check(name)
+
+    name = begin("reset_above_expected")
+    send(name, logon(1))
+    send(name, lost(b"1", 2, [(112, "LOST2")]))
+    send(name, admin_message(rng, b"4", 3, [(36, "4")]))
+    check(name)
+    send(name, admin_message(rng, b"0", 4))
+    check(name)
+
+    name = begin("test_request_above_expected")
+    send(name, logon(1))
+    send(name, lost(b"4", 2, [(36, "3")]))
+    send(name, admin_message(rng, b"1", 3, [(112, "PING3")]))
+
+    # Allow either order for the HEARTBEAT and the RESEND_REQUEST of one TestRequest
+    case.free_descriptors.add(len(case.engine.descriptors) - 2)
+    check(name)
+    send(name, gap_fill(2, 3))
+    check(name)
+    send(name, gap_fill(3, 4))
+    check(name)
+    send(name, admin_message(rng, b"1", 4, [(112, "PING4")]))
+    check(name)
 
 
 def gen_backpressure():
@@ -1365,6 +1501,54 @@ def gen_garbled():
         start = bad.index(b"\x01%d=%s\x01" % (tag, value.encode())) + 1 - position
         case.segment(session, bad, cut_sizes(len(bad), [start]))
         case.segment(session, good(session))
+    case.sync()
+    case.ring_read(ADDR_SESSION_OPEN + session)
+
+    # Follow the bad value at once with another numeric field, so that the lane after it is taken in the same beat
+    case.mark("bad lane, next field behind")
+    for tag, value in [(7, "x"), (16, "1x"), (38, "1.x"), (44, "12x4"), (38, "7..5"), (44, "-")]:
+        for position in range(1, 24):
+            lead = (38, "1" * max(position - 1, 1)) if position < 4 else (7, "1")
+            fields = [(11, random_id(rng, 4, 8)), (58, "LEAD-TEXT-VALUE-" * 2), lead, (tag, value), (7, "2"),
+                      (7, "3"), (54, "1"), (40, "2")]
+            bad = frame(body(b"D", seq[session], fields))
+            start = bad.index(b"\x01%d=%s\x01" % (tag, value.encode())) + 1 - position
+            case.segment(session, bad, cut_sizes(len(bad), [start]))
+            case.segment(session, good(session))
+    case.sync()
+    case.ring_read(ADDR_SESSION_OPEN + session)
+
+    # Keep the excess below the CheckSum field length, so that the body ends inside that field
+    case.mark("long body, CheckSum sweep")
+    for delta in (1, 2, 5):
+        for position in range(32):
+            bad = frame(order_body(), length_delta=delta)
+            start = bad.rindex(b"\x0110=") + 1
+            case.segment(session, bad, cut_sizes(len(bad), [max(start - position, 1)]))
+            case.segment(session, good(session))
+    case.sync()
+    case.ring_read(ADDR_SESSION_OPEN + session)
+
+    # Crowd a beat with long text fields for an extra pass, and hold the next beat with its decoded lengths
+    case.mark("beat held behind extra pass")
+    crowd = [(11, "A"), (55, "B"), (11, "C"), (55, "D")]
+    for variant in range(4):
+        for shift in range(12):
+            fields = [(54, "1"), (58, "F" * (10 + shift))] + crowd
+            if variant == 1:
+                fields.append((58, "P" * (shift + 1)))
+            first = message(b"D", seq[session], fields)
+            seq[session] += 1
+            if variant == 2:
+                second = message(b"D", seq[session], [(95, "3"), (96, "a=b"), (11, "X"), (54, "2")])
+            elif variant == 3:
+                second = message(b"D", seq[session], [(11, "Y"), (54, "1"), (38, "5")], begin_string=b"F")
+            else:
+                second = message(b"D", seq[session], [(11, "Z"), (54, "1")])
+            seq[session] += 1
+            stream = first + second
+            cut = first.index(b"\x0111=A\x01") + 1
+            case.segment(session, stream, cut_sizes(len(stream), [cut, cut + 32]))
     case.sync()
     case.ring_read(ADDR_SESSION_OPEN + session)
 

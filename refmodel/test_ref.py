@@ -5,8 +5,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from fse_ref import (ADDR_SESSION_CLOSE, ADDR_SESSION_OPEN, Engine, Parser, RESEND_REQUEST, frame,
-                     parse_decimal)
+from fse_ref import (ADDR_SESSION_CLOSE, ADDR_SESSION_OPEN, HEARTBEAT, LOGON, LOGOUT, RESEND_REQUEST, Engine,
+                     Parser, frame, parse_decimal)
 
 
 def feed(data, max_body=4096):
@@ -92,3 +92,85 @@ def test_test_request_holds_slot():
     assert engine.counters["REASSIGNED"] == 0
     run(engine, 512, frame(b"35=2\x0134=1\x017=1\x0116=0\x01")[:-12])
     assert engine.counters["REASSIGNED"] == 1
+
+
+def open_at(engine, session, expected):
+    engine.write(ADDR_SESSION_OPEN + session, expected)
+
+
+def kinds(engine):
+    return [(d.kind, d.begin, d.end) for d in engine.descriptors]
+
+
+def test_logout_closes():
+    engine = Engine()
+    open_at(engine, 6, 3)
+    run(engine, 6, frame(b"35=5\x0134=3\x01"))
+    assert kinds(engine) == [(LOGOUT, 3, 0)]
+    assert engine.read(ADDR_SESSION_CLOSE + 6) == (0, 0)
+    assert engine.read(ADDR_SESSION_OPEN + 6) == (0, 4)
+    late = frame(b"35=D\x0134=4\x0111=LATE\x01")
+    run(engine, 6, late)
+    assert not engine.records
+    assert engine.counters["CLOSED_BEATS"] == (len(late) + 31) // 32
+
+
+def test_logout_above_expected():
+    engine = Engine()
+    open_at(engine, 8, 2)
+    run(engine, 8, frame(b"35=5\x0134=4\x01"))
+    assert kinds(engine) == [(LOGOUT, 4, 0)]
+    assert engine.read(ADDR_SESSION_CLOSE + 8) == (0, 0)
+    assert engine.read(ADDR_SESSION_OPEN + 8) == (0, 2)
+
+
+def test_gap_requested_after_next_logon():
+    engine = Engine()
+    open_at(engine, 12, 1)
+    run(engine, 12, frame(b"35=A\x0134=2\x01"))
+    run(engine, 12, frame(b"35=5\x0134=3\x01"))
+    assert kinds(engine) == [(LOGON, 2, 0), (RESEND_REQUEST, 1, 0), (LOGOUT, 3, 0)]
+    open_at(engine, 12, 1)
+    assert engine.read(ADDR_SESSION_CLOSE + 12) == (0, 0b001)
+    run(engine, 12, frame(b"35=A\x0134=4\x01"))
+    assert kinds(engine)[3:] == [(LOGON, 4, 0), (RESEND_REQUEST, 1, 0)]
+
+
+def test_test_request_above_expected():
+    engine = Engine()
+    open_at(engine, 2, 5)
+    run(engine, 2, frame(b"35=1\x0134=7\x01112=PING\x01"))
+    heartbeat, request = engine.descriptors
+    assert (heartbeat.kind, heartbeat.begin, heartbeat.text) == (HEARTBEAT, 7, b"PING\0\0\0\0")
+    assert (request.kind, request.begin, request.end) == (RESEND_REQUEST, 5, 0)
+    assert engine.read(ADDR_SESSION_OPEN + 2) == (0, 5)
+    assert engine.read(ADDR_SESSION_CLOSE + 2) == (0, 0b011)
+
+
+def test_garbled_message_clears_gap():
+    engine = Engine()
+    open_at(engine, 5, 2)
+    run(engine, 5, frame(b"35=D\x0134=3\x0111=A\x01"))
+    assert engine.read(ADDR_SESSION_CLOSE + 5) == (0, 0b011)
+    run(engine, 5, frame(b"35=D\x0134=2\x0143=Y\x0111=A\x01", checksum_delta=1))
+    assert engine.read(ADDR_SESSION_CLOSE + 5) == (0, 0b001)
+    run(engine, 5, frame(b"35=D\x0134=3\x0143=Y\x0111=A\x01"))
+    assert kinds(engine) == [(RESEND_REQUEST, 2, 0), (RESEND_REQUEST, 2, 0)]
+
+
+def test_reassigned_order_clears_gap():
+    engine = Engine()
+    for session in range(513):
+        open_at(engine, session, 1)
+    run(engine, 0, frame(b"35=0\x0134=2\x01"))
+    assert engine.read(ADDR_SESSION_CLOSE + 0) == (0, 0b011)
+    head = frame(b"35=D\x0134=1\x0111=HEAD\x01")
+    for session in range(512):
+        run(engine, session, head[:20])
+    run(engine, 512, head[:20])
+    assert engine.counters["REASSIGNED"] == 1
+    run(engine, 0, head[20:])
+    assert not engine.records
+    assert engine.read(ADDR_SESSION_CLOSE + 0) == (0, 0b001)
+    run(engine, 0, frame(b"35=0\x0134=3\x01"))
+    assert kinds(engine) == [(RESEND_REQUEST, 1, 0), (RESEND_REQUEST, 1, 0)]

@@ -134,6 +134,8 @@ module fse_tb;
   string test_name = "workload";
   real core_period = 0.7407;
   int errors = 0;
+  string scenario = "";
+  int scenario_errors [string];
   bit finished = 1'b0;
   bit monitors_on = 1'b0;
   bit reactive = 1'b0;
@@ -154,13 +156,18 @@ module fse_tb;
   function automatic void fail(input string text);
     if (finished) return;
     errors++;
-    say({"ERROR ", text});
-    if (errors >= 20) finish_run();
+    if (scenario_errors.exists(scenario)) scenario_errors[scenario]++;
+    else scenario_errors[scenario] = 1;
+    say({"ERROR ", scenario == "" ? "" : {"[", scenario, "] "}, text});
+    if (errors >= 50) finish_run();
   endfunction
 
   function automatic void finish_run();
     if (finished) return;
     finished = 1'b1;
+    foreach (scenario_errors[name])
+      $display("%10.1f ns  %s: %0d error(s) in %s", $realtime, test_name, scenario_errors[name],
+               name == "" ? "set-up" : name);
     $display("%10.1f ns  %s: %0d error(s)", $realtime, test_name, errors);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
@@ -823,9 +830,16 @@ module fse_tb;
     while (core_edges - last_output_edge < quiet || core_edges - last_accept_edge < quiet || !tcp_idle_now())
       @(posedge core_clk);
     if (reactive && (resend_requests.size() > 0 || reactive_pending > 0)) sync(quiet, 0, 0, 1'b0);
-    if (counted && (records_seen != records || descriptors_seen != descriptors))
+    if (counted && (records_seen != records || descriptors_seen != descriptors)) begin
       fail($sformatf("after sync %0d records and %0d descriptors, expected %0d and %0d", records_seen,
                      descriptors_seen, records, descriptors));
+
+      // Realign with the case so that a miss is reported where it happens, not in every later step
+      ordered_descriptors += descriptors - descriptors_seen;
+      descriptors_seen = descriptors;
+      records_seen = records;
+      desc_swapped = 1'b0;
+    end
   endtask
 
   // Resets
@@ -1356,6 +1370,7 @@ module fse_tb;
         OP_MARK: begin
           text = "";
           for (int i = 0; i < 32 && data[8 * i +: 8] != 0; i++) text = $sformatf("%s%c", text, data[8 * i +: 8]);
+          scenario = text;
           say($sformatf("%s: %s (%0d beats, %0d records, %0d descriptors so far)", test_name, text,
                    beats_accepted, records_seen, descriptors_seen));
         end
