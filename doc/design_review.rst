@@ -127,18 +127,18 @@ Bench runs are named by their ``+test=`` plusarg (``tb/fse_tb.sv``). Model names
    * - M1
      - Found by the message model: a counterparty that resends after its own Logout, or a Logout above E, made the engine send a RESEND_REQUEST after its LOGOUT, and a gap pending at close was never requested again.
      - serious
-     - A LOGOUT closes the session, a Logout above E opens no gap, and opening a session clears the gap. Not built yet except the last.
-     - Message model; bench tests ``resend_after_logout``, ``logout_above_expected``, ``logout_during_gap`` not written yet
+     - A LOGOUT closes the session, a Logout above E opens no gap, and opening a session clears the gap.
+     - Message model; run ``sequence``, scenarios ``resend_after_logout``, ``logout_above_expected``, ``logout_during_gap``
    * - M2
      - Found by the message model: a resent order lost again while its gap was pending left the gap flag set, so no new request followed and the order was never delivered.
      - serious
-     - A lost message clears the pending-gap flag. Not built yet.
-     - Message model; bench test ``resent_order_dropped`` not written yet
+     - A lost message clears the pending-gap flag.
+     - Message model; run ``sequence``, scenario ``resent_order_dropped``
    * - M3
      - Found by the message model: a TestRequest above E was discarded and later replaced by a GapFill, so it was never answered.
      - minor
-     - Answer a TestRequest above E with HEARTBEAT without advancing E. Not built yet.
-     - Message model; bench test ``test_request_above_expected`` not written yet
+     - Answer a TestRequest above E with HEARTBEAT without advancing E.
+     - Message model; run ``sequence``, scenario ``test_request_above_expected``
    * - M4
      - Found by the pipeline model: with each piece kept only as many cycles as its stage lies behind the fetch, A at 0, B at 3 to 5 and A at 8 used a stale parse piece at 12.
      - serious

@@ -146,7 +146,7 @@ Rules decided
 Counterexamples and bench tests
 -------------------------------
 
-Each counterexample below was fixed by the rule above that it names, and each becomes a bench test.
+Each counterexample below was fixed by the rule above that it names. The six message counterexamples are scenarios of the bench's ``sequence`` run under these names. The three pipeline counterexamples are not named scenarios: the ``switch`` run plays one-beat returns and runs on one bank, but it has not been checked to reproduce each of these timelines cycle for cycle.
 
 .. list-table::
    :header-rows: 1

@@ -138,7 +138,7 @@ A read and a write-back to the same single-port bank in one cycle cost the secon
 Rules from the models
 ~~~~~~~~~~~~~~~~~~~~~
 
-The two Murphi models (``models.rst``) decided the rules below. The pipeline rules and three of the message rules are built. The other four message rules are stated in ``interface.rst``. Until the table below marks a rule built, the RTL does not follow it, and it stands in ``signoff/pending``.
+The two Murphi models (``models.rst``) decided the rules below, and every one is built. The message rules are stated in ``interface.rst``, and each counterexample is a scenario of the bench.
 
 .. list-table::
    :header-rows: 1
@@ -153,13 +153,13 @@ The two Murphi models (``models.rst``) decided the rules below. The pipeline rul
    * - The engine takes a message only while the descriptor queue has room for two descriptors.
      - built
    * - A LOGOUT descriptor, reason 0 or 1, closes the session.
-     - not built (reason 1 only)
+     - built
    * - A Logout above E is answered with its LOGOUT descriptor and opens no gap.
-     - not built
+     - built
    * - A TestRequest above E is answered with a HEARTBEAT descriptor without advancing E.
-     - not built
+     - built
    * - A lost message (garbled, or an order whose slot was reassigned) clears the pending-gap flag, so the next message above E sends a new RESEND_REQUEST.
-     - not built
+     - built
    * - A switch costs exactly two bubbles, a fetch read wins over a write-back to the same bank, and each stage table keeps a released piece for 15 of its own advances in six entries.
      - built
 
