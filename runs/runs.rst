@@ -66,3 +66,13 @@ Each row is one run of the flow. Runs of the sign-off command's function checks 
      - -
      - 54,839 with macros (synthesis)
      - ``06_placement_trials.rst``
+   * - 07
+     - 838cce0 (delimiter trials)
+     - unit synthesis
+     - -1,163 (delimiter alone)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``07_delimiter_attempts.rst``
