@@ -21,6 +21,10 @@ SCAN_SIM_CMD = $(SIM_TOOL) sim --top scan_shift_tb --seed 1 -nospecify -f
 # Equivalence of the last netlist against the RTL
 # The scan outputs leave both sides, since the chains drive them, and scan_en is held at 0. The check runs in
 # the build folder's real path, because it refuses inputs reached through a link.
+# The reset holds the three reset pins low for 16 ticks with test_mode at 0, since test_mode blocks the clear of
+# the synchronizers. 16 ticks carry the reset through the synchronizers, the crossings and the rst_q stages,
+# and fewer leave some registers unset. Without a reset no relation between the registers is found.
+# The reference has x where lane_partial and queue are read past their ends, so an x may take any value.
 EQUIV_REF_CMD = $(SYNTH_TOOL) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(MACRO_NAMES)) --remove-port scan_out
 EQUIV_CMD = $(EQUIV_TOOL) --config
 define EQUIV_JOB
@@ -31,13 +35,16 @@ verilog_design1_top: '$(DESIGN)'
 verilog_design2_top: '$(DESIGN)'
 liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]
 mode: replace
-golden_x: free
+golden_x: dont_care
 coarse_cells: true
 clock: [core_clk, tcp_clk, ring_clk, scan_clk]
 hints: ['1_synth_stages']
 constants: {scan_en: 0}
+reset: {core_rst_n: 0, tcp_rst_n: 0, ring_rst_n: 0, test_mode: 0}
+reset_cycles: 16
 control_rule: off
 budget_wall_s: $(EQUIV_WALL_S)
+threads: $(THREADS)
 report_json: '$(EQUIV_NAME)/report.json'
 log_file: '$(EQUIV_NAME)/check.log'
 endef
