@@ -76,3 +76,13 @@ Each row is one run of the flow. Runs of the sign-off command's function checks 
      - -
      - -
      - ``07_delimiter_attempts.rst``
+   * - 08
+     - 20ffbdc
+     - GDS
+     - -3,146
+     - -13,249
+     - +5.75
+     - 0
+     - 0
+     - 54,830 with macros (synthesis)
+     - ``08_route_with_fetch_regions.rst``
