@@ -84,5 +84,5 @@ Each row is one run of the flow. Runs of the sign-off command's function checks 
      - +5.75
      - 0
      - 0
-     - 54,830 with macros (synthesis)
+     - 54,846 with macros (synthesis)
      - ``08_route_with_fetch_regions.rst``
