@@ -257,7 +257,7 @@ The 84 um macros stand in one row along the south edge. The row holds 26 columns
 
 From west to east: the datapath region at full height, where the 256-bit beat lies along the short axis, with the five register files in two columns, the ``tcp_`` pins on the north edge above it, and the clock, reset, scan and ``ring_in_`` pins on the west edge; then the session engine in the band, under the ``desc_`` pins, with context banks 0 to 7 and their pending-range macros in the row below; then the six held-record macros at the east end, under the record assembly, with the ``rec_`` pins on the south edge below them and ``ring_out_`` on the east edge.
 
-The fetch sends the address east along the row, reads the bank, and brings the entry west through the bank mux chain, registered once midway, to the wait stage ahead of the delimiter. This read-compare-writeback loop spans the bank row, about 450 um each way, and is the longest in the block.
+The fetch sends the address east along the row, reads the bank, and brings the entry west through the bank mux chain, registered once midway, to the wait stage ahead of the delimiter. Each half of the bank mux (banks 0 to 3 and 4 to 7) is registered in the band above the middle of its four banks, where a placement region holds the half register and its 4:1 mux gates. Without it the placer pulls the register toward the sequence store at the east end, which the register also feeds, and the mux spreads over the whole row. This read-compare-writeback loop spans the bank row, about 450 um each way, and is the longest in the block.
 
 Clock tree
 ----------
