@@ -143,11 +143,15 @@ signoff: gds views power-sources
 check-floorplan:
 	python3 scripts/check_floorplan.py $(BUILD)/3_place.def --settings flow/settings.tcl
 
-picture: doc/fse_layout.png
+picture: doc/fse_layout.png runs/routed_layout.png
 
 doc/fse_layout.png: $(BUILD)/3_place.def flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/3_place.def PICTURE_PNG=$(BUILD)/layout_full.png $(PICTURE_CMD) flow/picture.tcl
 	convert $(BUILD)/layout_full.png -resize 1400x -colors 64 $@
+
+runs/routed_layout.png: $(BUILD)/6_final.def flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/6_final.def PICTURE_WIRES=1 PICTURE_PNG=$(BUILD)/layout_routed.png $(PICTURE_CMD) flow/picture.tcl
+	convert $(BUILD)/layout_routed.png -resize 1400x -colors 64 $@
 
 model:
 	model/run.sh

@@ -7,6 +7,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(PICTURE_DEF)
 
-# Hide the grid and the nets, so that cells and macros show
+# Hide the grid, and the signal wires unless asked for, so that cells and macros show
+set show_wires [expr {[info exists ::env(PICTURE_WIRES)] && $::env(PICTURE_WIRES)}]
 save_image -resolution 0.25 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
-  -display_option {{Nets/Signal} false} $::env(PICTURE_PNG)
+  -display_option [list {Nets/Signal} $show_wires] $::env(PICTURE_PNG)

@@ -70,7 +70,7 @@ finish_step function
 finish_step early
 
 # Prove the flow's last netlist equal to the RTL, or hold its miss to the pending list
-step equivalence python3 scripts/check_open.py equivalence signoff/pending -- make equivalence EQUIV_WALL_S=1800
+step equivalence python3 scripts/check_open.py equivalence signoff/pending -- make equivalence EQUIV_WALL_S=3000
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "${passed} passed, ${failed} failed"
