@@ -121,17 +121,19 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
 }
 
 # Average every eighth register, which gives the mean within a picosecond at this skew
-set total 0.0
-set count 0
-set seen 0
-foreach pin $register_pins {
-  if {[incr seen] % 8 == 0} {
-    set total [expr {$total + [slow_arrival $pin]}]
-    incr count
+proc mean_latency {pins} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    if {[incr count] % 8 == 0} {
+      set total [expr {$total + [slow_arrival $pin]}]
+    }
   }
+  return [expr {$total / ($count / 8)}]
 }
-set register_latency [expr {$total / $count}]
-puts [format "cts: mean core_clk register latency %.1f ps over %d of %d registers" $register_latency $count [llength $register_pins]]
+set register_latency [mean_latency $register_pins]
+puts [format "cts: mean core_clk register latency %.1f ps over every eighth of %d registers" $register_latency \
+  [llength $register_pins]]
 
 # Find the buffer that drives a net
 proc net_driver {net} {
@@ -168,7 +170,6 @@ proc feed_branch {branch ancestor} {
 # A macro clock pin loads a net as much as a leaf cluster does. Each macro therefore gets a strong buffer,
 # placed beside the tree buffer whose input net feeds it, so that the wire to the macro hangs on the new
 # buffer alone. That is the leaf for most macros.
-set target [expr {$register_latency - $context_clock_offset}]
 set context_branches {}
 set plain_branches {}
 set index 0
@@ -185,22 +186,44 @@ foreach entry $macro_clock_pins {
   if {[regexp $context_macro_pattern [$inst getName]]} {
     lappend context_branches [list $sta_pin $branch [tree_ancestors $leaf $context_branch_level]]
   } elseif {$pin ne "wclk"} {
-    lappend plain_branches [list $sta_pin $branch [tree_ancestors $leaf 2]]
+    lappend plain_branches [list $sta_pin $branch [tree_ancestors $leaf $macro_clock_levels]]
   }
 }
 estimate_parasitics -placement
 
-# Feed a late core_clk macro from one stage further up
-# The lower macro of each stacked pending pair has its pin between the two macros, far from the rows.
+# Feed each plain core_clk macro from the level that brings it nearest the registers
+# The lower macro of each stacked pending pair has its pin between the two macros, far from the rows, and
+# needs a level further up than the others.
+set plain_arrivals {}
+for {set level 1} {$level <= $macro_clock_levels} {incr level} {
+  foreach entry $plain_branches {
+    lassign $entry sta_pin branch ancestors
+    feed_branch $branch [lindex $ancestors [expr {min($level, [llength $ancestors]) - 1}]]
+  }
+  estimate_parasitics -placement
+  foreach entry $plain_branches {
+    dict lappend plain_arrivals [lindex $entry 0] [slow_arrival [lindex $entry 0]]
+  }
+}
 set raised 0
 foreach entry $plain_branches {
   lassign $entry sta_pin branch ancestors
-  if {[slow_arrival $sta_pin] - $register_latency > $macro_clock_late_limit && [llength $ancestors] > 1} {
-    feed_branch $branch [lindex $ancestors 1]
+  set misses [lmap time [dict get $plain_arrivals $sta_pin] {expr {abs($time - $register_latency)}}]
+  set best [lsearch -real -exact $misses [tcl::mathfunc::min {*}$misses]]
+  feed_branch $branch [lindex $ancestors [expr {min($best + 1, [llength $ancestors]) - 1}]]
+  if {$best > 0} {
     incr raised
   }
 }
-puts "cts: $raised late macros fed from one stage further up"
+estimate_parasitics -placement
+puts "cts: $raised plain macros fed from above their leaves"
+
+# Measure the mean again with the plain macros in place
+# A macro branch fed from above its leaf loads a net that many registers share and makes them all later, so
+# the context targets are set against the mean as it stands, and measured again once those branches are fed.
+set register_latency [mean_latency $register_pins]
+set target [expr {$register_latency - $context_clock_offset}]
+puts [format "cts: mean core_clk register latency %.1f ps with the plain macros fed" $register_latency]
 
 # Try each context macro at every level above its leaf
 # The wire from a far tree buffer can cost more than the stages it skips, so each macro keeps the level at
@@ -234,6 +257,9 @@ foreach entry $context_branches {
   lappend context_pins $sta_pin
 }
 estimate_parasitics -placement
+set register_latency [mean_latency $register_pins]
+set target [expr {$register_latency - $context_clock_offset}]
+puts [format "cts: mean core_clk register latency %.1f ps with the context macros fed" $register_latency]
 
 # Pad each early context macro up to its target
 set padding 0
@@ -253,26 +279,15 @@ for {set pass 0} {$pass < 4} {incr pass} {
   }
   estimate_parasitics -placement
 }
-set schedule {}
+set register_latency [mean_latency $register_pins]
 foreach sta_pin $context_pins {
-  set latency [slow_arrival $sta_pin]
-  lappend schedule [list [get_full_name $sta_pin] $latency [expr {$latency - $register_latency}]]
-}
-
-# Write the schedule with its reasons
-set handle [open $report_dir/skew_schedule.txt w]
-puts $handle [format "# core_clk skew schedule, slow corner, late latency; mean register latency %.1f ps" $register_latency]
-puts $handle "# pin latency_ps offset_ps target_ps reason"
-foreach entry $schedule {
-  lassign $entry name latency offset
-  puts $handle [format "%s %.1f %.1f %.1f %s" $name $latency $offset [expr {-$context_clock_offset}] \
-    "context bank read ahead of the fetch path, and hold on its inputs"]
+  set offset [expr {[slow_arrival $sta_pin] - $register_latency}]
+  puts [format "cts: %s offset %.1f ps" [get_full_name $sta_pin] $offset]
   if {abs($offset) > $clock_offset_limit} {
-    puts "cts: WARNING $name offset [format %.1f $offset] ps is beyond $clock_offset_limit ps"
+    puts "cts: WARNING [get_full_name $sta_pin] offset [format %.1f $offset] ps is beyond $clock_offset_limit ps"
   }
 }
-close $handle
-puts "cts: [llength $schedule] context macros scheduled with $padding padding buffers"
+puts "cts: [llength $context_pins] context macros scheduled with $padding padding buffers"
 
 # Read the constraints again on the built tree
 # The port budgets now refer to the mean register arrival.

@@ -25,10 +25,103 @@ set setup_before [worst_slack max]
 set hold_before [worst_slack min]
 puts [format "eco: before repair, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
+# Read the late core_clk arrival of a pin at the slow corner
+proc slow_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 2 $pin]
+  if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return $late
+  }
+  error "eco: no core_clk arrival at [get_full_name $pin]"
+}
+
+# Find the cell that drives a net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Measure the registers on the routed parasitics, every eighth one
+set sample {}
+set seen 0
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  if {[string match */CLK [get_full_name $pin]] && [incr seen] % 8 == 0} {
+    lappend sample [slow_arrival $pin]
+  }
+}
+set register_latency [expr {[tcl::mathop::+ {*}$sample] / [llength $sample]}]
+set register_low [expr {[tcl::mathfunc::min {*}$sample] - $register_latency}]
+set register_high [expr {[tcl::mathfunc::max {*}$sample] - $register_latency}]
+puts [format "eco: core_clk registers at %.1f ps on average, from %+.1f to %+.1f ps, over %d registers" \
+  $register_latency $register_low $register_high [llength $sample]]
+
 # Repair on the routed design
 remove_fillers
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
+
+# Bring back each macro clock that has left its window
+# Routing delays the registers more than the macro branches, so macros drift after the tree stage. A context
+# macro keeps its offset within the limit less the guard, and a plain macro stays within the spread of the
+# registers. An early macro gets padding buffers in front of its pin, each worth about the delay of the buffer
+# that drives the pin now. A late one loses its last padding buffer, or is fed from one tree level further up.
+set bound [expr {$clock_offset_limit - $clock_offset_guard}]
+set changes 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin {clk rclk} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set sta_pin [get_pins [$inst getName]/$pin]
+    if {[catch {slow_arrival $sta_pin} latency]} {
+      continue
+    }
+    if {[regexp $context_macro_pattern [$inst getName]]} {
+      lassign [list [expr {-$bound}] $bound [expr {-$context_clock_offset}]] low high aim
+    } else {
+      lassign [list $register_low $register_high 0.0] low high aim
+    }
+    set offset [expr {$latency - $register_latency}]
+    set driver [net_driver [$iterm getNet]]
+    set step [expr {[slow_arrival [get_pins [$driver getName]/Y]] - [slow_arrival [get_pins [$driver getName]/A]]}]
+    if {$offset < $low} {
+      set count [expr {max(1, int(round(($aim - $offset) / $step)))}]
+      for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell $macro_clock_buffer -load_pins $sta_pin \
+          -buffer_name clock_retune_$changes -net_name clock_retune_net_$changes
+        incr changes
+      }
+      puts [format "eco: %s/%s at %+.1f ps gets %d padding buffers of about %.1f ps" [$inst getName] $pin $offset \
+        $count $step]
+    } elseif {$offset > $high} {
+      if {[regexp {^clock_(offset|retune)_[0-9]+$} [$driver getName]]} {
+        remove_buffers [$driver getName]
+        puts [format "eco: %s/%s at %+.1f ps loses padding buffer %s" [$inst getName] $pin $offset [$driver getName]]
+      } else {
+        set feed [net_driver [[$driver findITerm A] getNet]]
+        if {$feed eq "NULL" || [net_driver [[$feed findITerm A] getNet]] eq "NULL"} {
+          puts [format "eco: WARNING %s/%s at %+.1f ps has no tree level above its feed" [$inst getName] $pin $offset]
+          continue
+        }
+        [$driver findITerm A] disconnect
+        [$driver findITerm A] connect [[$feed findITerm A] getNet]
+        $driver setLocation {*}[$feed getLocation]
+        puts [format "eco: %s/%s at %+.1f ps is fed from the input of %s" [$inst getName] $pin $offset [$feed getName]]
+      }
+      incr changes
+    }
+  }
+}
+puts "eco: $changes macro clock changes"
+
+# Repair design rules, setup and hold
 repair_design
 repair_timing -setup -within_reach
 unset_dont_use $hold_cells

@@ -100,11 +100,13 @@ set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_wire_layer M5
 set clock_max_skew 40
 set macro_clock_buffer BUFx12_ASAP7_75t_SL
-set macro_clock_late_limit 20
+set macro_clock_levels 3
 set context_macro_pattern {^u_context\.u_ctx_bank[0-9]+_(lo|hi)\.u_macro$}
 set context_clock_offset 50
-set context_branch_level 5
+set context_branch_level 3
 set clock_offset_limit 100
+set clock_offset_guard 15
+set context_clock_reason "context bank read ahead of the fetch path, and hold on its inputs"
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_margin 5
 
