@@ -86,3 +86,13 @@ Each row is one run of the flow. Runs of the sign-off command's function checks 
      - 0
      - 54,846 with macros (synthesis)
      - ``08_route_with_fetch_regions.rst``
+   * - 10
+     - 24b482d
+     - ECO (routed)
+     - -3,150
+     - -13,341
+     - +7.81
+     - 0
+     - 0
+     - 54,846 with macros (synthesis)
+     - ``10_clock_retune.rst``
