@@ -56,7 +56,7 @@ step refmodel python3 -m pytest -q refmodel
 step cases bash -c 'rm -rf build/ci/cases && python3 refmodel/gen_cases.py --out build/ci/cases && diff -r -q build/ci/cases tests/cases'
 
 # Judge the bench and its mutants while the layout builds
-start_step function signoff run signoff/fse.toml --only lock,design,bench,mutants -j 4 --out build/ci/signoff-function
+start_step function signoff run signoff/fse.toml --only lock,design,bench,mutants,coverage -j 4 --out build/ci/signoff-function
 step place make place THREADS=8
 
 # Judge the placed design while routing goes on
