@@ -96,3 +96,13 @@ Each row is one run of the flow. Runs of the sign-off command's function checks 
      - 0
      - 54,846 with macros (synthesis)
      - ``10_clock_retune.rst``
+   * - 09
+     - 20ffbdc (run 08's database)
+     - sign-off, stopped in DRC
+     - -
+     - -
+     - -
+     - -
+     - 43 of 196 windows run
+     - -
+     - ``09_whole_signoff.rst``

@@ -1,0 +1,30 @@
+Run 09: whole sign-off on the routed design of run 08
+=====================================================
+
+The sign-off command ran on run 08's routed database (commit 20ffbdc, 134,765 cells in the flat netlist, 35 macros), with both modes and all corners of ``signoff/fse.toml``, two cores (``-j 2``) and the time-outs doubled. Two earlier starts of the same run were stopped by a memory guard at 1.0 to 2.5 GB free, because placement trials and other jobs shared the machine. The third start ran alone and reached the end of every check but the ones below in 2 hours 10 minutes, with at least 9.6 GB free at all times.
+
+It was then stopped in the DRC check. The DRC check cuts the GDS into 196 windows and runs the deck on each, and each window took about 9 minutes on one core, so the check alone needs about 15 core-hours at this size. It had finished 43 windows when it was stopped, and it was not run to the end in this session. A second start of the DRC check alone on eleven cores was stopped after a few minutes for the same reason.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 122 s
+   PASS  design       14 of 14 items passed, 131 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    6 of 6 items passed, 186 s
+   PASS  equiv        6 of 6 items passed, 1101 s
+           note: compared only with scan_en = 0, test_mode = 0
+   PASS  crossings    7 of 7 items passed, 2212 s
+           note: mode shift only shifts scan chains, and was not searched
+   PASS  lvs          7 of 7 items passed, 3824 s
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   PASS  coverage     3 of 3 items passed, 4052 s
+   PASS  bench        18 of 18 items passed, 4201 s
+   PASS  placement    4 of 4 items passed, 5769 s
+   PASS  power        6 of 6 items passed, 6754 s
+           note: the power of fakeram_256x128, fakeram_256x64, fakeregfile_128x64 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   PASS  grid         7 of 7 items passed, 7030 s
+
+The times are from the start of the run. The crossing check passed on the routed design, which the review table's row S6 had left open. In the 43 DRC windows that finished, the deck's own markers were mostly via-to-metal rules (V5.M6.AUX.2, V4.M5.AUX.2, V2.M3.AUX.2) and metal spacing (M4.S.5, M5.S.5). Whether these lie beyond a stock block's classes, which is what the check judges, was not reached.
+
+The checks after the DRC check (static IR drop, timing at every corner and mode, slack, clocks, electrical limits, the constraint checks, gate-level simulation, the mutants and the goals) were not reached in this run.
