@@ -27,4 +27,31 @@ It was then stopped in the DRC check. The DRC check cuts the GDS into 196 window
 
 The times are from the start of the run. The crossing check passed on the routed design, which the review table's row S6 had left open. In the 43 DRC windows that finished, the deck's own markers were mostly via-to-metal rules (V5.M6.AUX.2, V4.M5.AUX.2, V2.M3.AUX.2) and metal spacing (M4.S.5, M5.S.5). Whether these lie beyond a stock block's classes, which is what the check judges, was not reached.
 
-The checks after the DRC check (static IR drop, timing at every corner and mode, slack, clocks, electrical limits, the constraint checks, gate-level simulation, the mutants and the goals) were not reached in this run.
+The checks after the DRC check were then started apart on the same database (``--only`` with the static IR drop, timing, slack, clocks, electrical limits, constraint checks, gate-level simulation, mutants and goals, three cores). When this record was written, 60 minutes in, only gate-level simulation had given its verdict:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 2762 s
+
+Its timing runs had written their reports, which give these worst slacks (ns) before the check's verdict:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup
+     - Hold
+   * - func, SS
+     - -3.111
+     - +0.024
+   * - func, TT
+     - -2.144
+     - +0.015
+   * - func, FF
+     - -1.641
+     - +0.007
+   * - shift, TT
+     - +0.219
+     - -0.514
+
+The func figures agree with the flow's (-3.146 ns after the ECO stage). The shift hold miss is new: five paths from the ingress Gray write pointer (``u_fifo.wr_gray[3..6]``) into the first flops of their synchronizers miss by 0.51 ns. In shift mode every functional clock is ``scan_clk``, so these crossings become paths of one clock, and the shift constraints do not waive their hold as the func constraints do. The synchronizer flops are not on a chain, so shifting does not depend on them, but the miss stands until the shift constraints or the flow deal with it. The other checks of this run, and the DRC check, were not reached in this session.
