@@ -47,3 +47,25 @@ set_max_delay -ignore_clock_latency 1000 -from $functional_inputs
 set_false_path -hold -from $functional_inputs
 set_max_delay -ignore_clock_latency 1000 -to $functional_outputs
 set_false_path -hold -to $functional_outputs
+
+# Crossings
+# In this mode both ends of every crossing run on scan_clk through trees of different depth, so each crossing is
+# timed as a path of one clock, and the tcp_clk and ring_clk trees reach their registers up to 0.5 ns before the
+# core_clk tree reaches the other end. Drop the hold check of each crossing, as in func, and bound it to
+# 1,000 ps. The scan shift run holds every first synchronizer stage and every scan flop's D unknown and still
+# reads every chain out clean, so no shifted bit depends on what these paths deliver.
+
+# Bound every path into the first flop of a synchronizer. These flops are on no chain.
+set first_stages [get_pins *u_sync_*.meta*/D]
+set_max_delay -ignore_clock_latency 1000 -to $first_stages
+set_false_path -hold -to $first_stages
+
+# Bound the ring bridge's request frame and response data into the functional inputs of the flops that take
+# them. The chain links into SI keep their hold checks.
+set functional_data_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == D"]
+set request_frame [get_pins *req_frame*/CLK]
+set_max_delay -ignore_clock_latency 1000 -from $request_frame -to $functional_data_pins
+set_false_path -hold -from $request_frame -to $functional_data_pins
+set response_data [get_pins *rsp_data*/CLK]
+set_max_delay -ignore_clock_latency 1000 -from $response_data -to $functional_data_pins
+set_false_path -hold -from $response_data -to $functional_data_pins

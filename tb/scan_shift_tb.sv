@@ -56,6 +56,10 @@ module scan_shift_tb;
     .ring_out_frame (ring_out_frame)
   );
 
+  // Hold the first synchronizer stages and every scan flop's D unknown
+  // Both take paths whose hold is not checked in shift, so no chain may depend on them.
+  `include "unknown.svh"
+
   // Give the bit shifted in before rising edge k+1
   function automatic logic pattern_bit(input int k);
     if (k >= MARKER_START && k < MARKER_START + MARKER_BITS) begin
@@ -115,6 +119,8 @@ module scan_shift_tb;
     end
     $display("scan_shift: %0d chains, %0d flops, longest %0d, shifting %0d cycles", CHAIN_COUNT, flops,
              LONGEST_CHAIN, SHIFT_CYCLES);
+    $display("scan_shift: %0d flop outputs and %0d scan flop %s pins held unknown", UNKNOWN_FLOPS, UNKNOWN_INPUTS,
+             UNKNOWN_PIN);
 
     // Shift the pattern into every chain at once
     // Each cycle samples scan_out and sets scan_in 1 ns after the falling edge, well clear of the rising edge.
