@@ -20,7 +20,8 @@ FLOORPLAN_INPUTS = $(BUILD)/1_synth.v $(SDC_FILE) $(addprefix flow/,settings.tcl
 PLACE_INPUTS = $(BUILD)/2_floorplan.odb $(SDC_FILE) $(addprefix flow/,settings.tcl load.tcl place.tcl scan_stitch.tcl report.tcl)
 CTS_INPUTS = $(BUILD)/3_place.odb $(SDC_FILE) $(addprefix flow/,settings.tcl load_corners.tcl cts.tcl report.tcl clock_report.tcl)
 ROUTE_INPUTS = $(BUILD)/4_cts.odb $(SDC_FILE) $(addprefix flow/,settings.tcl load_corners.tcl route.tcl report.tcl clock_report.tcl)
-ECO_INPUTS = $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(SDC_FILE) $(addprefix flow/,settings.tcl load_corners.tcl eco.tcl report.tcl clock_report.tcl)
+SCAN_HOLD_INPUTS = $(BUILD)/5_route.odb $(BUILD)/5_route.spef constraints/fse_shift.sdc $(addprefix flow/,settings.tcl load_corners.tcl scan_hold.tcl)
+ECO_INPUTS = $(BUILD)/5_scan.odb $(BUILD)/5_route.spef $(SDC_FILE) $(addprefix flow/,settings.tcl load_corners.tcl eco.tcl report.tcl clock_report.tcl)
 VIEW_INPUTS = $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(SDC_FILE) $(addprefix flow/,settings.tcl load_corners.tcl views.tcl)
 VIEWS = $(BUILD)/views
 FLOW_HOME ?= /opt/orfs/flow
@@ -40,7 +41,7 @@ comma := ,
 space := $(subst ,, )
 
 .PHONY: all synth floorplan place model picture check-floorplan versions clean xcheck
-.PHONY: cts route eco gds views equivalence layout-checks signoff bench power-sources scan-shift
+.PHONY: cts route scan-hold eco gds views equivalence layout-checks signoff bench power-sources scan-shift
 
 all: place
 
@@ -76,10 +77,15 @@ route: cts
 	@$(STAGE) route $(BUILD) "$(ROUTE_INPUTS)" "$(BUILD)/5_route.odb $(BUILD)/5_route.def $(BUILD)/5_route.spef" \
 	  env INPUT_DB=$(BUILD)/4_cts.odb STAGE=route $(LAYOUT_CMD) flow/route.tcl
 
+# Hold at the scan ports under the shift constraints
+scan-hold: route
+	@$(STAGE) scan_hold $(BUILD) "$(SCAN_HOLD_INPUTS)" "$(BUILD)/5_scan.odb $(BUILD)/5_scan.def" \
+	  env INPUT_DB=$(BUILD)/5_route.odb STAGE=scan_hold SDC_FILE=constraints/fse_shift.sdc $(LAYOUT_CMD) flow/scan_hold.tcl
+
 # Repair on extracted parasitics, incremental route and fill
-eco: route
+eco: scan-hold
 	@$(STAGE) eco $(BUILD) "$(ECO_INPUTS)" "$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef" \
-	  env INPUT_DB=$(BUILD)/5_route.odb STAGE=final $(LAYOUT_CMD) flow/eco.tcl
+	  env INPUT_DB=$(BUILD)/5_scan.odb STAGE=final $(LAYOUT_CMD) flow/eco.tcl
 	@python3 scripts/slvt_share.py $(BUILD)/6_final.def --out $(BUILD)/reports/final_slvt.txt
 	@env INPUT_DB=$(BUILD)/6_final.odb STAGE=final CORNERS=slow $(LAYOUT_CMD) flow/fetch_paths.tcl > $(BUILD)/logs/final_fetch_paths.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/logs/final_fetch_paths.log; exit 1; }
