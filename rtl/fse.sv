@@ -95,6 +95,8 @@ module fse
   logic            order_coming;
   logic            core_rst_q;
   logic [7:0]      epoch;
+  logic [7:0]      epoch_parse;
+  logic [7:0]      epoch_session;
   logic            epoch_step;
 
   // Lookahead to parser
@@ -261,6 +263,15 @@ module fse
     end
   end
 
+  // Copy the epoch beside each reader
+  // The parser and the session engine lie far apart, so each takes its own copy a cycle late. No slot reaches
+  // either of them within three cycles of a step, because a step waits for the pipeline to drain and takes
+  // no beat in its own cycle.
+  always_ff @(posedge core_clock) begin
+    epoch_parse <= epoch;
+    epoch_session <= epoch;
+  end
+
   fse_lookahead u_lookahead (
     .clk           (core_clock),
     .rst           (core_rst),
@@ -326,7 +337,7 @@ module fse
     .clk                (core_clock),
     .rst                (core_rst),
     .advance            (advance),
-    .epoch              (epoch),
+    .epoch              (epoch_parse),
     .max_body           (max_body),
     .parse_hold         (parse_hold),
     .in_valid           (slot_valid),
@@ -371,7 +382,7 @@ module fse
     .rst                (core_rst),
     .advance            (advance),
     .take               (take),
-    .epoch              (epoch),
+    .epoch              (epoch_session),
     .in_valid           (done_valid),
     .in_command         (done_command),
     .in_payload         (done_payload),
