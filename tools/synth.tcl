@@ -36,15 +36,17 @@ read_rtl -top $top {*}$rtl_files
 link_design $top
 read_sdc -read_dir $sdc_library_dir $sdc_file
 
-# Give the paths into the parser an aim of their own
-# The parser's per-beat loops miss the clock by about 2.3 ns. Out of reach, one missed path sets the aim for
+# Give the paths into the delimiter an aim of their own
+# The delimiter's per-beat loop misses the clock by about 2 ns. Out of reach, one missed path sets the aim for
 # every path of the clock, and units that meet 740.7 ps when built alone came out about 2 ns late. A bound on
-# the paths into the parser's registers, for synthesis only and near what they reach, leaves the clock's aim
-# at its period for the rest. The layout and sign-off time every path at the clock.
+# the paths into the delimiter's registers, for synthesis only and near what they reach, leaves the clock's
+# aim at its period for the rest. The bound once took in every parser register, and the lanes' adders into
+# the checksum and the slot registers then came out as ripple carries 1.3 to 1.6 ns late after placement.
+# The layout and sign-off time every path at the clock.
 if {$mode eq "netlist"} {
-  set parser_registers [get_cells u_parse.*]
+  set parser_registers [get_cells u_parse.u_delimiter.*]
   set_max_delay $synth_parser_bound -to $parser_registers
-  puts "synth: paths into [llength $parser_registers] parser registers bounded at $synth_parser_bound ps"
+  puts "synth: paths into [llength $parser_registers] delimiter registers bounded at $synth_parser_bound ps"
 }
 
 # Build and write
