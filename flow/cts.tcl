@@ -297,10 +297,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair setup, then hold at the fast corner
-# A clock that misses by over a tenth of its period is left as it is, because repair only adds area there
-# and the paths go back to the RTL.
 repair_design
-repair_timing -setup -within_reach
+repair_timing -setup
 detailed_placement
 estimate_parasitics -placement
 unset_dont_use $hold_cells

@@ -123,7 +123,7 @@ puts "eco: $changes macro clock changes"
 
 # Repair design rules, setup and hold
 repair_design
-repair_timing -setup -within_reach
+repair_timing -setup
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells

@@ -136,10 +136,11 @@ dict for {prefix stages} $synchronizer_flops {
 puts "place: $pulled synchronizer pairs pulled together"
 detailed_placement
 
-# Repair once more on the legal placement
+# Repair once more on the legal placement, then setup
 # The first pass left about a hundred wide nets over their slew limit on the full design.
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 detailed_placement
 check_placement
 global_connect
