@@ -299,6 +299,7 @@ estimate_parasitics -placement
 # Repair setup, then hold at the fast corner
 repair_design
 repair_timing -setup
+repair_design
 detailed_placement
 estimate_parasitics -placement
 unset_dont_use $hold_cells

@@ -124,6 +124,12 @@ puts "eco: $changes macro clock changes"
 # Repair design rules, setup and hold
 repair_design
 repair_timing -setup
+repair_design
+
+# Repair the test nets, which case analysis hides from repair
+unset_case_analysis [get_ports $test_ports]
+repair_design
+set_case_analysis 0 [get_ports $test_ports]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
@@ -136,6 +142,27 @@ detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
 detailed_route -check_only -output_drc $report_dir/eco_drc_check.rpt
 set markers [count_markers $report_dir/eco_drc_check.rpt]
 puts "eco: $markers router DRC markers"
+
+# Route the nets of any marker again from scratch
+# The incremental route can leave a short between two untouched nets, and extraction then refuses the layout.
+for {set round 1} {$markers > 0 && $round <= 3} {incr round} {
+  set handle [open $report_dir/eco_drc_check.rpt]
+  set names [lsort -unique [regexp -all -inline {net:\S+} [read $handle]]]
+  close $handle
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  puts "eco: round $round routes [llength $names] nets again"
+  detailed_route -output_drc $report_dir/eco_drc_$round.rpt -verbose 1
+  detailed_route -check_only -output_drc $report_dir/eco_drc_check.rpt
+  set markers [count_markers $report_dir/eco_drc_check.rpt]
+  puts "eco: $markers router DRC markers after round $round"
+}
 set antennas [check_antennas -report_file $report_dir/eco_antenna.txt]
 puts "eco: $antennas antenna violations"
 

@@ -100,6 +100,40 @@ foreach {half first_bank} {low 0 high 4} {
     [expr {$middle / double($dbu)}]]
 }
 
+# Put a buffer between each signal port and the logic gates it meets
+# The handshake ports meet the gates that force them low in reset, and those gates would then see the
+# outside load and slew themselves.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set meets_logic 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] && ![string match {BUF*} [$master getName]] && ![$master isBlock]} {
+      set meets_logic 1
+    }
+  }
+  if {!$meets_logic || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -buffer_name port_buffer
+  } else {
+    insert_buffer -buffer_cell $port_buffer -load_pins [get_ports [$bterm getName]] -buffer_name port_buffer
+  }
+  incr buffered
+}
+puts "place: $buffered ports given a buffer"
+
 # Place, then stitch the chains by location
 global_placement -timing_driven -density $place_density -skip_io
 source [file join [file dirname [info script]] scan_stitch.tcl]
@@ -141,6 +175,14 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+repair_design
+
+# Repair the test nets, which case analysis hides from repair
+# Both modes hold scan_en and test_mode constant, so repair leaves their trees alone, yet sign-off holds every
+# net to its slew limit.
+unset_case_analysis [get_ports $test_ports]
+repair_design
+set_case_analysis 0 [get_ports $test_ports]
 detailed_placement
 check_placement
 global_connect

@@ -24,7 +24,8 @@ foreach miss $misses {
 # Repair them with delay cells
 # The tester times the scan ports from the mean scan_clk arrival, so a chain on the early tcp_clk or ring_clk
 # tree drives scan_out too soon, and a chain that starts on a late core_clk branch takes scan_in too late.
-# Every other shift hold check is met by the func repair or dropped by the crossing exceptions.
+# The other misses are a few ps on chain links and functional inputs after routing, which the func repair of
+# the ECO stage would also mend.
 remove_fillers
 global_route -start_incremental
 set cells_before [llength [$block getInsts]]

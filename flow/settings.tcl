@@ -34,7 +34,7 @@ foreach master $macro_masters {
 # DFFHQx4 has no scan twin, and scan flops go in by swap after the floorplan.
 set dont_use_synth {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDF*_ASAP7_75t_* DFFLQ*_ASAP7_75t_*}
 
-# Bound on paths into the parser's registers in synthesis, in ps, near what they reach
+# Bound on paths into the delimiter's registers in synthesis, in ps, near what they reach
 set synth_parser_bound 3200
 
 # Floorplan
@@ -85,6 +85,8 @@ set scan_exclude_rules {
 set place_density 0.70
 set global_route_adjustment 0.25
 set dont_use_place {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_*}
+set port_buffer BUFx4f_ASAP7_75t_R
+set test_ports {scan_en test_mode}
 
 # Fetch mux halves, held above the middle of their banks, in um
 set fetch_region_width 40

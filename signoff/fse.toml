@@ -4,10 +4,14 @@ design = "design.json"
 # Double every tool's time-out for a flat block of this size
 patience = 2
 
+# Build folder, which a run may name with -D build=FOLDER
+[vars]
+build = "build/fse"
+
 [files]
-synth = "build/fse/1_synth.v"
-def = "build/fse/6_final.def"
-gds = "build/fse/6_final.gds"
+synth = "$build/1_synth.v"
+def = "$build/6_final.def"
+gds = "$build/6_final.gds"
 
 # Modes
 [[mode]]
