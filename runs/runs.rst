@@ -106,3 +106,13 @@ Each row is one run of the flow. Runs of the sign-off command's function checks 
      - 43 of 196 windows run
      - -
      - ``09_whole_signoff.rst``
+   * - 11
+     - a254701 (ECO stage of 0d26236)
+     - GDS
+     - -1,943
+     - -6,540
+     - +7.24
+     - 0
+     - 0
+     - 55,084 with macros (synthesis)
+     - ``11_setup_repair.rst``
