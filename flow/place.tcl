@@ -100,40 +100,6 @@ foreach {half first_bank} {low 0 high 4} {
     [expr {$middle / double($dbu)}]]
 }
 
-# Put a buffer between each signal port and the logic gates it meets
-# The handshake ports meet the gates that force them low in reset, and those gates would then see the
-# outside load and slew themselves.
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
-set buffered 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set meets_logic 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {![$master isSequential] && ![string match {BUF*} [$master getName]] && ![$master isBlock]} {
-      set meets_logic 1
-    }
-  }
-  if {!$meets_logic || [$bterm getName] in $clock_ports} {
-    continue
-  }
-  if {[$bterm getIoType] eq "INPUT"} {
-    insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -buffer_name port_buffer
-  } else {
-    insert_buffer -buffer_cell $port_buffer -load_pins [get_ports [$bterm getName]] -buffer_name port_buffer
-  }
-  incr buffered
-}
-puts "place: $buffered ports given a buffer"
-
 # Place, then stitch the chains by location
 global_placement -timing_driven -density $place_density -skip_io
 source [file join [file dirname [info script]] scan_stitch.tcl]
@@ -176,6 +142,23 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 repair_design
+
+# Put a buffer between each handshake port and its reset gate
+# The handshake ports meet the gates that force them inactive in reset, and those gates would then see the
+# outside load and slew themselves. Buffering every port that meets logic put 450 to 600 buffers along the
+# north edge, which the router could not clear.
+foreach name $handshake_ports {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "place: handshake port $name is missing"
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -buffer_cell $port_buffer -net [get_nets [[$bterm getNet] getName]] -buffer_name port_buffer
+  } else {
+    insert_buffer -buffer_cell $port_buffer -load_pins [get_ports $name] -buffer_name port_buffer
+  }
+}
+puts "place: [llength $handshake_ports] handshake ports given a buffer"
 
 # Repair the test nets, which case analysis hides from repair
 # Both modes hold scan_en and test_mode constant, so repair leaves their trees alone, yet sign-off holds every

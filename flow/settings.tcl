@@ -86,6 +86,7 @@ set place_density 0.70
 set global_route_adjustment 0.25
 set dont_use_place {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_*}
 set port_buffer BUFx4f_ASAP7_75t_R
+set handshake_ports {tcp_valid tcp_ready desc_valid desc_ready rec_valid rec_ready}
 set test_ports {scan_en test_mode}
 
 # Fetch mux halves, held above the middle of their banks, in um
