@@ -116,3 +116,13 @@ Each row is one run of the flow. Runs of the sign-off command's function checks 
      - 0
      - 55,084 with macros (synthesis)
      - ``11_setup_repair.rst``
+   * - 12
+     - 3e92681 (delimiter trials)
+     - unit synthesis
+     - -701 (delimiter alone)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``12_delimiter_attempt6.rst``
