@@ -110,12 +110,14 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
-# Pull the second flop of each synchronizer beside its first
+# Pull the two flops of each synchronizer together
 # The placer sees one short net between them and may still part them by tens of microns, which lengthens the
-# settling node. The legalizer then moves the pair by a site or two at most.
+# settling node. The legalizer then moves the pair by a site or two at most. A data synchronizer keeps its
+# first flop in place, and a reset synchronizer its second, whose loads include the port handshakes.
 set synchronizer_flops [dict create]
 foreach inst [$block getInsts] {
-  if {[regexp {^(.*)\.(rst_meta|rst_sync|meta|sync)(\$\w*)?$} [$inst getName] -> prefix stage]} {
+  if {[regexp {^(.*)\.(rst_meta|rst_sync|meta|sync)(\$\w*)?$} [$inst getName] -> prefix stage]
+      && [[$inst getMaster] isSequential]} {
     dict set synchronizer_flops $prefix $stage $inst
   }
 }
@@ -128,9 +130,15 @@ dict for {prefix stages} $synchronizer_flops {
   }
   set first [dict get $stages $first_stage]
   set second [dict get $stages $second_stage]
-  lassign [$first getLocation] x y
-  $second setOrient [$first getOrient]
-  $second setLocation [expr {$x + [[$first getMaster] getWidth]}] $y
+  if {$first_stage eq "rst_meta"} {
+    lassign [$second getLocation] x y
+    $first setOrient [$second getOrient]
+    $first setLocation [expr {$x - [[$first getMaster] getWidth]}] $y
+  } else {
+    lassign [$first getLocation] x y
+    $second setOrient [$first getOrient]
+    $second setLocation [expr {$x + [[$first getMaster] getWidth]}] $y
+  }
   incr pulled
 }
 puts "place: $pulled synchronizer pairs pulled together"
