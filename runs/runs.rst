@@ -126,3 +126,23 @@ Each row is one run of the flow. Runs of the sign-off command's function checks 
      - -
      - -
      - ``12_delimiter_attempt6.rst``
+   * - 13
+     - e5c8202 (RTL trials, not routed)
+     - placement, routing stopped
+     - -1,835 (placement)
+     - -5,996 (placement)
+     - -
+     - 0
+     - about 1,700 (stopped)
+     - -
+     - ``13_rtl_timing_and_congestion.rst``
+   * - 13
+     - 16188b3
+     - GDS
+     - -1,918
+     - -6,447
+     - +7.22
+     - 0
+     - 0
+     - 55,084 with macros (synthesis)
+     - ``13_rtl_timing_and_congestion.rst``
