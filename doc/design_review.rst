@@ -164,3 +164,18 @@ Bench runs are named by their ``+test=`` plusarg (``tb/fse_tb.sv``). Model names
      - serious
      - Synthesis bounds the paths into the parser's registers apart from the clock, so the other units are built for the period (``tools/synth.tcl``). The parser itself still misses.
      - Run 06: those units' misses at placement fell by 0.6 to 1.0 ns
+   * - L6
+     - Found by the sign-off run on run 08's database: in shift every clock is ``scan_clk``, so the Gray pointer crossings became paths of one clock between trees 0.5 ns apart (hold -0.51 ns), and the tester, which times the scan ports from the mean ``scan_clk`` arrival, saw ``scan_out`` of the ``tcp_clk`` chain 0.33 ns early.
+     - serious
+     - The shift constraints bound the crossings and drop their hold check as ``func`` does, and the scan shift run holds the first synchronizer stages and every scan flop's D unknown to show that no shifted bit depends on them. A stage between routing and the ECO stage repairs hold under the shift constraints.
+     - ``make scan-shift`` on run 13; run 13: 20 shift hold misses before the stage, none after; not yet judged by sign-off
+   * - L7
+     - Found by the sign-off run on run 08's database: static IR drop of 5.7% on each rail at the ingress register files at the west end, against 2%.
+     - serious
+     - Not fixed yet. The grid over the register-file columns and the feed points near them must be reworked.
+     - Sign-off ``ir`` check on run 08's database
+   * - L8
+     - Found by run 11's path reports: setup repair never ran on ``core_clk``, because placement had none and the tree and ECO stages left alone a clock that misses by over a tenth of its period.
+     - serious
+     - Every stage repairs setup on every clock, and synthesis bounds only the delimiter's registers.
+     - Run 11: routed WNS from -3,146 to -1,943 ps
