@@ -99,6 +99,6 @@ Run 13 is then the whole flow of commit 16188b3 with eight threads: run 11's RTL
      - +99 ps
      - +136 ps (bank 6)
 
-The slew misses that remain lie on long data nets whose buffers the ECO stage placed before detailed routing. Neither run 11 nor run 13 has been through the sign-off command yet; its last whole judgement is of run 08 (run 09 and the parts that followed it).
+The slew misses that remain lie on long data nets whose buffers the ECO stage placed before detailed routing. Run 13's routed netlist was proved equal to the RTL (``make equivalence``, 9 minutes), and its scan shift run passes. Neither run 11 nor run 13 has been through the sign-off command yet; its last whole judgement is of run 08 (run 09 and the parts that followed it).
 
 The scan shift run on run 13 first failed on two counts of its own script, and both were mended in it: the repair had resized one chain's output inverter to a ``CKINVDCx16``, which the trace did not take for an inverter, and forcing a scan flop's D unknown also forced the chain link that shared its net. The script now leaves out the one D pin whose net carries a chain link, and passes on run 13 with 20,165 D pins held unknown.
