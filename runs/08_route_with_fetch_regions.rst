@@ -1,7 +1,7 @@
 Run 08: routed design with the fetch regions, synchronizer pairs, synthesis aim and message rules
 ================================================================================================
 
-This run took commit 20ffbdc through the whole flow with eight threads: the RTL with the four message rules of the message model, the synthesis bound on paths into the parser, the fetch mux regions and the synchronizer pairs of run 06. Helpers' jobs shared the machine, so the routing stage took longer than in run 05.
+This run took commit 20ffbdc through the whole flow with eight threads: the RTL with the four message rules of the message model, the synthesis bound on paths into the parser, the fetch mux regions and the synchronizer pairs of run 06. Other jobs shared the machine, so the routing stage took longer than in run 05.
 
 .. list-table::
    :header-rows: 1
