@@ -89,4 +89,4 @@ The checks that the whole run had not reached were run later on the same databas
            fail drop/VDD: 5.6691 % (at most 2), 39.7 mV at u_fifo.u_ram3.u_macro (29.452, 34.224)
            fail drop/VSS: 5.7806 % (at most 2), 40.5 mV at u_fifo.u_ram3.u_macro (29.452, 33.84)
 
-With the new shift constraints the hold misses at the synchronizers and the ring bridge are gone, and what remains in shift are the scan ports (the same items at TT and FF). The slew misses lie on the scan_en tree and on the scan clock inputs of the root muxes, which both modes hold constant, so the flow never repaired them. Each miss stands in ``signoff/pending``; the flow mends the scan port hold, the handshake buffers and the test nets since runs 11 and 13, which the sign-off command has not judged yet. The DRC check needed 32 minutes on ten cores. The estimate of 15 core-hours above came from windows that ran while the machine was short of memory.
+The third part had given no verdict yet on routing, clocks, the three constraint checks (sdc, constrained, exceptions), levels, goals and record when this record was written: its constraint audit of one mode and corner takes over 40 minutes on one core. With the new shift constraints the hold misses at the synchronizers and the ring bridge are gone, and what remains in shift are the scan ports (the same items at TT and FF). The slew misses lie on the scan_en tree and on the scan clock inputs of the root muxes, which both modes hold constant, so the flow never repaired them. Each miss stands in ``signoff/pending``; the flow mends the scan port hold, the handshake buffers and the test nets since runs 11 and 13, which the sign-off command has not judged yet. The DRC check needed 32 minutes on ten cores. The estimate of 15 core-hours above came from windows that ran while the machine was short of memory.
