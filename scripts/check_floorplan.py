@@ -279,7 +279,7 @@ def main():
     def next_stage(net, index):
         # Follow buffers and inverters that repair or the odd-length fix put in
         frontier = [net]
-        for _ in range(16):
+        for _ in range(64):
             following = []
             for current in frontier:
                 terms = design["nets"].get(current, [])
@@ -289,7 +289,7 @@ def main():
                 if loads:
                     return "flop", loads
                 for inst, pin in terms:
-                    if inst in components and pin == "A" and re.match(r"(BUF|INV|HB)", components[inst]["master"]):
+                    if inst in components and pin == "A" and re.match(r"(BUF|INV|CKINV|HB)", components[inst]["master"]):
                         following.append(pin_net.get((inst, "Y")))
             frontier = [n for n in following if n]
             if not frontier:
