@@ -22,8 +22,9 @@ add_pdn_connect -grid core_grid -layers {M6 M7} -cut_pitch {0.34 0.08}
 # Strap the register files densely on M5
 # The IR analysis draws each macro's current at its centre, and with one 0.12 um strap every 5.4 um the few cuts
 # there dropped 20 to 40 mV inside a register file.
+# Its halo is half the rows' cut distance, so that the core straps still reach the rails of the rows beside it.
 define_pdn_grid -name regfile_grid -voltage_domains CORE -macro -cells [lsearch -all -inline $macro_masters fakeregfile*] \
-  -orient {R0 MY} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -orient {R0 MY} -halo [lrepeat 4 [expr {$macro_halo / 2.0}]]
 add_pdn_stripe -grid regfile_grid -layer M5 -width 0.216 -spacing 0.096 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid regfile_grid -layers {M4 M5}
 add_pdn_connect -grid regfile_grid -layers {M5 M6}
