@@ -61,6 +61,7 @@ puts [format "eco: core_clk registers at %.1f ps on average, from %+.1f to %+.1f
 # Repair on the routed design
 remove_fillers
 set cells_before [llength [$block getInsts]]
+keep_trunk_layers
 global_route -start_incremental
 
 # Bring back each macro clock that has left its window
