@@ -138,32 +138,57 @@ detailed_placement
 global_route -end_incremental
 puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added by repair"
 
-# Route the changed nets
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
-detailed_route -check_only -output_drc $report_dir/eco_drc_check.rpt
-set markers [count_markers $report_dir/eco_drc_check.rpt]
-puts "eco: $markers router DRC markers"
-
-# Route the nets of any marker again from scratch
+# Route the changed nets, then the nets of any marker again from scratch
 # The incremental route can leave a short between two untouched nets, and extraction then refuses the layout.
-for {set round 1} {$markers > 0 && $round <= 3} {incr round} {
-  set handle [open $report_dir/eco_drc_check.rpt]
-  set names [lsort -unique [regexp -all -inline {net:\S+} [read $handle]]]
-  close $handle
-  global_route -start_incremental
-  foreach name $names {
-    set net [$block findNet [string range $name 4 end]]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+proc route_changes {pass} {
+  detailed_route -output_drc $::report_dir/eco_drc_$pass.rpt -verbose 1
+  detailed_route -check_only -output_drc $::report_dir/eco_drc_check.rpt
+  set markers [count_markers $::report_dir/eco_drc_check.rpt]
+  puts "eco: $markers router DRC markers after pass $pass"
+  for {set round 1} {$markers > 0 && $round <= 3} {incr round} {
+    set handle [open $::report_dir/eco_drc_check.rpt]
+    set names [lsort -unique [regexp -all -inline {net:\S+} [read $handle]]]
+    close $handle
+    global_route -start_incremental
+    foreach name $names {
+      set net [$::block findNet [string range $name 4 end]]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
+    global_route -end_incremental
+    puts "eco: round $round of pass $pass routes [llength $names] nets again"
+    detailed_route -output_drc $::report_dir/eco_drc_${pass}_$round.rpt -verbose 1
+    detailed_route -check_only -output_drc $::report_dir/eco_drc_check.rpt
+    set markers [count_markers $::report_dir/eco_drc_check.rpt]
+    puts "eco: $markers router DRC markers after round $round of pass $pass"
   }
-  global_route -end_incremental
-  puts "eco: round $round routes [llength $names] nets again"
-  detailed_route -output_drc $report_dir/eco_drc_$round.rpt -verbose 1
-  detailed_route -check_only -output_drc $report_dir/eco_drc_check.rpt
-  set markers [count_markers $report_dir/eco_drc_check.rpt]
-  puts "eco: $markers router DRC markers after round $round"
+  return $markers
 }
+set markers [route_changes 1]
+
+# Repair slew and hold again on the routed wires
+# Buffers that the first pass put in before routing got longer wires than estimated, and run 14 was left
+# with 253 pins over their slew limit against 85 before the grid was widened.
+extract_parasitics -ext_model_file $rc_rules
+write_spef $out_dir/6_pass1.spef
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/6_pass1.spef
+}
+set cells_before [llength [$block getInsts]]
+keep_trunk_layers
+global_route -start_incremental
+repair_design
+unset_case_analysis [get_ports $test_ports]
+repair_design
+set_case_analysis 0 [get_ports $test_ports]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+detailed_placement
+global_route -end_incremental
+puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added by the second pass"
+set markers [route_changes 2]
 set antennas [check_antennas -report_file $report_dir/eco_antenna.txt]
 puts "eco: $antennas antenna violations"
 
