@@ -28,42 +28,6 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Give the core clock's trunk a double-width rule on the top layers
-# Left to the router, the way from the west pin to the root mux at the centre and the first levels below it went
-# largely onto M4 and M5, and the registers' insertion delay after global routing came out about 55 ps longer.
-set clock_trunk_nets {}
-set queue [list [list [[$block findBTerm core_clk] getNet] -1]]
-while {[llength $queue] > 0} {
-  lassign [lindex $queue 0] net depth
-  set queue [lrange $queue 1 end]
-  lappend clock_trunk_nets [$net getName]
-  if {$depth >= $clock_trunk_levels} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set root_mux [string match u_core_clock_mux* [$inst getName]]
-    if {!$root_mux && ![string match BUF* [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend queue [list [$output getNet] [expr {$root_mux ? 0 : ($depth < 0 ? -1 : $depth + 1)}]]
-      }
-    }
-  }
-}
-set trunk_layers [join $clock_trunk_layers :]
-create_ndr -name clock_trunk -width [list $trunk_layers *2] -spacing [list $trunk_layers *2]
-foreach name $clock_trunk_nets {
-  assign_ndr -ndr clock_trunk -net $name
-}
-puts "cts: [llength $clock_trunk_nets] core_clk trunk nets on [join $clock_trunk_layers { and }] at double width"
-keep_trunk_layers
-
 # Find the buffered nets below a clock root, each as {net driver}
 proc tree_nets {root_name} {
   set root [$::block findNet $root_name]

@@ -61,7 +61,6 @@ puts [format "eco: core_clk registers at %.1f ps on average, from %+.1f to %+.1f
 # Repair on the routed design
 remove_fillers
 set cells_before [llength [$block getInsts]]
-keep_trunk_layers
 global_route -start_incremental
 
 # Bring back each macro clock that has left its window
@@ -167,24 +166,24 @@ proc route_changes {pass} {
 }
 set markers [route_changes 1]
 
-# Repair slew and hold again on the routed wires
+# Repair hold, then slew, again on the routed wires
 # Buffers that the first pass put in before routing got longer wires than estimated, and run 14 was left
-# with 253 pins over their slew limit against 85 before the grid was widened.
+# with 253 pins over their slew limit against 85 before the grid was widened. Hold comes first, because the
+# delay cells drive their loads weakly: the other way round left 166 of them over the limit (run 15).
 extract_parasitics -ext_model_file $rc_rules
 write_spef $out_dir/6_pass1.spef
 foreach corner $corners {
   read_spef -corner $corner $out_dir/6_pass1.spef
 }
 set cells_before [llength [$block getInsts]]
-keep_trunk_layers
 global_route -start_incremental
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 repair_design
 unset_case_analysis [get_ports $test_ports]
 repair_design
 set_case_analysis 0 [get_ports $test_ports]
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental
 puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added by the second pass"

@@ -26,21 +26,6 @@ set out_dir $::env(OUT_DIR)
 set report_dir $out_dir/reports
 file mkdir $report_dir
 
-# Keep the nets of the clock trunk rule on the trunk layers
-# Layer ranges for single nets are a command of the router's own, so the tool's hook sets them.
-proc keep_trunk_layers {} {
-  set net_layer_nets {}
-  foreach net [$::block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
-      lappend net_layer_nets [$net getName]
-    }
-  }
-  set net_layer_range [join $::clock_trunk_layers -]
-  source $::env(NET_LAYERS_HOOK)
-  puts "[llength $net_layer_nets] trunk nets kept on $net_layer_range"
-}
-
 # Save a stage as database and DEF
 proc save_stage {name} {
   write_db $::out_dir/$name.odb

@@ -5,8 +5,6 @@ source [file join [file dirname [info script]] load_corners.tcl]
 set_dont_use $dont_use_place
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
-keep_trunk_layers
-
 # Route globally and stop on overflow
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $global_route_adjustment
 if {[catch {global_route -congestion_report_file $report_dir/route_congestion.rpt} message]} {

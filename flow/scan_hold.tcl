@@ -27,7 +27,6 @@ foreach miss $misses {
 # The other misses are a few ps on chain links and functional inputs after routing, which the func repair of
 # the ECO stage would also mend.
 remove_fillers
-keep_trunk_layers
 global_route -start_incremental
 set cells_before [llength [$block getInsts]]
 unset_dont_use $hold_cells

@@ -101,9 +101,6 @@ set fast_libs [string map {_SS_ _FF_} $slow_libs]
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_wire_layer M5
-# The core clock's trunk, from the west pin down to the third level below the root mux, at double width on M6 and M7
-set clock_trunk_levels 3
-set clock_trunk_layers {M6 M7}
 set clock_max_skew 40
 set macro_clock_buffer BUFx12_ASAP7_75t_SL
 set macro_clock_levels 3
