@@ -10,9 +10,6 @@ SYNTH_CMD = $(SYNTH_TOOL) tools/synth.tcl
 LAYOUT_CMD = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS)
 PICTURE_CMD = $(VIEW_TOOL) -exit -no_splash -threads $(THREADS)
 
-# Hook that keeps single nets on a layer range, which the layout scripts source
-export NET_LAYERS_HOOK := tools/net_layers.tcl
-
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; $(SIM_TOOL) --version; $(EQUIV_TOOL) --version
 
 # Four-state reset check
