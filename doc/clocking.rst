@@ -10,7 +10,7 @@ Building the trees
 
 The tree builder gets the SLVT buffers ``BUFx4``, ``BUFx8``, ``BUFx12`` and ``BUFx16f``, a ``BUFx24`` at the root and a skew bound of 40 ps. Copies of gates in the clock network are not allowed, so the root muxes stay as the netlist has them and the equivalence check pairs them directly. Clock wires are estimated with the M5 resistance and capacitance. Note that the estimate prices the trunk by the layers on which it will be routed, whatever that setting says.
 
-The tree builder drives the ``core_clk`` mux from the west pin through two repeaters and builds a balanced tree from it. A hand-placed trunk on M6 and M7, with the double-width rule of the plan, was tried and left out: the router drew it at single width and dropped parts of it to M3 and M4, and the routed insertion delay came out at 559 ps, against 492 ps with the tool's tree. Note that M7 runs north to south on this platform, so an east-west trunk lies on M6.
+The tree builder drives the ``core_clk`` mux from the west pin through two repeaters and builds a balanced tree from it. A hand-placed trunk on M6 and M7, with the double-width rule of the plan, was tried and left out: the router drew it at single width and dropped parts of it to M3 and M4, and the routed insertion delay came out at 559 ps, against 492 ps with the tool's tree. Note that M7 runs north to south on this platform, so an east-west trunk lies on M6. Run 15 tried the trunk again as a rule on the tree's own nets, from the west pin down to the third level below the root mux, with the router held to M6 and M7. The router kept the layers but drew the nets at single width in short north-south and east-west steps, and the insertion delay after the ECO stage came out 12 ps later than without the rule (``runs/14_power_grid.rst``).
 
 .. list-table:: Trees as built (4_cts)
    :header-rows: 1

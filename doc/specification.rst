@@ -251,7 +251,9 @@ Floorplan
 
 The die has a 5:1 outline with its long axis east to west, between the TCP offload engine to the north and the risk gate to the south. The core is sized for 62% utilization, counting the synthesized cells with their scan flops, the tap cells and the macros.
 
-The macros cover 37,920 um\ :sup:`2`: 22 ``fakeram_256x128`` of 1,404 um\ :sup:`2`, 8 ``fakeram_256x64`` of 702 um\ :sup:`2` and 5 register files of 281 um\ :sup:`2`. With about 12,000 um\ :sup:`2` of standard cells the core comes to 80,500 um\ :sup:`2`, about 634 by 127 um. The outline is fixed from the real synthesized area at RTL freeze.
+The macros cover 37,920 um\ :sup:`2`: 22 ``fakeram_256x128`` of 1,404 um\ :sup:`2`, 8 ``fakeram_256x64`` of 702 um\ :sup:`2` and 5 register files of 281 um\ :sup:`2`. The plan's estimate of about 12,000 um\ :sup:`2` of standard cells gave a core of 80,500 um\ :sup:`2`, about 634 by 127 um.
+
+The outline is fixed at RTL freeze from the frozen RTL's synthesis. Its cells cover 17,934 um\ :sup:`2`, the scan flops add 1,470 um\ :sup:`2` and the taps about 100 um\ :sup:`2`, so with the macros 57,430 um\ :sup:`2` stand in the core. At 62% and 5:1 the core is 690.012 by 134.460 um (92,779 um\ :sup:`2`, 498 rows), and with the 2.16 um margin the die is 694.332 by 138.780 um, 96,359 um\ :sup:`2` (5.003:1). The floorplan stage computes this outline from the netlist, and its report gives 61.90% for the frozen RTL.
 
 The 84 um macros stand in one row along the south edge. The row holds 26 columns of 16.72 um (16 context macros, 6 held-record macros, and the 8 pending-range macros stacked two high) in pairs whose pin edges face a shared channel of 8 to 10 um: 435 um of macros and 130 um of channels, 565 um in all. The fakeram pins lie on the west edge on M4, so each pair is a mirrored (MY) macro, the channel, and an R0 macro. Channels carry no logic, and signals leave the pins over the macros on M5 to M7, since the macros block only M1 to M4. The floorplan script checks the row against the outline and reports what is left for the datapath at the west end. A band about 40 um tall runs along the north edge above the row.
 
@@ -270,6 +272,36 @@ Power grid
 ----------
 
 The grid is a mesh up to M7, with the block's supply pins on M7 under the chip's M8 and M9. Signals stay on M1 to M7. The chip's M8 straps run east to west across the block, VDD and VSS alternating every 12 um, so each rail has a strap every 24 um. Static IR drop is analysed with each rail fed only at the crossings of its M8 straps with the block's M7 pins of the same rail, at the typical corner, with the workload's activity and the macro powers above. The limit is 2% of the supply for each rail, and it is this block's share: the chip grid above M7 has its own.
+
+.. list-table:: Grid straps
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of each rail (um)
+   * - M1, M2
+     - east to west, on the cell rails
+     - 0.018
+     - 0.54
+   * - M5
+     - north to south
+     - 0.12
+     - 5.4
+   * - M5 over the register files
+     - north to south
+     - 0.216
+     - 1.08
+   * - M6
+     - east to west
+     - 0.576
+     - 10.8
+   * - M7 (the block's supply pins)
+     - north to south
+     - 0.576
+     - 10.8
+
+The SRAMs' M4 supply pins join the M5 straps where these cross them. The register files get M5 straps of their own at a fifth of the pitch, because the analysis draws a macro's whole current at its centre and a register file has only 8.36 um of width for straps to cross its pins. With M7 straps every 10.8 um and the chip's M8 straps every 24 um, VDD has 384 feed points and VSS 320.
 
 Scan
 ----
