@@ -146,3 +146,38 @@ Each row is one run of the flow. Runs of the sign-off command's function checks 
      - 0
      - 55,084 with macros (synthesis)
      - ``13_rtl_timing_and_congestion.rst``
+   * - 14
+     - f59cff7
+     - GDS
+     - -1,900
+     - -6,530
+     - +5.94
+     - 0
+     - 0
+     - 55,084 with macros (synthesis)
+     - ``14_power_grid.rst``
+   * - 15
+     - dd6b16d
+     - GDS
+     - -1,920
+     - -6,524
+     - +5.07
+     - 0
+     - 0
+     - 55,084 with macros (synthesis)
+     - ``14_power_grid.rst``
+   * - 16
+     - 3c307da
+     - GDS
+     - -1,901
+     - -6,536
+     - +5.37
+     - 0
+     - 0
+     - 55,084 with macros (synthesis)
+     - ``14_power_grid.rst``
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 16188b3, whose RTL is that of commit a254701 (run 11). The changes for setup that run 13 tried and could not route are not part of it, and the delimiter's per-beat loop keeps its miss, which six attempts (runs 06, 07 and 12) did not close. The freeze fixes the outline at 694.332 by 138.780 um (96,359 um\ :sup:`2`, 5.003:1), which the floorplan stage derives from the frozen RTL's synthesis at 62% utilization (``doc/specification.rst``, Floorplan). A later RTL change needs a reason from a report, a review row or a failing test, and its run record names it.
