@@ -594,6 +594,41 @@ def gen_switch():
     case.segment(other, next_order(other))
     case.sync()
 
+    # Return one session quickly among crowded beats
+    # The extra parser passes let six sessions leave a stage within one table lifetime, so every table entry fills.
+    case.mark("quick returns, crowded beats")
+    pool = [session for session in distinct_sessions(rng, 40) if session not in expected][:12]
+    for session in pool:
+        expected[session] = rng.randint(100, 9999)
+        case.ring_write(ADDR_SESSION_OPEN + session, expected[session])
+    streams = {session: bytearray() for session in pool}
+
+    def short_order(session):
+        fields = [(11, random_id(rng, 3, 6)), (55, "AB"), (54, "1"), (40, rng.choice("12")), (59, "1"), (38, "5"),
+                  (44, "1.5")]
+        data = message(b"D", expected[session], fields)
+        expected[session] += 1
+        return data
+
+    for _ in range(600):
+        returning, *others = rng.sample(pool, 6)
+        for session in [returning] + others[:3] + [returning] + others[3:] + [returning]:
+            if session == returning:
+                while len(streams[session]) < 200:
+                    streams[session] += short_order(session)
+                size = rng.randint(26, 32)
+            else:
+                while len(streams[session]) < 96:
+                    streams[session] += crowded_order(rng, expected[session])
+                    expected[session] += 1
+                size = rng.randint(24, 32)
+            case.segment(session, bytes(streams[session][:size]))
+            del streams[session][:size]
+    for session in pool:
+        if streams[session]:
+            case.segment(session, bytes(streams[session]))
+    case.sync()
+
     case.counters()
     case.write()
 
@@ -1375,6 +1410,59 @@ def gen_backpressure():
     flush()
     case.sync()
     case.hook(HOOK_DECOYS, 0)
+
+    # Fill six lanes of a beat while records stall the pipeline
+    # The sixth value ends in its beat, is cut after its sign, or has no whole digits, which garbles its message.
+    case.mark("full lanes, records held")
+    case.ready(READY_RANDOM, READY_HIGH, 15, 50)
+    layouts = [
+        ([(7, "1")] * 5 + [(44, "1.5"), (38, "3")], None, [(38, "12")], True),
+        ([(7, "2")] * 5 + [(44, ".5")], None, [(38, "7")], False),
+        ([(7, "3")] * 5 + [(38, "-")], None, [(44, "8")], False),
+        ([(7, "4")] * 5 + [(44, "-2.25")], "44=-", [(16, "1")] * 5 + [(38, "6")], True),
+        ([(7, "5")] * 5 + [(38, "-45")], "38=-", [(7, "1")] * 5 + [(44, "9")], True),
+        ([(7, "6")] * 5 + [(44, "12.75")], "44=12", [(38, "5")], True),
+    ]
+    for group in range(64):
+        session = sessions[group % 4]
+        for _ in range(6):
+            run, cut_text, tail, valid = layouts[rng.randrange(len(layouts))]
+            fields = [(11, random_id(rng, 4, 10, "L")), (55, rng.choice(SYMBOLS)), (54, "1")] + run + tail
+            fields += [(40, "2"), (59, "0")]
+            data = message(b"D", seq[session], fields)
+            if valid:
+                seq[session] += 1
+            start = data.index(b"\x0154=1\x01") + 6
+            text = b"".join(b"%d=%s\x01" % (tag, value.encode()) for tag, value in run)
+            width = len(text)
+            if cut_text:
+                width = len(text) - len(b"%d=%s\x01" % (run[-1][0], run[-1][1].encode())) + len(cut_text)
+            assert width <= 32
+            case.segment(session, data, cut_sizes(len(data), [start, start + width]))
+    case.sync()
+
+    # Alternate a sixth value cut after its sign with a complete one, beat by beat, with the record port nearly stopped
+    case.mark("sixth lane cut, records held")
+    case.ready(READY_RANDOM, READY_HIGH, 5, 50)
+    signed = [(54, "1")] + [(7, "1")] * 5 + [(44, "-5")]
+    complete = [(7, "2")] * 5 + [(58, "XXXXXX")]
+    for group in range(32):
+        session = sessions[group % 4]
+        stream = b""
+        cuts = []
+        for _ in range(6):
+            data = message(b"D", seq[session], [(58, "H" * 20)] + (signed + complete) * 3, sender=b"S", target=b"T")
+            seq[session] += 1
+            position = data.index(b"\x0154=1\x01") + 1
+            cuts.append(len(stream) + position)
+            for _ in range(3):
+                position = data.index(b"44=-", position) + 4
+                cuts.append(len(stream) + position)
+                position = data.index(b"58=XXXXXX\x01", position) + 10
+                cuts.append(len(stream) + position)
+            stream += data
+        case.segment(session, stream, cut_sizes(len(stream), cuts))
+    case.sync()
     case.ready(READY_HIGH, READY_HIGH)
     case.counters()
     case.write()
