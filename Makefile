@@ -136,9 +136,10 @@ bench:
 	bash tests/run_bench.sh
 
 # Whole sign-off from a clean build, then the own checks
+# On six cores the whole sign-off peaked near 35 GB at this size and took about four hours (run 17).
 signoff: gds views power-sources
 	@status=0; \
-	signoff run signoff/fse.toml -j 8 || status=1; \
+	signoff run signoff/fse.toml -j 6 || status=1; \
 	$(MAKE) layout-checks || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) equivalence || status=1; \
