@@ -84,6 +84,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps in the scan flops and stitches the chains after synthesis"
 
+# Registers named by element
+[[retimed]]
+registers = ["u_parse.u_delimiter.s5_code*", "u_parse.u_delimiter.wait_code*", "u_parse.u_delimiter.s6_code*"]
+reason = "these are unpacked arrays of the field_tag_e enum, whose flops synthesis names by element and bit (s5_code[3][2]) where the RTL's reading numbers the bits flat (s5_code[17]), so the rtl check pairs none of their 480 flops; the flow proves the routed netlist equal to the RTL (make equivalence)"
+
 # Power
 [power]
 workload = "test=workload"
