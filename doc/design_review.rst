@@ -172,10 +172,35 @@ Bench runs are named by their ``+test=`` plusarg (``tb/fse_tb.sv``). Model names
    * - L7
      - Found by the sign-off run on run 08's database: static IR drop of 5.7% on each rail at the ingress register files at the west end, against 2%.
      - serious
-     - Not fixed yet. The grid over the register-file columns and the feed points near them must be reworked.
-     - Sign-off ``ir`` check on run 08's database
+     - M6 and M7 straps widened to 0.576 um, M7 every 10.8 um, and M5 straps 0.216 um every 1.08 um over the register files (``flow/pdn.tcl``), since the analysis draws a macro's current at its centre.
+     - Run 14: 1.82% VDD and 1.98% VSS in the router's own analysis (8.18% on the old grid); sign-off ``ir`` on run 16's database (run 17): 1.79% on each rail, 12.5 mV at the register file ``u_fifo.u_ram0``
    * - L8
      - Found by run 11's path reports: setup repair never ran on ``core_clk``, because placement had none and the tree and ECO stages left alone a clock that misses by over a tenth of its period.
      - serious
      - Every stage repairs setup on every clock, and synthesis bounds only the delimiter's registers.
      - Run 11: routed WNS from -3,146 to -1,943 ps
+   * - L9
+     - Found while working through a mutant that survives (``u_ingress.in_first`` stuck at 0): a beat with ``tcp_first`` that follows a beat of the same session without ``tcp_last`` costs one extra core cycle, so 402 such beats took 803 cycles with no switch. The interface does not say whether a segment may start before the last one ended.
+     - minor
+     - Not fixed. The interface must state whether such framing is legal traffic, and the beat-rate rule then covers it or not.
+     - Not in the bench, which sends only framed segments; the mutant survives in the sign-off's mutant check (run 17 and commit bc411bd)
+   * - L10
+     - Found by run 17: the ports that carry nothing in a mode are bounded to 1,000 ps there, and the scan outputs in func (2.31 ns through the hold buffers that shift needs) and the ``ring_out_`` ports in shift (1.67 ns over about 650 um) miss the bound.
+     - minor
+     - Bound them to 5,000 ps, half the scan period. Not in the flow yet, because the changed placement did not route clean (runs 18 and 19).
+     - Sign-off ``slack`` on run 16's database (run 17)
+   * - L11
+     - Found by run 17: 59 pins over the slew limit at SS, most of them inputs of repair buffers. The worst ends a 34 um net from a ``BUFx3`` that the ECO stage's second pass added.
+     - minor
+     - Not fixed yet.
+     - Sign-off ``electrical`` on run 16's database (run 17)
+   * - L12
+     - Found by run 17: ``scan_in[15]`` meets the SI pin of its chain's first flop with no buffer, because the stitch joins each scan input straight to its chain.
+     - minor
+     - A buffer on each scan input at placement, tried in run 18 with the wider bounds and not yet in the flow.
+     - Sign-off ``electrical`` on run 16's database (run 17)
+   * - L13
+     - Found by run 17: in shift the 32 scan port registers sit on three trees behind the root muxes, and the last flop of the ring chain is clocked 0.70 ns before their mean at SS, against a port skew limit of 0.5 ns.
+     - minor
+     - Not fixed yet. The ``ring_clk`` and ``tcp_clk`` chains' end flops must be clocked nearer the core tree's latency in shift.
+     - Sign-off ``clocks`` on run 16's database (run 17)

@@ -176,6 +176,36 @@ Each row is one run of the flow. Runs of the sign-off command's function checks 
      - 0
      - 55,084 with macros (synthesis)
      - ``14_power_grid.rst``
+   * - 17
+     - c3af69d (run 16's database)
+     - whole sign-off
+     - -1,869
+     - -6,378
+     - +4.9
+     - 0
+     - 0 (sign-off DRC)
+     - -
+     - ``17_whole_signoff.rst``
+   * - 18
+     - c3af69d with wider port bounds and scan-input buffers (not committed)
+     - ECO stage, stopped
+     - -1,972 (routing)
+     - -6,634 (routing)
+     - -
+     - 0
+     - 1,671 (ECO)
+     - 59,600 (routing)
+     - ``17_whole_signoff.rst``
+   * - 19
+     - c3af69d with wider port bounds (not committed)
+     - detailed routing
+     - -1,775 (placement)
+     - -5,781 (placement)
+     - -
+     - 0
+     - 67
+     - 59,386 (placement)
+     - ``17_whole_signoff.rst``
 
 RTL freeze
 ----------
