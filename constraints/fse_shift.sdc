@@ -50,10 +50,11 @@ set_false_path -hold -to $functional_outputs
 
 # Crossings
 # In this mode both ends of every crossing run on scan_clk through trees of different depth, so each crossing is
-# timed as a path of one clock, and the tcp_clk and ring_clk trees reach their registers up to 0.5 ns before the
-# core_clk tree reaches the other end. Drop the hold check of each crossing, as in func, and bound it to
-# 1,000 ps. The scan shift run holds every first synchronizer stage and every scan flop's D unknown and still
-# reads every chain out clean, so no shifted bit depends on what these paths deliver.
+# timed as a path of one clock between trees that the scan stage balances only for the scan ports, and at FF
+# the tcp_clk and ring_clk registers stay about 0.2 ns ahead of the core_clk ones. Drop the hold check of each
+# crossing, as in func, and bound it to 1,000 ps. The scan shift run holds every first synchronizer stage and
+# every scan flop's D unknown and still reads every chain out clean, so no shifted bit depends on what these
+# paths deliver.
 
 # Bound every path into the first flop of a synchronizer. These flops are on no chain.
 set first_stages [get_pins *u_sync_*.meta*/D]

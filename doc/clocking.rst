@@ -160,6 +160,42 @@ The table lists each context macro (under ``u_context``) with its latency and it
 
 The reason is the same for every entry. The context bank read starts the fetch path, so an early clock gives that path the time, and the same offset meets hold on the bank inputs without delay cells.
 
+Shift mode
+----------
+
+In shift the three root muxes pass ``scan_clk`` to their trees, and the tester times the scan ports from the mean ``scan_clk`` arrival at the registers. Every chain stays in one clock domain, but the port registers of the ``tcp_clk`` and ``ring_clk`` chains sit on short trees and the ``core_clk`` mux lies at the trunk, 311 um from the west pins. The scan stage (``make scan-hold``, ``flow/scan_hold.tcl``) therefore balances the three trees for shift on the routed design, before it repairs timing under the shift constraints:
+
+* Every buffer between the ``scan_clk`` pin and a mux input becomes an SLVT ``BUFx16f``. In func ``scan_clk`` carries no clock, so design repair had buffered that net with small cells, and the ``core_clk`` mux took ``scan_clk`` 767 ps after the pin.
+* ``HB4xp67`` delay cells go in front of the ``scan_clk`` input of the ``tcp_clk`` and ``ring_clk`` muxes, one at a time, until the port registers of those chains reach the mean register arrival at SS. The delay sits on the mux input that only shift uses, so func timing does not change.
+* Setup is then repaired under the shift constraints, which bound every functional port to 1,000 ps, and hold at the scan ports.
+
+.. list-table:: Scan clock arrival at SS before and after balancing (run 20, ps)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Registers
+     - Before
+     - Buffers strengthened
+     - Delay cells added
+   * - Mean of every eighth register
+     - 1,053.3
+     - 686.1
+     - 708.6
+   * - Port registers of the ``core_clk`` chains
+     - 1,089.1
+     - 708.0
+     - 708.9
+   * - Port registers of the ``tcp_clk`` chain
+     - 235.6
+     - 190.5
+     - 717.1 (six cells)
+   * - Port registers of the ``ring_clk`` chain
+     - 203.5
+     - 158.7
+     - 686.4 (six cells)
+
+The delay cells shrink to about half at FF, where the register trees shrink to about three quarters, so at FF the ``tcp_clk`` and ``ring_clk`` port registers stay about 200 ps ahead of the mean. Hold repair at the scan outputs takes up that difference with about five delay cells on each of the two ports, where run 16 needed about 20. Note that the hold-area check counts the twelve balancing cells as hold buffers.
+
 Checking the tree
 -----------------
 

@@ -306,7 +306,7 @@ The SRAMs' M4 supply pins join the M5 straps where these cross them. The registe
 Scan
 ----
 
-Every functional flop is a scan flop, except the flops of the reset synchronizers and of ``fse_sync``, which must not be disturbed by shift and would break their structure. The flops are swapped after the floorplan, and 16 chains are stitched by location after the first global placement. Each chain stays in one clock domain, and no chain ends on a synchronizer's first stage. ``scan_en`` is buffered as a tree. ``scan_out`` is tied low in the RTL and joined to the chains at stitching. In shift every crossing becomes a path of ``scan_clk`` between trees of different depth. These paths keep the bound of their crossing and drop their hold check, as in ``func``. The scan shift run (``make scan-shift``) holds every first synchronizer stage and every scan flop's D unknown and must still read every chain out clean, which shows that no shifted bit depends on them. The tester times the scan ports from the mean ``scan_clk`` arrival, so a stage between routing and the ECO stage repairs hold under the shift constraints, mostly at ``scan_out`` of the ``tcp_clk`` and ``ring_clk`` chains.
+Every functional flop is a scan flop, except the flops of the reset synchronizers and of ``fse_sync``, which must not be disturbed by shift and would break their structure. The flops are swapped after the floorplan, and 16 chains are stitched by location after the first global placement. Each chain stays in one clock domain, and no chain ends on a synchronizer's first stage. ``scan_en`` is buffered as a tree. ``scan_out`` is tied low in the RTL and joined to the chains at stitching. In shift every crossing becomes a path of ``scan_clk`` between trees of different depth. These paths keep the bound of their crossing and drop their hold check, as in ``func``. The scan shift run (``make scan-shift``) holds every first synchronizer stage and every scan flop's D unknown and must still read every chain out clean, which shows that no shifted bit depends on them. The tester times the scan ports from the mean ``scan_clk`` arrival, so a stage between routing and the ECO stage balances the three trees for shift, puts a buffer on every scan input that meets a flop, and repairs setup and hold under the shift constraints (``clocking.rst``, Shift mode).
 
 Budgets
 -------

@@ -188,6 +188,72 @@ detailed_placement
 global_route -end_incremental
 puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added by the second pass"
 set markers [route_changes 2]
+
+# Repair slew again on the wires of the second pass
+# The second pass sizes its buffers for wires that it can only estimate, and routing made some of them longer:
+# run 17 found 59 pins over the slew limit, the worst at 0.856 ns after a BUFx3 on a 34 um net. Each round
+# extracts the routed wires afresh and repairs what is over, for at most three rounds.
+for {set round 1} {$round <= 3} {incr round} {
+  extract_parasitics -ext_model_file $rc_rules
+  write_spef $out_dir/6_slew.spef
+  foreach corner $corners {
+    read_spef -corner $corner $out_dir/6_slew.spef
+  }
+  set slew_pins [sta::max_slew_violation_count]
+  puts "eco: $slew_pins pins over their slew limit before slew round $round"
+  if {$slew_pins == 0} {
+    break
+  }
+  set cells_before [llength [$block getInsts]]
+  global_route -start_incremental
+  repair_design
+  unset_case_analysis [get_ports $test_ports]
+  repair_design
+  set_case_analysis 0 [get_ports $test_ports]
+  detailed_placement
+  global_route -end_incremental
+  puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added by slew round $round"
+  set markers [route_changes slew$round]
+}
+
+# Upsize the buffers that still drive a pin over its slew limit
+# Each new buffer brings a new wire, which the router can detour again through the crowded parser region
+# (runs 20 and 21 ended their repair rounds with three such pins), so this step only puts a stronger buffer
+# in place of each driver that is a buffer.
+extract_parasitics -ext_model_file $rc_rules
+write_spef $out_dir/6_slew.spef
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/6_slew.spef
+}
+with_output_to_variable text {report_check_types -max_slew -violators}
+set upsized {}
+foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+  set driver ""
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]]] {
+    if {[get_property $pin direction] eq "output"} {
+      set driver [get_cells -of_objects $pin]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [get_property $driver ref_name]]} {
+    puts "eco: WARNING $pin_name is over its slew limit behind a driver that is not a buffer"
+    continue
+  }
+  set name [get_full_name $driver]
+  if {[lsearch -exact $upsized $name] < 0 && [get_property $driver ref_name] ne $slew_driver_buffer} {
+    lappend upsized $name
+  }
+}
+if {[llength $upsized] > 0} {
+  global_route -start_incremental
+  foreach name $upsized {
+    puts "eco: $name [get_property [get_cells $name] ref_name] becomes $slew_driver_buffer"
+    replace_cell [get_cells $name] [get_lib_cells */$slew_driver_buffer]
+  }
+  detailed_placement
+  global_route -end_incremental
+  set markers [route_changes upsize]
+}
+puts "eco: [llength $upsized] slew drivers upsized"
 set antennas [check_antennas -report_file $report_dir/eco_antenna.txt]
 puts "eco: $antennas antenna violations"
 

@@ -76,6 +76,9 @@ set scan_enable_fanout 24
 set scan_enable_branching 10
 set scan_enable_buffers {BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set scan_output_inverter INVx2_ASAP7_75t_R
+set scan_clock_buffer BUFx16f_ASAP7_75t_SL
+set scan_balance_cell HB4xp67_ASAP7_75t_R
+set scan_balance_limit 24
 set scan_exclude_rules {
   {(^|[./])(meta|sync)(\\?\[[0-9]+\\?\])?(\$[_A-Za-z0-9]*)?$} "two-flop synchronizer stage (fse_sync), must stay a plain flop pair"
   {(reset_sync|rst_sync)[^./]*[./]} "reset synchronizer, asynchronous set and held inactive in shift"
@@ -117,3 +120,4 @@ set hold_margin 5
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 set rc_rules $platform_dir/rcx_patterns.rules
 set signoff_corners {slow SS fast FF}
+set slew_driver_buffer BUFx12f_ASAP7_75t_SL
