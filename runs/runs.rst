@@ -206,6 +206,36 @@ Each row is one run of the flow. Runs of the sign-off command's function checks 
      - 67
      - 59,386 (placement)
      - ``17_whole_signoff.rst``
+   * - 20
+     - d64a6d8 with the scan stage's balance and two slew rounds (not committed), from run 16's routing
+     - GDS
+     - -1,903
+     - -6,537
+     - +5.62
+     - 0
+     - 0
+     - 55,084 with macros (synthesis)
+     - ``20_shift_balance.rst``
+   * - 21
+     - as run 20 with setup repair in shift and a slew margin (not committed), from run 16's routing
+     - GDS
+     - -1,962
+     - -6,691
+     - +3.33
+     - 0
+     - 0
+     - 55,084 with macros (synthesis)
+     - ``20_shift_balance.rst``
+   * - 22
+     - 388a9e9, from run 16's routing
+     - GDS
+     - -1,971
+     - -6,644
+     - +6.11
+     - 0
+     - 0
+     - 55,084 with macros (synthesis)
+     - ``20_shift_balance.rst``
 
 RTL freeze
 ----------
