@@ -182,8 +182,8 @@ Bench runs are named by their ``+test=`` plusarg (``tb/fse_tb.sv``). Model names
    * - L9
      - Found while working through a mutant that survives (``u_ingress.in_first`` stuck at 0): a beat with ``tcp_first`` that follows a beat of the same session without ``tcp_last`` costs one extra core cycle, so 402 such beats took 803 cycles with no switch. The interface does not say whether a segment may start before the last one ended.
      - minor
-     - Not fixed. The interface must state whether such framing is legal traffic, and the beat-rate rule then covers it or not.
-     - Not in the bench, which sends only framed segments; the mutant survives in the sign-off's mutant check (run 17 and commit bc411bd)
+     - The interface now requires the offload engine to end a segment with ``tcp_last`` before the same session's next ``tcp_first``. A beat that breaks the rule starts a new segment and loses nothing, and it takes the extra cycle outside the beat-rate rule. The RTL is unchanged.
+     - Not in the bench, which sends only framed segments; the mutant survives in the sign-off's mutant check (run 17 and commit bc411bd), since within the rule it changes nothing at the ports
    * - L10
      - Found by run 17: the ports that carry nothing in a mode are bounded to 1,000 ps there, and the scan outputs in func (2.31 ns through the hold buffers that shift needs) and the ``ring_out_`` ports in shift (1.67 ns over about 650 um) miss the bound.
      - minor

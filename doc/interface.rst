@@ -165,6 +165,8 @@ The offload engine delivers each session's TCP payload in order, as segments of 
 
 ``tcp_bytes`` of 0 is taken as a beat with no bytes, and values above 32 are taken as 32. A beat that is not the first of a segment but whose session differs from the previous beat's, or that follows a beat with ``tcp_last``, starts a new segment as if ``tcp_first`` were high. Such beats are legal and are never lost. The first beat after any reset of the ingress or core domain also starts a segment.
 
+The offload engine must end a segment with ``tcp_last`` before it sends the same session's next ``tcp_first``. A beat that breaks this rule still starts a new segment and loses no byte, but it costs one extra core cycle, and the beat-rate rule does not cover such traffic.
+
 The ingress FIFO holds 128 beats. ``tcp_ready`` falls when the FIFO cannot be sure of room for another beat, and also while any reset described under `Resets`_ is in progress. The FIFO fills in legal traffic when segments are short, because every session switch costs the core up to two cycles: four-beat segments drain at 900 beats a microsecond against the 1,000 that ``tcp_clk`` can bring.
 
 Message processing
