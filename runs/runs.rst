@@ -236,6 +236,16 @@ Each row is one run of the flow. Runs of the sign-off command's function checks 
      - 0
      - 55,084 with macros (synthesis)
      - ``20_shift_balance.rst``
+   * - 25
+     - d64a6d8 with ``runs/25_delimiter_attempt7.patch``
+     - unit synthesis of the delimiter
+     - -549
+     - -
+     - -
+     - -
+     - -
+     - 66,132 cells (delimiter alone)
+     - ``25_delimiter_attempt7.rst``
 
 RTL freeze
 ----------
