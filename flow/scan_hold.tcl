@@ -156,8 +156,10 @@ puts "scan_hold: $port_buffers scan inputs given a buffer"
 # Repair setup under the shift constraints
 # The ring node's output register lies about 650 um from its east-edge ports. The func budget of 2.0 ns in a
 # 5 ns period allows that, but the 1,000 ps bound that shift puts on every functional port does not (run 17:
-# 63 ring_out outputs over, the worst by 0.675 ns).
-repair_timing -setup -skip_size_down -skip_cell_moves -skip_placing_again
+# 63 ring_out outputs over, the worst by 0.675 ns). The repair only adds buffers and sizes cells up, because
+# with threshold swaps allowed it moved the func path from the core reset synchronizer to rec_valid onto
+# slower cells, 165 ps later (run 22). The margin is for the wires that routing gives the new buffers.
+repair_timing -setup -setup_margin $shift_setup_margin -skip_vt_swap -skip_size_down -skip_remap -skip_gate_cloning -skip_cell_moves -skip_placing_again
 with_output_to_variable text {report_worst_slack -max -digits 1}
 puts "scan_hold: after setup repair in shift, [string trim $text]"
 

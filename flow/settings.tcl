@@ -79,6 +79,7 @@ set scan_output_inverter INVx2_ASAP7_75t_R
 set scan_clock_buffer BUFx16f_ASAP7_75t_SL
 set scan_balance_cell HB4xp67_ASAP7_75t_R
 set scan_balance_limit 24
+set shift_setup_margin 100
 set scan_exclude_rules {
   {(^|[./])(meta|sync)(\\?\[[0-9]+\\?\])?(\$[_A-Za-z0-9]*)?$} "two-flop synchronizer stage (fse_sync), must stay a plain flop pair"
   {(reset_sync|rst_sync)[^./]*[./]} "reset synchronizer, asynchronous set and held inactive in shift"
