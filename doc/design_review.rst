@@ -188,19 +188,24 @@ Bench runs are named by their ``+test=`` plusarg (``tb/fse_tb.sv``). Model names
      - Found by run 17: the ports that carry nothing in a mode are bounded to 1,000 ps there, and the scan outputs in func (2.31 ns through the hold buffers that shift needs) and the ``ring_out_`` ports in shift (1.67 ns over about 650 um) miss the bound.
      - minor
      - The bounds stay at 1,000 ps, because the specification caps every bound at 1.0 ns (the 5,000 ps of runs 18 and 19 would have broken it). The scan stage balances the three trees for shift, which takes the hold cells at ``scan_out`` from about 20 to 5 a port, and repairs setup under the shift constraints, which repeats the ``ring_out_`` wires.
-     - Run 22: ``scan_out[15]`` +149.4 ps in func, shift setup +30.8 ps; sign-off ``slack`` on run 22's database (run 23)
+     - Run 22: ``scan_out[15]`` +149.4 ps in func and shift setup +30.8 ps before routing; sign-off ``slack`` on run 22's database (run 23): the scan outputs pass, and two ``ring_out_`` outputs miss by up to 0.047 ns in shift
    * - L11
      - Found by run 17: 59 pins over the slew limit at SS, most of them inputs of repair buffers. The worst ends a 34 um net from a ``BUFx3`` that the ECO stage's second pass added.
      - minor
      - The ECO stage repairs slew on fresh extractions for up to three rounds after its second pass, then upsizes each buffer that still drives a pin over the limit.
-     - Run 22: no pin over the limit in the flow's report; sign-off ``electrical`` on run 22's database (run 23)
+     - Run 22: no pin over the limit in the flow's report; sign-off ``electrical`` on run 22's database (run 23): 3 pins over at SS, by up to 35 ps, none at TT and FF
    * - L12
      - Found by run 17: ``scan_in[15]`` meets the SI pin of its chain's first flop with no buffer, because the stitch joins each scan input straight to its chain.
      - minor
      - The scan stage buffers every scan input that meets a flop, after routing, so placement does not change.
-     - Run 22: one scan input buffered; sign-off ``electrical`` on run 22's database (run 23)
+     - Run 22: one scan input buffered; sign-off ``electrical`` on run 22's database (run 23): passes
    * - L13
      - Found by run 17: in shift the 32 scan port registers sit on three trees behind the root muxes, and the last flop of the ring chain is clocked 0.70 ns before their mean at SS, against a port skew limit of 0.5 ns.
      - minor
      - The scan stage strengthens the ``scan_clk`` buffers in front of the root muxes and delays the ``scan_clk`` input of the ``tcp_clk`` and ``ring_clk`` muxes up to the mean register arrival at SS (``doc/clocking.rst``, Shift mode).
-     - Run 22: the port registers of each domain within 23 ps of the register mean at SS, on average, in the scan stage's report; sign-off ``clocks`` on run 22's database (run 23)
+     - Run 22: the port registers of each domain within 23 ps of the register mean at SS, on average, in the scan stage's report; sign-off ``clocks`` on run 22's database (run 23): 0.038 ns at SS, 0.087 ns at TT, 0.117 ns at FF, passes
+   * - L14
+     - Found by run 23: ``rec_valid`` misses its 300 ps output budget by 0.32 ns at SS. The port gate takes the core reset synchronizer's output directly, and the synchronizer stands at the west end, about 600 um from the port. Setup repair under the shift constraints had also moved that path onto slower cells.
+     - minor
+     - The shift repair now only adds buffers and sizes cells up (run 24, flow: -171 ps). The rest needs the port gate driven from a copy of the reset near the record unit, which is an RTL change and not made.
+     - Sign-off ``slack`` on run 22's database (run 23); run 24's own timing

@@ -236,6 +236,26 @@ Each row is one run of the flow. Runs of the sign-off command's function checks 
      - 0
      - 55,084 with macros (synthesis)
      - ``20_shift_balance.rst``
+   * - 23
+     - 388a9e9 (run 22's database)
+     - whole sign-off
+     - -1,933
+     - -6,468
+     - +5.4
+     - 0
+     - 0 (sign-off DRC)
+     - 21,742 (cells)
+     - ``20_shift_balance.rst``
+   * - 24
+     - c81949f, from run 16's routing
+     - GDS (views, own checks)
+     - -1,916
+     - -6,578
+     - +4.87
+     - 0
+     - 0
+     - 55,084 with macros (synthesis)
+     - ``20_shift_balance.rst``
    * - 25
      - d64a6d8 with ``runs/25_delimiter_attempt7.patch``
      - unit synthesis of the delimiter
@@ -250,4 +270,4 @@ Each row is one run of the flow. Runs of the sign-off command's function checks 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 16188b3, whose RTL is that of commit a254701 (run 11). The changes for setup that run 13 tried and could not route are not part of it, and the delimiter's per-beat loop keeps its miss, which six attempts (runs 06, 07 and 12) did not close. The freeze fixes the outline at 694.332 by 138.780 um (96,359 um\ :sup:`2`, 5.003:1), which the floorplan stage derives from the frozen RTL's synthesis at 62% utilization (``doc/specification.rst``, Floorplan). A later RTL change needs a reason from a report, a review row or a failing test, and its run record names it.
+The RTL is frozen at commit 16188b3, whose RTL is that of commit a254701 (run 11). The changes for setup that run 13 tried and could not route are not part of it, and the delimiter's per-beat loop keeps its miss, which seven attempts (runs 06, 07, 12 and 25) did not close. The freeze fixes the outline at 694.332 by 138.780 um (96,359 um\ :sup:`2`, 5.003:1), which the floorplan stage derives from the frozen RTL's synthesis at 62% utilization (``doc/specification.rst``, Floorplan). A later RTL change needs a reason from a report, a review row or a failing test, and its run record names it.
