@@ -167,7 +167,7 @@ In shift the three root muxes pass ``scan_clk`` to their trees, and the tester t
 
 * Every buffer between the ``scan_clk`` pin and a mux input becomes an SLVT ``BUFx16f``. In func ``scan_clk`` carries no clock, so design repair had buffered that net with small cells, and the ``core_clk`` mux took ``scan_clk`` 767 ps after the pin.
 * ``HB4xp67`` delay cells go in front of the ``scan_clk`` input of the ``tcp_clk`` and ``ring_clk`` muxes, one at a time, until the port registers of those chains reach the mean register arrival at SS. The delay sits on the mux input that only shift uses, so func timing does not change.
-* Setup is then repaired under the shift constraints, which bound every functional port to 1,000 ps, and hold at the scan ports.
+* Setup is then repaired under the shift constraints, which bound every functional port to 1,000 ps, and hold at the scan ports. The setup repair only adds buffers and sizes cells up, because the threshold swaps that it made for shift slowed func paths (run 22, ``rec_valid``).
 
 .. list-table:: Scan clock arrival at SS before and after balancing (run 20, ps)
    :header-rows: 1
