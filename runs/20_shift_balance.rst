@@ -1,5 +1,5 @@
-Runs 20 to 24: shift clock balance, shift setup repair and slew rounds
-======================================================================
+Runs 20 to 24 and 26: shift clock balance, shift setup repair and slew rounds
+=============================================================================
 
 Run 17 left five misses outside the delimiter's loop: the scan outputs over their func bound, the ``ring_out_`` ports over their shift bound, the port skew of the scan registers in shift, 59 pins over the slew limit and one unbuffered scan input. Runs 18 and 19 had tried wider port bounds, which moved placement and did not route clean. Runs 20 to 22 leave placement and routing alone instead. They rebuild only the scan stage and the ECO stage on run 16's routed database, whose earlier stages were kept because their inputs only gained settings that those stages do not read. Run 23 is the sign-off command's whole run on run 22, and run 24 follows from what it found.
 
@@ -167,4 +167,13 @@ Run 23 (above) found ``rec_valid`` 0.32 ns short at SS. The path runs from the c
 
 The shift repair reached +57.5 ps before routing and added 1,210 cells (787 buffers). After routing the ``ring_out_`` paths still miss: on the worst, a ``BUFx2`` that the ECO stage's slew repair put in drives its input net through 57 fF of detoured wire and takes 283 ps. The same detours in the parser region leave two pins over the slew limit, one behind a driver that is not a buffer. These are the routability limits that run 13 describes, and the bound on the ``ring_out_`` ports in shift stays open.
 
-The own checks on run 24: scan shift passes on all 16 chains, the routed netlist is proved equal to the RTL (exit 0), synchronizer placement and the floorplan and scan targets pass, hold buffers are 0.72% of the cell area and SLVT 17.64% of the cells, and the clock tree check fails at 519.9 ps of insertion and 72.1 ps of skew. Run 24 has not been judged by the sign-off command.
+The own checks on run 24: scan shift passes on all 16 chains, the routed netlist is proved equal to the RTL (exit 0), synchronizer placement and the floorplan and scan targets pass, hold buffers are 0.72% of the cell area and SLVT 17.64% of the cells, and the clock tree check fails at 519.9 ps of insertion and 72.1 ps of skew. Run 26 is the sign-off command's timing and electrical checks on run 24 (``--only slack,electrical -j 6``, 25 minutes):
+
+.. code-block:: text
+
+   fail setup/func/SS: -1.8836 ns (at least 0), u_parse.u_delimiter.s6_session[5]$_DFFE_PP_/QN to u_parse.u_delimiter.loop_piece[14]$_DFFE_PP_/D; 10820 of 44394 endpoints miss
+   fail output_setup/func/SS: -0.15984 ns (at least 0), u_reset.u_rst_sync_core.rst_sync$_DFF_PP1_/QN to rec_valid; 1 of 611 endpoints miss
+   fail output_setup/shift/SS: -0.080612 ns (at least 0), u_ring.ring_out_frame[20]$_DFFE_PP_/QN to ring_out_frame[20]; 3 of 611 endpoints miss
+   fail slew/func/SS: 5 pins over; worst load_slew68051/A 0.4314 ns (at most 0.32), load_slew68009/A 0.3686 ns (at most 0.32)
+
+Against run 23, setup in func is 50 ps better at SS (-1.884 ns), ``rec_valid`` is 163 ps better and ``desc_valid`` passes, while the ``ring_out_`` bound in shift misses by 81 ps instead of 47 and five pins at SS (two at TT and FF) are over the slew limit instead of three, all behind the detoured wires named above. Hold passes at +4.3 ps.

@@ -266,6 +266,16 @@ Each row is one run of the flow. Runs of the sign-off command's function checks 
      - -
      - 66,132 cells (delimiter alone)
      - ``25_delimiter_attempt7.rst``
+   * - 26
+     - c81949f (run 24's database)
+     - sign-off slack and electrical
+     - -1,884
+     - -6,436
+     - +4.3
+     - 0
+     - -
+     - -
+     - ``20_shift_balance.rst``
 
 RTL freeze
 ----------
