@@ -188,12 +188,12 @@ Bench runs are named by their ``+test=`` plusarg (``tb/fse_tb.sv``). Model names
      - Found by run 17: the ports that carry nothing in a mode are bounded to 1,000 ps there, and the scan outputs in func (2.31 ns through the hold buffers that shift needs) and the ``ring_out_`` ports in shift (1.67 ns over about 650 um) miss the bound.
      - minor
      - The bounds stay at 1,000 ps, because the specification caps every bound at 1.0 ns (the 5,000 ps of runs 18 and 19 would have broken it). The scan stage balances the three trees for shift, which takes the hold cells at ``scan_out`` from about 20 to 5 a port, and repairs setup under the shift constraints, which repeats the ``ring_out_`` wires.
-     - Run 22: ``scan_out[15]`` +149.4 ps in func and shift setup +30.8 ps before routing; sign-off ``slack`` on run 22's database (run 23): the scan outputs pass, and two ``ring_out_`` outputs miss by up to 0.047 ns in shift
+     - Run 22: ``scan_out[15]`` +149.4 ps in func and shift setup +30.8 ps before routing; sign-off ``slack`` on run 22's database (run 23): the scan outputs pass, and two ``ring_out_`` outputs miss by up to 0.047 ns in shift (0.081 ns on run 24, run 26)
    * - L11
      - Found by run 17: 59 pins over the slew limit at SS, most of them inputs of repair buffers. The worst ends a 34 um net from a ``BUFx3`` that the ECO stage's second pass added.
      - minor
      - The ECO stage repairs slew on fresh extractions for up to three rounds after its second pass, then upsizes each buffer that still drives a pin over the limit.
-     - Run 22: no pin over the limit in the flow's report; sign-off ``electrical`` on run 22's database (run 23): 3 pins over at SS, by up to 35 ps, none at TT and FF
+     - Run 22: no pin over the limit in the flow's report; sign-off ``electrical`` on run 22's database (run 23): 3 pins over at SS, by up to 35 ps, none at TT and FF; on run 24 (run 26): 5 at SS and 2 at TT and FF, behind detoured wires in the parser region
    * - L12
      - Found by run 17: ``scan_in[15]`` meets the SI pin of its chain's first flop with no buffer, because the stitch joins each scan input straight to its chain.
      - minor
@@ -208,4 +208,4 @@ Bench runs are named by their ``+test=`` plusarg (``tb/fse_tb.sv``). Model names
      - Found by run 23: ``rec_valid`` misses its 300 ps output budget by 0.32 ns at SS. The port gate takes the core reset synchronizer's output directly, and the synchronizer stands at the west end, about 600 um from the port. Setup repair under the shift constraints had also moved that path onto slower cells.
      - minor
      - The shift repair now only adds buffers and sizes cells up (run 24, flow: -171 ps). The rest needs the port gate driven from a copy of the reset near the record unit, which is an RTL change and not made.
-     - Sign-off ``slack`` on run 22's database (run 23); run 24's own timing
+     - Sign-off ``slack`` on run 22's database (run 23) and on run 24's (run 26: -0.160 ns at SS)
