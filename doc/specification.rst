@@ -200,7 +200,7 @@ The held-record macros have no write mask. The open record of the current sessio
 Resets
 ------
 
-Each domain has an asynchronous, active-low reset pin. In its own domain the pin goes through ``fse_reset_sync`` (asynchronous assert, synchronous deassert, two flops with asynchronous clear, held inactive in ``shift``), and the result forces that domain's port handshakes inactive at once. Every other flop has a synchronous reset, registered once per region, because no ASAP7 scan flop has an asynchronous reset.
+Each domain has an asynchronous, active-low reset pin. In its own domain the pin goes through ``fse_reset_sync`` (asynchronous assert, synchronous deassert, two flops with asynchronous clear, held inactive in ``shift``), and the result forces that domain's port handshakes inactive at once. The core reset pin has two more synchronizers of its own, placed beside ``desc_valid`` and ``rec_valid``, which force those two handshakes, because one flop at the west end is too far from both ports for their output budget. All three release in the same cycle unless the pin's release meets a clock edge, when one may release a cycle after the others. Every other flop has a synchronous reset, registered once per region, because no ASAP7 scan flop has an asynchronous reset.
 
 The halves of a crossing are reset together. Each reset therefore also reaches its partner domains, where it passes through two more flops for both edges, so it asserts and deasserts synchronously there and a running partner never sees an asynchronous change. In the ingress domain, ``tcp_ready`` after a core reset comes from a ``tcp_clk`` flop. What each reset does at the ports, and when it ends, is in ``interface.rst``.
 

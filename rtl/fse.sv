@@ -45,6 +45,8 @@ module fse
   logic            ring_clock;
 
   logic            core_rst;
+  logic            core_rst_desc;
+  logic            core_rst_record;
   logic            tcp_rst;
   logic            ring_rst;
   logic            tcp_rst_in_core;
@@ -186,6 +188,8 @@ module fse
     .ring_rst_n       (ring_rst_n),
     .test_mode        (test_mode),
     .core_rst         (core_rst),
+    .core_rst_desc    (core_rst_desc),
+    .core_rst_record  (core_rst_record),
     .tcp_rst          (tcp_rst),
     .ring_rst         (ring_rst),
     .tcp_rst_in_core  (tcp_rst_in_core),
@@ -478,8 +482,8 @@ module fse
   assign count_event[EVENT_DROPPED] = 1'b0;
 
   // Force the port handshakes low at once in core reset
-  assign desc_valid = desc_valid_q && !core_rst;
-  assign rec_valid = rec_valid_q && !core_rst;
+  assign desc_valid = desc_valid_q && !core_rst_desc;
+  assign rec_valid = rec_valid_q && !core_rst_record;
 
   // Ring node, registers and counters
   fse_ring #(

@@ -9,6 +9,8 @@ module fse_reset (
   input  logic ring_rst_n,
   input  logic test_mode,
   output logic core_rst,
+  output logic core_rst_desc,
+  output logic core_rst_record,
   output logic tcp_rst,
   output logic ring_rst,
   output logic tcp_rst_in_core,
@@ -41,6 +43,23 @@ module fse_reset (
     .rst_n     (ring_rst_n),
     .test_mode (test_mode),
     .rst       (ring_rst)
+  );
+
+  // Give the descriptor and record ports copies of their own
+  // Each port's valid is forced low straight from a synchronizer placed beside it, because the two ports lie
+  // at the middle and the east end of the north and south edges, too far from one flop for their budgets.
+  fse_reset_sync u_rst_sync_core_desc (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .test_mode (test_mode),
+    .rst       (core_rst_desc)
+  );
+
+  fse_reset_sync u_rst_sync_core_record (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .test_mode (test_mode),
+    .rst       (core_rst_record)
   );
 
   // Give the partner domains copies of their own, so that the crossings start at a flop with no other load
