@@ -100,6 +100,11 @@ foreach {half first_bank} {low 0 high 4} {
     [expr {$middle / double($dbu)}]]
 }
 
+# Pad every cell by a site on each side
+# The parser's cells carry more pins for their area than the router can reach where the placer packs them to
+# its density. Without the padding a spot of the parser region at that density kept tens of router markers.
+set_placement_padding -global -left $place_padding -right $place_padding
+
 # Place, then stitch the chains by location
 global_placement -timing_driven -density $place_density -skip_io
 source [file join [file dirname [info script]] scan_stitch.tcl]

@@ -87,6 +87,7 @@ set scan_exclude_rules {
 
 # Placement
 set place_density 0.70
+set place_padding 1
 set global_route_adjustment 0.25
 set dont_use_place {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_*}
 set port_buffer BUFx4f_ASAP7_75t_R
