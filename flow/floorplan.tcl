@@ -52,6 +52,16 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set taps_per_row [expr {int($core_width / (2.0 * $tap_distance)) + 3}]
   set tap_area_total [expr {$core_rows * $taps_per_row * $tap_area}]
 }
+puts [format "floorplan: synthesis at %.0f%% would give a die of %.3f x %.3f um" [expr {100 * $target_utilization}] \
+  [expr {$core_width + 2.0 * $m}] [expr {$core_height + 2.0 * $m}]]
+
+# Keep the outline of the RTL freeze
+# Later RTL changes move the synthesized area a little, and the outline must not follow them.
+lassign $frozen_outline die_width die_height
+set core_rows [expr {2 * int(round(($die_height - 2.0 * $m) / $row_height / 2.0))}]
+set core_sites [expr {int(round(($die_width - 2.0 * $m) / $site_width))}]
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 set die_width [expr {$core_width + 2.0 * $m}]
 set die_height [expr {$core_height + 2.0 * $m}]
 set core_box [list $m $m [expr {$m + $core_width}] [expr {$m + $core_height}]]

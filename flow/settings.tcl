@@ -40,6 +40,8 @@ set synth_parser_bound 3200
 # Floorplan
 set target_utilization 0.62
 set aspect_ratio 5.0
+# Outline fixed at RTL freeze (commit 16188b3), die width and height in um
+set frozen_outline {694.332 138.780}
 set core_margin 2.16
 set channel_width 9.72
 set regfile_gap 2.16
