@@ -79,7 +79,8 @@ global_route -start_incremental
 set cells_before [llength [$block getInsts]]
 
 # Strengthen the scan_clk buffers in front of the root muxes
-# In func scan_clk carries no clock, so design repair buffered it with small cells like any slow net. The core
+# In func scan_clk carries no clock, so design repair buffered it with small cells like any slow net, and setup
+# repair may have put inverter pairs there. The core
 # mux sits at the core_clk trunk, far from the west pins, and in shift that made the core tree about 650 ps
 # later than the tcp_clk and ring_clk trees at run 16. Each buffer from the scan_clk pin to a mux input takes a
 # strong clock buffer.
@@ -96,17 +97,22 @@ set strengthened {}
 dict for {clock mux} $muxes {
   set net [[$mux findITerm B1] getNet]
   while {[set driver [net_driver $net]] ne "NULL"} {
-    if {![string match BUF* [[$driver getMaster] getName]]} {
-      error "scan_hold: [$driver getName] on the scan_clk branch of $clock is not a buffer"
+    set master [[$driver getMaster] getName]
+    if {[string match BUF* $master]} {
+      set strong $scan_clock_buffer
+    } elseif {[string match INV* $master]} {
+      set strong $scan_clock_inverter
+    } else {
+      error "scan_hold: [$driver getName] on the scan_clk branch of $clock is neither a buffer nor an inverter"
     }
     if {[lsearch -exact $strengthened $driver] < 0} {
-      replace_cell [get_cells [$driver getName]] [get_lib_cells */$scan_clock_buffer]
+      replace_cell [get_cells [$driver getName]] [get_lib_cells */$strong]
       lappend strengthened $driver
     }
     set net [[$driver findITerm A] getNet]
   }
 }
-puts "scan_hold: [llength $strengthened] scan_clk buffers now $scan_clock_buffer"
+puts "scan_hold: [llength $strengthened] scan_clk buffers and inverters now $scan_clock_buffer or $scan_clock_inverter"
 set register_mean [report_balance "after strengthening"]
 
 # Delay the scan_clk input of the tcp_clk and ring_clk muxes up to the register mean

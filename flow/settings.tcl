@@ -79,6 +79,7 @@ set scan_enable_branching 10
 set scan_enable_buffers {BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set scan_output_inverter INVx2_ASAP7_75t_R
 set scan_clock_buffer BUFx16f_ASAP7_75t_SL
+set scan_clock_inverter INVx13_ASAP7_75t_SL
 set scan_balance_cell HB4xp67_ASAP7_75t_R
 set scan_balance_limit 24
 set shift_setup_margin 100
