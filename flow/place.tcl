@@ -110,6 +110,68 @@ global_placement -timing_driven -density $place_density -skip_io
 source [file join [file dirname [info script]] scan_stitch.tcl]
 global_placement -incremental -timing_driven -density $place_density -skip_io
 
+# Drive each far reset synchronizer through its own repeaters
+# A reset pin and its gate stand at the west edge, and the core reset also has synchronizers beside the
+# descriptor and record ports, 400 to 650 um away. Design repair strung about 25 small buffers along that net,
+# 330 ps past the one-period bound on the raw resets. Each synchronizer farther than the spacing from its gate
+# now gets a chain of strong buffers on the straight line between them, which later repair leaves as it is,
+# since it otherwise sized them down and strung small buffers between them again.
+proc net_driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+set reset_loads [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^(.*)\.rst_(meta|sync)(\$\w*)?$} [$inst getName] -> prefix] || ![[$inst getMaster] isSequential]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [[$iterm getMTerm] getName] ni {SETN RESETN}} {
+      continue
+    }
+    set driver [net_driver_inst $net]
+    if {$driver eq "NULL" || [string match TIE* [[$driver getMaster] getName]]} {
+      continue
+    }
+    dict lappend reset_loads "$prefix [$net getName]" [$inst getName]/[[$iterm getMTerm] getName]
+  }
+}
+set reset_buffers {}
+dict for {key pins} $reset_loads {
+  lassign $key prefix net_name
+  set driver [net_driver_inst [$block findNet $net_name]]
+  lassign [inst_center $driver] from_x from_y
+  lassign [inst_center [$block findInst [lindex [split [lindex $pins 0] /] 0]]] to_x to_y
+  set distance [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  set count [expr {int(ceil($distance / $reset_repeater_spacing)) - 1}]
+  set loads [get_pins $pins]
+  for {set step $count} {$step >= 1} {incr step -1} {
+    set x [expr {$from_x + ($to_x - $from_x) * $step / ($count + 1.0)}]
+    set y [expr {$from_y + ($to_y - $from_y) * $step / ($count + 1.0)}]
+    set buffer [insert_buffer -buffer_cell $reset_repeater -load_pins $loads -location [list $x $y] \
+      -buffer_name reset_repeater -net_name reset_repeater_net]
+    lappend reset_buffers $buffer
+    set loads [get_pins [get_full_name $buffer]/A]
+  }
+  if {$count > 0} {
+    puts [format "place: %s %.0f um from its reset gate, %d repeaters" $prefix $distance $count]
+  }
+}
+foreach buffer $reset_buffers {
+  set_dont_touch $buffer
+  set_dont_touch [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]
+}
+puts "place: [llength $reset_buffers] reset repeaters"
+
 # Repair and legalize
 estimate_parasitics -placement
 repair_design
@@ -159,17 +221,19 @@ repair_design
 # Put a buffer between each handshake port and its reset gate
 # The handshake ports meet the gates that force them inactive in reset, and those gates would then see the
 # outside load and slew themselves. Buffering every port that meets logic put 450 to 600 buffers along the
-# north edge, which the router could not clear.
+# north edge, which the router could not clear. Setup repair once took the buffer of desc_ready out again, so each
+# is kept from later repair.
 foreach name $handshake_ports {
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} {
     error "place: handshake port $name is missing"
   }
   if {[$bterm getIoType] eq "INPUT"} {
-    insert_buffer -buffer_cell $port_buffer -net [get_nets [[$bterm getNet] getName]] -buffer_name port_buffer
+    set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets [[$bterm getNet] getName]] -buffer_name port_buffer]
   } else {
-    insert_buffer -buffer_cell $port_buffer -load_pins [get_ports $name] -buffer_name port_buffer
+    set buffer [insert_buffer -buffer_cell $port_buffer -load_pins [get_ports $name] -buffer_name port_buffer]
   }
+  set_dont_touch $buffer
 }
 puts "place: [llength $handshake_ports] handshake ports given a buffer"
 

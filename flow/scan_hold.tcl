@@ -140,6 +140,12 @@ foreach clock {tcp_clk ring_clk} {
 }
 report_balance "after balance"
 
+# Read the shift constraints again on the balanced trees
+# The scan ports are timed from the register nearest the mean scan_clk arrival, which the SDC picks when it is
+# read. Picked before the balance, that register no longer stood at the mean, and hold repair left scan_in[14]
+# 31 ps short in sign-off.
+read_sdc $::env(SDC_FILE)
+
 # Buffer each scan input that meets a flop directly
 set port_buffers 0
 foreach bterm [$block getBTerms] {

@@ -94,6 +94,8 @@ set place_padding 1
 set global_route_adjustment 0.25
 set dont_use_place {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_*}
 set port_buffer BUFx4f_ASAP7_75t_R
+set reset_repeater BUFx12f_ASAP7_75t_R
+set reset_repeater_spacing 80
 set handshake_ports {tcp_valid tcp_ready desc_valid desc_ready rec_valid rec_ready}
 set test_ports {scan_en test_mode}
 
