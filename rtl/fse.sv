@@ -136,9 +136,10 @@ module fse
   slot_piece_t     fetched_slot;
   fields_t         fields;
   continuation_t   continuation;
+  logic            merge_load;
   sequence_piece_t merge_sequence;
   slot_piece_t     merge_slot;
-  logic            slot_lost;
+  logic            slot_held;
   logic [31:0]     held_begin;
   logic [31:0]     held_end;
   logic [63:0]     held_text;
@@ -148,7 +149,8 @@ module fse
   logic            record_apply;
   logic            record_was_held;
   logic            record_release;
-  logic            record_discard;
+  logic            record_end_held;
+  logic            record_closing;
   logic            record_allocate;
   logic            record_start;
   logic            record_start_held;
@@ -398,7 +400,7 @@ module fse
     .side_pop           (side_pop),
     .fields             (fields),
     .continuation       (continuation),
-    .slot_lost          (slot_lost),
+    .slot_held          (slot_held),
     .held_begin         (held_begin),
     .held_end           (held_end),
     .held_text          (held_text),
@@ -408,11 +410,13 @@ module fse
     .record_apply       (record_apply),
     .record_was_held   (record_was_held),
     .record_release     (record_release),
-    .record_discard     (record_discard),
+    .record_end_held    (record_end_held),
+    .record_closing     (record_closing),
     .record_allocate    (record_allocate),
     .record_start       (record_start),
     .record_start_held (record_start_held),
     .record_reset       (record_reset),
+    .merge_load         (merge_load),
     .merge_sequence     (merge_sequence),
     .cmd_done           (cmd_done),
     .cmd_done_data      (cmd_done_data),
@@ -459,12 +463,14 @@ module fse
     .record_apply       (record_apply),
     .record_was_held   (record_was_held),
     .record_release     (record_release),
-    .record_discard     (record_discard),
+    .record_end_held    (record_end_held),
+    .record_closing     (record_closing),
     .record_allocate    (record_allocate),
     .record_start       (record_start),
     .record_start_held (record_start_held),
     .record_reset       (record_reset),
-    .slot_lost          (slot_lost),
+    .merge_load         (merge_load),
+    .slot_held          (slot_held),
     .held_begin         (held_begin),
     .held_end           (held_end),
     .held_text          (held_text),

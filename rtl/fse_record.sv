@@ -25,12 +25,14 @@ module fse_record
   input  logic              record_apply,
   input  logic              record_was_held,
   input  logic              record_release,
-  input  logic              record_discard,
+  input  logic              record_end_held,
+  input  logic              record_closing,
   input  logic              record_allocate,
   input  logic              record_start,
   input  logic              record_start_held,
   input  logic              record_reset,
-  output logic              slot_lost,
+  input  logic              merge_load,
+  output logic              slot_held,
   output logic [31:0]       held_begin,
   output logic [31:0]       held_end,
   output logic [63:0]       held_text,
@@ -85,6 +87,8 @@ module fse_record
   record_t         record_new;
   record_t         record_out;
   logic            owner_lost;
+  logic            lost;
+  logic            start_held;
 
   // Held-record store
   logic            store_read;
@@ -181,7 +185,10 @@ module fse_record
     end
   end
 
-  assign slot_lost = record_was_held && !slot_in.held;
+  // Cancel the verdicts of a message whose slot was reassigned
+  assign slot_held = slot_in.held;
+  assign lost = record_was_held && !slot_in.held;
+  assign start_held = record_start_held && !(record_closing && !lost);
 
   // Merge the fields of the message open at the beat start
   always_comb begin
@@ -265,6 +272,9 @@ module fse_record
     end
   end
 
+  // Take the new record even where the session closes in the same slot
+  // The record of a closed session is never read before the next message start replaces it, and the select
+  // then waits for no verdict.
   assign record_out = record_start ? record_new : (record_apply ? record_old : record_in);
 
   // Give the sequence check the fields that a held slot keeps for it
@@ -273,8 +283,8 @@ module fse_record
   assign held_text = record_old.symbol;
 
   // Allocate a slot: one freed in this slot, the spare, or the next in rotation
-  assign need_slot = record_allocate || record_start_held;
-  assign take_reuse = need_slot && (record_discard || record_release) && slot_in.held;
+  assign need_slot = record_allocate || start_held;
+  assign take_reuse = need_slot && record_end_held && slot_in.held;
   assign spare_take = record_step && need_slot && !take_reuse && spare_valid;
   assign take_reassign = record_step && need_slot && !take_reuse && !spare_valid;
   assign taken_slot = take_reuse ? slot_in.slot : (spare_valid ? spare_slot : reassign_next);
@@ -282,7 +292,7 @@ module fse_record
   always_comb begin
     slot_out = slot_in;
     free_old = 1'b0;
-    if (record_reset || record_discard || record_release) begin
+    if (record_reset || record_end_held) begin
       slot_out.held = 1'b0;
       free_old = record_step && slot_in.held && !take_reuse;
     end
@@ -310,7 +320,14 @@ module fse_record
     end
   end
 
-  assign merge_slot = slot_out;
+  // Hold the slot piece for the write-back, loaded with the sequence piece
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      merge_slot <= '0;
+    end else if (merge_load) begin
+      merge_slot <= slot_out;
+    end
+  end
 
   // Spill the record at a segment end, and claim a reassigned slot at once
   // The write takes the working record in the next cycle, which still holds it even if the pipeline moves on.
@@ -503,7 +520,7 @@ module fse_record
   end
 
   // Queue released records in message-end order, one in the buffer and one at the port
-  assign push = record_step && record_release;
+  assign push = record_step && record_release && !lost;
   assign port_free = !rec_valid || rec_ready;
   assign buffer_valid_next = (buffer_valid && !port_free) || (push && !port_free);
 
@@ -555,7 +572,15 @@ module fse_record
     end
   end
 
-  assign count_record = push;
-  assign count_reassigned = take_reassign;
+  // Register the counter events
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      count_record <= 1'b0;
+      count_reassigned <= 1'b0;
+    end else begin
+      count_record <= push;
+      count_reassigned <= take_reassign;
+    end
+  end
 
 endmodule
