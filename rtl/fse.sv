@@ -89,11 +89,11 @@ module fse
   logic [31:0]     cmd_done_data;
 
   // Pipeline control
-  logic            advance;
-  logic            take;
+  logic [STALL_COPIES-1:0] advance;
+  logic [STALL_COPIES-1:0] take;
   logic            parse_hold;
   logic            session_stall;
-  logic            record_stall;
+  logic [STALL_COPIES-1:0] record_stall;
   logic            order_coming;
   logic            core_rst_q;
   logic [7:0]      epoch;
@@ -143,9 +143,6 @@ module fse
   logic [31:0]     held_begin;
   logic [31:0]     held_end;
   logic [63:0]     held_text;
-  logic            record_step;
-  logic [10:0]     record_session;
-  logic            record_last;
   logic            record_apply;
   logic            record_was_held;
   logic            record_release;
@@ -252,9 +249,11 @@ module fse
   );
 
   // Move the pipeline unless a stage must wait
-  // Both waits come from registers. An extra parser pass holds only the stages ahead of the parser, so that the parser can drain.
-  assign advance = !session_stall && !record_stall;
-  assign take = advance && !parse_hold;
+  // Both waits come from registers. Record assembly gives each region its own copy of its wait, so that every
+  // region moves in the same cycles without one net across the die. An extra parser pass holds only the stages
+  // ahead of the parser, so that the parser can drain.
+  assign advance = ~record_stall & {STALL_COPIES{!session_stall}};
+  assign take = advance & {STALL_COPIES{!parse_hold}};
 
   // Count ingress resets seen in the core domain
   always_ff @(posedge core_clock) begin
@@ -281,7 +280,7 @@ module fse
   fse_lookahead u_lookahead (
     .clk           (core_clock),
     .rst           (core_rst),
-    .take          (take),
+    .take          (take[STALL_FRONT]),
     .core_ready    (core_ready),
     .tcp_reset     (tcp_rst_in_core),
     .beat_valid    (beat_valid),
@@ -317,8 +316,8 @@ module fse
   fse_context u_context (
     .clk            (core_clock),
     .rst            (core_rst),
-    .advance        (advance),
-    .take           (take),
+    .advance        (advance[STALL_CONTEXT]),
+    .take           (take[STALL_CONTEXT]),
     .core_ready     (core_ready),
     .fetch_valid    (fetch_valid),
     .fetch_session  (fetch_session),
@@ -342,7 +341,7 @@ module fse
   ) u_parse (
     .clk                (core_clock),
     .rst                (core_rst),
-    .advance            (advance),
+    .advance            (advance[STALL_PARSE]),
     .epoch              (epoch_parse),
     .max_body           (max_body),
     .parse_hold         (parse_hold),
@@ -377,7 +376,7 @@ module fse
 
   fse_capture u_capture (
     .clk          (core_clock),
-    .advance      (advance),
+    .advance      (advance[STALL_CAPTURE]),
     .slots        (done_fields),
     .fields       (fields),
     .continuation (continuation)
@@ -386,8 +385,8 @@ module fse
   fse_session u_session (
     .clk                (core_clock),
     .rst                (core_rst),
-    .advance            (advance),
-    .take               (take),
+    .advance            (advance[STALL_SESSION]),
+    .take               (take[STALL_SESSION]),
     .epoch              (epoch_session),
     .in_valid           (done_valid),
     .in_command         (done_command),
@@ -404,9 +403,6 @@ module fse
     .held_begin         (held_begin),
     .held_end           (held_end),
     .held_text          (held_text),
-    .record_step        (record_step),
-    .record_session     (record_session),
-    .record_last        (record_last),
     .record_apply       (record_apply),
     .record_was_held   (record_was_held),
     .record_release     (record_release),
@@ -450,16 +446,14 @@ module fse
   fse_record u_record (
     .clk                (core_clock),
     .rst                (core_rst),
-    .advance            (advance),
-    .take               (take),
+    .advance            (advance[STALL_RECORD]),
+    .take               (take[STALL_RECORD]),
     .in_valid           (done_valid),
     .in_session         (done_session),
     .in_first           (done_first),
+    .in_last            (done_last),
     .fetched_slot       (fetched_slot),
     .order_coming       (order_coming),
-    .record_step        (record_step),
-    .record_session     (record_session),
-    .record_last        (record_last),
     .record_apply       (record_apply),
     .record_was_held   (record_was_held),
     .record_release     (record_release),

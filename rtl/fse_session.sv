@@ -32,9 +32,6 @@ module fse_session
   input  logic [31:0]       held_begin,
   input  logic [31:0]       held_end,
   input  logic [63:0]       held_text,
-  output logic              record_step,
-  output logic [10:0]       record_session,
-  output logic              record_last,
   output logic              record_apply,
   output logic              record_was_held,
   output logic              record_release,
@@ -555,9 +552,6 @@ module fse_session
   // Tell record assembly what the slot does
   // The release and the close leave out a lost slot, and the held start leaves out the close. Record assembly
   // applies both itself, because a path from record assembly to here and back does not fit the cycle.
-  assign record_step = advance && step_valid;
-  assign record_session = step_session;
-  assign record_last = step_last;
   assign record_apply = data_slot && open;
   assign record_was_held = state_held(piece_in.state) && !stale && state_held(piece_old.state);
   assign record_release = valid_message && equal && (piece_old.state == STATE_ORDER);
