@@ -124,9 +124,7 @@ Stages are counted in core cycles from the cycle in which a beat is read from th
 
 A beat whose CheckSum field closes a valid order reaches ``rec_valid`` 14 cycles after its FIFO read, against the limit of 16. The fetch starts in the FIFO read cycle of a segment's first beat even when the FIFO is otherwise empty, so the three-cycle fetch is hidden by the wait stage and a switch costs at most two cycles.
 
-The whole pipeline advances together. S0 to S3 hold for an extra parser pass (more numeric values than lanes, two message ends in one beat, a data length whose data starts in the same beat), while the later stages drain. The whole pipeline stops while both record output registers are full, while the spare slot for the next order is still being found, and while more than four descriptors wait. Every stall comes from a register, so the stop signal adds no logic depth to the stages it holds. Record assembly keeps one copy of its stall register for each region of the pipeline (lookahead and FIFO, context, parser, field capture, session engine and record assembly), and each copy is computed from the same inputs, so every region advances in the same cycles while no single net carries the stop across the die.
-
-Record assembly acts on each S10 verdict in the same cycle. The session engine compares the received number with the expected number of both the fetched piece and its working piece, and chooses between the results after the compares. Record assembly knows first whether a message's slot was reassigned, so it cancels the release or the close of a lost message itself, and no path runs from one unit to the other and back within the cycle. The pieces for the write-back and the counter events leave both units from registers.
+The whole pipeline advances together. S0 to S3 hold for an extra parser pass (more numeric values than lanes, two message ends in one beat, a data length whose data starts in the same beat), while the later stages drain. The whole pipeline stops while both record output registers are full, while the spare slot for the next order is still being found, and while more than four descriptors wait. Every stall comes from a register, so the stop signal adds no logic depth to the stages it holds.
 
 Context and bypass
 ~~~~~~~~~~~~~~~~~~

@@ -89,11 +89,11 @@ module fse
   logic [31:0]     cmd_done_data;
 
   // Pipeline control
-  logic [STALL_COPIES-1:0] advance;
-  logic [STALL_COPIES-1:0] take;
+  logic            advance;
+  logic            take;
   logic            parse_hold;
   logic            session_stall;
-  logic [STALL_COPIES-1:0] record_stall;
+  logic            record_stall;
   logic            order_coming;
   logic            core_rst_q;
   logic [7:0]      epoch;
@@ -136,18 +136,19 @@ module fse
   slot_piece_t     fetched_slot;
   fields_t         fields;
   continuation_t   continuation;
-  logic            merge_load;
   sequence_piece_t merge_sequence;
   slot_piece_t     merge_slot;
-  logic            slot_held;
+  logic            slot_lost;
   logic [31:0]     held_begin;
   logic [31:0]     held_end;
   logic [63:0]     held_text;
+  logic            record_step;
+  logic [10:0]     record_session;
+  logic            record_last;
   logic            record_apply;
   logic            record_was_held;
   logic            record_release;
-  logic            record_end_held;
-  logic            record_closing;
+  logic            record_discard;
   logic            record_allocate;
   logic            record_start;
   logic            record_start_held;
@@ -249,11 +250,9 @@ module fse
   );
 
   // Move the pipeline unless a stage must wait
-  // Both waits come from registers. Record assembly gives each region its own copy of its wait, so that every
-  // region moves in the same cycles without one net across the die. An extra parser pass holds only the stages
-  // ahead of the parser, so that the parser can drain.
-  assign advance = ~record_stall & {STALL_COPIES{!session_stall}};
-  assign take = advance & {STALL_COPIES{!parse_hold}};
+  // Both waits come from registers. An extra parser pass holds only the stages ahead of the parser, so that the parser can drain.
+  assign advance = !session_stall && !record_stall;
+  assign take = advance && !parse_hold;
 
   // Count ingress resets seen in the core domain
   always_ff @(posedge core_clock) begin
@@ -280,7 +279,7 @@ module fse
   fse_lookahead u_lookahead (
     .clk           (core_clock),
     .rst           (core_rst),
-    .take          (take[STALL_FRONT]),
+    .take          (take),
     .core_ready    (core_ready),
     .tcp_reset     (tcp_rst_in_core),
     .beat_valid    (beat_valid),
@@ -316,8 +315,8 @@ module fse
   fse_context u_context (
     .clk            (core_clock),
     .rst            (core_rst),
-    .advance        (advance[STALL_CONTEXT]),
-    .take           (take[STALL_CONTEXT]),
+    .advance        (advance),
+    .take           (take),
     .core_ready     (core_ready),
     .fetch_valid    (fetch_valid),
     .fetch_session  (fetch_session),
@@ -341,7 +340,7 @@ module fse
   ) u_parse (
     .clk                (core_clock),
     .rst                (core_rst),
-    .advance            (advance[STALL_PARSE]),
+    .advance            (advance),
     .epoch              (epoch_parse),
     .max_body           (max_body),
     .parse_hold         (parse_hold),
@@ -376,7 +375,7 @@ module fse
 
   fse_capture u_capture (
     .clk          (core_clock),
-    .advance      (advance[STALL_CAPTURE]),
+    .advance      (advance),
     .slots        (done_fields),
     .fields       (fields),
     .continuation (continuation)
@@ -385,8 +384,8 @@ module fse
   fse_session u_session (
     .clk                (core_clock),
     .rst                (core_rst),
-    .advance            (advance[STALL_SESSION]),
-    .take               (take[STALL_SESSION]),
+    .advance            (advance),
+    .take               (take),
     .epoch              (epoch_session),
     .in_valid           (done_valid),
     .in_command         (done_command),
@@ -399,20 +398,21 @@ module fse
     .side_pop           (side_pop),
     .fields             (fields),
     .continuation       (continuation),
-    .slot_held          (slot_held),
+    .slot_lost          (slot_lost),
     .held_begin         (held_begin),
     .held_end           (held_end),
     .held_text          (held_text),
+    .record_step        (record_step),
+    .record_session     (record_session),
+    .record_last        (record_last),
     .record_apply       (record_apply),
     .record_was_held   (record_was_held),
     .record_release     (record_release),
-    .record_end_held    (record_end_held),
-    .record_closing     (record_closing),
+    .record_discard     (record_discard),
     .record_allocate    (record_allocate),
     .record_start       (record_start),
     .record_start_held (record_start_held),
     .record_reset       (record_reset),
-    .merge_load         (merge_load),
     .merge_sequence     (merge_sequence),
     .cmd_done           (cmd_done),
     .cmd_done_data      (cmd_done_data),
@@ -446,25 +446,25 @@ module fse
   fse_record u_record (
     .clk                (core_clock),
     .rst                (core_rst),
-    .advance            (advance[STALL_RECORD]),
-    .take               (take[STALL_RECORD]),
+    .advance            (advance),
+    .take               (take),
     .in_valid           (done_valid),
     .in_session         (done_session),
     .in_first           (done_first),
-    .in_last            (done_last),
     .fetched_slot       (fetched_slot),
     .order_coming       (order_coming),
+    .record_step        (record_step),
+    .record_session     (record_session),
+    .record_last        (record_last),
     .record_apply       (record_apply),
     .record_was_held   (record_was_held),
     .record_release     (record_release),
-    .record_end_held    (record_end_held),
-    .record_closing     (record_closing),
+    .record_discard     (record_discard),
     .record_allocate    (record_allocate),
     .record_start       (record_start),
     .record_start_held (record_start_held),
     .record_reset       (record_reset),
-    .merge_load         (merge_load),
-    .slot_held          (slot_held),
+    .slot_lost          (slot_lost),
     .held_begin         (held_begin),
     .held_end           (held_end),
     .held_text          (held_text),

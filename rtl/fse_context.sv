@@ -28,7 +28,7 @@ module fse_context
   input  logic [10:0]       done_session,
   input  parser_pieces_t    done_pieces,
 
-  // Pieces of the sequence check and record assembly, held for the write-back
+  // Pieces of the sequence check and record assembly, in the same slot
   input  sequence_piece_t   merge_sequence,
   input  slot_piece_t       merge_slot
 );
@@ -65,7 +65,7 @@ module fse_context
   logic                    write_pending;
   logic                    write_conflict;
   logic [10:0]             write_session;
-  parser_pieces_t          write_pieces;
+  context_t                write_word;
   context_t                merged;
 
   sequence_piece_t         side_store [SIDE_DEPTH];
@@ -202,6 +202,17 @@ module fse_context
     end
   end
 
+  // Merge the whole entry, with the slot piece inside the admin word of a held message
+  always_comb begin
+    merged.sequence_piece = merge_sequence;
+    if (state_held(merge_sequence.state)) begin
+      merged.sequence_piece.admin[SLOT_PIECE_BITS-1:0] = merge_slot;
+    end
+    merged.parse = late_pieces.parse;
+    merged.convert = late_pieces.convert;
+    merged.checksum = late_pieces.checksum;
+  end
+
   // Hold the write-back for one cycle when the fetch reads its bank
   // Fetches are three slots apart, so the retry never meets another read.
   // A session read is never written back, because the parser gives it initial pieces that would erase an open message.
@@ -211,11 +222,11 @@ module fse_context
     if (rst_q) begin
       write_pending <= 1'b0;
       write_session <= '0;
-      write_pieces <= '0;
+      write_word <= '0;
     end else if (advance && late_valid && late_last && !late_read) begin
       write_pending <= 1'b1;
       write_session <= late_session;
-      write_pieces <= late_pieces;
+      write_word <= merged;
     end else if (!write_conflict) begin
       write_pending <= 1'b0;
     end
@@ -228,21 +239,9 @@ module fse_context
     end
   end
 
-  // Merge the whole entry, with the slot piece inside the admin word of a held message
-  // The session engine and record assembly hold their pieces on the same load as the parser pieces here.
-  always_comb begin
-    merged.sequence_piece = merge_sequence;
-    if (state_held(merge_sequence.state)) begin
-      merged.sequence_piece.admin[SLOT_PIECE_BITS-1:0] = merge_slot;
-    end
-    merged.parse = write_pieces.parse;
-    merged.convert = write_pieces.convert;
-    merged.checksum = write_pieces.checksum;
-  end
-
   // Drive each bank: clear, fetch read, then write-back
-  // The write word is zero while the banks clear, because reset clears all three holding registers.
-  assign write_bank_word = pack_word(merged);
+  // The write word is zero while the banks clear, because reset clears it.
+  assign write_bank_word = pack_word(write_word);
 
   always_comb begin
     for (int k = 0; k < BANKS; k++) begin

@@ -237,6 +237,8 @@ module fse_parse
   logic                                     s8_segment_first;
   logic                                     s8_segment_last;
   parse_piece_t                             s8_parse_piece;
+  logic                                     s8_use_loop;
+  convert_piece_t                           s8_convert_piece;
   logic                                     s8_carry_valid;
   logic [3:0]                               s8_carry_lane;
   logic                                     s8_lane_first_continues;
@@ -268,6 +270,8 @@ module fse_parse
       s8_segment_first <= d_segment_first;
       s8_segment_last <= d_segment_last;
       s8_parse_piece <= d_parse_piece;
+      s8_use_loop <= next_use_loop;
+      s8_convert_piece <= next_piece;
       s8_carry_valid <= d_carry_valid;
       s8_carry_lane <= d_carry_lane;
       s8_lane_first_continues <= d_lane_continues[0];
@@ -286,16 +290,31 @@ module fse_parse
 
   // Stage S8
 
-  lane_partial_t carry_loop;
-  logic [26:0]   carry_loop_fraction;
-  lane_partial_t loop_next;
-  logic [26:0]   loop_next_fraction;
-  lane_partial_t carry_next;
-  logic [26:0]   s8_carry_fraction;
+  // Choose the partial value that the first lane continues
+  lane_partial_t  carry_loop;
+  logic [26:0]    carry_loop_fraction;
+  lane_partial_t  carry_in;
+  logic [26:0]    carry_fraction;
 
   logic s9_valid;
   logic s9_command;
   logic s9_command_write;
+
+  always_comb begin
+    if (s8_use_loop) begin
+      carry_in = carry_loop;
+      carry_fraction = carry_loop_fraction;
+    end else begin
+      carry_in.int_digits = s8_convert_piece.int_digits;
+      carry_in.int_count = s8_convert_piece.int_count;
+      carry_in.fraction_digits = 32'd0;
+      carry_in.fraction_count = s8_convert_piece.fraction_count;
+      carry_in.negative = s8_convert_piece.negative;
+      carry_in.point = s8_convert_piece.point;
+      carry_in.error = 1'b0;
+      carry_fraction = s8_convert_piece.fraction;
+    end
+  end
 
   // Convert numeric values in the lanes
   lane_partial_t [LANES-1:0]  lane_partial;
@@ -320,8 +339,8 @@ module fse_parse
       .in_end         (d_lane_end[l]),
       .in_continues   (d_lane_continues[l]),
       .in_final       (d_lane_final[l]),
-      .carry_next     (carry_next),
-      .carry_fraction (s8_carry_fraction),
+      .carry_in       (carry_in),
+      .carry_fraction (carry_fraction),
       .partial        (lane_partial[l]),
       .out_valid      (lane_valid[l]),
       .out_error      (lane_error[l]),
@@ -338,52 +357,18 @@ module fse_parse
     end
   end
 
-  always_comb begin
-    loop_next = carry_loop;
-    loop_next_fraction = carry_loop_fraction;
-    if (s8_valid && !s8_command && s8_carry_valid) begin
-      loop_next = lane_partial[s8_carry_lane];
-      loop_next_fraction = ((s8_carry_lane == 4'd0) && s8_lane_first_continues) ? s8_carry_fraction : 27'd0;
-    end
-    if (s8_valid && s8_command && s8_command_write && (s8_session == carry_loop_session)) begin
-      loop_next = '0;
-      loop_next_fraction = 27'd0;
-    end
-  end
-
   always_ff @(posedge clk) begin
-    if (advance && s8_valid && !s8_command) begin
-      carry_loop_session <= s8_session;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      carry_loop <= loop_next;
-      carry_loop_fraction <= loop_next_fraction;
-    end
-  end
-
-  // Choose the partial value that the first lane continues
-  // The choice is made a stage early from the carried value as it stands after this edge, so that the first
-  // lane's merge starts from registers.
-  always_comb begin
-    if (next_use_loop) begin
-      carry_next = loop_next;
-    end else begin
-      carry_next.int_digits = next_piece.int_digits;
-      carry_next.int_count = next_piece.int_count;
-      carry_next.fraction_digits = 32'd0;
-      carry_next.fraction_count = next_piece.fraction_count;
-      carry_next.negative = next_piece.negative;
-      carry_next.point = next_piece.point;
-      carry_next.error = 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      s8_carry_fraction <= next_use_loop ? loop_next_fraction : next_piece.fraction;
+    if (advance && s8_valid) begin
+      if (!s8_command) begin
+        carry_loop_session <= s8_session;
+        if (s8_carry_valid) begin
+          carry_loop <= lane_partial[s8_carry_lane];
+          carry_loop_fraction <= ((s8_carry_lane == 4'd0) && s8_lane_first_continues) ? carry_fraction : 27'd0;
+        end
+      end else if (s8_command_write && (s8_session == carry_loop_session)) begin
+        carry_loop <= '0;
+        carry_loop_fraction <= 27'd0;
+      end
     end
   end
 

@@ -11,15 +11,6 @@ package fse_pkg;
   localparam int DESCRIPTOR_DEPTH = 4;
   localparam int SIDE_DEPTH = 4;
 
-  // Copies of the record wait, one for each region that it stops
-  localparam int STALL_FRONT = 0;
-  localparam int STALL_CONTEXT = 1;
-  localparam int STALL_PARSE = 2;
-  localparam int STALL_CAPTURE = 3;
-  localparam int STALL_SESSION = 4;
-  localparam int STALL_RECORD = 5;
-  localparam int STALL_COPIES = 6;
-
   // Session state, which also names the message in progress
   typedef enum logic [2:0] {
     STATE_CLOSED    = 3'd0,

@@ -13,24 +13,24 @@ module fse_record
   input  logic              in_valid,
   input  logic [10:0]       in_session,
   input  logic              in_first,
-  input  logic              in_last,
   input  slot_piece_t       fetched_slot,
 
   // Orders coming to the sequence check
   input  logic              order_coming,
 
   // Sequence check
+  input  logic              record_step,
+  input  logic [10:0]       record_session,
+  input  logic              record_last,
   input  logic              record_apply,
   input  logic              record_was_held,
   input  logic              record_release,
-  input  logic              record_end_held,
-  input  logic              record_closing,
+  input  logic              record_discard,
   input  logic              record_allocate,
   input  logic              record_start,
   input  logic              record_start_held,
   input  logic              record_reset,
-  input  logic              merge_load,
-  output logic              slot_held,
+  output logic              slot_lost,
   output logic [31:0]       held_begin,
   output logic [31:0]       held_end,
   output logic [63:0]       held_text,
@@ -46,7 +46,7 @@ module fse_record
   input  logic              rec_ready,
   output logic [383:0]      rec_data,
 
-  output logic [STALL_COPIES-1:0] stall,
+  output logic              stall,
   output logic              count_record,
   output logic              count_reassigned
 );
@@ -59,18 +59,8 @@ module fse_record
 
   logic            rst_q;
 
-  // Copy of the sequence check stage
-  logic            step_valid;
-  logic [10:0]     step_session;
-  logic            step_last;
-  logic            record_step;
-
   // Reload and stage registers
   logic [BYPASS_ENTRIES-1:0] table_valid;
-  logic [BYPASS_ENTRIES-1:0] table_hit;
-  logic [BYPASS_ENTRIES-1:0] table_match;
-  logic [BYPASS_ENTRIES-1:0] table_expire;
-  logic            same_session;
   bypass_t         table_entry [BYPASS_ENTRIES];
   slot_piece_t     table_piece;
   logic [2:0]      table_slot;
@@ -95,8 +85,6 @@ module fse_record
   record_t         record_new;
   record_t         record_out;
   logic            owner_lost;
-  logic            lost;
-  logic            start_held;
 
   // Held-record store
   logic            store_read;
@@ -109,17 +97,8 @@ module fse_record
 
   // Slots
   logic [SLOTS-1:0] busy;
-  logic [15:0]     fill_mask;
-  logic            fill_pending;
-  logic            free_pending;
-  logic            free_near;
-  logic [15:0]     free_mask;
-  logic [8:0]      free_slot;
   logic [9:0]      free_count;
-  logic [9:0]      free_count_now;
-  logic            order_now;
-  logic            spare_wait;
-  logic [SLOTS/16-1:0] scan_select;
+  logic [9:0]      free_count_next;
   logic [4:0]      scan_group;
   logic [15:0]     group_busy;
   logic            group_found;
@@ -130,12 +109,10 @@ module fse_record
   logic            spare_fill;
   logic            spare_take;
   logic [8:0]      reassign_next;
-  logic [8:0]      reassign_now;
-  logic            reassign_pending;
   logic            need_slot;
   logic            take_reuse;
-  logic            fresh_slot;
   logic            take_reassign;
+  logic [8:0]      taken_slot;
   logic            free_old;
   logic            step_order;
 
@@ -145,57 +122,19 @@ module fse_record
   logic            buffer_valid;
   logic            buffer_valid_next;
   record_t         buffer;
-  logic            stall_next;
 
   // Register the reset once
   always_ff @(posedge clk) begin
     rst_q <= rst;
   end
 
-  // Load the slot of the sequence check beside its own registers
-  // The session engine loads the same slot on the same advance. A local copy keeps its long wire out of the
-  // bypass table and the slot bookkeeping.
-  always_ff @(posedge clk) begin
-    if (rst_q) begin
-      step_valid <= 1'b0;
-    end else if (advance) begin
-      step_valid <= in_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      step_session <= in_session;
-      step_last <= in_last;
-    end
-  end
-
-  assign record_step = advance && step_valid;
-  assign same_session = step_session == in_session;
-
   // Look up the newest released slot piece of the arriving session
   always_comb begin
+    table_piece = fetched_slot;
     for (int i = 0; i < BYPASS_ENTRIES; i++) begin
-      table_hit[i] = table_valid[i] && (table_entry[i].session == in_session);
-    end
-  end
-
-  // Combine the hits, because a session owns at most one entry
-  always_comb begin
-    table_piece = '0;
-    for (int i = 0; i < BYPASS_ENTRIES; i++) begin
-      if (table_hit[i]) begin
-        table_piece = table_piece | table_entry[i].piece;
+      if (table_valid[i] && (table_entry[i].session == in_session)) begin
+        table_piece = table_entry[i].piece;
       end
-    end
-    if (table_hit == '0) begin
-      table_piece = fetched_slot;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_q) begin
-      assert ($onehot0(table_hit));
     end
   end
 
@@ -212,7 +151,8 @@ module fse_record
     end else if (advance) begin
       step_reload <= reload;
       step_order <= order_coming;
-      step_resume <= !in_first || (record_step ? same_session : (current_valid && (current_session == in_session)));
+      step_resume <= !in_first || (record_step ? (record_session == in_session)
+                                               : (current_valid && (current_session == in_session)));
     end
   end
 
@@ -226,7 +166,7 @@ module fse_record
   // Resume the working record or start from the fetched piece
   assign resume = step_resume;
   assign reloaded = record_t'(row_data[read_row]);
-  assign owner_lost = step_reload && (reloaded.session != step_session);
+  assign owner_lost = step_reload && (reloaded.session != record_session);
 
   always_comb begin
     slot_in = resume ? current_slot : step_base;
@@ -241,15 +181,12 @@ module fse_record
     end
   end
 
-  // Cancel the verdicts of a message whose slot was reassigned
-  assign slot_held = slot_in.held;
-  assign lost = record_was_held && !slot_in.held;
-  assign start_held = record_start_held && !(record_closing && !lost);
+  assign slot_lost = record_was_held && !slot_in.held;
 
   // Merge the fields of the message open at the beat start
   always_comb begin
     record_old = record_in;
-    record_old.session = step_session;
+    record_old.session = record_session;
     if (fields.type_part.old_part) begin
       record_old.kind = {2'd0, order_kind(fields.type_byte)};
     end
@@ -299,7 +236,7 @@ module fse_record
   // Start the record of a message that begins in the slot
   always_comb begin
     record_new = '0;
-    record_new.session = step_session;
+    record_new.session = record_session;
     record_new.kind = {2'd0, order_kind(fields.type_byte)};
     if (fields.seq_part.new_part) begin
       record_new.seq = fields.seq;
@@ -328,9 +265,6 @@ module fse_record
     end
   end
 
-  // Take the new record even where the session closes in the same slot
-  // The record of a closed session is never read before the next message start replaces it, and the select
-  // then waits for no verdict.
   assign record_out = record_start ? record_new : (record_apply ? record_old : record_in);
 
   // Give the sequence check the fields that a held slot keeps for it
@@ -339,35 +273,22 @@ module fse_record
   assign held_text = record_old.symbol;
 
   // Allocate a slot: one freed in this slot, the spare, or the next in rotation
-  // A held slot cannot have been lost, so the need for a fresh slot is written out for a held and a free slot
-  // apart. This keeps the verdicts two gates from the choice.
-  assign need_slot = record_allocate || start_held;
-  assign take_reuse = record_end_held && slot_in.held && (record_allocate || (record_start_held && !record_closing));
-
-  always_comb begin
-    if (slot_in.held) begin
-      fresh_slot = !record_end_held && (record_allocate || (record_start_held && !record_closing));
-    end else begin
-      fresh_slot = record_allocate || (record_start_held && (!record_closing || record_was_held));
-    end
-  end
-
-  assign spare_take = record_step && fresh_slot && spare_valid;
-  assign take_reassign = record_step && fresh_slot && !spare_valid;
-  assign reassign_now = reassign_next + 9'(reassign_pending);
+  assign need_slot = record_allocate || record_start_held;
+  assign take_reuse = need_slot && (record_discard || record_release) && slot_in.held;
+  assign spare_take = record_step && need_slot && !take_reuse && spare_valid;
+  assign take_reassign = record_step && need_slot && !take_reuse && !spare_valid;
+  assign taken_slot = take_reuse ? slot_in.slot : (spare_valid ? spare_slot : reassign_next);
 
   always_comb begin
     slot_out = slot_in;
     free_old = 1'b0;
-    if (record_reset || record_end_held) begin
+    if (record_reset || record_discard || record_release) begin
       slot_out.held = 1'b0;
       free_old = record_step && slot_in.held && !take_reuse;
     end
     if (need_slot) begin
       slot_out.held = 1'b1;
-    end
-    if (fresh_slot) begin
-      slot_out.slot = spare_valid ? spare_slot : reassign_now;
+      slot_out.slot = taken_slot;
     end
   end
 
@@ -378,7 +299,7 @@ module fse_record
       current_session <= '0;
     end else if (record_step) begin
       current_valid <= 1'b1;
-      current_session <= step_session;
+      current_session <= record_session;
     end
   end
 
@@ -389,14 +310,7 @@ module fse_record
     end
   end
 
-  // Hold the slot piece for the write-back, loaded with the sequence piece
-  always_ff @(posedge clk) begin
-    if (rst_q) begin
-      merge_slot <= '0;
-    end else if (merge_load) begin
-      merge_slot <= slot_out;
-    end
-  end
+  assign merge_slot = slot_out;
 
   // Spill the record at a segment end, and claim a reassigned slot at once
   // The write takes the working record in the next cycle, which still holds it even if the pipeline moves on.
@@ -404,7 +318,7 @@ module fse_record
     if (rst_q) begin
       store_write <= 1'b0;
     end else begin
-      store_write <= record_step && slot_out.held && (step_last || take_reassign);
+      store_write <= record_step && slot_out.held && (record_last || take_reassign);
     end
   end
 
@@ -487,43 +401,33 @@ module fse_record
 
   // Keep released slot pieces for the bypass
   always_comb begin
-    for (int i = 0; i < BYPASS_ENTRIES; i++) begin
-      table_expire[i] = table_valid[i] && take && (table_entry[i].age == 4'(BYPASS_ADVANCES - 1));
-    end
-  end
-
-  always_comb begin
     table_slot = '0;
     table_slot_found = 1'b0;
     for (int i = BYPASS_ENTRIES - 1; i >= 0; i--) begin
-      if (!table_valid[i] || table_expire[i]) begin
+      if (!table_valid[i] || (take && (table_entry[i].age == 4'(BYPASS_ADVANCES - 1)))) begin
         table_slot = 3'(i);
         table_slot_found = 1'b1;
       end
     end
     for (int i = 0; i < BYPASS_ENTRIES; i++) begin
-      if (table_match[i]) begin
+      if (table_valid[i] && (table_entry[i].session == record_session)) begin
         table_slot = 3'(i);
         table_slot_found = 1'b1;
       end
     end
   end
 
-  // Match the entries against the next slot's session as it loads, so the release finds its entry from a register
   always_ff @(posedge clk) begin
     if (rst_q) begin
       table_valid <= '0;
-      table_match <= '0;
     end else if (advance) begin
       for (int i = 0; i < BYPASS_ENTRIES; i++) begin
-        if (table_expire[i]) begin
+        if (table_valid[i] && take && (table_entry[i].age == 4'(BYPASS_ADVANCES - 1))) begin
           table_valid[i] <= 1'b0;
         end
-        table_match[i] <= table_hit[i] && !table_expire[i];
       end
-      if (record_step && step_last) begin
+      if (record_step && record_last) begin
         table_valid[table_slot] <= 1'b1;
-        table_match[table_slot] <= same_session;
       end
     end
   end
@@ -535,8 +439,8 @@ module fse_record
           table_entry[i].age <= table_entry[i].age + 4'd1;
         end
       end
-      if (record_step && step_last) begin
-        table_entry[table_slot].session <= step_session;
+      if (record_step && record_last) begin
+        table_entry[table_slot].session <= record_session;
         table_entry[table_slot].age <= '0;
         table_entry[table_slot].piece <= slot_out;
       end
@@ -544,34 +448,13 @@ module fse_record
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_q && record_step && step_last) begin
+    if (!rst_q && record_step && record_last) begin
       assert (table_slot_found);
     end
   end
 
   // Scan one group of sixteen slots a cycle for the spare
-  // The busy bits, the free count and the rotation take the slot changes of a verdict a cycle late, because
-  // the verdict cannot reach all 512 bits or a carry chain in its own cycle. Their readers apply the pending
-  // changes, so they see the slots as if they were written at once. A filled slot is always in the group
-  // under the scan, because the scan stays on a group in which it found a slot.
-  always_comb begin
-    group_busy = '0;
-    for (int g = 0; g < SLOTS / 16; g++) begin
-      if (scan_select[g]) begin
-        group_busy = group_busy | busy[16 * g +: 16];
-      end
-    end
-    group_busy = (group_busy | fill_mask) & ~free_mask;
-  end
-
-  always_comb begin
-    scan_group = '0;
-    for (int g = 0; g < SLOTS / 16; g++) begin
-      if (scan_select[g]) begin
-        scan_group = scan_group | 5'(g);
-      end
-    end
-  end
+  assign group_busy = busy[16 * scan_group +: 16];
 
   always_comb begin
     group_found = 1'b0;
@@ -585,41 +468,31 @@ module fse_record
   end
 
   assign spare_fill = (!spare_valid || spare_take) && group_found;
-  assign fill_pending = |fill_mask;
-
-  // Mask a freed slot in the group that the scan reads next
-  assign free_near = group_found ? scan_select[slot_in.slot[8:4]] : scan_select[slot_in.slot[8:4] - 5'd1];
   assign spare_valid_next = spare_fill || (spare_valid && !spare_take);
-  assign free_count_now = free_count + 10'(free_pending) - 10'(fill_pending);
+  assign free_count_next = free_count + 10'(free_old) - 10'(spare_fill);
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
       busy <= '0;
-      fill_mask <= '0;
-      free_mask <= '0;
-      free_pending <= 1'b0;
       free_count <= 10'(SLOTS);
-      scan_select <= (SLOTS / 16)'(1);
+      scan_group <= '0;
       spare_valid <= 1'b0;
       reassign_next <= '0;
-      reassign_pending <= 1'b0;
     end else begin
-      if (free_pending) begin
-        busy[free_slot] <= 1'b0;
+      if (spare_fill) begin
+        busy[{scan_group, group_index}] <= 1'b1;
       end
-      if (fill_pending) begin
-        busy[spare_slot] <= 1'b1;
-      end
-      fill_mask <= spare_fill ? (16'd1 << group_index) : 16'd0;
-      free_pending <= free_old;
-      free_mask <= (free_old && free_near) ? (16'd1 << slot_in.slot[3:0]) : 16'd0;
       spare_valid <= spare_valid_next;
       if (!group_found) begin
-        scan_select <= {scan_select[SLOTS/16-2:0], scan_select[SLOTS/16-1]};
+        scan_group <= scan_group + 5'd1;
       end
-      free_count <= free_count_now;
-      reassign_next <= reassign_now;
-      reassign_pending <= take_reassign;
+      if (free_old) begin
+        busy[slot_in.slot] <= 1'b0;
+      end
+      free_count <= free_count_next;
+      if (take_reassign) begin
+        reassign_next <= reassign_next + 9'd1;
+      end
     end
   end
 
@@ -627,11 +500,10 @@ module fse_record
     if (spare_fill) begin
       spare_slot <= {scan_group, group_index};
     end
-    free_slot <= slot_in.slot;
   end
 
   // Queue released records in message-end order, one in the buffer and one at the port
-  assign push = record_step && record_release && !lost;
+  assign push = record_step && record_release;
   assign port_free = !rec_valid || rec_ready;
   assign buffer_valid_next = (buffer_valid && !port_free) || (push && !port_free);
 
@@ -643,10 +515,8 @@ module fse_record
     end
   end
 
-  // Load the buffer at every step that finds the port busy
-  // The buffer counts only when a record was pushed, which keeps the verdict off its 384 enables.
   always_ff @(posedge clk) begin
-    if (record_step && !port_free) begin
+    if (push && !port_free) begin
       buffer <= record_old;
     end
   end
@@ -676,31 +546,16 @@ module fse_record
   end
 
   // Wait while a record is buffered, or while an order comes and the spare slot is still being found
-  // The spare is missing next only if this group has no free slot, so no slot is filled and the count can only
-  // rise. Written this way the verdicts are a few gates from the wait, which leaves the rest of the cycle for
-  // the wires to the copies. Every region of the pipeline takes its own copy.
-  assign order_now = advance ? order_coming : step_order;
-  assign spare_wait = !group_found && (!spare_valid || (record_step && fresh_slot))
-                   && (free_old || (free_count_now != 10'd0));
-  assign stall_next = buffer_valid_next || (order_now && spare_wait);
-
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      stall <= '0;
+      stall <= 1'b0;
     end else begin
-      stall <= {STALL_COPIES{stall_next}};
+      stall <= buffer_valid_next
+            || ((advance ? order_coming : step_order) && !spare_valid_next && (free_count_next != 10'd0));
     end
   end
 
-  // Register the counter events
-  always_ff @(posedge clk) begin
-    if (rst_q) begin
-      count_record <= 1'b0;
-      count_reassigned <= 1'b0;
-    end else begin
-      count_record <= push;
-      count_reassigned <= take_reassign;
-    end
-  end
+  assign count_record = push;
+  assign count_reassigned = take_reassign;
 
 endmodule

@@ -28,22 +28,23 @@ module fse_session
   input  continuation_t     continuation,
 
   // Record assembly
-  input  logic              slot_held,
+  input  logic              slot_lost,
   input  logic [31:0]       held_begin,
   input  logic [31:0]       held_end,
   input  logic [63:0]       held_text,
+  output logic              record_step,
+  output logic [10:0]       record_session,
+  output logic              record_last,
   output logic              record_apply,
   output logic              record_was_held,
   output logic              record_release,
-  output logic              record_end_held,
-  output logic              record_closing,
+  output logic              record_discard,
   output logic              record_allocate,
   output logic              record_start,
   output logic              record_start_held,
   output logic              record_reset,
 
   // Write-back
-  output logic              merge_load,
   output sequence_piece_t   merge_sequence,
 
   // Commands
@@ -98,8 +99,6 @@ module fse_session
   sequence_piece_t piece_in;
   sequence_piece_t piece_old;
   sequence_piece_t piece_out;
-  logic            base_stale;
-  logic            current_stale;
   logic            stale;
   logic            open;
   logic            data_slot;
@@ -110,8 +109,6 @@ module fse_session
   logic [31:0]     seq;
   logic [31:0]     expected;
   logic [31:0]     new_seq;
-  logic [31:0]     seq_up;
-  logic [31:0]     expected_up;
   logic            equal;
   logic            above;
   logic            pending;
@@ -123,8 +120,8 @@ module fse_session
   logic            lost;
   logic [31:0]     expected_next;
   logic [31:0]     gap_next;
-  logic            close_kept;
   logic            close_session;
+  logic            release_order;
   logic            garbled;
   logic            logout;
   logic            valid_message;
@@ -201,9 +198,7 @@ module fse_session
   assign data_slot = step_valid && !step_command;
 
   // A message left open before an ingress reset is dropped, as the parser hunts again
-  assign base_stale = (step_base.epoch != epoch) && step_base.in_message;
-  assign current_stale = (current.epoch != epoch) && current.in_message;
-  assign stale = data_slot && open && (step_fresh ? base_stale : current_stale);
+  assign stale = data_slot && open && (piece_in.epoch != epoch) && piece_in.in_message;
 
   // Apply the fields of the message open at the beat start
   always_comb begin
@@ -251,57 +246,27 @@ module fse_session
     endcase
   end
 
-  // Compare the number with the expected one of both pieces, then choose
-  // The choice follows the compares, so that the verdict does not wait for the piece select.
-  always_comb begin
-    if (fields.seq_part.old_part) begin
-      equal = step_fresh ? (fields.seq == step_base.expected) : (fields.seq == current.expected);
-      above = step_fresh ? (fields.seq > step_base.expected) : (fields.seq > current.expected);
-    end else if (stale) begin
-      equal = step_fresh ? (step_base.expected == 32'd0) : (current.expected == 32'd0);
-      above = 1'b0;
-    end else begin
-      equal = step_fresh ? (step_base.seq == step_base.expected) : (current.seq == current.expected);
-      above = step_fresh ? (step_base.seq > step_base.expected) : (current.seq > current.expected);
-    end
-  end
-
-  // Increment both pieces, then choose
-  always_comb begin
-    if (fields.seq_part.old_part) begin
-      seq_up = fields.seq + 32'd1;
-    end else if (stale) begin
-      seq_up = 32'd1;
-    end else begin
-      seq_up = step_fresh ? (step_base.seq + 32'd1) : (current.seq + 32'd1);
-    end
-  end
-
-  assign expected_up = step_fresh ? (step_base.expected + 32'd1) : (current.expected + 32'd1);
-  assign pending = step_fresh ? (step_base.gap_end != 32'd0) : (current.gap_end != 32'd0);
-  assign past_end = step_fresh ? (step_base.expected > step_base.gap_end) : (current.expected > current.gap_end);
-  assign at_end = step_fresh ? (step_base.expected >= step_base.gap_end) : (current.expected >= current.gap_end);
-
-  // Select
+  // Compare, increment and select
   assign seq = piece_old.seq;
   assign expected = piece_old.expected;
   assign new_seq = piece_old.admin[31:0];
+  assign equal = (seq == expected);
+  assign above = (seq > expected);
+  assign pending = (piece_old.gap_end != 32'd0);
   assign new_above = (new_seq > expected);
+  assign past_end = (expected > piece_old.gap_end);
+  assign at_end = (expected >= piece_old.gap_end);
   assign new_past_end = (new_seq > piece_old.gap_end);
-  assign lost = record_was_held && !slot_held;
+  assign lost = state_held(piece_old.state) && slot_lost;
   assign logout = (piece_old.state == STATE_LOGOUT);
   assign garbled = data_slot && open && step_event.msg_end && !step_event.msg_ok;
   assign valid_message = data_slot && open && step_event.msg_end && step_event.msg_ok;
 
-  // Close on a Logout at or above E, or on a number below E that is no duplicate
-  assign close_kept = !((piece_old.state == STATE_LOGON) && piece_old.admin[0])
-                    && !((piece_old.state == STATE_SEQ_RESET) && !piece_old.admin[32])
-                    && ((equal || above) ? logout : !piece_old.poss_dup);
-  assign close_session = !lost && close_kept;
-
   always_comb begin
     expected_next = expected;
     gap_next = piece_old.gap_end;
+    close_session = 1'b0;
+    release_order = 1'b0;
     duplicate = 1'b0;
     too_low = 1'b0;
     act = '0;
@@ -321,7 +286,7 @@ module fse_session
       expected_next = expected;
       gap_next = '0;
     end else if ((piece_old.state == STATE_LOGON) && piece_old.admin[0]) begin
-      expected_next = seq_up;
+      expected_next = seq + 32'd1;
       gap_next = '0;
       gap_close = 1'b0;
       act_valid = 1'b1;
@@ -337,13 +302,16 @@ module fse_session
           gap_close = pending && new_past_end;
         end
       end else begin
-        expected_next = expected_up;
+        expected_next = expected + 32'd1;
         gap_close = pending && at_end;
       end
+      release_order = (piece_old.state == STATE_ORDER);
+      close_session = logout;
       act_valid = (piece_old.state == STATE_LOGON) || logout
                || (piece_old.state == STATE_RESEND) || (piece_old.state == STATE_TEST);
     end else if (above) begin
       gap_close = 1'b0;
+      close_session = logout;
       act_valid = (piece_old.state == STATE_LOGON) || logout
                || (piece_old.state == STATE_RESEND) || (piece_old.state == STATE_TEST);
 
@@ -360,6 +328,7 @@ module fse_session
       duplicate = 1'b1;
     end else begin
       too_low = 1'b1;
+      close_session = 1'b1;
       act.kind = DESC_LOGOUT[2:0];
       act.tail = 64'd1;
       act_valid = 1'b1;
@@ -481,16 +450,7 @@ module fse_session
     end
   end
 
-  // Hold the piece for the write-back, loaded as the context loads the parser pieces
-  assign merge_load = advance && step_valid && step_last && !(step_command && !step_payload.write);
-
-  always_ff @(posedge clk) begin
-    if (rst_q) begin
-      merge_sequence <= '0;
-    end else if (merge_load) begin
-      merge_sequence <= piece_out;
-    end
-  end
+  assign merge_sequence = piece_out;
 
   // Choose the bypass entry of a release: the same session, else a free one
   always_comb begin
@@ -550,17 +510,17 @@ module fse_session
   end
 
   // Tell record assembly what the slot does
-  // The release and the close leave out a lost slot, and the held start leaves out the close. Record assembly
-  // applies both itself, because a path from record assembly to here and back does not fit the cycle.
+  assign record_step = advance && step_valid;
+  assign record_session = step_session;
+  assign record_last = step_last;
   assign record_apply = data_slot && open;
-  assign record_was_held = state_held(piece_in.state) && !stale && state_held(piece_old.state);
-  assign record_release = valid_message && equal && (piece_old.state == STATE_ORDER);
-  assign record_end_held = data_slot && open && step_event.msg_end && state_held(piece_old.state);
-  assign record_closing = valid_message && close_kept;
+  assign record_was_held = state_held(piece_in.state) && !stale;
+  assign record_release = valid_message && release_order;
+  assign record_discard = data_slot && open && step_event.msg_end && state_held(piece_old.state)
+                        && !(valid_message && release_order);
   assign record_allocate = data_slot && open && old_became_held && !step_event.msg_end;
-  assign record_start = data_slot && open && step_event.msg_start;
-  assign record_start_held = record_start && fields.type_part.new_part
-                           && state_held(type_state(fields.type_byte, fields.type_long));
+  assign record_start = data_slot && step_event.msg_start && (piece_out.state != STATE_CLOSED);
+  assign record_start_held = record_start && state_held(piece_out.state);
   assign record_reset = (step_valid && step_command && step_payload.write && state_held(piece_in.state))
                       || (data_slot && open && type_to_other && state_held(piece_in.state))
                       || (stale && state_held(piece_in.state));
@@ -653,24 +613,12 @@ module fse_session
     end
   end
 
-  // Register the counter events, which the counters may take a cycle late
-  always_ff @(posedge clk) begin
-    if (rst_q) begin
-      count_message <= 1'b0;
-      count_garbled <= 1'b0;
-      count_descriptor <= 1'b0;
-      count_duplicate <= 1'b0;
-      count_too_low <= 1'b0;
-      count_closed_beat <= 1'b0;
-    end else begin
-      count_message <= advance && valid_message && !lost;
-      count_garbled <= advance && garbled;
-      count_descriptor <= desc_valid && desc_ready;
-      count_duplicate <= advance && valid_message && duplicate && !lost;
-      count_too_low <= advance && valid_message && too_low && !lost;
-      count_closed_beat <= advance && data_slot && !open && !step_payload.closing;
-    end
-  end
+  assign count_message = advance && valid_message && !lost;
+  assign count_garbled = advance && garbled;
+  assign count_descriptor = desc_valid && desc_ready;
+  assign count_duplicate = advance && valid_message && duplicate && !lost;
+  assign count_too_low = advance && valid_message && too_low && !lost;
+  assign count_closed_beat = advance && data_slot && !open && !step_payload.closing;
 
   // Check the descriptor queue bounds
   always_ff @(posedge clk) begin
