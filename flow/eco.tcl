@@ -45,18 +45,21 @@ proc net_driver {net} {
 }
 
 # Measure the registers on the routed parasitics, every eighth one
-set sample {}
-set seen 0
-foreach pin [all_registers -clock core_clk -clock_pins] {
-  if {[string match */CLK [get_full_name $pin]] && [incr seen] % 8 == 0} {
-    lappend sample [slow_arrival $pin]
+proc measure_registers {} {
+  set sample {}
+  set seen 0
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    if {[string match */CLK [get_full_name $pin]] && [incr seen] % 8 == 0} {
+      lappend sample [slow_arrival $pin]
+    }
   }
+  set ::register_latency [expr {[tcl::mathop::+ {*}$sample] / [llength $sample]}]
+  set ::register_low [expr {[tcl::mathfunc::min {*}$sample] - $::register_latency}]
+  set ::register_high [expr {[tcl::mathfunc::max {*}$sample] - $::register_latency}]
+  puts [format "eco: core_clk registers at %.1f ps on average, from %+.1f to %+.1f ps, over %d registers" \
+    $::register_latency $::register_low $::register_high [llength $sample]]
 }
-set register_latency [expr {[tcl::mathop::+ {*}$sample] / [llength $sample]}]
-set register_low [expr {[tcl::mathfunc::min {*}$sample] - $register_latency}]
-set register_high [expr {[tcl::mathfunc::max {*}$sample] - $register_latency}]
-puts [format "eco: core_clk registers at %.1f ps on average, from %+.1f to %+.1f ps, over %d registers" \
-  $register_latency $register_low $register_high [llength $sample]]
+measure_registers
 
 # Repair on the routed design
 remove_fillers
@@ -68,57 +71,68 @@ global_route -start_incremental
 # macro keeps its offset within the limit less the guard, and a plain macro stays within the spread of the
 # registers. An early macro gets padding buffers in front of its pin, each worth about the delay of the buffer
 # that drives the pin now. A late one loses its last padding buffer, or is fed from one tree level further up.
-set bound [expr {$clock_offset_limit - $clock_offset_guard}]
-set changes 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
+proc retune_macros {} {
+  global block context_macro_pattern context_clock_offset macro_clock_buffer register_latency register_low register_high
+  set bound [expr {$::clock_offset_limit - $::clock_offset_guard}]
+  set changes 0
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
   }
-  foreach pin {clk rclk} {
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set sta_pin [get_pins [$inst getName]/$pin]
-    if {[catch {slow_arrival $sta_pin} latency]} {
-      continue
-    }
-    if {[regexp $context_macro_pattern [$inst getName]]} {
-      lassign [list [expr {-$bound}] $bound [expr {-$context_clock_offset}]] low high aim
-    } else {
-      lassign [list $register_low $register_high 0.0] low high aim
-    }
-    set offset [expr {$latency - $register_latency}]
-    set driver [net_driver [$iterm getNet]]
-    set step [expr {[slow_arrival [get_pins [$driver getName]/Y]] - [slow_arrival [get_pins [$driver getName]/A]]}]
-    if {$offset < $low} {
-      set count [expr {max(1, int(round(($aim - $offset) / $step)))}]
-      for {set index 0} {$index < $count} {incr index} {
-        insert_buffer -buffer_cell $macro_clock_buffer -load_pins $sta_pin \
-          -buffer_name clock_retune_$changes -net_name clock_retune_net_$changes
+  foreach inst $macros {
+    foreach pin {clk rclk} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set sta_pin [get_pins [$inst getName]/$pin]
+      if {[catch {slow_arrival $sta_pin} latency]} {
+        continue
+      }
+      if {[regexp $context_macro_pattern [$inst getName]]} {
+        lassign [list [expr {-$bound}] $bound [expr {-$context_clock_offset}]] low high aim
+      } else {
+        lassign [list $register_low $register_high 0.0] low high aim
+      }
+      set offset [expr {$latency - $register_latency}]
+      set driver [net_driver [$iterm getNet]]
+      set step [expr {[slow_arrival [get_pins [$driver getName]/Y]] - [slow_arrival [get_pins [$driver getName]/A]]}]
+      if {$offset < $low} {
+        set count [expr {max(1, int(round(($aim - $offset) / $step)))}]
+        for {set index 0} {$index < $count} {incr index} {
+          insert_buffer -buffer_cell $macro_clock_buffer -load_pins $sta_pin \
+            -buffer_name clock_retune_$::retune_count -net_name clock_retune_net_$::retune_count
+          incr ::retune_count
+          incr changes
+        }
+        puts [format "eco: %s/%s at %+.1f ps gets %d padding buffers of about %.1f ps" [$inst getName] $pin $offset \
+          $count $step]
+      } elseif {$offset > $high} {
+        if {[regexp {^clock_(offset|retune)_[0-9]+$} [$driver getName]]} {
+          set name [$driver getName]
+          remove_buffers $name
+          puts [format "eco: %s/%s at %+.1f ps loses padding buffer %s" [$inst getName] $pin $offset $name]
+        } else {
+          set feed [net_driver [[$driver findITerm A] getNet]]
+          if {$feed eq "NULL" || [net_driver [[$feed findITerm A] getNet]] eq "NULL"} {
+            puts [format "eco: WARNING %s/%s at %+.1f ps has no tree level above its feed" [$inst getName] $pin $offset]
+            continue
+          }
+          [$driver findITerm A] disconnect
+          [$driver findITerm A] connect [[$feed findITerm A] getNet]
+          $driver setLocation {*}[$feed getLocation]
+          puts [format "eco: %s/%s at %+.1f ps is fed from the input of %s" [$inst getName] $pin $offset [$feed getName]]
+        }
         incr changes
       }
-      puts [format "eco: %s/%s at %+.1f ps gets %d padding buffers of about %.1f ps" [$inst getName] $pin $offset \
-        $count $step]
-    } elseif {$offset > $high} {
-      if {[regexp {^clock_(offset|retune)_[0-9]+$} [$driver getName]]} {
-        remove_buffers [$driver getName]
-        puts [format "eco: %s/%s at %+.1f ps loses padding buffer %s" [$inst getName] $pin $offset [$driver getName]]
-      } else {
-        set feed [net_driver [[$driver findITerm A] getNet]]
-        if {$feed eq "NULL" || [net_driver [[$feed findITerm A] getNet]] eq "NULL"} {
-          puts [format "eco: WARNING %s/%s at %+.1f ps has no tree level above its feed" [$inst getName] $pin $offset]
-          continue
-        }
-        [$driver findITerm A] disconnect
-        [$driver findITerm A] connect [[$feed findITerm A] getNet]
-        $driver setLocation {*}[$feed getLocation]
-        puts [format "eco: %s/%s at %+.1f ps is fed from the input of %s" [$inst getName] $pin $offset [$feed getName]]
-      }
-      incr changes
     }
   }
+  return $changes
 }
+set retune_count 0
+set changes [retune_macros]
 puts "eco: $changes macro clock changes"
 
 # Repair design rules, setup and hold
@@ -189,6 +203,31 @@ global_route -end_incremental
 puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added by the second pass"
 set markers [route_changes 2]
 
+# Check the macro clocks again on the wires of the second pass
+# The padding buffers of the first check are sized on the parasitics of routing, and the repairs and
+# reroutes after them moved some macros by 20 ps or more (run 24 left u_record.u_hold_row0_col1 40 ps
+# ahead of the mean), so each macro is brought back into its window once more. A macro clocked later needs its
+# inputs' hold repaired again.
+extract_parasitics -ext_model_file $rc_rules
+write_spef $out_dir/6_retune.spef
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/6_retune.spef
+}
+measure_registers
+global_route -start_incremental
+set changes [retune_macros]
+if {$changes > 0} {
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use $hold_cells
+}
+detailed_placement
+global_route -end_incremental
+puts "eco: $changes macro clock changes on the second check"
+if {$changes > 0} {
+  set markers [route_changes retune]
+}
+
 # Repair slew again on the wires of the second pass
 # The second pass sizes its buffers for wires that it can only estimate, and routing made some of them longer:
 # run 17 found 59 pins over the slew limit, the worst at 0.856 ns after a BUFx3 on a 34 um net. Each round
@@ -254,6 +293,28 @@ if {[llength $upsized] > 0} {
   set markers [route_changes upsize]
 }
 puts "eco: [llength $upsized] slew drivers upsized"
+
+# Repair hold once more on the final wires
+# The hold repair after the second macro check works on estimated wires for its new cells, and once routed
+# one input of a held-record macro was still 3.4 ps short.
+extract_parasitics -ext_model_file $rc_rules
+write_spef $out_dir/6_slew.spef
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/6_slew.spef
+}
+set hold_slack [sta::worst_slack_cmd min]
+puts [format "eco: worst hold slack %.1f ps before the last hold round" [expr {$hold_slack * 1e12}]]
+if {$hold_slack < 0} {
+  set cells_before [llength [$block getInsts]]
+  global_route -start_incremental
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use $hold_cells
+  detailed_placement
+  global_route -end_incremental
+  puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added by the last hold round"
+  set markers [route_changes hold]
+}
 set antennas [check_antennas -report_file $report_dir/eco_antenna.txt]
 puts "eco: $antennas antenna violations"
 
