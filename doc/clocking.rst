@@ -10,7 +10,7 @@ Building the trees
 
 The tree builder gets the SLVT buffers ``BUFx4``, ``BUFx8``, ``BUFx12`` and ``BUFx16f``, a ``BUFx24`` at the root and a skew bound of 40 ps. Copies of gates in the clock network are not allowed, so the root muxes stay as the netlist has them and the equivalence check pairs them directly. Clock wires are estimated with the M5 resistance and capacitance. Note that the estimate prices the trunk by the layers on which it will be routed, whatever that setting says.
 
-The tree builder drives the ``core_clk`` mux from the west pin through two repeaters and builds a balanced tree from it. A hand-placed trunk on M6 and M7, with the double-width rule of the plan, was tried and left out: the router drew it at single width and dropped parts of it to M3 and M4, and the routed insertion delay came out at 559 ps, against 492 ps with the tool's tree. Note that M7 runs north to south on this platform, so an east-west trunk lies on M6. Run 15 tried the trunk again as a rule on the tree's own nets, from the west pin down to the third level below the root mux, with the router held to M6 and M7. The router kept the layers but drew the nets at single width in short north-south and east-west steps, and the insertion delay after the ECO stage came out 12 ps later than without the rule (``runs/14_power_grid.rst``).
+The tree builder drives the ``core_clk`` mux from the west pin through two repeaters and builds a balanced tree from it. A hand-placed trunk on M6 and M7, with the double-width rule of the plan, was tried and left out: the router drew it at single width and dropped parts of it to M3 and M4, and the routed insertion delay came out at 559 ps, against 492 ps with the tool's tree. Note that M7 runs north to south on this platform, so an east-west trunk lies on M6. Run 15 tried the trunk again as a rule on the tree's own nets, from the west pin down to the third level below the root mux, with the router held to M6 and M7. The router kept the layers but drew the nets at single width in short north-south and east-west steps, and the insertion delay after the ECO stage came out 12 ps later than without the rule (``runs/14_power_grid.rst``). Run 36 records a trunk of ``BUFx24`` cells along the band with nine taps, with the mux held beside its pin. None of its variants arrived earlier than the tool's tree. On routed and extracted wires a repeated clock wire costs 0.38 to 0.65 ps/um here, and the farthest registers lie at least 736 um from the pin, so the insertion limit of 380 ps does not look reachable with the pin on the west edge.
 
 .. list-table:: Trees as built (4_cts)
    :header-rows: 1
@@ -47,7 +47,7 @@ Skew schedule
 
 The context macros (``u_context.u_ctx_bank*``) are clocked about 50 ps early. The target is the mean register latency less 50 ps, with the mean taken over every eighth ``core_clk`` register and measured again after the plain and the context macros are fed. Each context macro's clock buffer is tried one to three stages above its leaf and kept at the stage where it arrives latest without passing the target by more than 5 ps. ``BUFx12`` padding buffers are then added in front of the pin while the macro arrives more than 10 ps ahead of its target.
 
-Routing delays the registers more than the macro branches, so the offsets widen after the tree stage. The ECO stage therefore measures every eighth register on the extracted parasitics first. A context macro beyond 85 ps (the 100 ps limit less a 15 ps guard) gets padding buffers toward -50 ps, and a plain macro outside the spread of the registers gets padding toward the mean. A late macro loses its last padding buffer or is fed from one level further up. In run 10 the ECO stage padded three context macros (bank1_lo at -85.0, bank2_hi at -90.4 and bank7_hi at -86.9 ps) and eleven plain macros. No other offset is used.
+Routing delays the registers more than the macro branches, so the offsets widen after the tree stage. The ECO stage therefore measures every eighth register on the extracted parasitics first. A context macro beyond 85 ps (the 100 ps limit less a 15 ps guard) gets padding buffers toward -50 ps, and a plain macro outside the spread of the registers gets padding toward the mean. A late macro loses its last padding buffer or is fed from one level further up. In run 10 the ECO stage padded three context macros (bank1_lo at -85.0, bank2_hi at -90.4 and bank7_hi at -86.9 ps) and eleven plain macros. No other offset is used. The same check runs a second time on the extracted wires of the ECO stage's second pass, because the repairs and reroutes after the first check moved some macros by 20 ps or more, and a macro that it makes later gets its inputs' hold repaired again. In run 24, with one check, three plain macros stood 9 to 25 ps ahead of the earliest register and set a skew of 72.1 ps. With both checks run 36 measured 57.4 ps (``runs/36_clock_trunk_and_macro_check.rst``).
 
 The table lists each context macro (under ``u_context``) with its latency and its offset from the mean register latency of the same report: 445.9 ps at 4_cts and 472.9 ps at 6_final. ``build/fse/reports/skew_schedule.txt`` holds the schedule as the last stage wrote it. All values are in ps.
 

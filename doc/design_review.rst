@@ -188,12 +188,12 @@ Bench runs are named by their ``+test=`` plusarg (``tb/fse_tb.sv``). Model names
      - Found by run 17: the ports that carry nothing in a mode are bounded to 1,000 ps there, and the scan outputs in func (2.31 ns through the hold buffers that shift needs) and the ``ring_out_`` ports in shift (1.67 ns over about 650 um) miss the bound.
      - minor
      - The bounds stay at 1,000 ps, because the specification caps every bound at 1.0 ns (the 5,000 ps of runs 18 and 19 would have broken it). The scan stage balances the three trees for shift, which takes the hold cells at ``scan_out`` from about 20 to 5 a port, and repairs setup under the shift constraints, which repeats the ``ring_out_`` wires.
-     - Run 22: ``scan_out[15]`` +149.4 ps in func and shift setup +30.8 ps before routing; sign-off ``slack`` on run 22's database (run 23): the scan outputs pass, and two ``ring_out_`` outputs miss by up to 0.047 ns in shift (0.081 ns on run 24, run 26)
+     - Run 22: ``scan_out[15]`` +149.4 ps in func and shift setup +30.8 ps before routing; sign-off ``slack`` on run 22's database (run 23): the scan outputs pass, and two ``ring_out_`` outputs miss by up to 0.047 ns in shift (0.081 ns on run 24, run 26); on run 32 (run 33) every ``ring_out_`` output meets the bound
    * - L11
      - Found by run 17: 59 pins over the slew limit at SS, most of them inputs of repair buffers. The worst ends a 34 um net from a ``BUFx3`` that the ECO stage's second pass added.
      - minor
      - The ECO stage repairs slew on fresh extractions for up to three rounds after its second pass, then upsizes each buffer that still drives a pin over the limit.
-     - Run 22: no pin over the limit in the flow's report; sign-off ``electrical`` on run 22's database (run 23): 3 pins over at SS, by up to 35 ps, none at TT and FF; on run 24 (run 26): 5 at SS and 2 at TT and FF, behind detoured wires in the parser region
+     - Run 22: no pin over the limit in the flow's report; sign-off ``electrical`` on run 22's database (run 23): 3 pins over at SS, by up to 35 ps, none at TT and FF; on run 24 (run 26): 5 at SS and 2 at TT and FF, behind detoured wires in the parser region; on run 32 (run 33): none, while run 34, another netlist, had 4 at up to 0.621 ns (run 35)
    * - L12
      - Found by run 17: ``scan_in[15]`` meets the SI pin of its chain's first flop with no buffer, because the stitch joins each scan input straight to its chain.
      - minor
@@ -207,5 +207,25 @@ Bench runs are named by their ``+test=`` plusarg (``tb/fse_tb.sv``). Model names
    * - L14
      - Found by run 23: ``rec_valid`` misses its 300 ps output budget by 0.32 ns at SS. The port gate takes the core reset synchronizer's output directly, and the synchronizer stands at the west end, about 600 um from the port. Setup repair under the shift constraints had also moved that path onto slower cells.
      - minor
-     - The shift repair now only adds buffers and sizes cells up (run 24, flow: -171 ps). The rest needs the port gate driven from a copy of the reset near the record unit, which is an RTL change and not made.
-     - Sign-off ``slack`` on run 22's database (run 23) and on run 24's (run 26: -0.160 ns at SS)
+     - The shift repair only adds buffers and sizes cells up (run 24). ``desc_valid`` and ``rec_valid`` are forced from core reset synchronizers of their own, which the placer puts beside their logic (commit 852c77f).
+     - Sign-off ``slack`` on run 29's database (run 30): ``rec_valid`` and ``desc_valid`` meet their budget at every corner; on run 32 (run 33) ``desc_valid`` misses by 0.112 ns at SS behind two ``INVx1`` cells that setup repair left on a 16 um path, which row L18 keeps open
+   * - L15
+     - Found by run 27 and run 28's trial A: after any RTL change the parser's synthesis moves, and a spot of the parser region packed to the placer's density of 0.70 kept 29 router markers (x 165 to 171 um, y 112 to 124 um). The trial route at placement warned of edges at 131% there.
+     - serious
+     - Every cell is padded by one site on each side in placement, so the router reaches the pins of dense logic (commit 7897652). The die keeps the outline of the RTL freeze, which the floorplan stage had derived anew from each synthesis (commit 45f0ca9).
+     - Runs 29, 32 and 34: no edge over 115% in the trial route, 0 router markers after 9 or 10 rounds
+   * - L16
+     - Found by run 30: the raw core reset reaches the three core reset synchronizers, which the placer puts 400 to 480 um from the west pin, through about 25 small buffers, 0.331 ns past the one-period bound, so the copies could release more than a cycle apart.
+     - minor
+     - Each reset synchronizer farther than 80 um from its gate gets a chain of ``BUFx12f`` repeaters, kept from later repair (commit 122832b).
+     - Sign-off ``slack`` on run 32 (run 33): recovery passes
+   * - L17
+     - Found by run 30: in shift ``scan_in[14]`` misses hold by 31 ps at SS. The SDC picks the register that the scan ports are timed from when it is read, and the scan stage read it before the ``scan_clk`` balance.
+     - minor
+     - The scan stage reads the shift constraints again after the balance (commit 122832b).
+     - Run 33: shift hold passes; run 35, a different netlist, left ``scan_in[14]`` 44 ps short, so the repair is not yet robust
+   * - L18
+     - Found by runs 30 and 35: setup repair took a handshake port's buffer out again (``desc_ready``), and on another netlist ``ring_in_valid`` met logic with no buffer. On run 32 ``desc_valid`` misses its output budget by 0.112 ns behind undersized inverters.
+     - minor
+     - The handshake port buffers are kept from repair (commit 122832b). ``ring_in_valid`` and the ``desc_valid`` drive are not mended.
+     - Run 33: the port buffer check passes; the ``desc_valid`` miss stands in ``signoff/pending``

@@ -276,8 +276,118 @@ Each row is one run of the flow. Runs of the sign-off command's function checks 
      - -
      - -
      - ``20_shift_balance.rst``
+   * - 27
+     - 852c77f with a ring output region (not committed)
+     - detailed routing, stopped at round 11
+     - -1,922 (placement)
+     - -6,646 (placement)
+     - -
+     - 0
+     - 4,163
+     - -
+     - ``27_reset_copies_and_padding.rst``
+   * - 28
+     - 852c77f, four placement variants
+     - placement (one variant routed)
+     - -1,757 to -1,843
+     - -
+     - -
+     - 0
+     - 0 (padded variant)
+     - -
+     - ``27_reset_copies_and_padding.rst``
+   * - 29
+     - ac5c91a
+     - GDS
+     - -1,812
+     - -7,107
+     - +7.20
+     - 0
+     - 0
+     - 59,794 with macros
+     - ``27_reset_copies_and_padding.rst``
+   * - 30
+     - ac5c91a (run 29's database)
+     - sign-off slack and electrical
+     - -1,784
+     - -6,988
+     - -31.3 (shift)
+     - 0
+     - -
+     - -
+     - ``27_reset_copies_and_padding.rst``
+   * - 31
+     - 47b6368 with ``runs/31_delimiter_attempt8.patch``
+     - unit synthesis of the delimiter
+     - -401
+     - -
+     - -
+     - -
+     - -
+     - 65,509 cells (delimiter alone)
+     - ``31_delimiter_attempt8.rst``
+   * - 32
+     - 122832b
+     - GDS
+     - -1,892
+     - -7,297
+     - +5.04
+     - 0
+     - 0
+     - 59,485 with macros
+     - ``27_reset_copies_and_padding.rst``
+   * - 33
+     - 122832b (run 32's database)
+     - sign-off slack and electrical
+     - -1,864
+     - -7,167
+     - +4.4
+     - 0
+     - -
+     - -
+     - ``27_reset_copies_and_padding.rst``
+   * - 34
+     - acc1cd7
+     - GDS
+     - -2,074
+     - -7,122
+     - +7.39
+     - 0
+     - 0
+     - 59,809 with macros
+     - ``27_reset_copies_and_padding.rst``
+   * - 35
+     - acc1cd7 (run 34's database)
+     - sign-off slack and electrical
+     - -2,039
+     - -6,964
+     - -44.5 (shift)
+     - 0
+     - -
+     - -
+     - ``27_reset_copies_and_padding.rst``
+   * - 36
+     - 5a5a23a's ECO stage on run 32's scan database
+     - GDS without views (own checks)
+     - -1,892
+     - -7,297
+     - +5.04
+     - 0
+     - 0
+     - 59,489 with macros
+     - ``36_clock_trunk_and_macro_check.rst``
+   * - 37
+     - 5a5a23a (run 36's database)
+     - sign-off slack and electrical (clocks not ended)
+     - -1,864
+     - -7,167
+     - +4.4
+     - 0
+     - -
+     - -
+     - ``36_clock_trunk_and_macro_check.rst``
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 16188b3, whose RTL is that of commit a254701 (run 11). The changes for setup that run 13 tried and could not route are not part of it, and the delimiter's per-beat loop keeps its miss, which seven attempts (runs 06, 07, 12 and 25) did not close. The freeze fixes the outline at 694.332 by 138.780 um (96,359 um\ :sup:`2`, 5.003:1), which the floorplan stage derives from the frozen RTL's synthesis at 62% utilization (``doc/specification.rst``, Floorplan). A later RTL change needs a reason from a report, a review row or a failing test, and its run record names it.
+The RTL is frozen at commit 16188b3, whose RTL is that of commit a254701 (run 11). The changes for setup that run 13 tried and could not route are not part of it, and the delimiter's per-beat loop keeps its miss, which seven attempts (runs 06, 07, 12 and 25) did not close. The freeze fixes the outline at 694.332 by 138.780 um (96,359 um\ :sup:`2`, 5.003:1), which the floorplan stage derives from the frozen RTL's synthesis at 62% utilization (``doc/specification.rst``, Floorplan). A later RTL change needs a reason from a report, a review row or a failing test, and its run record names it. Commit 852c77f is such a change: it gives ``desc_valid`` and ``rec_valid`` reset synchronizers of their own, for review row L14 and the ``rec_valid`` miss of run 26 (``27_reset_copies_and_padding.rst``). The outline stays that of the freeze, which the settings now hold (commit 45f0ca9). The run 13 changes were tried again on top of it (run 34) and taken out again (commit 4ee3cfa).
