@@ -294,6 +294,82 @@ if {[llength $upsized] > 0} {
 }
 puts "eco: [llength $upsized] slew drivers upsized"
 
+# Size the cells on the output paths that miss their budget
+# Setup repair takes endpoints from the worst one down and stops far above the output ports. On run 32 it left
+# desc_valid behind three INVx1 cells driving 9 to 17 fF, 129 ps short in the flow and 112 ps in sign-off.
+# Each free cell on the worst path of such a port tries every drive of its own function and threshold and
+# keeps the one that gives the port the best slack, for at most three rounds.
+proc drive_variants {master} {
+  if {![regexp {^([A-Z0-9]+?)x([0-9]+f?)_(ASAP7_75t_[A-Z]+)$} $master -> base drive suffix]} {
+    return {}
+  }
+  set variants {}
+  foreach cell [get_lib_cells -quiet */${base}x*_$suffix] {
+    set name [get_name $cell]
+    if {[regexp "^${base}x\[0-9\]+f?_$suffix\$" $name] && ![get_property $cell dont_use]} {
+      lappend variants $name
+    }
+  }
+  return [lsort -unique $variants]
+}
+
+proc size_output_path {port} {
+  set path [lindex [find_timing_paths -to $port -path_delay max] 0]
+  set resized 0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} {
+      continue
+    }
+    set name [get_full_name $cell]
+    set inst [$::block findInst $name]
+    set master [get_property $cell ref_name]
+    if {$inst eq "NULL" || [$inst isDoNotTouch] || [get_property [lindex [get_lib_cells */$master] 0] is_sequential]} {
+      continue
+    }
+    set best $master
+    set best_slack [get_property $port slack_max]
+    foreach variant [drive_variants $master] {
+      replace_cell $name $variant
+      set slack [get_property $port slack_max]
+      if {$slack > $best_slack + 0.5} {
+        set best $variant
+        set best_slack $slack
+      }
+    }
+    replace_cell $name $best
+    if {$best ne $master} {
+      puts [format "eco: %s %s becomes %s, %s at %.1f ps" $name $master $best [get_full_name $port] $best_slack]
+      incr resized
+    }
+  }
+  return $resized
+}
+
+set sized 0
+global_route -start_incremental
+foreach port [all_outputs] {
+  set start_slack [get_property $port slack_max]
+  for {set round 1} {$round <= 3 && [get_property $port slack_max] < 0} {incr round} {
+    if {[size_output_path $port] == 0} {
+      break
+    }
+    incr sized
+  }
+  if {$start_slack < 0} {
+    puts [format "eco: output %s from %.1f to %.1f ps" [get_full_name $port] $start_slack [get_property $port slack_max]]
+  }
+}
+detailed_placement
+global_route -end_incremental
+if {$sized > 0} {
+  set markers [route_changes outputs]
+}
+
 # Repair hold once more on the final wires
 # The hold repair after the second macro check works on estimated wires for its new cells, and once routed
 # one input of a held-record macro was still 3.4 ps short.
