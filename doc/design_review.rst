@@ -227,5 +227,5 @@ Bench runs are named by their ``+test=`` plusarg (``tb/fse_tb.sv``). Model names
    * - L18
      - Found by runs 30 and 35: setup repair took a handshake port's buffer out again (``desc_ready``), and on another netlist ``ring_in_valid`` met logic with no buffer. On run 32 ``desc_valid`` misses its output budget by 0.112 ns behind undersized inverters.
      - minor
-     - The handshake port buffers are kept from repair (commit 122832b). ``ring_in_valid`` and the ``desc_valid`` drive are not mended.
-     - Run 33: the port buffer check passes; the ``desc_valid`` miss stands in ``signoff/pending``
+     - The handshake port buffers are kept from repair (commit 122832b). The ECO stage sizes the cells on the worst path of every output that misses its budget (commit 85fcb05). ``ring_in_valid`` is not mended.
+     - Run 33: the port buffer check passes. Runs 38 and 39: ``desc_valid`` from -132 to +93 ps in the flow, and it passes in sign-off

@@ -386,6 +386,36 @@ Each row is one run of the flow. Runs of the sign-off command's function checks 
      - -
      - -
      - ``36_clock_trunk_and_macro_check.rst``
+   * - 38
+     - 85fcb05's ECO stage on run 32's scan database
+     - GDS and views (equivalence, scan shift and own checks)
+     - -1,892
+     - -7,297
+     - +5.04
+     - 0
+     - 0
+     - 59,489 with macros
+     - ``38_output_sizing.rst``
+   * - 39
+     - 85fcb05 (run 38's database)
+     - sign-off slack and electrical
+     - -1,864
+     - -7,167
+     - +4.4
+     - 0
+     - -
+     - -
+     - ``38_output_sizing.rst``
+   * - 40
+     - 85fcb05, whole flow in an empty build folder
+     - GDS and views (own checks)
+     - -1,892
+     - -7,297
+     - +5.04
+     - 0
+     - 0
+     - 59,489 with macros
+     - ``38_output_sizing.rst``
 
 RTL freeze
 ----------
