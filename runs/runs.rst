@@ -416,6 +416,16 @@ Each row is one run of the flow. Runs of the sign-off command's function checks 
      - 0
      - 59,489 with macros
      - ``38_output_sizing.rst``
+   * - 41
+     - 85fcb05 (run 40's database)
+     - whole sign-off, both modes, three corners
+     - -1,864
+     - -7,167
+     - +4.4
+     - 0
+     - 0
+     - -
+     - ``41_whole_signoff.rst``
 
 RTL freeze
 ----------
