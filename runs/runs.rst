@@ -426,6 +426,16 @@ Each row is one run of the flow. Runs of the sign-off command's function checks 
      - 0
      - -
      - ``41_whole_signoff.rst``
+   * - 42
+     - 0d3b793, ee8ec34 and b93abe2, candidates on 2587621
+     - placement, each alone
+     - -1,975 to -1,801
+     - -6,602 to -5,848
+     - -
+     - -
+     - -
+     - -
+     - ``42_paths_outside_delimiter.rst``
 
 RTL freeze
 ----------
