@@ -59,7 +59,7 @@ Units
      - Input register, segment start, byte count limit, SOH mask, FIFO write side.
    * - ``fse_fifo``
      - tcp, core
-     - 128 x 320-bit FIFO in five register files, Gray pointers through two-flop synchronizers, show-ahead head register on the core side.
+     - 128 x 320-bit FIFO in five register files, Gray pointers through two-flop synchronizers, a pair of show-ahead head registers on the core side.
    * - ``fse_lookahead``
      - core
      - FIFO read, session commands, context fetch at the FIFO read, switch bubbles, three-cycle wait stage.
@@ -124,7 +124,9 @@ Stages are counted in core cycles from the cycle in which a beat is read from th
 
 A beat whose CheckSum field closes a valid order reaches ``rec_valid`` 14 cycles after its FIFO read, against the limit of 16. The fetch starts in the FIFO read cycle of a segment's first beat even when the FIFO is otherwise empty, so the three-cycle fetch is hidden by the wait stage and a switch costs at most two cycles.
 
-The whole pipeline advances together. S0 to S3 hold for an extra parser pass (more numeric values than lanes, two message ends in one beat, a data length whose data starts in the same beat), while the later stages drain. The whole pipeline stops while both record output registers are full, while the spare slot for the next order is still being found, and while more than four descriptors wait. Every stall comes from a register, so the stop signal adds no logic depth to the stages it holds.
+The whole pipeline advances together. S0 to S3 hold for an extra parser pass (more numeric values than lanes, two message ends in one beat, a data length whose data starts in the same beat), while the later stages drain. The whole pipeline stops while both record output registers are full, while the spare slot for the next order is still being found, and while more than four descriptors wait. The session engine and record assembly work out these waits for the next cycle, and the advance is registered once for each region of the pipeline (lookahead and FIFO, context, parser, parser table, field capture, session engine and record assembly). Every stall therefore comes from a register and adds no logic depth to the stages it holds, and every region moves in the same cycles while no single net carries the stop across the die.
+
+Record assembly acts on each S10 verdict in the same cycle. The session engine compares the received number with the expected number of each piece that it may start from, and chooses between the results after the compares. Record assembly knows first whether a message's slot was reassigned, so it cancels the release or the close of a lost message itself, and no path runs from one unit to the other and back within the cycle. The pieces for the write-back leave both units from registers, and the counters take the message and record events a cycle late.
 
 Context and bypass
 ~~~~~~~~~~~~~~~~~~

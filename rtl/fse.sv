@@ -89,8 +89,8 @@ module fse
   logic [31:0]     cmd_done_data;
 
   // Pipeline control
-  logic            advance;
-  logic            take;
+  logic [ADVANCE_COPIES-1:0] advance;
+  logic [ADVANCE_COPIES-1:0] take;
   logic            parse_hold;
   logic            session_stall;
   logic            record_stall;
@@ -98,6 +98,7 @@ module fse
   logic            core_rst_q;
   logic [7:0]      epoch;
   logic [7:0]      epoch_parse;
+  logic [7:0]      epoch_band;
   logic [7:0]      epoch_session;
   logic            epoch_step;
 
@@ -136,19 +137,19 @@ module fse
   slot_piece_t     fetched_slot;
   fields_t         fields;
   continuation_t   continuation;
+  logic            merge_load;
   sequence_piece_t merge_sequence;
   slot_piece_t     merge_slot;
-  logic            slot_lost;
+  logic            slot_held;
+  logic            slot_taken;
   logic [31:0]     held_begin;
   logic [31:0]     held_end;
   logic [63:0]     held_text;
-  logic            record_step;
-  logic [10:0]     record_session;
-  logic            record_last;
   logic            record_apply;
   logic            record_was_held;
   logic            record_release;
-  logic            record_discard;
+  logic            record_end_held;
+  logic            record_closing;
   logic            record_allocate;
   logic            record_start;
   logic            record_start_held;
@@ -250,9 +251,14 @@ module fse
   );
 
   // Move the pipeline unless a stage must wait
-  // Both waits come from registers. An extra parser pass holds only the stages ahead of the parser, so that the parser can drain.
-  assign advance = !session_stall && !record_stall;
-  assign take = advance && !parse_hold;
+  // The session engine and record assembly give their waits for the next cycle, and the advance is registered
+  // here once for every region, so that every region moves in the same cycles without one net across the die.
+  // An extra parser pass holds only the stages ahead of the parser, so that the parser can drain.
+  always_ff @(posedge core_clock) begin
+    advance <= {ADVANCE_COPIES{!session_stall && !record_stall}};
+  end
+
+  assign take = advance & {ADVANCE_COPIES{!parse_hold}};
 
   // Count ingress resets seen in the core domain
   always_ff @(posedge core_clock) begin
@@ -268,18 +274,19 @@ module fse
   end
 
   // Copy the epoch beside each reader
-  // The parser and the session engine lie far apart, so each takes its own copy a cycle late. No slot reaches
-  // either of them within three cycles of a step, because a step waits for the pipeline to drain and takes
-  // no beat in its own cycle.
+  // The parser takes its copy a cycle late, and the session engine, at the far end of the band, two cycles late.
+  // A step waits until twelve advances have taken no slot and takes no beat in its own cycle, so the next slot
+  // reaches the parser four cycles and the session engine ten cycles after the step at the earliest.
   always_ff @(posedge core_clock) begin
     epoch_parse <= epoch;
-    epoch_session <= epoch;
+    epoch_band <= epoch;
+    epoch_session <= epoch_band;
   end
 
   fse_lookahead u_lookahead (
     .clk           (core_clock),
     .rst           (core_rst),
-    .take          (take),
+    .take          (take[ADVANCE_FRONT]),
     .core_ready    (core_ready),
     .tcp_reset     (tcp_rst_in_core),
     .beat_valid    (beat_valid),
@@ -315,8 +322,8 @@ module fse
   fse_context u_context (
     .clk            (core_clock),
     .rst            (core_rst),
-    .advance        (advance),
-    .take           (take),
+    .advance        (advance[ADVANCE_CONTEXT]),
+    .take           (take[ADVANCE_CONTEXT]),
     .core_ready     (core_ready),
     .fetch_valid    (fetch_valid),
     .fetch_session  (fetch_session),
@@ -340,7 +347,8 @@ module fse
   ) u_parse (
     .clk                (core_clock),
     .rst                (core_rst),
-    .advance            (advance),
+    .advance            (advance[ADVANCE_PARSE]),
+    .advance_table      (advance[ADVANCE_TABLE]),
     .epoch              (epoch_parse),
     .max_body           (max_body),
     .parse_hold         (parse_hold),
@@ -375,7 +383,7 @@ module fse
 
   fse_capture u_capture (
     .clk          (core_clock),
-    .advance      (advance),
+    .advance      (advance[ADVANCE_CAPTURE]),
     .slots        (done_fields),
     .fields       (fields),
     .continuation (continuation)
@@ -384,8 +392,8 @@ module fse
   fse_session u_session (
     .clk                (core_clock),
     .rst                (core_rst),
-    .advance            (advance),
-    .take               (take),
+    .advance            (advance[ADVANCE_SESSION]),
+    .take               (take[ADVANCE_SESSION]),
     .epoch              (epoch_session),
     .in_valid           (done_valid),
     .in_command         (done_command),
@@ -398,21 +406,21 @@ module fse
     .side_pop           (side_pop),
     .fields             (fields),
     .continuation       (continuation),
-    .slot_lost          (slot_lost),
+    .slot_held          (slot_held),
+    .slot_taken         (slot_taken),
     .held_begin         (held_begin),
     .held_end           (held_end),
     .held_text          (held_text),
-    .record_step        (record_step),
-    .record_session     (record_session),
-    .record_last        (record_last),
     .record_apply       (record_apply),
     .record_was_held   (record_was_held),
     .record_release     (record_release),
-    .record_discard     (record_discard),
+    .record_end_held    (record_end_held),
+    .record_closing     (record_closing),
     .record_allocate    (record_allocate),
     .record_start       (record_start),
     .record_start_held (record_start_held),
     .record_reset       (record_reset),
+    .merge_load         (merge_load),
     .merge_sequence     (merge_sequence),
     .cmd_done           (cmd_done),
     .cmd_done_data      (cmd_done_data),
@@ -446,25 +454,26 @@ module fse
   fse_record u_record (
     .clk                (core_clock),
     .rst                (core_rst),
-    .advance            (advance),
-    .take               (take),
+    .advance            (advance[ADVANCE_RECORD]),
+    .take               (take[ADVANCE_RECORD]),
     .in_valid           (done_valid),
     .in_session         (done_session),
     .in_first           (done_first),
+    .in_last            (done_last),
     .fetched_slot       (fetched_slot),
     .order_coming       (order_coming),
-    .record_step        (record_step),
-    .record_session     (record_session),
-    .record_last        (record_last),
     .record_apply       (record_apply),
     .record_was_held   (record_was_held),
     .record_release     (record_release),
-    .record_discard     (record_discard),
+    .record_end_held    (record_end_held),
+    .record_closing     (record_closing),
     .record_allocate    (record_allocate),
     .record_start       (record_start),
     .record_start_held (record_start_held),
     .record_reset       (record_reset),
-    .slot_lost          (slot_lost),
+    .merge_load         (merge_load),
+    .slot_held          (slot_held),
+    .slot_taken         (slot_taken),
     .held_begin         (held_begin),
     .held_end           (held_end),
     .held_text          (held_text),

@@ -10,6 +10,7 @@ module fse_checksum
   input  logic                  rst,
   input  logic                  advance,
   input  logic                  take_input,
+  input  logic                  hold,
   input  logic [15:0]           max_body,
 
   input  logic                  in_valid,
@@ -130,7 +131,9 @@ module fse_checksum
   logic            s9_ends;
   logic            s9_natural_end;
   logic            s9_starts;
-  msg_reason_e     s9_reason;
+  garbled_e        s9_garbled;
+  logic [2:0]      s9_event;
+  logic            s9_check_match;
   logic [5:0]      s9_event_position;
   logic [4:0]      s9_start_position;
 
@@ -143,6 +146,7 @@ module fse_checksum
   logic            s8_segment_first;
   logic            s8_segment_last;
   checksum_piece_t s8_piece;
+  logic            s8_error_released;
   logic [2:0]      s8_event;
   logic [5:0]      s8_event_position;
   logic            s8_start;
@@ -160,6 +164,8 @@ module fse_checksum
   logic [16:0]     s8_body_value;
   logic [2:0]      s8_body_digits;
   logic [2:0]      s8_check_kind;
+  logic            s8_check_continues;
+  logic            s8_check_complete;
   logic [16:0]     s8_check_value;
   logic [2:0]      s8_check_digits;
 
@@ -170,6 +176,9 @@ module fse_checksum
   checksum_piece_t loop_piece;
   logic            beat;
   logic            table_write;
+  logic            release_ready;
+  checksum_piece_t release_piece;
+  logic            released_value_error;
 
   logic [TABLE_ENTRIES-1:0]       table_valid;
   logic [TABLE_ENTRIES-1:0][10:0] table_session;
@@ -177,25 +186,32 @@ module fse_checksum
   logic [TABLE_ENTRIES-1:0][3:0]  table_age;
 
   logic            next_use_loop;
+  logic            next_released;
   checksum_piece_t next_piece;
 
+  // The result only counts in a cycle that advances, so the lookup takes the hold and not the stall.
+  // A piece released by S9 comes without its value error, which S8 takes from the register it was released to.
   always_comb begin
     logic forward;
     forward = beat ? (s8_session == in_session) : (loop_valid && (loop_session == in_session));
     next_piece = in_piece;
+    next_released = 1'b0;
     for (int e = 0; e < TABLE_ENTRIES; e++) begin
-      if (table_valid[e] && !(take_input && (table_age[e] == TABLE_LIFE)) && (table_session[e] == in_session)) begin
+      if (table_valid[e] && (hold || (table_age[e] != TABLE_LIFE)) && (table_session[e] == in_session)) begin
         next_piece = table_piece[e];
       end
     end
-    if (table_write && (s9_session == in_session)) begin
-      next_piece = out_piece;
+    if (release_ready && (s9_session == in_session)) begin
+      next_piece = release_piece;
+      next_released = 1'b1;
     end
     if (s8_valid && s8_command && s8_command_write && (s8_session == in_session)) begin
       next_piece = checksum_piece_init();
+      next_released = 1'b0;
     end
     if (in_hunt) begin
       next_piece = checksum_piece_init();
+      next_released = 1'b0;
     end
     next_use_loop = (forward || !in_segment_first) && !in_hunt;
   end
@@ -218,6 +234,7 @@ module fse_checksum
       s8_segment_last <= in_segment_last;
       s8_use_loop <= next_use_loop;
       s8_piece <= next_piece;
+      s8_error_released <= next_released && !next_use_loop;
       s8_event <= in_event;
       s8_event_position <= in_event_position;
       s8_start <= in_start;
@@ -235,6 +252,8 @@ module fse_checksum
       s8_body_value <= in_body_value;
       s8_body_digits <= in_body_digits;
       s8_check_kind <= in_check_kind;
+      s8_check_continues <= (in_check_kind == VALUE_CONTINUED) || (in_check_kind == VALUE_CONT_PARTIAL);
+      s8_check_complete <= (in_check_kind == VALUE_NEW) || (in_check_kind == VALUE_CONTINUED);
       s8_check_value <= in_check_value;
       s8_check_digits <= in_check_digits;
     end
@@ -258,6 +277,9 @@ module fse_checksum
 
   always_comb begin
     state = s8_use_loop ? loop_piece : s8_piece;
+    if (s8_error_released) begin
+      state.value_error = released_value_error;
+    end
   end
 
   // Scale a partial decimal value by the digits that follow it
@@ -362,7 +384,7 @@ module fse_checksum
     if (use_check && (s8_check_kind != VALUE_NONE)) begin
       combined = s8_check_value;
       total_digits = 4'(s8_check_digits);
-      if ((s8_check_kind == VALUE_CONTINUED) || (s8_check_kind == VALUE_CONT_PARTIAL)) begin
+      if (s8_check_continues) begin
         combined = appended;
         total_digits = 4'(piece.body[12:10]) + 4'(s8_check_digits);
       end
@@ -379,7 +401,7 @@ module fse_checksum
   logic        check_continues;
   logic [16:0] head_append;
 
-  assign check_continues = (s8_check_kind == VALUE_CONTINUED) || (s8_check_kind == VALUE_CONT_PARTIAL);
+  assign check_continues = s8_check_continues;
   assign head_append = append_digits(check_continues ? 17'(state.body[9:0]) : 17'(state.body),
                                      check_continues ? s8_check_digits : s8_body_digits,
                                      check_continues ? s8_check_value : s8_body_value);
@@ -398,7 +420,7 @@ module fse_checksum
       check_total = 4'(state.body[12:10]) + 4'(s8_check_digits);
     end
     check_value = (check_combined > 17'd1023) ? 10'h3FF : check_combined[9:0];
-    check_complete = (s8_check_kind == VALUE_NEW) || (s8_check_kind == VALUE_CONTINUED);
+    check_complete = s8_check_complete;
   end
 
   // Apply the pass to the ending and the starting message
@@ -408,7 +430,6 @@ module fse_checksum
   checksum_piece_t old_progress;
   checksum_piece_t new_progress;
   checksum_piece_t after;
-  msg_reason_e     reason;
   logic            natural_end;
   logic [7:0]      final_sum;
   logic            check_match;
@@ -427,21 +448,6 @@ module fse_checksum
     natural_end = ends && (s8_event == EVENT_CHECK_SUM);
     final_sum = state.sum + s8_sum_old;
     check_match = check_complete && (check_total == 4'd3) && (check_value == 10'(final_sum));
-
-    // Pick the reason of an ending message
-    case (old_progress.garbled)
-      GARBLED_FRAMING:     reason = REASON_FRAMING;
-      GARBLED_BODY_LENGTH: reason = REASON_BODY_LENGTH;
-      GARBLED_DATA_PAST:   reason = REASON_DATA_PAST;
-      default: begin
-        case (s8_event)
-          EVENT_BEGIN:     reason = REASON_BEGIN_INSIDE;
-          EVENT_FRAMING:   reason = REASON_FRAMING;
-          EVENT_DATA_PAST: reason = REASON_DATA_PAST;
-          default:         reason = check_match ? REASON_OK : REASON_CHECK_SUM;
-        endcase
-      end
-    endcase
 
     if (starts) begin
       after = new_progress;
@@ -474,7 +480,9 @@ module fse_checksum
       s9_ends <= ends && beat;
       s9_natural_end <= natural_end && beat;
       s9_starts <= starts && beat;
-      s9_reason <= reason;
+      s9_garbled <= old_progress.garbled;
+      s9_event <= s8_event;
+      s9_check_match <= check_match;
       s9_event_position <= (s8_event == EVENT_NONE) ? 6'd32 : s8_event_position;
       s9_start_position <= s8_start_position;
     end
@@ -559,6 +567,25 @@ module fse_checksum
     end
   end
 
+  // Pick the reason of an ending message
+  msg_reason_e s9_reason;
+
+  always_comb begin
+    case (s9_garbled)
+      GARBLED_FRAMING:     s9_reason = REASON_FRAMING;
+      GARBLED_BODY_LENGTH: s9_reason = REASON_BODY_LENGTH;
+      GARBLED_DATA_PAST:   s9_reason = REASON_DATA_PAST;
+      default: begin
+        case (s9_event)
+          EVENT_BEGIN:     s9_reason = REASON_BEGIN_INSIDE;
+          EVENT_FRAMING:   s9_reason = REASON_FRAMING;
+          EVENT_DATA_PAST: s9_reason = REASON_DATA_PAST;
+          default:         s9_reason = s9_check_match ? REASON_OK : REASON_CHECK_SUM;
+        endcase
+      end
+    endcase
+  end
+
   // Report the message events
   always_comb begin
     out_event.msg_end = s9_ends;
@@ -571,10 +598,19 @@ module fse_checksum
       out_event.msg_reason = REASON_OK;
     end
     out_event.msg_ok = s9_ends && (out_event.msg_reason == REASON_OK);
-    out_piece = s9_after;
-    out_piece.value_error = value_error_after;
+    release_piece = s9_after;
+    release_piece.value_error = 1'b0;
     if (s9_command) begin
-      out_piece = checksum_piece_init();
+      release_piece = checksum_piece_init();
+    end
+    out_piece = release_piece;
+    out_piece.value_error = value_error_after && !s9_command;
+  end
+
+  // Keep the value error of the piece just released
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      released_value_error <= out_piece.value_error;
     end
   end
 
@@ -588,6 +624,8 @@ module fse_checksum
 
   assign table_write = advance && s9_valid
                      && ((s9_command && s9_command_write) || (!s9_command && s9_segment_last));
+
+  assign release_ready = s9_valid && ((s9_command && s9_command_write) || (!s9_command && s9_segment_last));
 
   always_comb begin
     for (int e = 0; e < TABLE_ENTRIES; e++) begin

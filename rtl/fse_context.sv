@@ -28,7 +28,7 @@ module fse_context
   input  logic [10:0]       done_session,
   input  parser_pieces_t    done_pieces,
 
-  // Pieces of the sequence check and record assembly, in the same slot
+  // Pieces of the sequence check and record assembly, held for the write-back
   input  sequence_piece_t   merge_sequence,
   input  slot_piece_t       merge_slot
 );
@@ -49,7 +49,7 @@ module fse_context
   logic                    bank_write [BANKS];
   logic [7:0]              bank_address [BANKS];
   logic [319:0]            bank_data [BANKS];
-  logic [319:0]            write_bank_word;
+  logic [319:0]            write_bank_word [2];
   context_t                low_half;
   context_t                high_half;
   logic                    high_select;
@@ -65,8 +65,8 @@ module fse_context
   logic                    write_pending;
   logic                    write_conflict;
   logic [10:0]             write_session;
-  context_t                write_word;
-  context_t                merged;
+  parser_pieces_t          write_pieces [2];
+  context_t                merged [2];
 
   sequence_piece_t         side_store [SIDE_DEPTH];
   logic [1:0]              side_write;
@@ -202,17 +202,6 @@ module fse_context
     end
   end
 
-  // Merge the whole entry, with the slot piece inside the admin word of a held message
-  always_comb begin
-    merged.sequence_piece = merge_sequence;
-    if (state_held(merge_sequence.state)) begin
-      merged.sequence_piece.admin[SLOT_PIECE_BITS-1:0] = merge_slot;
-    end
-    merged.parse = late_pieces.parse;
-    merged.convert = late_pieces.convert;
-    merged.checksum = late_pieces.checksum;
-  end
-
   // Hold the write-back for one cycle when the fetch reads its bank
   // Fetches are three slots apart, so the retry never meets another read.
   // A session read is never written back, because the parser gives it initial pieces that would erase an open message.
@@ -222,11 +211,13 @@ module fse_context
     if (rst_q) begin
       write_pending <= 1'b0;
       write_session <= '0;
-      write_word <= '0;
+      write_pieces[0] <= '0;
+      write_pieces[1] <= '0;
     end else if (advance && late_valid && late_last && !late_read) begin
       write_pending <= 1'b1;
       write_session <= late_session;
-      write_word <= merged;
+      write_pieces[0] <= late_pieces;
+      write_pieces[1] <= late_pieces;
     end else if (!write_conflict) begin
       write_pending <= 1'b0;
     end
@@ -239,9 +230,25 @@ module fse_context
     end
   end
 
+  // Merge the whole entry, with the slot piece inside the admin word of a held message
+  // The session engine and record assembly hold their pieces on the same load as the parser pieces here. The
+  // parser pieces are held twice, once for each half of the bank row, which is too long for one net.
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      merged[h].sequence_piece = merge_sequence;
+      if (state_held(merge_sequence.state)) begin
+        merged[h].sequence_piece.admin[SLOT_PIECE_BITS-1:0] = merge_slot;
+      end
+      merged[h].parse = write_pieces[h].parse;
+      merged[h].convert = write_pieces[h].convert;
+      merged[h].checksum = write_pieces[h].checksum;
+    end
+  end
+
   // Drive each bank: clear, fetch read, then write-back
-  // The write word is zero while the banks clear, because reset clears it.
-  assign write_bank_word = pack_word(write_word);
+  // The write word is zero while the banks clear, because reset clears all three holding registers.
+  assign write_bank_word[0] = pack_word(merged[0]);
+  assign write_bank_word[1] = pack_word(merged[1]);
 
   always_comb begin
     for (int k = 0; k < BANKS; k++) begin
@@ -268,7 +275,7 @@ module fse_context
     .enable     (bank_enable[0]),
     .write      (bank_write[0]),
     .address    (bank_address[0]),
-    .write_data (write_bank_word[127:0]),
+    .write_data (write_bank_word[0][127:0]),
     .read_data  (bank_data[0][127:0])
   );
 
@@ -277,7 +284,7 @@ module fse_context
     .enable     (bank_enable[0]),
     .write      (bank_write[0]),
     .address    (bank_address[0]),
-    .write_data (write_bank_word[255:128]),
+    .write_data (write_bank_word[0][255:128]),
     .read_data  (bank_data[0][255:128])
   );
 
@@ -286,7 +293,7 @@ module fse_context
     .enable     (bank_enable[0]),
     .write      (bank_write[0]),
     .address    (bank_address[0]),
-    .write_data (write_bank_word[319:256]),
+    .write_data (write_bank_word[0][319:256]),
     .read_data  (bank_data[0][319:256])
   );
 
@@ -295,7 +302,7 @@ module fse_context
     .enable     (bank_enable[1]),
     .write      (bank_write[1]),
     .address    (bank_address[1]),
-    .write_data (write_bank_word[127:0]),
+    .write_data (write_bank_word[0][127:0]),
     .read_data  (bank_data[1][127:0])
   );
 
@@ -304,7 +311,7 @@ module fse_context
     .enable     (bank_enable[1]),
     .write      (bank_write[1]),
     .address    (bank_address[1]),
-    .write_data (write_bank_word[255:128]),
+    .write_data (write_bank_word[0][255:128]),
     .read_data  (bank_data[1][255:128])
   );
 
@@ -313,7 +320,7 @@ module fse_context
     .enable     (bank_enable[1]),
     .write      (bank_write[1]),
     .address    (bank_address[1]),
-    .write_data (write_bank_word[319:256]),
+    .write_data (write_bank_word[0][319:256]),
     .read_data  (bank_data[1][319:256])
   );
 
@@ -322,7 +329,7 @@ module fse_context
     .enable     (bank_enable[2]),
     .write      (bank_write[2]),
     .address    (bank_address[2]),
-    .write_data (write_bank_word[127:0]),
+    .write_data (write_bank_word[0][127:0]),
     .read_data  (bank_data[2][127:0])
   );
 
@@ -331,7 +338,7 @@ module fse_context
     .enable     (bank_enable[2]),
     .write      (bank_write[2]),
     .address    (bank_address[2]),
-    .write_data (write_bank_word[255:128]),
+    .write_data (write_bank_word[0][255:128]),
     .read_data  (bank_data[2][255:128])
   );
 
@@ -340,7 +347,7 @@ module fse_context
     .enable     (bank_enable[2]),
     .write      (bank_write[2]),
     .address    (bank_address[2]),
-    .write_data (write_bank_word[319:256]),
+    .write_data (write_bank_word[0][319:256]),
     .read_data  (bank_data[2][319:256])
   );
 
@@ -349,7 +356,7 @@ module fse_context
     .enable     (bank_enable[3]),
     .write      (bank_write[3]),
     .address    (bank_address[3]),
-    .write_data (write_bank_word[127:0]),
+    .write_data (write_bank_word[0][127:0]),
     .read_data  (bank_data[3][127:0])
   );
 
@@ -358,7 +365,7 @@ module fse_context
     .enable     (bank_enable[3]),
     .write      (bank_write[3]),
     .address    (bank_address[3]),
-    .write_data (write_bank_word[255:128]),
+    .write_data (write_bank_word[0][255:128]),
     .read_data  (bank_data[3][255:128])
   );
 
@@ -367,7 +374,7 @@ module fse_context
     .enable     (bank_enable[3]),
     .write      (bank_write[3]),
     .address    (bank_address[3]),
-    .write_data (write_bank_word[319:256]),
+    .write_data (write_bank_word[0][319:256]),
     .read_data  (bank_data[3][319:256])
   );
 
@@ -376,7 +383,7 @@ module fse_context
     .enable     (bank_enable[4]),
     .write      (bank_write[4]),
     .address    (bank_address[4]),
-    .write_data (write_bank_word[127:0]),
+    .write_data (write_bank_word[1][127:0]),
     .read_data  (bank_data[4][127:0])
   );
 
@@ -385,7 +392,7 @@ module fse_context
     .enable     (bank_enable[4]),
     .write      (bank_write[4]),
     .address    (bank_address[4]),
-    .write_data (write_bank_word[255:128]),
+    .write_data (write_bank_word[1][255:128]),
     .read_data  (bank_data[4][255:128])
   );
 
@@ -394,7 +401,7 @@ module fse_context
     .enable     (bank_enable[4]),
     .write      (bank_write[4]),
     .address    (bank_address[4]),
-    .write_data (write_bank_word[319:256]),
+    .write_data (write_bank_word[1][319:256]),
     .read_data  (bank_data[4][319:256])
   );
 
@@ -403,7 +410,7 @@ module fse_context
     .enable     (bank_enable[5]),
     .write      (bank_write[5]),
     .address    (bank_address[5]),
-    .write_data (write_bank_word[127:0]),
+    .write_data (write_bank_word[1][127:0]),
     .read_data  (bank_data[5][127:0])
   );
 
@@ -412,7 +419,7 @@ module fse_context
     .enable     (bank_enable[5]),
     .write      (bank_write[5]),
     .address    (bank_address[5]),
-    .write_data (write_bank_word[255:128]),
+    .write_data (write_bank_word[1][255:128]),
     .read_data  (bank_data[5][255:128])
   );
 
@@ -421,7 +428,7 @@ module fse_context
     .enable     (bank_enable[5]),
     .write      (bank_write[5]),
     .address    (bank_address[5]),
-    .write_data (write_bank_word[319:256]),
+    .write_data (write_bank_word[1][319:256]),
     .read_data  (bank_data[5][319:256])
   );
 
@@ -430,7 +437,7 @@ module fse_context
     .enable     (bank_enable[6]),
     .write      (bank_write[6]),
     .address    (bank_address[6]),
-    .write_data (write_bank_word[127:0]),
+    .write_data (write_bank_word[1][127:0]),
     .read_data  (bank_data[6][127:0])
   );
 
@@ -439,7 +446,7 @@ module fse_context
     .enable     (bank_enable[6]),
     .write      (bank_write[6]),
     .address    (bank_address[6]),
-    .write_data (write_bank_word[255:128]),
+    .write_data (write_bank_word[1][255:128]),
     .read_data  (bank_data[6][255:128])
   );
 
@@ -448,7 +455,7 @@ module fse_context
     .enable     (bank_enable[6]),
     .write      (bank_write[6]),
     .address    (bank_address[6]),
-    .write_data (write_bank_word[319:256]),
+    .write_data (write_bank_word[1][319:256]),
     .read_data  (bank_data[6][319:256])
   );
 
@@ -457,7 +464,7 @@ module fse_context
     .enable     (bank_enable[7]),
     .write      (bank_write[7]),
     .address    (bank_address[7]),
-    .write_data (write_bank_word[127:0]),
+    .write_data (write_bank_word[1][127:0]),
     .read_data  (bank_data[7][127:0])
   );
 
@@ -466,7 +473,7 @@ module fse_context
     .enable     (bank_enable[7]),
     .write      (bank_write[7]),
     .address    (bank_address[7]),
-    .write_data (write_bank_word[255:128]),
+    .write_data (write_bank_word[1][255:128]),
     .read_data  (bank_data[7][255:128])
   );
 
@@ -475,7 +482,7 @@ module fse_context
     .enable     (bank_enable[7]),
     .write      (bank_write[7]),
     .address    (bank_address[7]),
-    .write_data (write_bank_word[319:256]),
+    .write_data (write_bank_word[1][319:256]),
     .read_data  (bank_data[7][319:256])
   );
 

@@ -22,8 +22,9 @@ module fse_converter
   input  logic          in_final,
 
   // Only the first lane reads the carried value
+  // The partial value comes with the fragment and is registered here, the fraction a stage later.
   /* verilator lint_off UNUSEDSIGNAL */
-  input  lane_partial_t carry_in,
+  input  lane_partial_t carry_next,
   input  logic [26:0]   carry_fraction,
   /* verilator lint_on UNUSEDSIGNAL */
   output lane_partial_t partial,
@@ -151,8 +152,11 @@ module fse_converter
                         || (integer_count > 6'd10);
 
   // Register the fragment
+  // The sign of a decimal is settled here, from the carried value for a continued one, so that the pairs can be
+  // inverted as soon as they are formed.
   logic          s8_valid;
   logic          s8_decimal;
+  logic          s8_negate;
   logic          s8_final;
   lane_partial_t s8_fragment;
 
@@ -167,6 +171,7 @@ module fse_converter
   always_ff @(posedge clk) begin
     if (advance) begin
       s8_decimal <= in_decimal;
+      s8_negate <= in_decimal && ((CONTINUES && in_continues) ? carry_next.negative : minus_first);
       s8_final <= in_final;
       s8_fragment.int_digits <= integer_digits;
       s8_fragment.int_count <= (integer_count > 6'd10) ? 4'd11 : integer_count[3:0];
@@ -186,19 +191,33 @@ module fse_converter
   logic [26:0]   fraction_in;
 
   if (CONTINUES) begin : g_merge
-    logic        s8_continues;
-    logic [31:0] s8_tail_digits;
-    logic [3:0]  s8_tail_count;
-    logic        s8_tail_error;
+    lane_partial_t s8_carry;
+    logic          s8_continues;
+    logic          s8_resume;
+    logic          s8_append;
+    logic [31:0]   tail_digits;
+    logic [31:0]   s8_tail_digits;
+    logic [3:0]    s8_tail_count;
+    logic          s8_tail_error;
 
     // Keep the leading digits for a value whose point came earlier
     // A continued fragment starts at byte 0, so its leading digits sit in place.
+    always_comb begin
+      for (int f = 0; f < 8; f++) begin
+        tail_digits[28-4*f +: 4] = in_window[f] ? in_data[8*f +: 4] : 4'd0;
+      end
+    end
+
+    // Register the carried value with the fragment
+    // The merge cases are decoded and the leading digits moved behind the carried ones here, which keeps the
+    // selects and the shift out of the merge stage.
     always_ff @(posedge clk) begin
       if (advance) begin
+        s8_carry <= carry_next;
         s8_continues <= in_continues;
-        for (int f = 0; f < 8; f++) begin
-          s8_tail_digits[28-4*f +: 4] <= in_window[f] ? in_data[8*f +: 4] : 4'd0;
-        end
+        s8_resume <= in_continues && carry_next.point;
+        s8_append <= in_continues && !carry_next.point;
+        s8_tail_digits <= tail_digits >> (4 * carry_next.fraction_count);
         s8_tail_count <= (in_end > 6'd8) ? 4'd8 : in_end[3:0];
         s8_tail_error <= |(in_window & ~is_digit);
       end
@@ -207,25 +226,26 @@ module fse_converter
     logic [4:0] merged_int_count;
     logic [4:0] merged_fraction_count;
 
-    assign merged_int_count = 5'(carry_in.int_count) + 5'(s8_fragment.int_count);
-    assign merged_fraction_count = 5'(carry_in.fraction_count) + 5'(s8_tail_count);
+    assign merged_int_count = 5'(s8_carry.int_count) + 5'(s8_fragment.int_count);
+    assign merged_fraction_count = 5'(s8_carry.fraction_count) + 5'(s8_tail_count);
 
     always_comb begin
       merged = s8_fragment;
       if (s8_continues) begin
-        merged.negative = carry_in.negative;
-        merged.point = carry_in.point | s8_fragment.point;
-        if (carry_in.point) begin
-          merged.error = carry_in.error | s8_tail_error;
-          merged.int_digits = carry_in.int_digits;
-          merged.int_count = carry_in.int_count;
-          merged.fraction_digits = carry_in.fraction_digits | (s8_tail_digits >> (4 * carry_in.fraction_count));
-          merged.fraction_count = (merged_fraction_count > 5'd8) ? 4'd8 : merged_fraction_count[3:0];
-        end else begin
-          merged.error = carry_in.error | s8_fragment.error | (merged_int_count > 5'd10);
-          merged.int_digits = (carry_in.int_digits << (4 * s8_fragment.int_count)) | s8_fragment.int_digits;
-          merged.int_count = (merged_int_count > 5'd10) ? 4'd11 : merged_int_count[3:0];
-        end
+        merged.negative = s8_carry.negative;
+        merged.point = s8_carry.point | s8_fragment.point;
+      end
+      if (s8_resume) begin
+        merged.error = s8_carry.error | s8_tail_error;
+        merged.int_digits = s8_carry.int_digits;
+        merged.int_count = s8_carry.int_count;
+        merged.fraction_digits = s8_carry.fraction_digits | s8_tail_digits;
+        merged.fraction_count = (merged_fraction_count > 5'd8) ? 4'd8 : merged_fraction_count[3:0];
+      end
+      if (s8_append) begin
+        merged.error = s8_carry.error | s8_fragment.error | (merged_int_count > 5'd10);
+        merged.int_digits = (s8_carry.int_digits << (4 * s8_fragment.int_count)) | s8_fragment.int_digits;
+        merged.int_count = (merged_int_count > 5'd10) ? 4'd11 : merged_int_count[3:0];
       end
       if (s8_final && (merged.int_count == 4'd0)) begin
         merged.error = 1'b1;
@@ -246,24 +266,59 @@ module fse_converter
 
   assign partial = merged;
 
-  // Pair the digits, units of 10^-8 for decimals and of 1 for integers
-  logic [71:0]     aligned;
-  logic [8:0][6:0] pair;
+  // Pair the digits of each part
+  logic [4:0][6:0] integer_pair;
+  logic [3:0][6:0] fraction_pair;
 
   always_comb begin
-    aligned = s8_decimal ? {merged.int_digits, merged.fraction_digits} : {32'd0, merged.int_digits};
-    for (int j = 0; j < 9; j++) begin
-      pair[j] = 7'(aligned[8*j+4 +: 4]) * 7'd10 + 7'(aligned[8*j +: 4]);
+    for (int k = 0; k < 5; k++) begin
+      integer_pair[k] = 7'(merged.int_digits[8*k+4 +: 4]) * 7'd10 + 7'(merged.int_digits[8*k +: 4]);
+    end
+    for (int k = 0; k < 4; k++) begin
+      fraction_pair[k] = 7'(merged.fraction_digits[8*k+4 +: 4]) * 7'd10 + 7'(merged.fraction_digits[8*k +: 4]);
     end
   end
 
-  // Register the pairs
-  logic            s9_valid;
-  logic            s9_decimal;
-  logic            s9_negative;
-  logic            s9_error;
-  logic [8:0][6:0] s9_pair;
-  logic [26:0]     s9_carry_fraction;
+  // Place the pairs, units of 10^-8 for decimals and of 1 for integers
+  // A negative value adds the inverted pairs and one constant, so the sign costs no second carry chain. The
+  // pairs are placed after they are formed, which keeps the decimal flag off the head of the path.
+  logic [8:0][6:0] term;
+  logic [26:0]     fraction;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      term[k] = s8_decimal ? fraction_pair[k] ^ {7{s8_negate}} : integer_pair[k];
+    end
+    term[4] = s8_decimal ? integer_pair[0] ^ {7{s8_negate}} : integer_pair[4];
+    for (int k = 1; k < 5; k++) begin
+      term[k + 4] = s8_decimal ? integer_pair[k] ^ {7{s8_negate}} : 7'd0;
+    end
+    fraction = fraction_in ^ {27{s8_negate}};
+  end
+
+  // Weigh the pairs by powers of one hundred in three groups
+  // The low group holds the whole value of an integer. The middle and high groups count in units of 2^10 and 2^14,
+  // the zero bits that their weights end in, and the constant is split at bit 14 so that its low part rides in the
+  // low group.
+  logic [33:0] low_sum;
+  logic [36:0] middle_sum;
+  logic [49:0] high_sum;
+
+  always_comb begin
+    low_sum = 34'(term[4]) * 34'd100000000 + 34'(term[3]) * 34'd1000000 + 34'(term[2]) * 34'd10000
+            + 34'(term[1]) * 34'd100 + 34'(term[0]) + 34'(fraction) + (s8_negate ? 34'(NEGATE[13:0]) : 34'd0);
+    middle_sum = 37'(term[6]) * 37'd976562500 + 37'(term[5]) * 37'd9765625;
+    high_sum = 50'(term[8]) * 50'd610351562500 + 50'(term[7]) * 50'd6103515625
+             + (s8_negate ? NEGATE[63:14] : 50'd0);
+  end
+
+  // Register the weighed groups
+  logic        s9_valid;
+  logic        s9_decimal;
+  logic        s9_error;
+  logic [33:0] s9_low_sum;
+  logic [36:0] s9_middle_sum;
+  logic [49:0] s9_high_sum;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -276,38 +331,25 @@ module fse_converter
   always_ff @(posedge clk) begin
     if (advance) begin
       s9_decimal <= s8_decimal;
-      s9_negative <= s8_decimal && merged.negative;
       s9_error <= merged.error;
-      s9_pair <= pair;
-      s9_carry_fraction <= fraction_in;
+      s9_low_sum <= low_sum;
+      s9_middle_sum <= middle_sum;
+      s9_high_sum <= high_sum;
     end
   end
-
 
   // Stage S9
 
-  // Weigh the pairs by powers of one hundred
-  // A negative value adds the inverted pairs and one constant, so the sign costs no second carry chain.
+  // Add the groups
   logic [63:0] signed_value;
 
-  always_comb begin
-    logic [8:0][6:0] term;
-    logic [26:0]     fraction;
-    for (int j = 0; j < 9; j++) begin
-      term[j] = s9_pair[j] ^ {7{s9_negative}};
-    end
-    fraction = s9_carry_fraction ^ {27{s9_negative}};
-    signed_value = 64'(term[8]) * 64'd10000000000000000 + 64'(term[7]) * 64'd100000000000000
-                 + 64'(term[6]) * 64'd1000000000000 + 64'(term[5]) * 64'd10000000000
-                 + 64'(term[4]) * 64'd100000000 + 64'(term[3]) * 64'd1000000
-                 + 64'(term[2]) * 64'd10000 + 64'(term[1]) * 64'd100 + 64'(term[0])
-                 + 64'(fraction) + (s9_negative ? NEGATE : 64'd0);
-  end
+  assign signed_value = {s9_high_sum, 14'd0} + {17'd0, s9_middle_sum, 10'd0} + {30'd0, s9_low_sum};
 
   // Flag integers of 2^32 and above
+  // An integer lies whole in the low group, so the flag comes from registers and not from the sum.
   logic too_large;
 
-  assign too_large = !s9_decimal && (signed_value[33:32] != 2'd0);
+  assign too_large = !s9_decimal && (s9_low_sum[33:32] != 2'd0);
 
   assign out_valid = s9_valid;
   assign out_error = s9_error || too_large;

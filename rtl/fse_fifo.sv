@@ -62,11 +62,17 @@ module fse_fifo (
   logic [7:0]             rd_count;
   logic [7:0]             rd_gray;
   logic                   readable;
+  logic                   read_free;
   logic                   macro_valid;
-  logic                   head_move;
+  logic                   head_full;
+  logic                   fill_slot;
+  logic                   show_slot;
+  logic                   show_next;
+  logic [12:0]            shown_next;
   logic                   read_issue;
   logic                   pop;
   logic [306:0]           read_word;
+  logic [306:0]           head_word [2];
   // verilator lint_off UNUSEDSIGNAL
   logic [63:0]            sideband_word;
   // verilator lint_on UNUSEDSIGNAL
@@ -211,11 +217,14 @@ module fse_fifo (
     );
   end
 
-  // Read the macros ahead of the head register
+  // Read the macros ahead of the head registers
+  // A word read from the macros moves into a free head register the next cycle, so no more than two words are
+  // ever held, as with one head register and the macro output. The read waits for beat_take only when both are
+  // held, and the head registers load on registered state alone, so the pipeline stall reaches no wide enable.
   assign readable   = released & ~hold & (rd_gray != wr_gray_in_core);
   assign pop        = beat_valid & beat_take;
-  assign head_move  = macro_valid & (~beat_valid | pop);
-  assign read_issue = readable & (~macro_valid | head_move);
+  assign read_free  = readable & ~head_full & ~(macro_valid & beat_valid);
+  assign read_issue = read_free | (readable & beat_take);
 
   always_ff @(posedge core_clk) begin
     if (!released) begin
@@ -223,28 +232,48 @@ module fse_fifo (
       rd_gray     <= '0;
       macro_valid <= 1'b0;
       beat_valid  <= 1'b0;
+      head_full   <= 1'b0;
+      fill_slot   <= 1'b0;
+      show_slot   <= 1'b0;
     end else begin
       if (read_issue) begin
         rd_count <= rd_count + 8'd1;
         rd_gray  <= binary_to_gray(rd_count + 8'd1);
       end
-      macro_valid <= read_issue | (macro_valid & ~head_move);
-      beat_valid  <= head_move | (beat_valid & ~pop);
+      macro_valid <= read_issue;
+      beat_valid  <= macro_valid | head_full | (beat_valid & ~pop);
+      head_full   <= (head_full | (macro_valid & beat_valid)) & ~pop;
+      if (macro_valid) begin
+        fill_slot <= ~fill_slot;
+      end
+      show_slot <= show_next;
     end
   end
 
   assign read_word[306:256] = sideband_word[50:0];
 
-  // Head register
+  // Head registers
   always_ff @(posedge core_clk) begin
-    if (head_move) begin
-      beat_data     <= read_word[255:0];
-      beat_soh_mask <= read_word[287:256];
-      beat_bytes    <= read_word[293:288];
-      beat_last     <= read_word[294];
-      beat_first    <= read_word[295];
-      beat_session  <= read_word[306:296];
+    for (int i = 0; i < 2; i++) begin
+      if (macro_valid && (fill_slot == 1'(i))) begin
+        head_word[i] <= read_word;
+      end
     end
+  end
+
+  // Show the older head register
+  assign beat_data     = head_word[show_slot][255:0];
+  assign beat_soh_mask = head_word[show_slot][287:256];
+  assign beat_bytes    = head_word[show_slot][293:288];
+
+  // Register the session and the segment flags of the next head on their own
+  // The lookahead compares the session before it takes the head, and the FIFO read waits for that take, so these
+  // bits come straight from registers and not through the head select. Only these 13 bits wait for the take.
+  assign show_next = show_slot ^ pop;
+  assign shown_next = (macro_valid && (fill_slot == show_next)) ? read_word[306:294] : head_word[show_next][306:294];
+
+  always_ff @(posedge core_clk) begin
+    {beat_session, beat_first, beat_last} <= shown_next;
   end
 
 endmodule

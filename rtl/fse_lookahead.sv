@@ -66,7 +66,6 @@ module fse_lookahead
   logic        rst_q;
   logic        ready_q;
   logic        segment_open;
-  logic [10:0] segment_session;
   logic        last_valid;
   logic        last_beat;
   logic [10:0] last_session;
@@ -78,13 +77,18 @@ module fse_lookahead
   logic [3:0]  drain;
 
   logic        close_segment;
+  logic        beat_same;
+  logic        command_same;
   logic        candidate_beat;
   logic [10:0] candidate_session;
+  logic        candidate_same;
   logic        spacing_ok;
+  logic        beat_ok;
   logic        issue;
   logic        issue_command;
   logic        issue_beat;
   logic        issue_first;
+  logic        fetch_wanted;
   logic        recent_same;
   logic        continue_same;
   logic        entering_valid;
@@ -102,30 +106,45 @@ module fse_lookahead
     end
   end
 
+  // Compare the head and the command with the last slot's session
+  // The open segment always belongs to the last slot's session, so one compare serves both the segment close and
+  // the slot spacing. The head is compared on its own, ahead of the command select, to keep it off the FIFO read path.
+  assign beat_same = (beat_session == last_session);
+  assign command_same = (cmd_addr[10:0] == last_session);
+
   // Close an open segment before anything that must not join it
   assign close_segment = segment_open
-                       && (cmd_valid || epoch_pending
-                           || (beat_valid && (beat_first || (beat_session != segment_session))));
+                       && (cmd_valid || epoch_pending || (beat_valid && (beat_first || !beat_same)));
 
   // Choose a command first, then the FIFO head
   assign candidate_beat = beat_valid && !cmd_valid && !epoch_pending;
   assign candidate_session = cmd_valid ? cmd_addr[10:0] : beat_session;
+  assign candidate_same = cmd_valid ? command_same : beat_same;
 
   // Put two bubbles between slots of different sessions
-  assign spacing_ok = !last_valid || (candidate_session == last_session) || (since_last == 2'd2);
+  assign spacing_ok = !last_valid || candidate_same || (since_last == 2'd2);
 
-  assign issue = take && ready_q && !close_segment && spacing_ok && (cmd_valid || candidate_beat);
+  // Decide the slot as if the pipeline moves, then let take enable the registers and the handshakes
+  // The stall registers sit at the far end of the row, so take arrives late and is kept to the last gate.
+  assign issue = ready_q && !close_segment && spacing_ok && (cmd_valid || candidate_beat);
   assign issue_command = issue && cmd_valid;
   assign issue_beat = issue && candidate_beat;
   // Join a segment to a beat of the same session one or two slots ahead, because every stage still holds its pieces
   // A command of the same session one or two slots ahead needs no fetch either, for the same reason.
-  assign recent_same = last_valid && (candidate_session == last_session) && (since_last != 2'd2);
+  assign recent_same = last_valid && candidate_same && (since_last != 2'd2);
   assign continue_same = recent_same && last_beat;
   assign issue_first = issue_command || (issue_beat && !segment_open && !continue_same);
 
-  assign beat_take = issue_beat;
-  assign cmd_take = issue_command;
-  assign fetch_valid = issue_first && !recent_same;
+  // Take the head by the short form of issue_beat
+  // A head that may be taken needs no command ahead and no open segment of another session, so only the beat
+  // compare and registered flags stand ahead of take.
+  assign beat_ok = ready_q && candidate_beat
+                 && (segment_open ? (!beat_first && beat_same) : (!last_valid || beat_same || (since_last == 2'd2)));
+
+  assign beat_take = take && beat_ok;
+  assign cmd_take = take && issue_command;
+  assign fetch_wanted = issue_first && !recent_same;
+  assign fetch_valid = take && fetch_wanted;
   assign fetch_session = candidate_session;
 
   // Build the entering slot
@@ -138,7 +157,7 @@ module fse_lookahead
     entering.session = candidate_session;
     if (ready_q && close_segment) begin
       entering_valid = 1'b1;
-      entering.session = segment_session;
+      entering.session = last_session;
       entering.last = 1'b1;
       entering.closing = 1'b1;
       entering.bytes = 6'd0;
@@ -148,7 +167,7 @@ module fse_lookahead
       entering.command = issue_command;
       entering.first = issue_first;
       entering.last = issue_command || beat_last;
-      entering.fetched = fetch_valid;
+      entering.fetched = fetch_wanted;
     end
     if (cmd_valid) begin
       entering.data[31:0] = cmd_data;
@@ -162,7 +181,6 @@ module fse_lookahead
   always_ff @(posedge clk) begin
     if (rst_q) begin
       segment_open <= 1'b0;
-      segment_session <= '0;
       last_valid <= 1'b0;
       last_beat <= 1'b0;
       last_session <= '0;
@@ -170,7 +188,6 @@ module fse_lookahead
     end else if (take) begin
       if (entering_valid) begin
         segment_open <= issue_beat && !beat_last;
-        segment_session <= entering.session;
         last_valid <= 1'b1;
         last_beat <= !entering.command;
         last_session <= entering.session;
@@ -247,14 +264,14 @@ module fse_lookahead
     if (rst_q) begin
       beat_seen <= 1'b0;
       beat_seen_session <= '0;
-    end else if (issue_beat) begin
+    end else if (take && issue_beat) begin
       beat_seen <= 1'b1;
       beat_seen_session <= beat_session;
     end
   end
 
-  assign count_beat = issue_beat;
+  assign count_beat = take && issue_beat;
   assign count_wait = beat_valid;
-  assign count_switch = issue_beat && beat_seen && (beat_session != beat_seen_session);
+  assign count_switch = take && issue_beat && beat_seen && (beat_session != beat_seen_session);
 
 endmodule

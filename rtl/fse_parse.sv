@@ -10,6 +10,7 @@ module fse_parse
   input  logic                         clk,
   input  logic                         rst,
   input  logic                         advance,
+  input  logic                         advance_table,
   input  logic [7:0]                   epoch,
   input  logic [15:0]                  max_body,
   output logic                         parse_hold,
@@ -189,7 +190,7 @@ module fse_parse
 
   logic take_input;
 
-  assign take_input = advance && !parse_hold;
+  assign take_input = advance_table && !parse_hold;
 
   // Stage S7
 
@@ -198,6 +199,8 @@ module fse_parse
   logic           carry_loop_valid;
   logic [10:0]    carry_loop_session;
   logic           table_write;
+  logic           release_ready;
+  convert_piece_t convert_release;
   convert_piece_t convert_after;
 
   logic [TABLE_ENTRIES-1:0]       table_valid;
@@ -211,23 +214,28 @@ module fse_parse
   logic [10:0]     s8_session;
   logic [10:0]     s9_session;
   logic            next_use_loop;
+  logic            next_released;
   convert_piece_t  next_piece;
 
+  // The result only counts in a cycle that advances, so the lookup takes the hold and not the stall.
   always_comb begin
     logic forward;
     forward = (s8_valid && !s8_command) ? (s8_session == d_session)
                                         : (carry_loop_valid && (carry_loop_session == d_session));
     next_piece = d_convert_piece;
+    next_released = 1'b0;
     for (int e = 0; e < TABLE_ENTRIES; e++) begin
-      if (table_valid[e] && !(take_input && (table_age[e] == TABLE_LIFE)) && (table_session[e] == d_session)) begin
+      if (table_valid[e] && (parse_hold || (table_age[e] != TABLE_LIFE)) && (table_session[e] == d_session)) begin
         next_piece = table_piece[e];
       end
     end
-    if (table_write && (s9_session == d_session)) begin
-      next_piece = convert_after;
+    if (release_ready && (s9_session == d_session)) begin
+      next_piece = convert_release;
+      next_released = 1'b1;
     end
     if (s8_valid && s8_command && s8_command_write && (s8_session == d_session)) begin
       next_piece = convert_piece_init();
+      next_released = 1'b0;
     end
     next_use_loop = forward || !d_segment_first;
   end
@@ -237,8 +245,6 @@ module fse_parse
   logic                                     s8_segment_first;
   logic                                     s8_segment_last;
   parse_piece_t                             s8_parse_piece;
-  logic                                     s8_use_loop;
-  convert_piece_t                           s8_convert_piece;
   logic                                     s8_carry_valid;
   logic [3:0]                               s8_carry_lane;
   logic                                     s8_lane_first_continues;
@@ -270,8 +276,6 @@ module fse_parse
       s8_segment_first <= d_segment_first;
       s8_segment_last <= d_segment_last;
       s8_parse_piece <= d_parse_piece;
-      s8_use_loop <= next_use_loop;
-      s8_convert_piece <= next_piece;
       s8_carry_valid <= d_carry_valid;
       s8_carry_lane <= d_carry_lane;
       s8_lane_first_continues <= d_lane_continues[0];
@@ -290,31 +294,23 @@ module fse_parse
 
   // Stage S8
 
-  // Choose the partial value that the first lane continues
-  lane_partial_t  carry_loop;
-  logic [26:0]    carry_loop_fraction;
-  lane_partial_t  carry_in;
-  logic [26:0]    carry_fraction;
+  lane_partial_t carry_loop;
+  logic [26:0]   carry_loop_fraction;
+  lane_partial_t loop_next;
+  logic [26:0]   loop_next_fraction;
+  lane_partial_t carry_next;
+  logic [26:0]   s8_carry_fraction;
+  logic          s8_fraction_released;
+  logic [26:0]   carry_fraction;
+
+  // Take the fraction of a piece released a stage ahead from the output register
+  // The piece left S9 at the edge that brought this beat to S8, so its fraction is added up there and not
+  // passed through the lookup.
+  assign carry_fraction = s8_fraction_released ? out_convert_piece.fraction : s8_carry_fraction;
 
   logic s9_valid;
   logic s9_command;
   logic s9_command_write;
-
-  always_comb begin
-    if (s8_use_loop) begin
-      carry_in = carry_loop;
-      carry_fraction = carry_loop_fraction;
-    end else begin
-      carry_in.int_digits = s8_convert_piece.int_digits;
-      carry_in.int_count = s8_convert_piece.int_count;
-      carry_in.fraction_digits = 32'd0;
-      carry_in.fraction_count = s8_convert_piece.fraction_count;
-      carry_in.negative = s8_convert_piece.negative;
-      carry_in.point = s8_convert_piece.point;
-      carry_in.error = 1'b0;
-      carry_fraction = s8_convert_piece.fraction;
-    end
-  end
 
   // Convert numeric values in the lanes
   lane_partial_t [LANES-1:0]  lane_partial;
@@ -339,7 +335,7 @@ module fse_parse
       .in_end         (d_lane_end[l]),
       .in_continues   (d_lane_continues[l]),
       .in_final       (d_lane_final[l]),
-      .carry_in       (carry_in),
+      .carry_next     (carry_next),
       .carry_fraction (carry_fraction),
       .partial        (lane_partial[l]),
       .out_valid      (lane_valid[l]),
@@ -357,18 +353,53 @@ module fse_parse
     end
   end
 
+  always_comb begin
+    loop_next = carry_loop;
+    loop_next_fraction = carry_loop_fraction;
+    if (s8_valid && !s8_command && s8_carry_valid) begin
+      loop_next = lane_partial[s8_carry_lane];
+      loop_next_fraction = ((s8_carry_lane == 4'd0) && s8_lane_first_continues) ? carry_fraction : 27'd0;
+    end
+    if (s8_valid && s8_command && s8_command_write && (s8_session == carry_loop_session)) begin
+      loop_next = '0;
+      loop_next_fraction = 27'd0;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (advance && s8_valid) begin
-      if (!s8_command) begin
-        carry_loop_session <= s8_session;
-        if (s8_carry_valid) begin
-          carry_loop <= lane_partial[s8_carry_lane];
-          carry_loop_fraction <= ((s8_carry_lane == 4'd0) && s8_lane_first_continues) ? carry_fraction : 27'd0;
-        end
-      end else if (s8_command_write && (s8_session == carry_loop_session)) begin
-        carry_loop <= '0;
-        carry_loop_fraction <= 27'd0;
-      end
+    if (advance && s8_valid && !s8_command) begin
+      carry_loop_session <= s8_session;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      carry_loop <= loop_next;
+      carry_loop_fraction <= loop_next_fraction;
+    end
+  end
+
+  // Choose the partial value that the first lane continues
+  // The choice is made a stage early from the carried value as it stands after this edge, so that the first
+  // lane's merge starts from registers.
+  always_comb begin
+    if (next_use_loop) begin
+      carry_next = loop_next;
+    end else begin
+      carry_next.int_digits = next_piece.int_digits;
+      carry_next.int_count = next_piece.int_count;
+      carry_next.fraction_digits = 32'd0;
+      carry_next.fraction_count = next_piece.fraction_count;
+      carry_next.negative = next_piece.negative;
+      carry_next.point = next_piece.point;
+      carry_next.error = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      s8_carry_fraction <= next_use_loop ? loop_next_fraction : next_piece.fraction;
+      s8_fraction_released <= !next_use_loop && next_released;
     end
   end
 
@@ -436,6 +467,7 @@ module fse_parse
     .rst                (reset),
     .advance            (advance),
     .take_input         (take_input),
+    .hold               (parse_hold),
     .max_body           (max_body),
     .in_valid           (d_valid),
     .in_command         (d_command),
@@ -479,24 +511,39 @@ module fse_parse
   // Stage S9
 
   // Release the converter piece of a value cut by the segment end
-
   always_comb begin
-    convert_after = convert_piece_init();
+    convert_release = convert_piece_init();
     if (s9_carry_valid && !s9_command) begin
-      convert_after.int_digits = carry_loop.int_digits;
-      convert_after.int_count = carry_loop.int_count;
-      convert_after.fraction = 27'(digits_to_binary({8'd0, carry_loop.fraction_digits})) + carry_loop_fraction;
-      convert_after.fraction_count = carry_loop.fraction_count;
-      convert_after.negative = carry_loop.negative;
-      convert_after.point = carry_loop.point;
+      convert_release.int_digits = carry_loop.int_digits;
+      convert_release.int_count = carry_loop.int_count;
+      convert_release.fraction_count = carry_loop.fraction_count;
+      convert_release.negative = carry_loop.negative;
+      convert_release.point = carry_loop.point;
+    end
+  end
+
+  // Add up the fraction digits in one sum, last digit in bits 3:0
+  always_comb begin
+    convert_after = convert_release;
+    if (s9_carry_valid && !s9_command) begin
+      convert_after.fraction = 27'(carry_loop.fraction_digits[31:28]) * 27'd10000000
+                             + 27'(carry_loop.fraction_digits[27:24]) * 27'd1000000
+                             + 27'(carry_loop.fraction_digits[23:20]) * 27'd100000
+                             + 27'(carry_loop.fraction_digits[19:16]) * 27'd10000
+                             + 27'(carry_loop.fraction_digits[15:12]) * 27'd1000
+                             + 27'(carry_loop.fraction_digits[11:8]) * 27'd100
+                             + 27'(carry_loop.fraction_digits[7:4]) * 27'd10
+                             + 27'(carry_loop.fraction_digits[3:0]) + carry_loop_fraction;
     end
   end
 
   // Keep released converter pieces for sessions that come back soon
   logic [TABLE_ENTRIES-1:0] table_free;
 
-  assign table_write = advance && s9_valid
+  assign table_write = advance_table && s9_valid
                      && ((s9_command && s9_command_write) || (!s9_command && s9_segment_last));
+
+  assign release_ready = s9_valid && ((s9_command && s9_command_write) || (!s9_command && s9_segment_last));
 
   always_comb begin
     for (int e = 0; e < TABLE_ENTRIES; e++) begin

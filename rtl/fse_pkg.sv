@@ -11,6 +11,16 @@ package fse_pkg;
   localparam int DESCRIPTOR_DEPTH = 4;
   localparam int SIDE_DEPTH = 4;
 
+  // Copies of the advance register, one for each region that it moves
+  localparam int ADVANCE_FRONT = 0;
+  localparam int ADVANCE_CONTEXT = 1;
+  localparam int ADVANCE_PARSE = 2;
+  localparam int ADVANCE_TABLE = 3;
+  localparam int ADVANCE_CAPTURE = 4;
+  localparam int ADVANCE_SESSION = 5;
+  localparam int ADVANCE_RECORD = 6;
+  localparam int ADVANCE_COPIES = 7;
+
   // Session state, which also names the message in progress
   typedef enum logic [2:0] {
     STATE_CLOSED    = 3'd0,

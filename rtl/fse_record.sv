@@ -13,24 +13,25 @@ module fse_record
   input  logic              in_valid,
   input  logic [10:0]       in_session,
   input  logic              in_first,
+  input  logic              in_last,
   input  slot_piece_t       fetched_slot,
 
   // Orders coming to the sequence check
   input  logic              order_coming,
 
   // Sequence check
-  input  logic              record_step,
-  input  logic [10:0]       record_session,
-  input  logic              record_last,
   input  logic              record_apply,
   input  logic              record_was_held,
   input  logic              record_release,
-  input  logic              record_discard,
+  input  logic              record_end_held,
+  input  logic              record_closing,
   input  logic              record_allocate,
   input  logic              record_start,
   input  logic              record_start_held,
   input  logic              record_reset,
-  output logic              slot_lost,
+  input  logic              merge_load,
+  output logic              slot_held,
+  output logic              slot_taken,
   output logic [31:0]       held_begin,
   output logic [31:0]       held_end,
   output logic [63:0]       held_text,
@@ -57,14 +58,36 @@ module fse_record
     slot_piece_t piece;
   } bypass_t;
 
+  // Slot piece after the slot, with what it takes and frees
+  typedef struct packed {
+    slot_piece_t slot;
+    logic        lost;
+    logic        need;
+    logic        reuse;
+    logic        fresh;
+    logic        free_old;
+  } slot_step_t;
+
   logic            rst_q;
+
+  // Copy of the sequence check stage
+  logic            step_valid;
+  logic [10:0]     step_session;
+  logic            step_last;
+  logic            record_step;
 
   // Reload and stage registers
   logic [BYPASS_ENTRIES-1:0] table_valid;
+  logic [BYPASS_ENTRIES-1:0] table_hit;
+  logic [BYPASS_ENTRIES-1:0] table_match;
+  logic [BYPASS_ENTRIES-1:0] table_old;
+  logic [BYPASS_ENTRIES-1:0] pick_take;
+  logic [BYPASS_ENTRIES-1:0] pick_hold;
+  logic [BYPASS_ENTRIES-1:0] table_pick;
+  logic            table_write;
+  logic            same_session;
   bypass_t         table_entry [BYPASS_ENTRIES];
   slot_piece_t     table_piece;
-  logic [2:0]      table_slot;
-  logic            table_slot_found;
   logic            reload;
   logic            step_reload;
   logic            step_resume;
@@ -85,6 +108,12 @@ module fse_record
   record_t         record_new;
   record_t         record_out;
   logic            owner_lost;
+  logic            lost;
+  slot_piece_t     slot_kept;
+  slot_piece_t     slot_lost;
+  slot_step_t      step_kept;
+  slot_step_t      step_lost;
+  slot_step_t      step_out;
 
   // Held-record store
   logic            store_read;
@@ -97,10 +126,22 @@ module fse_record
 
   // Slots
   logic [SLOTS-1:0] busy;
+  logic [15:0]     scan_view;
+  logic [15:0]     next_busy;
+  logic [SLOTS/16-1:0] next_select;
+  logic [15:0]     scan_keep;
+  logic [15:0]     fill_bit;
+  logic [15:0]     free_bit;
+  logic            fill_pending;
+  logic            free_pending;
+  logic            free_near;
+  logic [8:0]      free_slot;
   logic [9:0]      free_count;
-  logic [9:0]      free_count_next;
+  logic [9:0]      free_count_now;
+  logic            free_none;
+  logic            order_now;
+  logic [SLOTS/16-1:0] scan_select;
   logic [4:0]      scan_group;
-  logic [15:0]     group_busy;
   logic            group_found;
   logic [3:0]      group_index;
   logic            spare_valid;
@@ -109,10 +150,12 @@ module fse_record
   logic            spare_fill;
   logic            spare_take;
   logic [8:0]      reassign_next;
+  logic [8:0]      reassign_now;
+  logic            reassign_pending;
   logic            need_slot;
   logic            take_reuse;
+  logic            fresh_slot;
   logic            take_reassign;
-  logic [8:0]      taken_slot;
   logic            free_old;
   logic            step_order;
 
@@ -122,19 +165,85 @@ module fse_record
   logic            buffer_valid;
   logic            buffer_valid_next;
   record_t         buffer;
+  logic            stall_next;
+
+  // Allocate a slot: one freed in this slot, the spare, or the next in rotation
+  // A held slot cannot have been lost, so the need for a fresh slot is written out for a held and a free slot
+  // apart. This keeps the verdicts two gates from the choice.
+  function automatic slot_step_t step_slot(input slot_piece_t slot);
+    slot_step_t result;
+    result.lost = record_was_held && !slot.held;
+    result.need = record_allocate || (record_start_held && !(record_closing && !result.lost));
+    result.reuse = record_end_held && slot.held && (record_allocate || (record_start_held && !record_closing));
+    if (slot.held) begin
+      result.fresh = !record_end_held && (record_allocate || (record_start_held && !record_closing));
+    end else begin
+      result.fresh = record_allocate || (record_start_held && (!record_closing || record_was_held));
+    end
+    result.slot = slot;
+    result.free_old = 1'b0;
+    if (record_reset || record_end_held) begin
+      result.slot.held = 1'b0;
+      result.free_old = record_step && slot.held && !result.reuse;
+    end
+    if (result.need) begin
+      result.slot.held = 1'b1;
+    end
+    if (result.fresh) begin
+      result.slot.slot = spare_valid ? spare_slot : reassign_now;
+    end
+    return result;
+  endfunction
 
   // Register the reset once
   always_ff @(posedge clk) begin
     rst_q <= rst;
   end
 
+  // Load the slot of the sequence check beside its own registers
+  // The session engine loads the same slot on the same advance. A local copy keeps its long wire out of the
+  // bypass table and the slot bookkeeping.
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      step_valid <= 1'b0;
+    end else if (advance) begin
+      step_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      step_session <= in_session;
+      step_last <= in_last;
+    end
+  end
+
+  assign record_step = advance && step_valid;
+  assign same_session = step_session == in_session;
+
   // Look up the newest released slot piece of the arriving session
   always_comb begin
-    table_piece = fetched_slot;
     for (int i = 0; i < BYPASS_ENTRIES; i++) begin
-      if (table_valid[i] && (table_entry[i].session == in_session)) begin
-        table_piece = table_entry[i].piece;
+      table_hit[i] = table_valid[i] && (table_entry[i].session == in_session);
+    end
+  end
+
+  // Combine the hits, because a session owns at most one entry
+  always_comb begin
+    table_piece = '0;
+    for (int i = 0; i < BYPASS_ENTRIES; i++) begin
+      if (table_hit[i]) begin
+        table_piece = table_piece | table_entry[i].piece;
       end
+    end
+    if (table_hit == '0) begin
+      table_piece = fetched_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      assert ($onehot0(table_hit));
     end
   end
 
@@ -151,8 +260,7 @@ module fse_record
     end else if (advance) begin
       step_reload <= reload;
       step_order <= order_coming;
-      step_resume <= !in_first || (record_step ? (record_session == in_session)
-                                               : (current_valid && (current_session == in_session)));
+      step_resume <= !in_first || (record_step ? same_session : (current_valid && (current_session == in_session)));
     end
   end
 
@@ -166,27 +274,52 @@ module fse_record
   // Resume the working record or start from the fetched piece
   assign resume = step_resume;
   assign reloaded = record_t'(row_data[read_row]);
-  assign owner_lost = step_reload && (reloaded.session != record_session);
+
+  // Compare the owner in both rows and choose after, so the row select does not wait on the macro output
+  // The session is the lowest field of the record.
+  assign owner_lost = step_reload && (read_row ? (row_data[1][10:0] != step_session)
+                                               : (row_data[0][10:0] != step_session));
 
   always_comb begin
-    slot_in = resume ? current_slot : step_base;
+    slot_kept = resume ? current_slot : step_base;
     record_in = '0;
     if (resume) begin
       record_in = current_record;
     end else if (step_reload) begin
       record_in = reloaded;
     end
-    if (owner_lost) begin
-      slot_in.held = 1'b0;
-    end
   end
 
-  assign slot_lost = record_was_held && !slot_in.held;
+  // Work out the slot both with the held flag as stored and with the slot taken away, then choose by the
+  // owner compare, which is the last input to arrive.
+  always_comb begin
+    slot_lost = slot_kept;
+    slot_lost.held = 1'b0;
+    step_kept = step_slot(slot_kept);
+    step_lost = step_slot(slot_lost);
+  end
+
+  assign slot_in = owner_lost ? slot_lost : slot_kept;
+  assign step_out = owner_lost ? step_lost : step_kept;
+
+  // Cancel the verdicts of a message whose slot was reassigned
+  assign slot_held = slot_kept.held;
+  assign slot_taken = owner_lost;
+  assign lost = step_out.lost;
+  assign need_slot = step_out.need;
+  assign take_reuse = step_out.reuse;
+  assign fresh_slot = step_out.fresh;
+  assign free_old = step_out.free_old;
+  assign slot_out = step_out.slot;
+
+  assign spare_take = record_step && fresh_slot && spare_valid;
+  assign take_reassign = record_step && fresh_slot && !spare_valid;
+  assign reassign_now = reassign_next + 9'(reassign_pending);
 
   // Merge the fields of the message open at the beat start
   always_comb begin
     record_old = record_in;
-    record_old.session = record_session;
+    record_old.session = step_session;
     if (fields.type_part.old_part) begin
       record_old.kind = {2'd0, order_kind(fields.type_byte)};
     end
@@ -236,7 +369,7 @@ module fse_record
   // Start the record of a message that begins in the slot
   always_comb begin
     record_new = '0;
-    record_new.session = record_session;
+    record_new.session = step_session;
     record_new.kind = {2'd0, order_kind(fields.type_byte)};
     if (fields.seq_part.new_part) begin
       record_new.seq = fields.seq;
@@ -265,32 +398,15 @@ module fse_record
     end
   end
 
+  // Take the new record even where the session closes in the same slot
+  // The record of a closed session is never read before the next message start replaces it, and the select
+  // then waits for no verdict.
   assign record_out = record_start ? record_new : (record_apply ? record_old : record_in);
 
   // Give the sequence check the fields that a held slot keeps for it
   assign held_begin = record_old.price[31:0];
   assign held_end = record_old.quantity[31:0];
   assign held_text = record_old.symbol;
-
-  // Allocate a slot: one freed in this slot, the spare, or the next in rotation
-  assign need_slot = record_allocate || record_start_held;
-  assign take_reuse = need_slot && (record_discard || record_release) && slot_in.held;
-  assign spare_take = record_step && need_slot && !take_reuse && spare_valid;
-  assign take_reassign = record_step && need_slot && !take_reuse && !spare_valid;
-  assign taken_slot = take_reuse ? slot_in.slot : (spare_valid ? spare_slot : reassign_next);
-
-  always_comb begin
-    slot_out = slot_in;
-    free_old = 1'b0;
-    if (record_reset || record_discard || record_release) begin
-      slot_out.held = 1'b0;
-      free_old = record_step && slot_in.held && !take_reuse;
-    end
-    if (need_slot) begin
-      slot_out.held = 1'b1;
-      slot_out.slot = taken_slot;
-    end
-  end
 
   // Update the working record and slot
   always_ff @(posedge clk) begin
@@ -299,7 +415,7 @@ module fse_record
       current_session <= '0;
     end else if (record_step) begin
       current_valid <= 1'b1;
-      current_session <= record_session;
+      current_session <= step_session;
     end
   end
 
@@ -310,7 +426,14 @@ module fse_record
     end
   end
 
-  assign merge_slot = slot_out;
+  // Hold the slot piece for the write-back, loaded with the sequence piece
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      merge_slot <= '0;
+    end else if (merge_load) begin
+      merge_slot <= slot_out;
+    end
+  end
 
   // Spill the record at a segment end, and claim a reassigned slot at once
   // The write takes the working record in the next cycle, which still holds it even if the pipeline moves on.
@@ -318,7 +441,7 @@ module fse_record
     if (rst_q) begin
       store_write <= 1'b0;
     end else begin
-      store_write <= record_step && slot_out.held && (record_last || take_reassign);
+      store_write <= record_step && slot_out.held && (step_last || take_reassign);
     end
   end
 
@@ -400,34 +523,46 @@ module fse_record
   end
 
   // Keep released slot pieces for the bypass
-  always_comb begin
-    table_slot = '0;
-    table_slot_found = 1'b0;
+  // Each choice is made for both values of take, which comes late from the parser, and take picks one last.
+  function automatic logic [BYPASS_ENTRIES-1:0] pick_entry(input logic taking);
+    logic [BYPASS_ENTRIES-1:0] pick;
+    pick = '0;
     for (int i = BYPASS_ENTRIES - 1; i >= 0; i--) begin
-      if (!table_valid[i] || (take && (table_entry[i].age == 4'(BYPASS_ADVANCES - 1)))) begin
-        table_slot = 3'(i);
-        table_slot_found = 1'b1;
+      if (!table_valid[i] || (taking && (table_entry[i].age == 4'(BYPASS_ADVANCES - 1)))) begin
+        pick = BYPASS_ENTRIES'(1) << i;
       end
     end
+    if (table_match != '0) begin
+      pick = table_match;
+    end
+    return pick;
+  endfunction
+
+  always_comb begin
     for (int i = 0; i < BYPASS_ENTRIES; i++) begin
-      if (table_valid[i] && (table_entry[i].session == record_session)) begin
-        table_slot = 3'(i);
-        table_slot_found = 1'b1;
-      end
+      table_old[i] = table_valid[i] && (table_entry[i].age == 4'(BYPASS_ADVANCES - 1));
     end
   end
 
+  assign pick_take = pick_entry(1'b1);
+  assign pick_hold = pick_entry(1'b0);
+  assign table_pick = take ? pick_take : pick_hold;
+  assign table_write = record_step && step_last;
+
+  // Match the entries against the next slot's session as it loads, so the release finds its entry from a register
   always_ff @(posedge clk) begin
     if (rst_q) begin
       table_valid <= '0;
+      table_match <= '0;
     end else if (advance) begin
       for (int i = 0; i < BYPASS_ENTRIES; i++) begin
-        if (table_valid[i] && take && (table_entry[i].age == 4'(BYPASS_ADVANCES - 1))) begin
-          table_valid[i] <= 1'b0;
+        if (table_write && table_pick[i]) begin
+          table_valid[i] <= 1'b1;
+          table_match[i] <= same_session;
+        end else begin
+          table_valid[i] <= table_valid[i] && !(take && table_old[i]);
+          table_match[i] <= table_hit[i] && !(take && table_old[i]);
         end
-      end
-      if (record_step && record_last) begin
-        table_valid[table_slot] <= 1'b1;
       end
     end
   end
@@ -435,32 +570,59 @@ module fse_record
   always_ff @(posedge clk) begin
     if (advance) begin
       for (int i = 0; i < BYPASS_ENTRIES; i++) begin
-        if (table_valid[i] && take) begin
+        if (table_write && table_pick[i]) begin
+          table_entry[i].session <= step_session;
+          table_entry[i].age <= '0;
+          table_entry[i].piece <= slot_out;
+        end else if (table_valid[i] && take) begin
           table_entry[i].age <= table_entry[i].age + 4'd1;
         end
-      end
-      if (record_step && record_last) begin
-        table_entry[table_slot].session <= record_session;
-        table_entry[table_slot].age <= '0;
-        table_entry[table_slot].piece <= slot_out;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_q && record_step && record_last) begin
-      assert (table_slot_found);
+    if (!rst_q) begin
+      assert (!table_write || (table_pick != '0));
+      assert ($onehot0(table_match));
     end
   end
 
   // Scan one group of sixteen slots a cycle for the spare
-  assign group_busy = busy[16 * scan_group +: 16];
+  // The busy bits, the free count and the rotation take the slot changes of a verdict a cycle late, because
+  // the verdict cannot reach all 512 bits or a carry chain in its own cycle. Their readers apply the pending
+  // changes, so they see the slots as if they were written at once. A filled slot is always in the group
+  // under the scan, because the scan stays on a group in which it found a slot.
+  // The group under the scan is held in a register of its own with every change applied, and the next group is
+  // read from the busy bits a cycle ahead, so that the wait on the spare starts from registers.
+  assign next_select = {scan_select[SLOTS/16-2:0], scan_select[SLOTS/16-1]};
+
+  always_comb begin
+    next_busy = '0;
+    for (int g = 0; g < SLOTS / 16; g++) begin
+      if (next_select[g]) begin
+        next_busy = next_busy | busy[16 * g +: 16];
+      end
+    end
+    if (free_pending && next_select[free_slot[8:4]]) begin
+      next_busy[free_slot[3:0]] = 1'b0;
+    end
+  end
+
+  always_comb begin
+    scan_group = '0;
+    for (int g = 0; g < SLOTS / 16; g++) begin
+      if (scan_select[g]) begin
+        scan_group = scan_group | 5'(g);
+      end
+    end
+  end
 
   always_comb begin
     group_found = 1'b0;
     group_index = '0;
     for (int i = 15; i >= 0; i--) begin
-      if (!group_busy[i]) begin
+      if (!scan_view[i]) begin
         group_found = 1'b1;
         group_index = 4'(i);
       end
@@ -468,31 +630,54 @@ module fse_record
   end
 
   assign spare_fill = (!spare_valid || spare_take) && group_found;
+
+  // Mask a freed slot in the group that the scan reads next
+  // The slot number is known from registers, and only the fill and the release come late.
+  assign free_near = group_found ? scan_select[slot_kept.slot[8:4]] : scan_select[slot_kept.slot[8:4] - 5'd1];
+  assign scan_keep = group_found ? scan_view : next_busy;
+  assign fill_bit = group_found ? (16'd1 << group_index) : 16'd0;
+  assign free_bit = free_near ? (16'd1 << slot_kept.slot[3:0]) : 16'd0;
   assign spare_valid_next = spare_fill || (spare_valid && !spare_take);
-  assign free_count_next = free_count + 10'(free_old) - 10'(spare_fill);
+  assign free_count_now = free_count + 10'(free_pending) - 10'(fill_pending);
+
+  // Keep a flag of an empty count for the wait, with this cycle's release and fill applied
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      free_none <= 1'b0;
+    end else begin
+      free_none <= ((free_count_now == 10'd0) && (free_old == spare_fill))
+                || ((free_count_now == 10'd1) && spare_fill && !free_old);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
       busy <= '0;
+      scan_view <= '0;
+      fill_pending <= 1'b0;
+      free_pending <= 1'b0;
       free_count <= 10'(SLOTS);
-      scan_group <= '0;
+      scan_select <= (SLOTS / 16)'(1);
       spare_valid <= 1'b0;
       reassign_next <= '0;
+      reassign_pending <= 1'b0;
     end else begin
-      if (spare_fill) begin
-        busy[{scan_group, group_index}] <= 1'b1;
+      if (free_pending) begin
+        busy[free_slot] <= 1'b0;
       end
+      if (fill_pending) begin
+        busy[spare_slot] <= 1'b1;
+      end
+      scan_view <= (scan_keep | (fill_bit & {16{!spare_valid || spare_take}})) & ~(free_bit & {16{free_old}});
+      fill_pending <= spare_fill;
+      free_pending <= free_old;
       spare_valid <= spare_valid_next;
       if (!group_found) begin
-        scan_group <= scan_group + 5'd1;
+        scan_select <= next_select;
       end
-      if (free_old) begin
-        busy[slot_in.slot] <= 1'b0;
-      end
-      free_count <= free_count_next;
-      if (take_reassign) begin
-        reassign_next <= reassign_next + 9'd1;
-      end
+      free_count <= free_count_now;
+      reassign_next <= reassign_now;
+      reassign_pending <= take_reassign;
     end
   end
 
@@ -500,10 +685,11 @@ module fse_record
     if (spare_fill) begin
       spare_slot <= {scan_group, group_index};
     end
+    free_slot <= slot_in.slot;
   end
 
   // Queue released records in message-end order, one in the buffer and one at the port
-  assign push = record_step && record_release;
+  assign push = record_step && record_release && !lost;
   assign port_free = !rec_valid || rec_ready;
   assign buffer_valid_next = (buffer_valid && !port_free) || (push && !port_free);
 
@@ -515,8 +701,10 @@ module fse_record
     end
   end
 
+  // Load the buffer at every step that finds the port busy
+  // The buffer counts only when a record was pushed, which keeps the verdict off its 384 enables.
   always_ff @(posedge clk) begin
-    if (push && !port_free) begin
+    if (record_step && !port_free) begin
       buffer <= record_old;
     end
   end
@@ -545,17 +733,26 @@ module fse_record
     end
   end
 
-  // Wait while a record is buffered, or while an order comes and the spare slot is still being found
+  // Give the wait of the next cycle
+  // The pipeline waits while a record is buffered, or while an order comes and the spare slot is still being
+  // found. The spare is missing next when this group shows no free slot and the spare is absent or taken now.
+  // Nothing fills it then, so a slot is left only if the count is above zero or a slot is freed now. Written
+  // this way, the push, the take and the freed slot join in the last gates.
+  assign order_now = advance ? order_coming : step_order;
+  assign stall_next = (!port_free && (buffer_valid || push))
+                   || (order_now && !group_found && (!spare_valid || spare_take) && (!free_none || free_old));
+
+  assign stall = !rst_q && stall_next;
+
+  // Register the record events, which the counters take a cycle late
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      stall <= 1'b0;
+      count_record <= 1'b0;
     end else begin
-      stall <= buffer_valid_next
-            || ((advance ? order_coming : step_order) && !spare_valid_next && (free_count_next != 10'd0));
+      count_record <= push;
     end
   end
 
-  assign count_record = push;
-  assign count_reassigned = take_reassign;
+  assign count_reassigned = reassign_pending;
 
 endmodule

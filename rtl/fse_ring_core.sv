@@ -42,7 +42,9 @@ module fse_ring_core (
   logic        command_in_pipe;
   logic        command_finish;
   logic [11:0] event_q;
-  logic [31:0] counter [12];
+  logic [15:0] count_low [12];
+  logic [15:0] count_high [12];
+  logic [11:0] count_full;
   logic [11:0] counter_write;
   logic [31:0] register_read;
   logic [31:0] access_data_plus_one;
@@ -84,6 +86,14 @@ module fse_ring_core (
     end
   end
 
+  // Keep a copy of the address for the pipeline
+  // The lookahead compares the command's session in its issue logic, far from the register reads here.
+  always_ff @(posedge core_clk) begin
+    if (new_request) begin
+      cmd_addr <= req_address;
+    end
+  end
+
   // Add the event after the capture, so that the held frame feeds no adder across the crossing
   assign access_data_plus_one = access_data + 32'd1;
 
@@ -120,7 +130,6 @@ module fse_ring_core (
 
   assign command_finish = command_waiting & cmd_done;
   assign cmd_write      = access_write;
-  assign cmd_addr       = access_address;
   assign cmd_data       = access_data;
 
   // Register the count events once
@@ -133,14 +142,23 @@ module fse_ring_core (
   end
 
   // Load a written counter with the value plus the event of that cycle
+  // Each counter counts in two halves. A flag kept with the low half tells that it is full, so the high half
+  // steps in the same cycle as the low half wraps without a carry through all 32 bits.
   always_ff @(posedge core_clk) begin
     for (int i = 0; i < 12; i++) begin
       if (core_rst_q) begin
-        counter[i] <= '0;
+        count_low[i] <= '0;
+        count_high[i] <= '0;
+        count_full[i] <= 1'b0;
       end else if (counter_write[i]) begin
-        counter[i] <= event_q[i] ? access_data_plus_one : access_data;
+        {count_high[i], count_low[i]} <= event_q[i] ? access_data_plus_one : access_data;
+        count_full[i] <= event_q[i] ? (access_data[15:0] == 16'hfffe) : (access_data[15:0] == 16'hffff);
       end else if (event_q[i]) begin
-        counter[i] <= counter[i] + 32'd1;
+        count_low[i] <= count_low[i] + 16'd1;
+        count_full[i] <= (count_low[i] == 16'hfffe);
+        if (count_full[i]) begin
+          count_high[i] <= count_high[i] + 16'd1;
+        end
       end
     end
   end
@@ -168,7 +186,7 @@ module fse_ring_core (
       register_read = '0;
       for (int i = 0; i < 12; i++) begin
         if (access_address[3:0] == 4'(i)) begin
-          register_read = counter[i];
+          register_read = {count_high[i], count_low[i]};
         end
       end
     end
