@@ -54,7 +54,7 @@ for model in "$cell_folder"/asap7sc7p5t_*.v; do
 done
 
 echo "building the testbench in $build"
-if ! verilator --binary --timing -j 2 --threads 1 --top-module fse_tb --timescale 1ns/1ps \
+if ! verilator --binary --timing --assert -j 2 --threads 1 --top-module fse_tb --timescale 1ns/1ps \
       -Wno-fatal -Wno-lint -Wno-style --Mdir "$build/obj" "${cell_models[@]}" \
       $rtl_files $bench_files > "$build/logs/build.log" 2>&1; then
   grep -m 20 '%Error' "$build/logs/build.log"
