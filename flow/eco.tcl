@@ -16,6 +16,11 @@ foreach corner $corners {
   read_spef -corner $corner $spef
 }
 
+# Repair slew against a tighter limit
+# The flow's extraction reads the slew of a weak driver on a long wire up to a tenth below sign-off's (run 43:
+# hold80860/Y at 310 ps here and 341 ps in sign-off, against 320), so the ECO repairs to 90% of the limit.
+set_max_transition $eco_slew_limit [current_design]
+
 # Report the violations left by routing
 proc worst_slack {side} {
   with_output_to_variable text [list report_worst_slack -$side -digits 1]

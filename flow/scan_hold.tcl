@@ -146,6 +146,12 @@ report_balance "after balance"
 # 31 ps short in sign-off.
 read_sdc $::env(SDC_FILE)
 
+# Guard the hold of the scan inputs
+# The ECO stage after this one repairs func alone, and its clock changes took scan_in[15] from +5 to -10 ps in
+# shift (run 43, -17 ps in sign-off). A scan input has the whole shift period for setup, so its hold is
+# repaired against an arrival 40 ps earlier than the constraint gives.
+set_input_delay {*}[at_mean_arrival scan_clk] -min -$scan_input_hold_guard [get_ports scan_in*]
+
 # Buffer each scan input that meets a flop directly
 set port_buffers 0
 foreach bterm [$block getBTerms] {

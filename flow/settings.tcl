@@ -83,6 +83,7 @@ set scan_clock_inverter INVx13_ASAP7_75t_SL
 set scan_balance_cell HB4xp67_ASAP7_75t_R
 set scan_balance_limit 24
 set shift_setup_margin 100
+set scan_input_hold_guard 40
 set scan_exclude_rules {
   {(^|[./])(meta|sync)(\\?\[[0-9]+\\?\])?(\$[_A-Za-z0-9]*)?$} "two-flop synchronizer stage (fse_sync), must stay a plain flop pair"
   {(reset_sync|rst_sync)[^./]*[./]} "reset synchronizer, asynchronous set and held inactive in shift"
@@ -96,7 +97,7 @@ set dont_use_place {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75
 set port_buffer BUFx4f_ASAP7_75t_R
 set reset_repeater BUFx12f_ASAP7_75t_R
 set reset_repeater_spacing 80
-set handshake_ports {tcp_valid tcp_ready desc_valid desc_ready rec_valid rec_ready}
+set handshake_ports {tcp_valid tcp_ready desc_valid desc_ready rec_valid rec_ready ring_in_valid ring_out_valid}
 set test_ports {scan_en test_mode}
 
 # Fetch mux halves, held above the middle of their banks, in um
@@ -128,3 +129,4 @@ set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L F
 set rc_rules $platform_dir/rcx_patterns.rules
 set signoff_corners {slow SS fast FF}
 set slew_driver_buffer BUFx12f_ASAP7_75t_SL
+set eco_slew_limit 288
