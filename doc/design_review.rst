@@ -222,10 +222,20 @@ Bench runs are named by their ``+test=`` plusarg (``tb/fse_tb.sv``). Model names
    * - L17
      - Found by run 30: in shift ``scan_in[14]`` misses hold by 31 ps at SS. The SDC picks the register that the scan ports are timed from when it is read, and the scan stage read it before the ``scan_clk`` balance.
      - minor
-     - The scan stage reads the shift constraints again after the balance (commit 122832b).
-     - Run 33: shift hold passes; run 35, a different netlist, left ``scan_in[14]`` 44 ps short, so the repair is not yet robust
+     - The scan stage reads the shift constraints again after the balance (commit 122832b). Because the ECO stage after it repairs func alone and moves the clocks, the scan stage also repairs the scan inputs' hold against an arrival 40 ps earlier than the constraint gives (commit f3d13cd).
+     - Run 33: shift hold passes; runs 35 and 43 left ``scan_in[14]`` 44 ps and ``scan_in[15]`` 17 ps short. Run 44, with the guard: shift hold passes in sign-off
    * - L18
      - Found by runs 30 and 35: setup repair took a handshake port's buffer out again (``desc_ready``), and on another netlist ``ring_in_valid`` met logic with no buffer. On run 32 ``desc_valid`` misses its output budget by 0.112 ns behind undersized inverters.
      - minor
-     - The handshake port buffers are kept from repair (commit 122832b). The ECO stage sizes the cells on the worst path of every output that misses its budget (commit 85fcb05). ``ring_in_valid`` is not mended.
-     - Run 33: the port buffer check passes. Runs 38 and 39: ``desc_valid`` from -132 to +93 ps in the flow, and it passes in sign-off
+     - The handshake port buffers are kept from repair (commit 122832b), and ``ring_in_valid`` and ``ring_out_valid`` are among them (commit f3d13cd). The ECO stage sizes the cells on the worst path of every output that misses its budget (commit 85fcb05).
+     - Run 33: the port buffer check passes. Runs 38 and 39: ``desc_valid`` from -132 to +93 ps in the flow, and it passes in sign-off. Run 43 failed the port buffer check at ``ring_in_valid``, and run 44 passes it
+   * - L19
+     - Found by run 43: three ``HB1xp67`` hold cells drive held-record and resend macro inputs about 88 um away over the macro. The flow's extraction read their slew at 300 to 310 ps and sign-off's at 322 to 341 ps, against the limit of 320 ps.
+     - minor
+     - The ECO stage repairs slew to 288 ps, 90% of the limit (commit f3d13cd).
+     - Run 44: the sign-off slew checks pass at every corner and mode
+   * - L20
+     - Found by runs 40 and 42: one stall register in the session engine drove the advance of the whole pipeline across the die, so record assembly, the context, the session engine and the ring node missed by 0.39 to 0.53 ns at placement.
+     - serious
+     - The session engine and record assembly work out the next cycle's wait, and the advance is registered once for each region of the pipeline (commit 4dcc2bf, ``doc/specification.rst``, Pipeline).
+     - Runs 43 and 44: those units within 0.15 ns at placement; the bench's log lines are the same as before the change, apart from the simulator's run-time lines. The seven advance copies miss by up to 482 ps at placement, which stays open

@@ -101,3 +101,5 @@ Not run
 -------
 
 None of the candidates was taken through the clock tree, routing or the ECO stage, none was checked for equivalence or by the sign-off command, the candidates were not combined, and ``42_capture_fifo_head.patch`` was not placed. The specification's stage tables are updated only where a patch says so.
+
+The four patches were later taken together into the RTL and built through routing and sign-off (runs 43 and 44, ``43_advance_regions.rst``).

@@ -436,6 +436,46 @@ Each row is one run of the flow. Runs of the sign-off command's function checks 
      - -
      - -
      - ``42_paths_outside_delimiter.rst``
+   * - 43
+     - 2e84dfc
+     - views; ``slack,electrical`` sign-off
+     - -1,854
+     - -5,784
+     - +7.01
+     - 0
+     - 0
+     - 59,801 with macros
+     - ``43_advance_regions.rst``
+   * - 44
+     - f3d13cd
+     - views; ``slack,electrical`` sign-off
+     - -1,850
+     - -5,769
+     - +7.02
+     - 0
+     - 0
+     - 59,873 with macros
+     - ``43_advance_regions.rst``
+   * - 45
+     - ninth delimiter attempt on 113ca5e
+     - unit synthesis of the delimiter, one whole-block synthesis
+     - -0.3 to -0.5 ns alone
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``45_delimiter_attempt9.rst``
+   * - 46
+     - parser candidates on 4dcc2bf
+     - placement
+     - -1,936 (second step)
+     - -5,870
+     - -
+     - -
+     - -
+     - -
+     - ``46_parser_paths.rst``
 
 RTL freeze
 ----------
