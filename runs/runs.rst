@@ -476,6 +476,16 @@ Each row is one run of the flow. Runs of the sign-off command's function checks 
      - -
      - -
      - ``46_parser_paths.rst``
+   * - 47
+     - delimiter candidate on 113ca5e
+     - unit synthesis of the delimiter
+     - -1.9 to -2.3 ns alone
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``47_delimiter_loop_state.rst``
 
 RTL freeze
 ----------
