@@ -89,6 +89,10 @@ reason = "the layout flow swaps in the scan flops and stitches the chains after 
 registers = ["u_parse.u_delimiter.s5_code*", "u_parse.u_delimiter.wait_code*", "u_parse.u_delimiter.s6_code*"]
 reason = "these are unpacked arrays of the field_tag_e enum, whose flops synthesis names by element and bit (s5_code[3][2]) where the RTL's reading numbers the bits flat (s5_code[17]), so the rtl check pairs none of their 480 flops; the flow proves the routed netlist equal to the RTL (make equivalence)"
 
+[[retimed]]
+registers = ["u_ring.u_core.count_low*", "u_ring.u_core.count_high*"]
+reason = "the ring's event counters are unpacked arrays of 16-bit halves, whose flops synthesis names by element and bit (count_low[3][2]) where the RTL's reading numbers the bits flat, so the rtl check pairs none of their 384 flops and leaves count_full, which reads them, unproved; the flow proves the routed netlist equal to the RTL (make equivalence)"
+
 # Power
 [power]
 workload = "test=workload"
