@@ -38,6 +38,8 @@ HOOK_COLLISION = 10
 HOOK_STARTUP = 11
 HOOK_DECOYS = 12
 HOOK_REQUIRE_STALL = 13
+HOOK_RESTART_COST = 14
+HOOK_COMMAND_COST = 15
 
 READY_HIGH = 0
 READY_RANDOM = 1
@@ -696,6 +698,39 @@ def gen_latency():
     case.sync(quiet=60)
     case.hook(HOOK_SWITCH_COST)
     case.counters(["BEATS", "SWITCHES", "MESSAGES", "RECORDS", "GARBLED"])
+
+    # Restart segments of one session without ending them, which costs one cycle each and loses no byte
+    case.mark("segments restarted without last")
+    case.segment(a, next_order(a))
+    case.sync(quiet=60)
+    for name in ("WAIT_CYCLES", "BEATS", "SWITCHES"):
+        case.ring_write(COUNTERS[name], 0)
+    restarts = 0
+    for round_number in range(3):
+        data = next_order(a) + next_order(a)
+        sizes = cut_sizes(len(data), range(rng.randint(9, 17), len(data), rng.randint(9, 17)))
+        offset = 0
+        for index, size in enumerate(sizes):
+            closing = index == len(sizes) - 1
+            case.beat(a, data[offset:offset + size], first=True, last=closing, idle=4)
+            restarts += int(index > 0)
+            offset += size
+        case.sync(quiet=60)
+    case.hook(HOOK_RESTART_COST, restarts)
+    case.counters(["BEATS", "MESSAGES", "RECORDS", "GARBLED"])
+
+    # Read the session's own registers while its long segment streams in; the values depend on the timing
+    case.mark("session reads amid its segment")
+    for name in ("WAIT_CYCLES", "BEATS", "SWITCHES"):
+        case.ring_write(COUNTERS[name], 0)
+    data = b"".join(next_order(a) for _ in range(240))
+    case.segment(a, data)
+    reads = 28
+    for index in range(reads):
+        case.ring_read((ADDR_SESSION_CLOSE if index % 2 else ADDR_SESSION_OPEN) + a, status=0)
+    case.sync(quiet=60)
+    case.hook(HOOK_COMMAND_COST, reads)
+    case.counters(["BEATS", "MESSAGES", "RECORDS", "GARBLED"])
     case.write()
 
 

@@ -33,6 +33,8 @@ module fse_tb;
   localparam int HOOK_STARTUP = 11;
   localparam int HOOK_DECOYS = 12;
   localparam int HOOK_REQUIRE_STALL = 13;
+  localparam int HOOK_RESTART_COST = 14;
+  localparam int HOOK_COMMAND_COST = 15;
 
   localparam int READY_HIGH = 0;
   localparam int READY_RANDOM = 1;
@@ -922,6 +924,37 @@ module fse_tb;
       fail($sformatf("WAIT_CYCLES %0d above BEATS + 2 x SWITCHES = %0d", waits, beats + 2 * switches));
   endtask
 
+  // Check that every restarted segment cost exactly one cycle
+  // Each beat here waited in an empty FIFO, so WAIT_CYCLES holds one cycle for each beat and one for each restart.
+  task automatic hook_restart_cost(input int restarts);
+    logic [31:0] beats;
+    logic [31:0] waits;
+    logic [31:0] switches;
+    ring_value(ADDR_BEATS, beats);
+    ring_value(ADDR_WAIT_CYCLES, waits);
+    ring_value(ADDR_SWITCHES, switches);
+    say($sformatf("  restarted segments: BEATS %0d WAIT_CYCLES %0d SWITCHES %0d, %0d restarts", beats, waits,
+                  switches, restarts));
+    if (switches != 0) fail($sformatf("SWITCHES %0d in traffic of one session", switches));
+    if (waits != beats + restarts)
+      fail($sformatf("WAIT_CYCLES %0d, expected BEATS + one cycle per restart = %0d", waits, beats + restarts));
+  endtask
+
+  // Check that each session command held the FIFO head for no more than its own slot and the segment close
+  task automatic hook_command_cost(input int commands);
+    logic [31:0] beats;
+    logic [31:0] waits;
+    logic [31:0] switches;
+    ring_value(ADDR_BEATS, beats);
+    ring_value(ADDR_WAIT_CYCLES, waits);
+    ring_value(ADDR_SWITCHES, switches);
+    say($sformatf("  session commands: BEATS %0d WAIT_CYCLES %0d SWITCHES %0d, %0d commands", beats, waits,
+                  switches, commands));
+    if (switches != 0) fail($sformatf("SWITCHES %0d in traffic of one session", switches));
+    if (waits > beats + 2 * commands)
+      fail($sformatf("WAIT_CYCLES %0d above BEATS + two cycles per command = %0d", waits, beats + 2 * commands));
+  endtask
+
   // Wait until the FIFO is full behind the stalled core, then reset the ingress domain alone
   task automatic hook_tcp_reset(input int after_beats);
     int edge_number;
@@ -1312,6 +1345,8 @@ module fse_tb;
       end
       HOOK_WORKLOAD_END: hook_workload_end(argument);
       HOOK_SWITCH_COST: hook_switch_cost();
+      HOOK_RESTART_COST: hook_restart_cost(argument);
+      HOOK_COMMAND_COST: hook_command_cost(argument);
       HOOK_TCP_RESET: hook_tcp_reset(argument);
       HOOK_CORE_RESET: hook_core_reset(argument);
       HOOK_REACTIVE_CHECK: hook_reactive_check(argument);
