@@ -1710,6 +1710,42 @@ def gen_garbled():
     case.sync()
     case.ring_read(ADDR_SESSION_OPEN + session)
 
+    # Follow each message with bytes that start no BeginString, with its end at every beat position
+    case.mark("stray bytes after a message end")
+    for stray in (b"\x01", b"X\x01", b"58=\x01", b"ZZ=Q\x01", b"54=9\x01", b"40=3\x01", b"55=JUNK\x01",
+                  b"11=STRAY\x01", b"34=1\x01", b"38=12\x01", b"44=-3.5\x01", b"43=Y\x01"):
+        stream = b""
+        for position in range(32):
+            fields = [(11, random_id(rng, 2, 6)), (54, "2"), (38, "7")]
+            for pad in range(1, 40):
+                data = frame(body(b"D", seq[session], fields + [(58, "P" * pad)]))
+                if (len(stream) + len(data)) % 32 == position:
+                    break
+            seq[session] += 1
+            stream += data + stray
+        case.segment(session, stream)
+        case.sync(quiet=80)
+    case.ring_read(ADDR_SESSION_OPEN + session)
+
+    # Hide a non-digit in the CheckSum whose digit arithmetic still gives the right sum
+    case.mark("CheckSum non-digit at every position")
+    for style in range(2):
+        stream = b""
+        for position in range(32):
+            fields = [(11, random_id(rng, 2, 6)), (54, "1"), (38, "9")]
+            for pad in range(1, 40):
+                good_frame = frame(body(b"D", seq[session], fields + [(58, "Q" * pad)]))
+                total = int(good_frame[-4:-1])
+                if (len(stream) + len(good_frame) - 7) % 32 == position and total >= 100 and total % 100 // 10 != 3:
+                    break
+            hundreds, tens, units = total // 100, total % 100 // 10, total % 10
+            odd = bytes([0x30 + tens + 10]) if style == 0 else bytes([0x40 + tens + 10])
+            text = bytes([0x30 + hundreds - 1]) + odd + bytes([0x30 + units])
+            stream += good_frame[:-4] + text + b"\x01" + good(session)
+        case.segment(session, stream)
+        case.sync(quiet=80)
+    case.ring_read(ADDR_SESSION_OPEN + session)
+
     case.mark("garbage in a closed session")
     case.ring_write(ADDR_SESSION_CLOSE + sessions[2], 0)
     case.segment(sessions[2], frame(order_body(), checksum_delta=3))
