@@ -1818,6 +1818,27 @@ def gen_registers():
     case.sync()
     case.ring_read(ADDR_SESSION_OPEN + 1024)
     case.ring_read(ADDR_SESSION_CLOSE + 1024)
+    # Carry every counter that traffic here can move from its low half into its high half
+    case.mark("counters carry into high half")
+    start = 0x0002FFFC
+    for name, address in COUNTERS.items():
+        if name not in ("DROPPED", "REASSIGNED"):
+            case.ring_write(address, start)
+    low_sessions = [10, 11, 12, 13]
+    case.open_sessions(low_sessions, [100] * 4)
+    case.sync()
+    for index in range(4):
+        case.segment(1024, order_message(rng, 501 + index))
+        case.segment(1024, order_message(rng, 501 + index, poss_dup=True))
+        case.segment(1024, admin_message(rng, b"1", 505 + index, [(112, f"PING{index}")]))
+        case.segment(1024, frame(body(b"D", 509, [(11, "BAD")]), checksum_delta=1))
+        case.segment(5, order_message(rng, 1))
+        case.segment(low_sessions[index], admin_message(rng, b"0", 50))
+    case.sync()
+    case.counters()
+    case.ring_range(COUNTERS["WAIT_CYCLES"], start + 0x10, start + 0x400)
+    case.ring_range(COUNTERS["SWITCHES"], start + 4, start + 0x40)
+
     case.mark("collision with counting")
     case.ring_write(ADDR_SESSION_CLOSE + 0, 0)
     case.hook(HOOK_COLLISION)
