@@ -38,6 +38,8 @@ HOOK_COLLISION = 10
 HOOK_STARTUP = 11
 HOOK_DECOYS = 12
 HOOK_REQUIRE_STALL = 13
+HOOK_RESTART_COST = 14
+HOOK_COMMAND_COST = 15
 
 READY_HIGH = 0
 READY_RANDOM = 1
@@ -696,6 +698,39 @@ def gen_latency():
     case.sync(quiet=60)
     case.hook(HOOK_SWITCH_COST)
     case.counters(["BEATS", "SWITCHES", "MESSAGES", "RECORDS", "GARBLED"])
+
+    # Restart segments of one session without ending them, which costs one cycle each and loses no byte
+    case.mark("segments restarted without last")
+    case.segment(a, next_order(a))
+    case.sync(quiet=60)
+    for name in ("WAIT_CYCLES", "BEATS", "SWITCHES"):
+        case.ring_write(COUNTERS[name], 0)
+    restarts = 0
+    for round_number in range(3):
+        data = next_order(a) + next_order(a)
+        sizes = cut_sizes(len(data), range(rng.randint(9, 17), len(data), rng.randint(9, 17)))
+        offset = 0
+        for index, size in enumerate(sizes):
+            closing = index == len(sizes) - 1
+            case.beat(a, data[offset:offset + size], first=True, last=closing, idle=4)
+            restarts += int(index > 0)
+            offset += size
+        case.sync(quiet=60)
+    case.hook(HOOK_RESTART_COST, restarts)
+    case.counters(["BEATS", "MESSAGES", "RECORDS", "GARBLED"])
+
+    # Read the session's own registers while its long segment streams in; the values depend on the timing
+    case.mark("session reads amid its segment")
+    for name in ("WAIT_CYCLES", "BEATS", "SWITCHES"):
+        case.ring_write(COUNTERS[name], 0)
+    data = b"".join(next_order(a) for _ in range(240))
+    case.segment(a, data)
+    reads = 28
+    for index in range(reads):
+        case.ring_read((ADDR_SESSION_CLOSE if index % 2 else ADDR_SESSION_OPEN) + a, status=0)
+    case.sync(quiet=60)
+    case.hook(HOOK_COMMAND_COST, reads)
+    case.counters(["BEATS", "MESSAGES", "RECORDS", "GARBLED"])
     case.write()
 
 
@@ -1675,6 +1710,42 @@ def gen_garbled():
     case.sync()
     case.ring_read(ADDR_SESSION_OPEN + session)
 
+    # Follow each message with bytes that start no BeginString, with its end at every beat position
+    case.mark("stray bytes after a message end")
+    for stray in (b"\x01", b"X\x01", b"58=\x01", b"ZZ=Q\x01", b"54=9\x01", b"40=3\x01", b"55=JUNK\x01",
+                  b"11=STRAY\x01", b"34=1\x01", b"38=12\x01", b"44=-3.5\x01", b"43=Y\x01"):
+        stream = b""
+        for position in range(32):
+            fields = [(11, random_id(rng, 2, 6)), (54, "2"), (38, "7")]
+            for pad in range(1, 40):
+                data = frame(body(b"D", seq[session], fields + [(58, "P" * pad)]))
+                if (len(stream) + len(data)) % 32 == position:
+                    break
+            seq[session] += 1
+            stream += data + stray
+        case.segment(session, stream)
+        case.sync(quiet=80)
+    case.ring_read(ADDR_SESSION_OPEN + session)
+
+    # Hide a non-digit in the CheckSum whose digit arithmetic still gives the right sum
+    case.mark("CheckSum non-digit at every position")
+    for style in range(2):
+        stream = b""
+        for position in range(32):
+            fields = [(11, random_id(rng, 2, 6)), (54, "1"), (38, "9")]
+            for pad in range(1, 40):
+                good_frame = frame(body(b"D", seq[session], fields + [(58, "Q" * pad)]))
+                total = int(good_frame[-4:-1])
+                if (len(stream) + len(good_frame) - 7) % 32 == position and total >= 100 and total % 100 // 10 != 3:
+                    break
+            hundreds, tens, units = total // 100, total % 100 // 10, total % 10
+            odd = bytes([0x30 + tens + 10]) if style == 0 else bytes([0x40 + tens + 10])
+            text = bytes([0x30 + hundreds - 1]) + odd + bytes([0x30 + units])
+            stream += good_frame[:-4] + text + b"\x01" + good(session)
+        case.segment(session, stream)
+        case.sync(quiet=80)
+    case.ring_read(ADDR_SESSION_OPEN + session)
+
     case.mark("garbage in a closed session")
     case.ring_write(ADDR_SESSION_CLOSE + sessions[2], 0)
     case.segment(sessions[2], frame(order_body(), checksum_delta=3))
@@ -1747,6 +1818,27 @@ def gen_registers():
     case.sync()
     case.ring_read(ADDR_SESSION_OPEN + 1024)
     case.ring_read(ADDR_SESSION_CLOSE + 1024)
+    # Carry every counter that traffic here can move from its low half into its high half
+    case.mark("counters carry into high half")
+    start = 0x0002FFFC
+    for name, address in COUNTERS.items():
+        if name not in ("DROPPED", "REASSIGNED"):
+            case.ring_write(address, start)
+    low_sessions = [10, 11, 12, 13]
+    case.open_sessions(low_sessions, [100] * 4)
+    case.sync()
+    for index in range(4):
+        case.segment(1024, order_message(rng, 501 + index))
+        case.segment(1024, order_message(rng, 501 + index, poss_dup=True))
+        case.segment(1024, admin_message(rng, b"1", 505 + index, [(112, f"PING{index}")]))
+        case.segment(1024, frame(body(b"D", 509, [(11, "BAD")]), checksum_delta=1))
+        case.segment(5, order_message(rng, 1))
+        case.segment(low_sessions[index], admin_message(rng, b"0", 50))
+    case.sync()
+    case.counters()
+    case.ring_range(COUNTERS["WAIT_CYCLES"], start + 0x10, start + 0x400)
+    case.ring_range(COUNTERS["SWITCHES"], start + 4, start + 0x40)
+
     case.mark("collision with counting")
     case.ring_write(ADDR_SESSION_CLOSE + 0, 0)
     case.hook(HOOK_COLLISION)
