@@ -486,6 +486,16 @@ Each row is one run of the flow. Runs of the sign-off command's function checks 
      - -
      - -
      - ``47_delimiter_loop_state.rst``
+   * - 48
+     - tenth delimiter attempt on 113ca5e
+     - unit synthesis of the delimiter, one whole-block synthesis
+     - -0.30 to -0.35 ns alone
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``48_delimiter_attempt10.rst``
 
 RTL freeze
 ----------
