@@ -202,7 +202,18 @@ Run 44 is the whole flow on commit f3d13cd at eight threads in an empty build fo
      - +4.4 ps
      - +7.0 ps
 
-Run 44's routed netlist is proved equal to the RTL (``make equivalence``, exit 0), its scan shift passes on all 16 chains, and of the own layout checks only the clock tree's insertion delay fails. The whole sign-off was not run on run 44. Its lock, design, bench, mutant and coverage checks ran separately (below), and DRC, LVS, IR drop, gate-level simulation and the crossing checks were last run on run 40 (run 41), before this RTL change.
+Run 44's routed netlist is proved equal to the RTL (``make equivalence``, exit 0), its scan shift passes on all 16 chains, and of the own layout checks only the clock tree's insertion delay fails. The whole sign-off then ran on run 44 (``signoff run signoff/fse.toml -D build=... -j 6 --record``). It passes lock, size, structure, design, the bench, coverage, the grid, equivalence, gate-level simulation, LVS, power, DRC (196 of 980 windows), placement, crossings, electrical, parasitics, the corners and static IR drop (1.80% on VDD, 1.81% on VSS). Setup in func stays open as above, and two checks fail:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 2981 s
+         fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+   FAIL  rtl          5 of 6 items passed, 3723 s
+         fail registers: 2898 of 19236 registers' next states differ from the RTL: u_parse.u_delimiter.emitted, u_parse.u_delimiter.loop_piece[0], ...
+
+The new RTL changed the draw of mutants. The bench now checks what a restarted segment and a session command cost at the FIFO read (run ``latency``) and that the event counters carry into their high half (run ``registers``), and ``signoff run --only mutants`` on commit ac0b418 then catches 27 of 30 (90%) and 15 of 20 control mutants (75%). Three survivors of the first draw are not caught: a capture mask bit past the end of a value, which writes zero over zero padding, the record reset of a state whose slot is not held, and a delimiter event position that lands inside the CheckSum's own digits for half of its 26 positions. The first two were judged from the specification and the RTL, not by a run.
+
+The RTL match leaves 2,854 delimiter registers and the ring's ``count_full`` unproved. The ring counters are unpacked arrays whose flops synthesis names by element, like the field codes that ``[[retimed]]`` already lists, so they are added there. The delimiter's RTL did not change and passed this check on run 40, and the cause for its registers is not found. The flow's own equivalence run proves the whole routed netlist equal to the RTL, and the check stays open in ``signoff/pending``. It was not run again after the ``[[retimed]]`` change.
 
 Left open
 ---------
