@@ -202,7 +202,7 @@ Run 44 is the whole flow on commit f3d13cd at eight threads in an empty build fo
      - +4.4 ps
      - +7.0 ps
 
-Run 44's routed netlist is proved equal to the RTL (``make equivalence``, exit 0), its scan shift passes on all 16 chains, and of the own layout checks only the clock tree's insertion delay fails. The whole sign-off then ran on run 44 (``signoff run signoff/fse.toml -D build=... -j 6 --record``). It passes lock, size, structure, design, the bench, coverage, the grid, equivalence, gate-level simulation, LVS, power, DRC (196 of 980 windows), placement, crossings, electrical, parasitics, the corners and static IR drop (1.80% on VDD, 1.81% on VSS). Setup in func stays open as above, and two checks fail:
+Run 44's routed netlist is proved equal to the RTL (``make equivalence``, exit 0), its scan shift passes on all 16 chains, and of the own layout checks only the clock tree's insertion delay fails. The whole sign-off then ran on run 44 (``signoff run signoff/fse.toml -D build=... -j 6 --record``). Its timing audits ran far longer than in run 41 (70 minutes for shift at SS alone), so it was stopped after 2 hours 34 minutes, before the clock, constraint, macro, routing, antenna and goal checks reported and before it wrote its figures to ``runs/signoff.csv``. Up to then it passes lock, size, structure, design, the bench, coverage, the grid, equivalence, gate-level simulation, LVS, power, DRC (196 of 980 windows), placement, crossings, electrical, parasitics, the corners and static IR drop (1.80% on VDD, 1.81% on VSS). Setup in func stays open as above, and two checks fail:
 
 .. code-block:: text
 
