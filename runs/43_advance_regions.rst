@@ -213,7 +213,7 @@ Run 44's routed netlist is proved equal to the RTL (``make equivalence``, exit 0
 
 The new RTL changed the draw of mutants. The bench now checks what a restarted segment and a session command cost at the FIFO read (run ``latency``) and that the event counters carry into their high half (run ``registers``), and ``signoff run --only mutants`` on commit ac0b418 then catches 27 of 30 (90%) and 15 of 20 control mutants (75%). Three survivors of the first draw are not caught: a capture mask bit past the end of a value, which writes zero over zero padding, the record reset of a state whose slot is not held, and a delimiter event position that lands inside the CheckSum's own digits for half of its 26 positions. The first two were judged from the specification and the RTL, not by a run.
 
-The RTL match leaves 2,854 delimiter registers and the ring's ``count_full`` unproved. The ring counters are unpacked arrays whose flops synthesis names by element, like the field codes that ``[[retimed]]`` already lists, so they are added there. The delimiter's RTL did not change and passed this check on run 40, and the cause for its registers is not found. The flow's own equivalence run proves the whole routed netlist equal to the RTL, and the check stays open in ``signoff/pending``. It was not run again after the ``[[retimed]]`` change.
+The RTL match leaves 2,854 delimiter registers and the ring's ``count_full`` unproved. The ring counters are unpacked arrays whose flops synthesis names by element, like the field codes that ``[[retimed]]`` already lists, so they are added there. The delimiter's RTL did not change and passed this check on run 40, and the cause for its registers is not found. The flow's own equivalence run proves the whole routed netlist equal to the RTL, and the check stays open in ``signoff/pending``. A run of the rtl check alone after the ``[[retimed]]`` change (``--only rtl -j 6``) had not finished after an hour and was stopped, so whether the change clears the check is not known.
 
 Left open
 ---------
