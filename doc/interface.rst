@@ -172,7 +172,7 @@ The ingress FIFO holds 128 beats. ``tcp_ready`` falls when the FIFO cannot be su
 Message processing
 ------------------
 
-The engine follows the FIX tag=value framing. A message is a series of fields ``tag=value<SOH>``, where SOH is byte 0x01, the tag is 1 to 5 decimal digits and the value is one or more bytes. A message is valid when all of these hold:
+The engine follows the FIX tag=value framing. A message is a series of fields ``tag=value<SOH>``, where SOH is byte 0x01 and the tag is 1 to 5 decimal digits. A message is valid when all of these hold:
 
 * its first three fields are 8 (BeginString), 9 (BodyLength) and 35 (MsgType);
 * BodyLength is a decimal integer of at most the register ``MAX_BODY`` and equals the number of bytes from the byte after the SOH of field 9 up to and including the SOH before ``10=``;
@@ -180,7 +180,9 @@ The engine follows the FIX tag=value framing. A message is a series of fields ``
 * every field that the engine converts (see below) has a well-formed value;
 * no length-prefixed data field runs past the end of the body.
 
-A message that breaks any rule is garbled. It is discarded without effect on the session's sequence numbers, and counted in ``GARBLED``. The engine then hunts for the next BeginString: the next field with tag 8 that starts after an SOH. A field with tag 8 inside an open message ends that message as garbled and starts a new one at once.
+The engine does not check the BeginString value, and an empty value of a field that it does not convert leaves the message valid. Bytes outside a message are discarded without being counted.
+
+A message that breaks any rule is garbled. It is discarded without effect on the session's sequence numbers, and counted in ``GARBLED``. The engine then hunts for the next BeginString: the next field with tag 8 that starts after an SOH. A field with tag 8 inside an open message ends that message as garbled and starts a new one at once. The engine reads a garbled message field by field to its CheckSum field or the next BeginString, and counts it there. A message cut by ``SESSION_OPEN`` or an ingress reset is dropped without being counted.
 
 Length-prefixed data
 ~~~~~~~~~~~~~~~~~~~~
@@ -342,9 +344,9 @@ Held records and slots
 
 An order is assembled while its bytes arrive and is held in one of 512 record slots while its message is open across segments. A slot is taken when a message's MsgType shows an order, a TestRequest or a ResendRequest, whose fields must also survive a session switch. It is freed when the message ends (released or discarded) or when a BeginString inside it ends it as garbled. A released record leaves its slot at once and waits in the output registers, so a complete record never holds a slot.
 
-When a message needs a slot and none is free, the engine reassigns the slot of an incomplete message, taking the slots in rotating order. The session that owned the slot then discards that message when it returns, without consuming its MsgSeqNum, and the event is counted in ``REASSIGNED``. The next message of that session then shows a gap, and the RESEND_REQUEST recovers it. Because every slot in use belongs to an incomplete message, a slot can always be reassigned, and ``DROPPED`` (orders dropped for want of any slot) stays 0.
+When a message needs a slot and none is free, the engine reassigns the slot of an incomplete message, taking the slots in rotating order. The session that owned the slot then discards that message when it returns, without consuming its MsgSeqNum, and the event is counted in ``REASSIGNED``. The next message of that session then shows a gap, and the RESEND_REQUEST recovers it. ``REASSIGNED`` counts each reassignment when it is made. Because every slot in use belongs to an incomplete message, a slot can always be reassigned, and ``DROPPED`` (orders dropped for want of any slot) stays 0.
 
-Within one message, BeginSeqNo and NewSeqNo share storage with Price, EndSeqNo with OrderQty, and TestReqID with Symbol. An order that also carries tag 7, 16, 36 or 112 therefore has the value of whichever of the two tags came later in that record field.
+Within one message, BeginSeqNo and NewSeqNo share storage with Price and EndSeqNo with OrderQty, as the integer itself, in the field's units of 10\ :sup:`-8`, and TestReqID shares storage with Symbol. An order that also carries tag 7, 16, 36 or 112 therefore has the value of whichever of the two tags came later in that record field.
 
 Order records
 -------------
@@ -390,7 +392,7 @@ Order records
      - cl_ord_id
      - ClOrdID, first 15 bytes, byte 0 in bits 271:264, zero padded.
 
-Records leave in the order in which their messages end, across all sessions. A record is offered on ``rec_valid`` at most 16 core cycles after the beat that holds its CheckSum field is read from the FIFO, when nothing waits ahead of it.
+Records leave in the order in which their messages end, across all sessions. A record is offered on ``rec_valid`` at most 16 core cycles after the beat that holds its CheckSum field is read from the FIFO, when nothing waits ahead of it. That beat is readable two ``tcp_clk`` cycles and at most three core cycles after the ``tcp_clk`` edge that takes it, so from that edge the bound is two ``tcp_clk`` cycles and 19 core cycles.
 
 Descriptors
 -----------
@@ -418,7 +420,7 @@ Descriptors
      - text
      - HEARTBEAT: TestReqID, first 8 bytes, byte 0 in bits 86:79. Otherwise 0.
 
-Descriptors leave in the order in which their messages end. A Logon above E gives its LOGON descriptor before the RESEND_REQUEST for the gap. The descriptor queue holds six descriptors. While more than four are waiting, the pipeline stops until the transmit path takes one.
+Descriptors leave in the order in which their messages end. A Logon, TestRequest or ResendRequest above E gives its own descriptor before the RESEND_REQUEST for the gap. The descriptor queue holds six descriptors. While more than four are waiting, the pipeline stops until the transmit path takes one.
 
 Register ring
 -------------
@@ -446,9 +448,9 @@ The ring is a daisy chain of 64-bit frames on ``ring_clk``. The node forwards ev
      - Register address.
    * - 31:0
      - data
-     - Write data in a write request, read data in a read response, and the request's data otherwise.
+     - Write data in a write request, read data in a read response with status 0, and the request's data otherwise.
 
-A request for this node is answered by a response frame with the same address and hops 0. Registers in the ring domain (``ID``, ``STATUS`` and ``LANES``) answer after two cycles. Every other register lives in the core domain and is reached through a handshake bridge. The node then holds the frame, forwards other frames meanwhile, and sends the response when the core has answered, within 8 ``ring_clk`` cycles. A request for this node that arrives while one is held is answered at once with status 3 (busy). Where a held response and a forwarded frame are due in the same cycle, the forwarded frame goes first and the response follows in the first cycle in which no forwarded frame is due. The 8-cycle bound therefore holds when the ring master leaves a gap of one cycle between frames at least every few frames.
+A request for this node is answered by a response frame with the same address and hops 0. Registers in the ring domain (``ID``, ``STATUS`` and ``LANES``) answer after two cycles. Every other register lives in the core domain and is reached through a handshake bridge. The node then holds the frame, forwards other frames meanwhile, and sends the response when the core has answered, within 8 ``ring_clk`` cycles. A session command waits while the pipeline is stopped, and the bound counts only the cycles in which it moves. A request for this node that arrives while one is held is answered at once with status 3 (busy). Where a held response and a forwarded frame are due in the same cycle, the forwarded frame goes first and the response follows in the first cycle in which no forwarded frame is due. The 8-cycle bound therefore holds when the ring master leaves a gap of one cycle between frames at least every few frames.
 
 Registers
 ~~~~~~~~~
@@ -476,7 +478,7 @@ Registers
    * - 0x000004
      - ``MAX_BODY``
      - R/W
-     - Largest BodyLength accepted, 16 bits, 4,096 after reset.
+     - Largest BodyLength accepted, 16 bits, 4,096 after reset. Bits 31:16 of a write are ignored and read 0.
    * - 0x000010
      - ``BEATS``
      - R/W
@@ -524,7 +526,7 @@ Registers
    * - 0x00001B
      - ``SWITCHES``
      - R/W
-     - Session switches at the FIFO read.
+     - Beats read from the FIFO whose session differs from that of the beat read before them. Session commands are not counted.
    * - 0x100000 + s
      - ``SESSION_OPEN``
      - W
@@ -532,7 +534,7 @@ Registers
    * - 0x100000 + s
      - ``SESSION_EXPECTED``
      - R
-     - Expected MsgSeqNum of session *s*.
+     - Expected MsgSeqNum of session *s*. A closed session keeps its expected number, 0 after a core reset.
    * - 0x200000 + s
      - ``SESSION_CLOSE``
      - W
@@ -560,7 +562,7 @@ Each domain has its own reset pin. A reset of one domain leaves the other domain
    * - ``tcp_rst_n``
      - ``tcp_ready`` falls at once, without waiting for a clock edge. The FIFO is emptied, with both pointers held at 0. The core finishes the beats already read and then sees no more. Every session that had a message open discards its bytes up to its next BeginString. Sessions stay open and keep their expected numbers.
    * - ``core_rst_n``
-     - ``desc_valid`` and ``rec_valid`` fall at once. Records and descriptors not yet taken are lost. In the ingress domain, ``tcp_ready`` falls at the second or third ``tcp_clk`` edge after ``core_rst_n`` falls, from a register. The FIFO is emptied. The counters are cleared and every session is closed. After the reset the engine clears every context entry (256 cycles) before it takes a beat. The ring node answers core registers with status 1 until the clear is done, and a request held when the core reset arrives is answered with status 1 even if its write had reached the core.
+     - ``desc_valid`` and ``rec_valid`` fall at once. Records and descriptors not yet taken are lost. In the ingress domain, ``tcp_ready`` falls at the second or third ``tcp_clk`` edge after ``core_rst_n`` falls, from a register. The FIFO is emptied. The counters are cleared and every session is closed. After the reset the engine clears every context entry (256 cycles) before it takes a beat. The ring node answers core registers with status 1 until the clear is done, and a request held when the core reset arrives is answered with status 1 even if its write had reached the core. A request whose answer had already reached the node is answered with that answer.
    * - ``ring_rst_n``
      - ``ring_out_valid`` falls at once. A frame held by the node is lost. If its write had reached the core it has taken effect. ``MAX_BODY`` returns to 4,096. The core half of the bridge is reset too, and the core goes on processing payload.
 
