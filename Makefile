@@ -23,6 +23,7 @@ ROUTE_INPUTS = $(BUILD)/4_cts.odb $(SDC_FILE) $(addprefix flow/,settings.tcl loa
 SCAN_HOLD_INPUTS = $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(BUILD)/scan_chains.order constraints/fse_shift.sdc $(addprefix flow/,settings.tcl load_corners.tcl scan_hold.tcl)
 ECO_INPUTS = $(BUILD)/5_scan.odb $(BUILD)/5_route.spef $(SDC_FILE) $(addprefix flow/,settings.tcl load_corners.tcl eco.tcl report.tcl clock_report.tcl)
 VIEW_INPUTS = $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(SDC_FILE) $(addprefix flow/,settings.tcl load_corners.tcl views.tcl)
+SHIFT_VIEW_INPUTS = $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(BUILD)/reports/scan_chains.txt constraints/fse_shift.sdc $(addprefix flow/,settings.tcl load_corners.tcl views.tcl)
 VIEWS = $(BUILD)/views
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -41,7 +42,7 @@ comma := ,
 space := $(subst ,, )
 
 .PHONY: all synth floorplan place model picture check-floorplan versions clean xcheck
-.PHONY: cts route scan-hold eco gds views equivalence layout-checks signoff bench power-sources scan-shift
+.PHONY: cts route scan-hold eco gds views equivalence layout-checks signoff bench power-sources scan-shift scan-listing
 
 all: place
 
@@ -99,8 +100,10 @@ gds: eco
 
 # Hand-off views, each corner's timing in a session of its own
 views: eco
-	@$(STAGE) views_abstract $(BUILD) "$(VIEW_INPUTS)" "$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc $(VIEWS)/$(DESIGN).spef" \
+	@$(STAGE) views_abstract $(BUILD) "$(VIEW_INPUTS)" "$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN).spef" \
 	  env INPUT_DB=$(BUILD)/6_final.odb VIEW=abstract CORNERS=slow $(LAYOUT_CMD) flow/views.tcl
+	@$(STAGE) views_shift $(BUILD) "$(SHIFT_VIEW_INPUTS)" "$(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/scan_chains.txt" \
+	  env INPUT_DB=$(BUILD)/6_final.odb VIEW=shift CORNERS=slow SDC_FILE=constraints/fse_shift.sdc $(LAYOUT_CMD) flow/views.tcl
 	@$(STAGE) views_slow $(BUILD) "$(VIEW_INPUTS)" "$(VIEWS)/$(DESIGN)_slow.lib" \
 	  env INPUT_DB=$(BUILD)/6_final.odb VIEW=timing CORNERS=slow $(LAYOUT_CMD) flow/views.tcl
 	@$(STAGE) views_fast $(BUILD) "$(VIEW_INPUTS)" "$(VIEWS)/$(DESIGN)_fast.lib" \
@@ -183,6 +186,11 @@ scan-shift:
 	@python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --order $(BUILD)/scan_chains.order \
 	  --listing $(BUILD)/reports/scan_chains.txt --cells $(CELL_MODELS) --macros $(wildcard models/*.sv) \
 	  --tb tb/scan_shift_tb.sv --out $(SCAN_DIR) --sim "$(SCAN_SIM_CMD)"
+
+# Chain listing for the tester, from the stitched layout
+SCAN_LISTING_RUN ?= $(BUILD)
+scan-listing:
+	@python3 scripts/scan_listing.py --chains $(BUILD)/reports/scan_chains.txt --source "$(SCAN_LISTING_RUN)" --out doc/scan.rst
 
 versions:
 	@$(TOOL_VERSIONS)

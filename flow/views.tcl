@@ -24,13 +24,22 @@ if {$view eq "timing"} {
 source [file join [file dirname [info script]] load_corners.tcl]
 read_spef $out_dir/6_final.spef
 
-# Write the abstract, netlist, constraints and parasitics
+# Write the abstract, netlist, functional constraints and parasitics
 if {$view eq "abstract"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$::env(TOP).lef
   write_verilog -remove_cells [list $tap_master {*}$fill_cells] $view_dir/$::env(TOP).v
-  write_sdc $view_dir/$::env(TOP).sdc
+  write_sdc $view_dir/$::env(TOP)_func.sdc
   file copy -force $out_dir/6_final.spef $view_dir/$::env(TOP).spef
-  puts "views: abstract, netlist, constraints and parasitics written to $view_dir"
+  puts "views: abstract, netlist, func constraints and parasitics written to $view_dir"
+}
+
+# Write the shift-mode constraints and the chain listing
+# write_sdc gives every port delay as numbers against the loaded tree, so the view reads without the
+# helper that the mode's source constraints take their mean clock arrival from.
+if {$view eq "shift"} {
+  write_sdc $view_dir/$::env(TOP)_shift.sdc
+  file copy -force $report_dir/scan_chains.txt $view_dir/scan_chains.txt
+  puts "views: shift constraints and chain listing written to $view_dir"
 }
 
 # Write the timing model of this session's one corner
