@@ -125,6 +125,7 @@ module fse
   logic [10:0]     done_session;
   logic            done_first;
   logic            done_last;
+  logic            done_beat_first;
   parse_piece_t    done_parse;
   convert_piece_t  done_convert;
   checksum_piece_t done_checksum;
@@ -371,6 +372,7 @@ module fse
     .out_session        (done_session),
     .out_segment_first  (done_first),
     .out_segment_last   (done_last),
+    .out_beat_first     (done_beat_first),
     .out_parse_piece    (done_parse),
     .out_convert_piece  (done_convert),
     .out_checksum_piece (done_checksum),
@@ -401,6 +403,7 @@ module fse
     .in_session         (done_session),
     .in_first           (done_first),
     .in_last            (done_last),
+    .in_beat_first      (done_beat_first),
     .in_event           (done_event),
     .side_piece         (side_piece),
     .side_pop           (side_pop),

@@ -33,6 +33,7 @@ module fse_delimiter
   output logic [10:0]             out_session,
   output logic                    out_segment_first,
   output logic                    out_segment_last,
+  output logic                    out_beat_first,
   output logic                    out_hunt,
   output logic [255:0]            out_data,
   output logic [31:0]             out_digit,
@@ -1724,6 +1725,7 @@ module fse_delimiter
       out_session <= s6_session;
       out_segment_first <= s6_segment_first && !emitted;
       out_segment_last <= s6_segment_last && !more;
+      out_beat_first <= !emitted;
       out_hunt <= hunt;
       out_data <= s6_data;
       out_digit <= digit;

@@ -35,6 +35,7 @@ module fse_parse
   output logic [10:0]                  out_session,
   output logic                         out_segment_first,
   output logic                         out_segment_last,
+  output logic                         out_beat_first,
   output parse_piece_t                 out_parse_piece,
   output convert_piece_t               out_convert_piece,
   output checksum_piece_t              out_checksum_piece,
@@ -67,6 +68,7 @@ module fse_parse
   logic [10:0]                  d_session;
   logic                         d_segment_first;
   logic                         d_segment_last;
+  logic                         d_beat_first;
   logic                         d_hunt;
   logic [255:0]                 d_data;
   logic [31:0]                  d_digit;
@@ -138,6 +140,7 @@ module fse_parse
     .out_session         (d_session),
     .out_segment_first   (d_segment_first),
     .out_segment_last    (d_segment_last),
+    .out_beat_first      (d_beat_first),
     .out_hunt            (d_hunt),
     .out_data            (d_data),
     .out_digit           (d_digit),
@@ -244,6 +247,7 @@ module fse_parse
   logic [COMMAND_BITS-1:0]                  s8_payload;
   logic                                     s8_segment_first;
   logic                                     s8_segment_last;
+  logic                                     s8_beat_first;
   parse_piece_t                             s8_parse_piece;
   logic                                     s8_carry_valid;
   logic [3:0]                               s8_carry_lane;
@@ -275,6 +279,7 @@ module fse_parse
       s8_session <= d_session;
       s8_segment_first <= d_segment_first;
       s8_segment_last <= d_segment_last;
+      s8_beat_first <= d_beat_first;
       s8_parse_piece <= d_parse_piece;
       s8_carry_valid <= d_carry_valid;
       s8_carry_lane <= d_carry_lane;
@@ -406,6 +411,7 @@ module fse_parse
   // Register S8
   logic                                     s9_segment_first;
   logic                                     s9_segment_last;
+  logic                                     s9_beat_first;
   logic [COMMAND_BITS-1:0]                  s9_payload;
   parse_piece_t                             s9_parse_piece;
   logic                                     s9_carry_valid;
@@ -436,6 +442,7 @@ module fse_parse
       s9_session <= s8_session;
       s9_segment_first <= s8_segment_first;
       s9_segment_last <= s8_segment_last;
+      s9_beat_first <= s8_beat_first;
       s9_parse_piece <= s8_parse_piece;
       s9_carry_valid <= s8_carry_valid;
       s9_lane_position <= s8_lane_position;
@@ -687,6 +694,7 @@ module fse_parse
       out_session <= s9_session;
       out_segment_first <= s9_segment_first;
       out_segment_last <= s9_segment_last;
+      out_beat_first <= s9_beat_first;
       out_parse_piece <= s9_parse_piece;
       out_convert_piece <= convert_after;
       out_checksum_piece <= checksum_piece;

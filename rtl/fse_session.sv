@@ -17,6 +17,7 @@ module fse_session
   input  logic [10:0]       in_session,
   input  logic              in_first,
   input  logic              in_last,
+  input  logic              in_beat_first,
   input  msg_event_t        in_event,
 
   // Fetched piece
@@ -85,6 +86,7 @@ module fse_session
   logic            step_fresh;
   logic [3:0]      operand_fresh;
   logic            step_last;
+  logic            step_beat_first;
   msg_event_t      step_event;
   sequence_piece_t step_base;
   logic            base_stale;
@@ -272,6 +274,7 @@ module fse_session
       step_fresh <= fresh;
       operand_fresh <= {4{fresh}};
       step_last <= in_last;
+      step_beat_first <= in_beat_first;
       step_event <= in_event;
       step_base <= table_piece;
     end
@@ -812,7 +815,7 @@ module fse_session
 
   assign count_garbled = advance && garbled;
   assign count_descriptor = desc_valid && desc_ready;
-  assign count_closed_beat = advance && data_slot && !open && !step_payload.closing;
+  assign count_closed_beat = advance && data_slot && step_beat_first && !open && !step_payload.closing;
 
   // Check the descriptor queue bounds, and that a message finds two free entries
   always_ff @(posedge clk) begin
