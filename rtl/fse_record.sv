@@ -338,7 +338,7 @@ module fse_record
     if (fields.time_in_force_part.old_part) begin
       record_old.time_in_force = fields.time_in_force;
     end
-    if (fields.first_part.old_part && (fields.first_tag != FIRST_NEW_SEQ)) begin
+    if (fields.first_part.old_part) begin
       record_old.price = fields.first_value;
     end
     if (fields.second_part.old_part) begin
@@ -384,7 +384,7 @@ module fse_record
     if (fields.time_in_force_part.new_part) begin
       record_new.time_in_force = fields.time_in_force;
     end
-    if (fields.first_part.new_part && (fields.first_tag != FIRST_NEW_SEQ)) begin
+    if (fields.first_part.new_part) begin
       record_new.price = fields.first_value;
     end
     if (fields.second_part.new_part) begin
