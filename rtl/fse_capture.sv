@@ -27,7 +27,6 @@ module fse_capture
   slot_mask_t    after;
   slot_values_t  number;
   slot_values_t  text;
-  slot_values_t  first_code;
   slot_mask_t    yes;
   slot_mask_t    long_value;
 
@@ -93,19 +92,12 @@ module fse_capture
       text[i] = given(slots[i].text, slots[i].text_count);
       yes[i] = text[i][7:0] == "Y";
       long_value[i] = slots[i].text_count > 5'd1;
-      first_code[i] = 120'(FIRST_PRICE);
-      if (slots[i].tag == TAG_BEGIN_SEQ_NO) begin
-        first_code[i] = 120'(FIRST_BEGIN);
-      end
-      if (slots[i].tag == TAG_NEW_SEQ_NO) begin
-        first_code[i] = 120'(FIRST_NEW_SEQ);
-      end
     end
   end
 
   // Select one value per group of tags
   always_comb begin
-    slot_mask_t match [12];
+    slot_mask_t match [13];
 
     for (int i = 0; i < FIELD_SLOTS; i++) begin
       match[0][i] = numeric_start[i] && (slots[i].tag == TAG_MSG_SEQ_NUM);
@@ -121,12 +113,14 @@ module fse_capture
       match[9][i] = text_start[i] && (slots[i].tag == TAG_TIME_IN_FORCE);
       match[10][i] = text_start[i] && ((slots[i].tag == TAG_SYMBOL) || (slots[i].tag == TAG_TEST_REQ_ID));
       match[11][i] = text_start[i] && (slots[i].tag == TAG_CL_ORD_ID);
+      match[12][i] = numeric_start[i] && (slots[i].tag == TAG_NEW_SEQ_NO);
     end
     for (int g = 0; g < 10; g++) begin
       match[g] = match[g] & SHORT_MASK;
     end
     match[10] = match[10] & LONG_MASK;
     match[11] = match[11] & LONG_MASK;
+    match[12] = match[12] & SHORT_MASK;
 
     fields_next = '0;
 
@@ -135,9 +129,12 @@ module fse_capture
     fields_next.seq = pick_value(match[0], number)[31:0];
     fields_next.first_part = part_of(match[1], after);
     fields_next.first_value = pick_value(match[1], number)[63:0];
-    fields_next.first_tag = pick_value(match[1], first_code)[1:0];
     fields_next.second_part = part_of(match[2], after);
     fields_next.second_value = pick_value(match[2], number)[63:0];
+
+    // Pick NewSeqNo on its own for the sequence check, because a later Price or BeginSeqNo takes the shared value
+    fields_next.new_seq_part = part_of(match[12], after);
+    fields_next.new_seq = pick_value(match[12], number)[31:0];
 
     // One-byte values
     fields_next.type_part = part_of(match[3], after);

@@ -153,14 +153,16 @@ package fse_pkg;
 
   // Fields of one parser slot, one value per group of tags
   // Tags of a group share a value: Price, BeginSeqNo and NewSeqNo; OrderQty and EndSeqNo; Symbol and TestReqID.
+  // NewSeqNo also has a field of its own for the sequence check.
   typedef struct packed {
     part_t        seq_part;
     logic [31:0]  seq;
     part_t        first_part;
-    logic [1:0]   first_tag;
     logic [63:0]  first_value;
     part_t        second_part;
     logic [63:0]  second_value;
+    part_t        new_seq_part;
+    logic [31:0]  new_seq;
     part_t        type_part;
     logic [7:0]   type_byte;
     logic         type_long;
@@ -181,10 +183,6 @@ package fse_pkg;
     part_t        cl_ord_id_part;
     logic [119:0] cl_ord_id;
   } fields_t;
-
-  localparam logic [1:0] FIRST_PRICE = 2'd0;
-  localparam logic [1:0] FIRST_BEGIN = 2'd1;
-  localparam logic [1:0] FIRST_NEW_SEQ = 2'd2;
 
   // Continuation of a text field cut by the beat start
   typedef struct packed {

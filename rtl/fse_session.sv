@@ -344,8 +344,8 @@ module fse_session
         end
       end
       STATE_SEQ_RESET: begin
-        if (fields.first_part.old_part && (fields.first_tag == FIRST_NEW_SEQ)) begin
-          piece_old.admin[31:0] = fields.first_value[31:0];
+        if (fields.new_seq_part.old_part) begin
+          piece_old.admin[31:0] = fields.new_seq;
         end
         if (fields.gap_fill_part.old_part) begin
           piece_old.admin[32] = fields.gap_fill;
@@ -370,8 +370,8 @@ module fse_session
   end
 
   always_comb begin
-    if (fields.first_part.old_part && (fields.first_tag == FIRST_NEW_SEQ)) begin
-      new_seq = fields.first_value[31:0];
+    if (fields.new_seq_part.old_part) begin
+      new_seq = fields.new_seq;
     end else if (stale_in) begin
       new_seq = '0;
     end else begin
@@ -583,8 +583,8 @@ module fse_session
         case (piece_out.state)
           STATE_LOGON: piece_out.admin[0] = fields.reset_part.new_part && fields.reset;
           STATE_SEQ_RESET: begin
-            if (fields.first_part.new_part && (fields.first_tag == FIRST_NEW_SEQ)) begin
-              piece_out.admin[31:0] = fields.first_value[31:0];
+            if (fields.new_seq_part.new_part) begin
+              piece_out.admin[31:0] = fields.new_seq;
             end
             piece_out.admin[32] = fields.gap_fill_part.new_part && fields.gap_fill;
           end
