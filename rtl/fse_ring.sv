@@ -164,9 +164,12 @@ module fse_ring #(
     .data_out (ingress_ready_in_ring)
   );
 
-  // Flip the request toggle once per held request, cleared by the raw reset so that the core half sees the flip before its own reset ends
+  // Flip the request toggle once per held request
+  // The toggle is reset only with the core, because a flip from the ring reset can reach the core half before
+  // its copy of that reset does and would repeat the held request. The core is idle from the first edge of its
+  // reset to the end of its context clear, long after this reset has reached the ring.
   always_ff @(posedge ring_clk) begin
-    if (ring_rst) begin
+    if (core_rst_in_ring) begin
       req_toggle <= 1'b0;
     end else if (hold_request) begin
       req_toggle <= ~req_toggle;
