@@ -237,7 +237,7 @@ Crossings
      - partner domains
      - Reset synchronizer followed by two flops
 
-Each synchronizer is the wrapper ``fse_sync``: two flops with nothing between them, placed together. Each Gray pointer bit changes at most once per source period. Every crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of its source clock's period (1.0 ns at most) with ``set_false_path -hold``. There are no clock groups and no other false paths. The rule of nothing between the flops follows Part 1 of the series on synchronizers (level, edge-detecting and pulse), sections "The basic two flip-flop synchronizer" and "No logic in front of the synchronizer". The two-flop depth rests on the resolution-time argument of the encyclopedia article *Synchronizer*, section "Metastability and Reliability", and on *Clock Domain Crossing and Synchronizers (Part 2): Best Practices*, section "Using Synchronizers to Reduce the Risk of Metastability". A toggle synchronizer carries each ring request and acknowledge, so a request cannot be lost however the two clocks line up, and the frame that it qualifies is held stable from before the toggle until the acknowledge returns.
+Each synchronizer is the wrapper ``fse_sync``: two flops with nothing between them, placed together. Each Gray pointer bit changes at most once per source period. Every crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of its source clock's period (1.0 ns at most) with ``set_false_path -hold``. There are no clock groups and no other false paths. The rule of nothing between the flops follows Part 1 of the series on synchronizers (level, edge-detecting and pulse), sections "The basic two flip-flop synchronizer" and "No logic in front of the synchronizer". The two-flop depth rests on the resolution-time argument of the encyclopedia article *Synchronizer*, section "Metastability and Reliability", and on *Clock Domain Crossing and Synchronizers (Part 2): Best Practices*, section "Using Synchronizers to Reduce the Risk of Metastability". A toggle synchronizer carries each ring request and acknowledge, so a request cannot be lost however the two clocks line up, and the frame that it qualifies is held stable from before the toggle until the acknowledge returns. Each toggle is cleared only by the reset of the domain that receives it, as that reset is seen in the sending domain: the request toggle by the core reset and the acknowledge toggle by the ring reset. The flip that a reset causes then reaches a receiver that is already idle, and it is absorbed there instead of being taken as a request or an answer.
 
 Throughput and latency
 ----------------------
