@@ -17,6 +17,7 @@ module fse_session
   input  logic [10:0]       in_session,
   input  logic              in_first,
   input  logic              in_last,
+  input  logic              in_beat_first,
   input  msg_event_t        in_event,
 
   // Fetched piece
@@ -85,6 +86,7 @@ module fse_session
   logic            step_fresh;
   logic [3:0]      operand_fresh;
   logic            step_last;
+  logic            step_beat_first;
   msg_event_t      step_event;
   sequence_piece_t step_base;
   logic            base_stale;
@@ -272,6 +274,7 @@ module fse_session
       step_fresh <= fresh;
       operand_fresh <= {4{fresh}};
       step_last <= in_last;
+      step_beat_first <= in_beat_first;
       step_event <= in_event;
       step_base <= table_piece;
     end
@@ -341,8 +344,8 @@ module fse_session
         end
       end
       STATE_SEQ_RESET: begin
-        if (fields.first_part.old_part && (fields.first_tag == FIRST_NEW_SEQ)) begin
-          piece_old.admin[31:0] = fields.first_value[31:0];
+        if (fields.new_seq_part.old_part) begin
+          piece_old.admin[31:0] = fields.new_seq;
         end
         if (fields.gap_fill_part.old_part) begin
           piece_old.admin[32] = fields.gap_fill;
@@ -367,8 +370,8 @@ module fse_session
   end
 
   always_comb begin
-    if (fields.first_part.old_part && (fields.first_tag == FIRST_NEW_SEQ)) begin
-      new_seq = fields.first_value[31:0];
+    if (fields.new_seq_part.old_part) begin
+      new_seq = fields.new_seq;
     end else if (stale_in) begin
       new_seq = '0;
     end else begin
@@ -580,8 +583,8 @@ module fse_session
         case (piece_out.state)
           STATE_LOGON: piece_out.admin[0] = fields.reset_part.new_part && fields.reset;
           STATE_SEQ_RESET: begin
-            if (fields.first_part.new_part && (fields.first_tag == FIRST_NEW_SEQ)) begin
-              piece_out.admin[31:0] = fields.first_value[31:0];
+            if (fields.new_seq_part.new_part) begin
+              piece_out.admin[31:0] = fields.new_seq;
             end
             piece_out.admin[32] = fields.gap_fill_part.new_part && fields.gap_fill;
           end
@@ -812,7 +815,7 @@ module fse_session
 
   assign count_garbled = advance && garbled;
   assign count_descriptor = desc_valid && desc_ready;
-  assign count_closed_beat = advance && data_slot && !open && !step_payload.closing;
+  assign count_closed_beat = advance && data_slot && step_beat_first && !open && !step_payload.closing;
 
   // Check the descriptor queue bounds, and that a message finds two free entries
   always_ff @(posedge clk) begin
