@@ -40,6 +40,7 @@ HOOK_DECOYS = 12
 HOOK_REQUIRE_STALL = 13
 HOOK_RESTART_COST = 14
 HOOK_COMMAND_COST = 15
+HOOK_RING_RESET_BEFORE_EDGE = 16
 
 READY_HIGH = 0
 READY_RANDOM = 1
@@ -1962,7 +1963,64 @@ def gen_ring_reset():
         seq[300] += 1
     case.sync()
     case.counters(["RECORDS", "MESSAGES", "BEATS"])
+    edge_resets(case)
     case.write()
+
+
+def edge_resets(case):
+    """Ring resets swept over the last 1.2 ns before a ring_clk edge, each after a counter write or a SESSION_OPEN."""
+    session, closed = 201, 1500
+    heartbeat = frame(b"35=0\x0134=1\x01")
+    assert heartbeat == b"8=FIX.4.4\x019=10\x0135=0\x0134=1\x0110=165\x01"
+    accesses = 0
+
+    def read(address):
+        nonlocal accesses
+        accesses += 1
+        case.ring_read(address)
+
+    def write(address, value):
+        nonlocal accesses
+        accesses += 1
+        case.ring_write(address, value)
+
+    # Make the count of core accesses odd with the given write last, so that the reset flips the request toggle
+    def last_write(address, value, pad):
+        if accesses % 2:
+            read(pad)
+        write(address, value)
+
+    def reset(picoseconds):
+        nonlocal accesses
+        case.hook(HOOK_RING_RESET_BEFORE_EDGE, picoseconds)
+        case.engine.ring_reset()
+        accesses = 0
+
+    # Start the count at a reset far from an edge
+    case.mark("resets after a counter write")
+    reset(2500)
+    for picoseconds in range(10, 1200, 75):
+        write(ADDR_MAX_BODY, 3000)
+        last_write(COUNTERS["BEATS"], 0x1000, COUNTERS["CLOSED_BEATS"])
+        case.segment(closed, b"\x5a" * 160)
+        case.sync(quiet=60)
+        reset(picoseconds)
+        read(ADDR_MAX_BODY)
+        read(COUNTERS["BEATS"])
+        read(COUNTERS["CLOSED_BEATS"])
+
+    # Follow each check with the next message, which a rewound session would take as a gap
+    case.mark("resets after a SESSION_OPEN")
+    for picoseconds in range(10, 1200, 75):
+        last_write(ADDR_SESSION_OPEN + session, 1, ADDR_SESSION_CLOSE + session)
+        case.segment(session, heartbeat)
+        case.sync(quiet=60)
+        reset(picoseconds)
+        read(ADDR_SESSION_OPEN + session)
+        read(ADDR_SESSION_CLOSE + session)
+        case.segment(session, frame(b"35=0\x0134=2\x01"))
+        case.sync(quiet=60)
+    case.counters(["MESSAGES", "DESCRIPTORS", "BEATS", "CLOSED_BEATS"])
 
 
 def gen_slots():

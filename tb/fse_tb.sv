@@ -35,6 +35,7 @@ module fse_tb;
   localparam int HOOK_REQUIRE_STALL = 13;
   localparam int HOOK_RESTART_COST = 14;
   localparam int HOOK_COMMAND_COST = 15;
+  localparam int HOOK_RING_RESET_BEFORE_EDGE = 16;
 
   localparam int READY_HIGH = 0;
   localparam int READY_RANDOM = 1;
@@ -1337,6 +1338,19 @@ module fse_tb;
       fail("CLOSED_BEATS, written later, counted more beats than BEATS");
   endtask
 
+  // Reset the ring node alone, with the ring idle, a set time before a rising ring_clk edge
+  task automatic hook_ring_reset_before_edge(input int picoseconds);
+    if (requests.size() != 0 || forwards.size() != 0 || ring_in_valid === 1'b1)
+      fail("ring not idle before the ring reset");
+    @(posedge ring_clk);
+    #(RING_PERIOD - picoseconds / 1000.0);
+    say($sformatf("  ring_rst_n asserted %0d ps before a ring_clk edge", picoseconds));
+    ring_rst_n = 1'b0;
+    #(2.0 * RING_PERIOD);
+    ring_rst_n = 1'b1;
+    repeat (4) @(posedge ring_clk);
+  endtask
+
   task automatic hook(input int number, input int argument);
     case (number)
       HOOK_WORKLOAD_START: begin
@@ -1372,6 +1386,7 @@ module fse_tb;
           if (stall_edges == 0) fail("the FIFO never filled: tcp_ready never fell");
         end
       end
+      HOOK_RING_RESET_BEFORE_EDGE: hook_ring_reset_before_edge(argument);
       default: fail($sformatf("unknown hook %0d", number));
     endcase
   endtask
