@@ -47,6 +47,7 @@ READY_RANDOM = 1
 READY_LOW = 2
 
 NO_ENTRY = 0xFFFF
+SCRIPT_WORDS = 32768
 NUMERIC_TAGS = {9, 34, 36, 7, 16, 38, 44, 10, 90, 93, 95, 212, 354}
 
 
@@ -284,6 +285,7 @@ class Case:
         folder = os.path.join(OUT, self.name)
         os.makedirs(folder, exist_ok=True)
         self.word(OP_END)
+        assert len(self.words) <= SCRIPT_WORDS, f"{self.name}: {len(self.words)} script words, more than the bench holds"
 
         def dump(name, words, digits):
             with open(os.path.join(folder, name), "w") as handle:
@@ -632,8 +634,142 @@ def gen_switch():
             case.segment(session, bytes(streams[session]))
     case.sync()
 
+    read_races(case, expected)
     case.counters()
     case.write()
+
+
+def race_messages(rng):
+    """Endless messages of a session opened at 1, with gaps, resends, fills, duplicates and sequence resets.
+
+    TestRequests and ResendRequests come only at the expected number, because above it the interface leaves the
+    order of their descriptor and the RESEND_REQUEST open.
+    """
+    seq = 1
+    accepted = []
+
+    def plain(number, above=False):
+        draw = rng.random()
+        if draw < (0.85 if above else 0.6):
+            kind = rng.choice([b"D", b"D", b"F", b"G"])
+            fields = order_fields(rng, kind)
+            return kind, fields, order_message(rng, number, kind, fields=fields)
+        if draw >= 0.95:
+            return b"A", None, admin_message(rng, b"A", number, [(98, "0"), (108, "30")])
+        if above or draw < 0.75:
+            return b"0", None, admin_message(rng, b"0", number)
+        if draw < 0.87:
+            return b"1", None, admin_message(rng, b"1", number, [(112, random_id(rng, 3, 10, "T"))])
+        return b"2", None, admin_message(rng, b"2", number, [(7, str(rng.randint(1, number))), (16, "0")])
+
+    while True:
+        draw = rng.random()
+
+        # Skip some numbers, send orders, heartbeats or a Logon above them, then resend from the gap
+        if draw < 0.08:
+            skipped = rng.randint(1, 3)
+            planned = [plain(seq + index, above=True) for index in range(skipped + rng.randint(1, 2))]
+            for kind, fields, data in planned[skipped:]:
+                yield data
+            for index, (kind, fields, data) in enumerate(planned):
+                if fields is None:
+                    yield admin_message(rng, b"4", seq + index, [(123, "Y"), (36, str(seq + index + 1))],
+                                        poss_dup=True)
+                else:
+                    accepted.append((seq + index, kind, fields))
+                    yield order_message(rng, seq + index, kind, poss_dup=True, fields=fields)
+            seq += len(planned)
+        elif draw < 0.11 and accepted:
+            number, kind, fields = rng.choice(accepted[-5:])
+            yield order_message(rng, number, kind, poss_dup=True, fields=fields)
+        elif draw < 0.12:
+            accepted.clear()
+            yield admin_message(rng, b"A", 1, [(98, "0"), (108, "30"), (141, "Y")])
+            seq = 2
+        else:
+            kind, fields, data = plain(seq)
+            if fields is not None:
+                accepted.append((seq, kind, fields))
+            yield data
+            seq += 1
+
+
+def read_races(case, expected):
+    """Session commands racing the traffic of the sessions that they name, which must change nothing."""
+    rng = case.random
+    state_reads = [83, 139, 195, 251, 307, 363]
+    expected_reads = [1443, 1499, 1555, 1611, 1667, 1723]
+    unread = [1107, 1163, 1219, 1275, 1331, 1387]
+    sessions = state_reads + expected_reads + unread
+    assert not set(sessions) & set(expected) and all(session % 8 == 3 for session in sessions)
+    case.mark("open sessions for read races")
+    case.open_sessions(sessions, [1] * len(sessions))
+    case.sync()
+
+    # Cut six streams into segments of one to three beats, and send the same segments to each set of six
+    generators = [race_messages(rng) for _ in range(6)]
+    streams = [bytearray() for _ in range(6)]
+    segments = []
+    for _ in range(800):
+        role = rng.randrange(6)
+        size = rng.randint(1, 96)
+        while len(streams[role]) < size:
+            streams[role] += next(generators[role])
+        segments.append((role, bytes(streams[role][:size])))
+        del streams[role][:size]
+    segments += [(role, bytes(stream)) for role, stream in enumerate(streams) if stream]
+
+    for group, base, name in ((state_reads, ADDR_SESSION_CLOSE, "state reads racing traffic"),
+                              (expected_reads, ADDR_SESSION_OPEN, "expected reads racing traffic"),
+                              (unread, None, "same traffic without reads")):
+        case.mark(name)
+        for index, (role, data) in enumerate(segments):
+            case.segment(group[role], data)
+            if base is not None and index % 12 == 11:
+                case.ring_read(base + rng.choice(group), status=0)
+        case.sync()
+        for session in group:
+            case.ring_read(ADDR_SESSION_OPEN + session)
+            case.ring_read(ADDR_SESSION_CLOSE + session)
+
+    # Send one-beat segments of seven sessions in turn, so that each returns after its pieces have left the stage
+    # tables, and issue commands throughout, so that some come just after the beat of the session before A.
+    spare = [session for session in range(3, 2048, 8) if session not in expected and session not in sessions]
+    pools = [spare[:7], spare[7:14]]
+    idle, unused = spare[14], spare[15]
+    case.open_sessions(pools[0] + pools[1] + [idle], [1] * 15)
+    for pool, name in zip(pools, ("reads of A in a rotation", "other commands in a rotation")):
+        case.mark(name)
+        owner = pool[0]
+        if pool is pools[0]:
+            commands = [(ADDR_SESSION_CLOSE + owner, None), (ADDR_SESSION_OPEN + owner, None)]
+        else:
+            commands = [(ADDR_SESSION_OPEN + idle, 7), (ADDR_SESSION_CLOSE + unused, 0), (COUNTERS["BEATS"], None),
+                        (ADDR_SESSION_CLOSE + idle, "read"), (ADDR_SESSION_OPEN + idle, "read"),
+                        (COUNTERS["MESSAGES"], None)]
+        generators = {session: race_messages(rng) for session in pool}
+        streams = {session: bytearray() for session in pool}
+        for index in range(840):
+            session = pool[index % 7]
+            while len(streams[session]) < 32:
+                streams[session] += next(generators[session])
+            case.segment(session, bytes(streams[session][:32]))
+            del streams[session][:32]
+            if index % 21 == 20:
+                address, value = commands[index // 21 % len(commands)]
+                if value is None:
+                    case.ring_read(address, status=0)
+                elif value == "read":
+                    case.ring_read(address)
+                else:
+                    case.ring_write(address, value)
+        for session in pool:
+            case.segment(session, bytes(streams[session]))
+        case.sync()
+        for session in pool + [idle, unused]:
+            case.ring_read(ADDR_SESSION_OPEN + session)
+            case.ring_read(ADDR_SESSION_CLOSE + session)
+    case.mark("counters after read races")
 
 
 def gen_latency():

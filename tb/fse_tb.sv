@@ -61,7 +61,7 @@ module fse_tb;
   localparam logic [23:0] ADDR_SESSION_CLOSE = 24'h200000;
   localparam logic [31:0] ID_VALUE = 32'h46534501;
 
-  localparam int SCRIPT_WORDS = 16384;
+  localparam int SCRIPT_WORDS = 32768;
   localparam int RECORD_WORDS = 4096;
   localparam int DESCRIPTOR_WORDS = 1024;
   localparam int TABLE_ENTRIES = 4096;
