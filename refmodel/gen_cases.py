@@ -738,23 +738,25 @@ def read_races(case, expected):
     pools = [spare[:7], spare[7:14]]
     idle, unused = spare[14], spare[15]
     case.open_sessions(pools[0] + pools[1] + [idle], [1] * 15)
-    for pool, name in zip(pools, ("reads of A in a rotation", "other commands in a rotation")):
+    generators = [race_messages(rng) for _ in range(7)]
+    streams = [bytearray() for _ in range(7)]
+    rotation = []
+    for index in range(840):
+        role = index % 7
+        while len(streams[role]) < 32:
+            streams[role] += next(generators[role])
+        rotation.append((role, bytes(streams[role][:32])))
+        del streams[role][:32]
+    rotation += [(role, bytes(stream)) for role, stream in enumerate(streams) if stream]
+    owner = pools[0][0]
+    reads = [(ADDR_SESSION_CLOSE + owner, None), (ADDR_SESSION_OPEN + owner, None)]
+    others = [(ADDR_SESSION_OPEN + idle, 7), (ADDR_SESSION_CLOSE + unused, 0), (COUNTERS["BEATS"], None),
+              (ADDR_SESSION_CLOSE + idle, "read"), (ADDR_SESSION_OPEN + idle, "read"), (COUNTERS["MESSAGES"], None)]
+    for pool, commands, name in ((pools[0], reads, "reads of A in a rotation"),
+                                 (pools[1], others, "other commands in a rotation")):
         case.mark(name)
-        owner = pool[0]
-        if pool is pools[0]:
-            commands = [(ADDR_SESSION_CLOSE + owner, None), (ADDR_SESSION_OPEN + owner, None)]
-        else:
-            commands = [(ADDR_SESSION_OPEN + idle, 7), (ADDR_SESSION_CLOSE + unused, 0), (COUNTERS["BEATS"], None),
-                        (ADDR_SESSION_CLOSE + idle, "read"), (ADDR_SESSION_OPEN + idle, "read"),
-                        (COUNTERS["MESSAGES"], None)]
-        generators = {session: race_messages(rng) for session in pool}
-        streams = {session: bytearray() for session in pool}
-        for index in range(840):
-            session = pool[index % 7]
-            while len(streams[session]) < 32:
-                streams[session] += next(generators[session])
-            case.segment(session, bytes(streams[session][:32]))
-            del streams[session][:32]
+        for index, (role, data) in enumerate(rotation):
+            case.segment(pool[role], data)
             if index % 21 == 20:
                 address, value = commands[index // 21 % len(commands)]
                 if value is None:
@@ -763,8 +765,6 @@ def read_races(case, expected):
                     case.ring_read(address)
                 else:
                     case.ring_write(address, value)
-        for session in pool:
-            case.segment(session, bytes(streams[session]))
         case.sync()
         for session in pool + [idle, unused]:
             case.ring_read(ADDR_SESSION_OPEN + session)
