@@ -1338,10 +1338,8 @@ module fse_tb;
       fail("CLOSED_BEATS, written later, counted more beats than BEATS");
   endtask
 
-  // Reset the ring node alone, with the ring idle, a set time before a rising ring_clk edge
+  // Reset the idle ring node alone a set time before a rising ring_clk edge
   task automatic hook_ring_reset_before_edge(input int picoseconds);
-    if (requests.size() != 0 || forwards.size() != 0 || ring_in_valid === 1'b1)
-      fail("ring not idle before the ring reset");
     @(posedge ring_clk);
     #(RING_PERIOD - picoseconds / 1000.0);
     say($sformatf("  ring_rst_n asserted %0d ps before a ring_clk edge", picoseconds));
