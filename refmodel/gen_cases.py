@@ -769,6 +769,31 @@ def read_races(case, expected):
         for session in pool + [idle, unused]:
             case.ring_read(ADDR_SESSION_OPEN + session)
             case.ring_read(ADDR_SESSION_CLOSE + session)
+
+    # Race reads against short orders, whose messages end every two or three beats
+    shorts = spare[16:20]
+    case.mark("reads racing short orders")
+    case.open_sessions(shorts, [1] * len(shorts))
+    numbers = {session: 1 for session in shorts}
+    streams = {session: bytearray() for session in shorts}
+    for index in range(1000):
+        session = rng.choice(shorts)
+        size = rng.randint(1, 96)
+        while len(streams[session]) < size:
+            fields = [(11, random_id(rng, 3, 6)), (55, "AB"), (54, "1"), (38, "5"), (44, "1.5")]
+            streams[session] += message(b"D", numbers[session], fields)
+            numbers[session] += 1
+        case.segment(session, bytes(streams[session][:size]))
+        del streams[session][:size]
+        if index % 4 == 3:
+            case.ring_read(rng.choice([ADDR_SESSION_CLOSE, ADDR_SESSION_OPEN]) + rng.choice(shorts), status=0)
+    for session in shorts:
+        if streams[session]:
+            case.segment(session, bytes(streams[session]))
+    case.sync()
+    for session in shorts:
+        case.ring_read(ADDR_SESSION_OPEN + session)
+        case.ring_read(ADDR_SESSION_CLOSE + session)
     case.mark("counters after read races")
 
 
