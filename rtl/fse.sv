@@ -130,6 +130,7 @@ module fse
   checksum_piece_t done_checksum;
   msg_event_t      done_event;
   field_slot_t [FIELD_SLOTS-1:0] done_fields;
+  field_lane_t [CONVERTER_LANES-1:0] done_lanes;
 
   // Sequence check and record assembly
   sequence_piece_t side_piece;
@@ -378,13 +379,17 @@ module fse
     .out_msg_ok         (done_event.msg_ok),
     .out_msg_reason     (done_event.msg_reason),
     .out_msg_start      (done_event.msg_start),
-    .out_slots          (done_fields)
+    .out_slots          (done_fields),
+    .out_lanes          (done_lanes)
   );
 
-  fse_capture u_capture (
+  fse_capture #(
+    .LANES (CONVERTER_LANES)
+  ) u_capture (
     .clk          (core_clock),
     .advance      (advance[ADVANCE_CAPTURE]),
     .slots        (done_fields),
+    .lanes        (done_lanes),
     .fields       (fields),
     .continuation (continuation)
   );

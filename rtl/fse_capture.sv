@@ -3,33 +3,40 @@
 module fse_capture
   import fse_parse_pkg::*;
   import fse_pkg::*;
+#(
+  parameter int LANES = 8
+)
 (
   input  logic                          clk,
   input  logic                          advance,
   input  field_slot_t [FIELD_SLOTS-1:0] slots,
+  input  field_lane_t [LANES-1:0]       lanes,
   output fields_t                       fields,
   output continuation_t                 continuation
 );
 
   typedef logic [FIELD_SLOTS-1:0] slot_mask_t;
   typedef logic [FIELD_SLOTS-1:0][119:0] slot_values_t;
+  typedef logic [LANES-1:0] lane_mask_t;
+  typedef logic [LANES-1:0][63:0] lane_values_t;
 
-  // The delimiter places long text tags (ClOrdID, Symbol, TestReqID) in the long slots and every other reported tag
-  // in the short slots, so each group of tags is looked for only in its own slots.
+  // The delimiter places long text tags (ClOrdID, Symbol, TestReqID) in the long slots and the other text tags in
+  // the short slots, so each group of tags is looked for only in its own slots. Numbers come from the lanes.
   localparam slot_mask_t LONG_MASK = slot_mask_t'((1 << LONG_SLOTS) - 1);
   localparam slot_mask_t SHORT_MASK = ~LONG_MASK;
 
   fields_t       fields_next;
   continuation_t continuation_next;
 
-  slot_mask_t    numeric_start;
   slot_mask_t    text_start;
   slot_mask_t    after;
-  slot_values_t  number;
   slot_values_t  text;
-  slot_values_t  first_code;
   slot_mask_t    yes;
   slot_mask_t    long_value;
+  lane_mask_t    numeric_start;
+  lane_mask_t    lane_after;
+  lane_values_t  number;
+  lane_values_t  first_code;
 
   // Zero the text bytes past the given count
   function automatic logic [119:0] given(input logic [119:0] value, input logic [4:0] count);
@@ -73,6 +80,41 @@ module fse_capture
     return picked[0];
   endfunction
 
+  // Select the number of the highest lane of a mask, zero if none
+  function automatic logic [63:0] pick_number(input lane_mask_t mask, input lane_values_t from);
+    lane_values_t picked;
+    lane_mask_t   any;
+    for (int i = 0; i < LANES; i++) begin
+      picked[i] = mask[i] ? from[i] : 64'd0;
+    end
+    any = mask;
+    for (int step = 1; step < LANES; step = 2 * step) begin
+      for (int i = 0; i + step < LANES; i = i + 2 * step) begin
+        picked[i] = any[i + step] ? picked[i + step] : picked[i];
+        any[i] = any[i] | any[i + step];
+      end
+    end
+    return picked[0];
+  endfunction
+
+  // Tell which message the highest lane of a mask belongs to
+  function automatic part_t lane_part_of(input lane_mask_t mask, input lane_mask_t after_start);
+    lane_mask_t picked;
+    lane_mask_t any;
+    part_t      part;
+    picked = mask & after_start;
+    any = mask;
+    for (int step = 1; step < LANES; step = 2 * step) begin
+      for (int i = 0; i + step < LANES; i = i + 2 * step) begin
+        picked[i] = any[i + step] ? picked[i + step] : picked[i];
+        any[i] = any[i] | any[i + step];
+      end
+    end
+    part.new_part = (|mask) && picked[0];
+    part.old_part = (|mask) && !picked[0];
+    return part;
+  endfunction
+
   // Tell which message the highest slot of a mask belongs to
   function automatic part_t part_of(input slot_mask_t mask, input slot_mask_t after_start);
     part_t part;
@@ -83,35 +125,41 @@ module fse_capture
     return part;
   endfunction
 
-  // Prepare each slot
+  // Prepare each slot and lane
   always_comb begin
     for (int i = 0; i < FIELD_SLOTS; i++) begin
-      numeric_start[i] = slots[i].valid && slots[i].is_final;
       text_start[i] = slots[i].valid && (slots[i].text_offset == 4'd0);
       after[i] = slots[i].after_start;
-      number[i] = 120'(slots[i].number);
       text[i] = given(slots[i].text, slots[i].text_count);
       yes[i] = text[i][7:0] == "Y";
       long_value[i] = slots[i].text_count > 5'd1;
-      first_code[i] = 120'(FIRST_PRICE);
-      if (slots[i].tag == TAG_BEGIN_SEQ_NO) begin
-        first_code[i] = 120'(FIRST_BEGIN);
+    end
+    for (int i = 0; i < LANES; i++) begin
+      numeric_start[i] = lanes[i].valid;
+      lane_after[i] = lanes[i].after_start;
+      number[i] = lanes[i].number;
+      first_code[i] = 64'(FIRST_PRICE);
+      if (lanes[i].tag == TAG_BEGIN_SEQ_NO) begin
+        first_code[i] = 64'(FIRST_BEGIN);
       end
-      if (slots[i].tag == TAG_NEW_SEQ_NO) begin
-        first_code[i] = 120'(FIRST_NEW_SEQ);
+      if (lanes[i].tag == TAG_NEW_SEQ_NO) begin
+        first_code[i] = 64'(FIRST_NEW_SEQ);
       end
     end
   end
 
   // Select one value per group of tags
   always_comb begin
-    slot_mask_t match [12];
+    lane_mask_t numeric [3];
+    slot_mask_t match [3:11];
 
+    for (int i = 0; i < LANES; i++) begin
+      numeric[0][i] = numeric_start[i] && (lanes[i].tag == TAG_MSG_SEQ_NUM);
+      numeric[1][i] = numeric_start[i] && ((lanes[i].tag == TAG_PRICE) || (lanes[i].tag == TAG_BEGIN_SEQ_NO)
+                                           || (lanes[i].tag == TAG_NEW_SEQ_NO));
+      numeric[2][i] = numeric_start[i] && ((lanes[i].tag == TAG_ORDER_QTY) || (lanes[i].tag == TAG_END_SEQ_NO));
+    end
     for (int i = 0; i < FIELD_SLOTS; i++) begin
-      match[0][i] = numeric_start[i] && (slots[i].tag == TAG_MSG_SEQ_NUM);
-      match[1][i] = numeric_start[i] && ((slots[i].tag == TAG_PRICE) || (slots[i].tag == TAG_BEGIN_SEQ_NO)
-                                         || (slots[i].tag == TAG_NEW_SEQ_NO));
-      match[2][i] = numeric_start[i] && ((slots[i].tag == TAG_ORDER_QTY) || (slots[i].tag == TAG_END_SEQ_NO));
       match[3][i] = text_start[i] && (slots[i].tag == TAG_MSG_TYPE);
       match[4][i] = text_start[i] && (slots[i].tag == TAG_POSS_DUP_FLAG);
       match[5][i] = text_start[i] && (slots[i].tag == TAG_GAP_FILL_FLAG);
@@ -122,7 +170,7 @@ module fse_capture
       match[10][i] = text_start[i] && ((slots[i].tag == TAG_SYMBOL) || (slots[i].tag == TAG_TEST_REQ_ID));
       match[11][i] = text_start[i] && (slots[i].tag == TAG_CL_ORD_ID);
     end
-    for (int g = 0; g < 10; g++) begin
+    for (int g = 3; g < 10; g++) begin
       match[g] = match[g] & SHORT_MASK;
     end
     match[10] = match[10] & LONG_MASK;
@@ -131,13 +179,13 @@ module fse_capture
     fields_next = '0;
 
     // Numbers
-    fields_next.seq_part = part_of(match[0], after);
-    fields_next.seq = pick_value(match[0], number)[31:0];
-    fields_next.first_part = part_of(match[1], after);
-    fields_next.first_value = pick_value(match[1], number)[63:0];
-    fields_next.first_tag = pick_value(match[1], first_code)[1:0];
-    fields_next.second_part = part_of(match[2], after);
-    fields_next.second_value = pick_value(match[2], number)[63:0];
+    fields_next.seq_part = lane_part_of(numeric[0], lane_after);
+    fields_next.seq = pick_number(numeric[0], number)[31:0];
+    fields_next.first_part = lane_part_of(numeric[1], lane_after);
+    fields_next.first_value = pick_number(numeric[1], number);
+    fields_next.first_tag = pick_number(numeric[1], first_code)[1:0];
+    fields_next.second_part = lane_part_of(numeric[2], lane_after);
+    fields_next.second_value = pick_number(numeric[2], number);
 
     // One-byte values
     fields_next.type_part = part_of(match[3], after);

@@ -63,6 +63,7 @@ module fse_delimiter
 
   output logic [LANES-1:0]        out_lane_valid,
   output logic [LANES-1:0]        out_lane_decimal,
+  output field_tag_e [LANES-1:0]  out_lane_tag,
   output logic [LANES-1:0][4:0]   out_lane_start,
   output logic [LANES-1:0][5:0]   out_lane_end,
   output logic [LANES-1:0]        out_lane_continues,
@@ -73,12 +74,10 @@ module fse_delimiter
 
   output logic [FIELD_SLOTS-1:0]      out_slot_valid,
   output field_tag_e [FIELD_SLOTS-1:0] out_slot_tag,
-  output logic [FIELD_SLOTS-1:0]      out_slot_final,
   output logic [FIELD_SLOTS-1:0][4:0] out_slot_start,
   output logic [FIELD_SLOTS-1:0][5:0] out_slot_count,
   output logic [FIELD_SLOTS-1:0][3:0] out_slot_offset,
-  output logic [FIELD_SLOTS-1:0][4:0] out_slot_position,
-  output logic [FIELD_SLOTS-1:LONG_SLOTS][3:0] out_slot_lane
+  output logic [FIELD_SLOTS-1:0][4:0] out_slot_position
 );
 
   localparam int N = BEAT_BYTES;
@@ -174,6 +173,27 @@ module fse_delimiter
       level = next;
     end
     return level;
+  endfunction
+
+  // Whether a marked position follows each position before the next stop
+  function automatic logic [N-1:0] marked_ahead(input logic [N-1:0] mark, input logic [N-1:0] stop);
+    logic [N-1:0] found;
+    logic [N-1:0] clear;
+    for (int k = 0; k < N; k++) begin
+      found[k] = (k + 1 < N) && mark[(k + 1) % N];
+      clear[k] = (k + 1 < N) && !stop[(k + 1) % N];
+    end
+    for (int span = 1; span < N; span = span * 2) begin
+      logic [N-1:0] found_next;
+      logic [N-1:0] clear_next;
+      for (int k = 0; k < N; k++) begin
+        found_next[k] = found[k] || ((k + span < N) && clear[k] && found[(k + span) % N]);
+        clear_next[k] = clear[k] && ((k + span >= N) || clear[(k + span) % N]);
+      end
+      found = found_next;
+      clear = clear_next;
+    end
+    return found;
   endfunction
 
   // Control
@@ -1011,39 +1031,86 @@ module fse_delimiter
   // Mark what each field needs
   logic [N:0] need_lane;
   logic [N:0] need_slot;
-  logic [N:0] need_long;
-  logic [N:0] need_other;
+  logic [N:0] long_text;
   logic [N:0] has_event;
 
   always_comb begin
     need_lane = '0;
     need_slot = '0;
-    need_long = '0;
-    need_other = '0;
+    long_text = '0;
     has_event = '0;
     for (int k = 0; k < N; k++) begin
       need_lane[k] = field_start[k] && is_numeric(field_class[k]);
-      need_slot[k] = field_start[k] && is_reported(field_class[k])
-                   && (!is_numeric(field_class[k]) || ends_in_beat[k]);
-      need_long[k] = need_slot[k] && is_long_text(field_class[k]);
+      need_slot[k] = field_start[k] && is_reported(field_class[k]) && !is_numeric(field_class[k]);
+      long_text[k] = need_slot[k] && is_long_text(field_class[k]);
       has_event[k] = event_at[k] != EVENT_NONE;
     end
     if (head_value) begin
       need_lane[6'(pass_start)] = is_numeric(state.field);
-      need_slot[6'(pass_start)] = is_reported(state.field)
-                            && (is_numeric(state.field) ? ends_in_beat[pass_start]
-                                                        : (5'(state.value_offset) < kept_bytes(state.field)));
-      need_long[6'(pass_start)] = need_slot[6'(pass_start)] && is_long_text(state.field);
+      need_slot[6'(pass_start)] = is_reported(state.field) && !is_numeric(state.field)
+                            && (5'(state.value_offset) < kept_bytes(state.field));
+      long_text[6'(pass_start)] = need_slot[6'(pass_start)] && is_long_text(state.field);
     end
+  end
+
+  // Find the long text fields that a later one of their group replaces
+  // Capture keeps the last ClOrdID and the last Symbol or TestReqID of a pass, so an earlier one needs no slot.
+  // Only a field before the next BeginString, CheckSum, length or bad tag replaces it, because these can end the
+  // message or open a data window. The marks then come from the beat alone and wait for no pass state.
+  logic [N-1:0] replaced;
+
+  always_comb begin
+    logic [N-1:0] stop;
+    logic [N-1:0] order_id;
+    logic [N-1:0] symbol;
+    logic [N-1:0] order_id_ahead;
+    logic [N-1:0] symbol_ahead;
     for (int k = 0; k < N; k++) begin
-      need_other[k] = need_slot[k] && !need_long[k];
+      logic field;
+      field = s6_free[k] && s6_tag_ok[k];
+      stop[k] = s6_free[k] && ((!s6_tag_ok[k] && !s6_tag_open[k]) || (s6_code[k] == TAG_BEGIN_STRING)
+                               || (s6_code[k] == TAG_CHECK_SUM) || (s6_code[k] == TAG_DATA_LENGTH));
+      order_id[k] = field && (s6_code[k] == TAG_CL_ORD_ID);
+      symbol[k] = field && ((s6_code[k] == TAG_SYMBOL) || (s6_code[k] == TAG_TEST_REQ_ID));
+    end
+    order_id_ahead = marked_ahead(order_id, stop);
+    symbol_ahead = marked_ahead(symbol, stop);
+    for (int k = 0; k < N; k++) begin
+      field_tag_e own;
+      own = (k > 0) ? s6_code[k] : (head_value ? state.field : field_class[0]);
+      replaced[k] = ((own == TAG_CL_ORD_ID) && order_id_ahead[k])
+                  || (((own == TAG_SYMBOL) || (own == TAG_TEST_REQ_ID)) && symbol_ahead[k]);
+    end
+  end
+
+  // Find the fields between a message end and the next BeginString
+  // A CheckSum or a bad tag ends the message, and what follows belongs to none until a BeginString. Only the data
+  // window of the pass state gates these marks, so they wait for no field class.
+  logic [N-1:0] outside;
+
+  always_comb begin
+    logic [N:0][8:0] entry;
+    logic [N:0][8:0] last;
+    entry[0] = '0;
+    for (int k = 0; k < N; k++) begin
+      logic ends;
+      logic begins;
+      ends = s6_free[k] && ((!s6_tag_ok[k] && !s6_tag_open[k]) || (s6_tag_ok[k] && (s6_code[k] == TAG_CHECK_SUM)));
+      begins = s6_free[k] && s6_tag_ok[k] && (s6_code[k] == TAG_BEGIN_STRING);
+      entry[k + 1] = {(k > 0) && open_side[k] && (ends || begins), 7'd0, ends};
+    end
+    last = last_marked(entry);
+    for (int k = 0; k < N; k++) begin
+      outside[k] = last[k][8] && last[k][0];
     end
   end
 
   // Count lanes, slots and events up to each position
+  logic [N:0]      need_long;
+  logic [N:0]      need_other;
   logic [N:0][3:0] lanes_through;
-  logic [N:0][1:0] longs_through;
-  logic [N:0][2:0] others_through;
+  logic [N:0][2:0] longs_through;
+  logic [N:0][3:0] others_through;
   logic [N:0][1:0] events_through;
   logic [N:0]      last_event_begin;
   logic [N-1:0]    body_before;
@@ -1053,10 +1120,6 @@ module fse_delimiter
     logic [N:0][8:0] last;
     logic [N:0]      first_body;
     logic            seen;
-    lanes_through = running_count(need_lane);
-    longs_through = running_count_3(need_long);
-    others_through = running_count_7(need_other);
-    events_through = running_count_3(has_event);
     entry[0] = '0;
     for (int k = 1; k <= N; k++) begin
       entry[k] = {has_event[k-1], 7'd0, event_at[k-1] == EVENT_BEGIN};
@@ -1065,6 +1128,17 @@ module fse_delimiter
     for (int k = 0; k <= N; k++) begin
       last_event_begin[k] = last[k][0];
     end
+
+    need_long = '0;
+    need_other = '0;
+    for (int k = 0; k < N; k++) begin
+      need_long[k] = long_text[k] && !replaced[k] && !outside[k];
+      need_other[k] = need_slot[k] && !long_text[k];
+    end
+    lanes_through = running_count(need_lane);
+    longs_through = running_count_7(need_long);
+    others_through = running_count(need_other);
+    events_through = running_count_3(has_event);
     first_body = '0;
     for (int k = 0; k < N; k++) begin
       first_body[k + 1] = field_start[k] && body_length[k] && (field_index[k] == 2'd1);
@@ -1108,8 +1182,6 @@ module fse_delimiter
                            && !((event_at[k] == EVENT_BEGIN) && !last_event_begin[k] && !body_before[k])));
       cut_at[k] = field_start[k] && (5'(k) > pass_start)
                 && ((lanes_through[k] > 4'(LANES))
-                    || (longs_through[k] > 2'(LONG_SLOTS))
-                    || (others_through[k] > 3'(FIELD_SLOTS - LONG_SLOTS))
                     || second_event
                     || ((k > 0) && length_end[(k + N - 1) % N]));
     end
@@ -1335,6 +1407,7 @@ module fse_delimiter
 
   logic [LANES-1:0]             lane_valid;
   logic [LANES-1:0]             lane_decimal;
+  field_tag_e [LANES-1:0]       lane_tag;
   logic [LANES-1:0][4:0]        lane_start;
   logic [LANES-1:0][5:0]        lane_end;
   logic [LANES-1:0]             lane_continues;
@@ -1344,16 +1417,17 @@ module fse_delimiter
   logic [3:0]                   carry_lane;
   logic [FIELD_SLOTS-1:0]       slot_valid;
   field_tag_e [FIELD_SLOTS-1:0] slot_tag;
-  logic [FIELD_SLOTS-1:0]       slot_final;
   logic [FIELD_SLOTS-1:0][4:0]  slot_start;
   logic [FIELD_SLOTS-1:0][5:0]  slot_count;
   logic [FIELD_SLOTS-1:0][3:0]  slot_offset;
   logic [FIELD_SLOTS-1:0][4:0]  slot_position;
-  logic [FIELD_SLOTS-1:LONG_SLOTS][3:0] slot_lane;
 
   always_comb begin
     lane_valid = '0;
     lane_decimal = '0;
+    for (int l = 0; l < LANES; l++) begin
+      lane_tag[l] = TAG_OTHER;
+    end
     lane_start = '0;
     lane_end = '0;
     lane_continues = '0;
@@ -1369,6 +1443,7 @@ module fse_delimiter
           if ((k >= first_reach(l)) && (index == 4'(l))) begin
             lane_valid[l] = 1'b1;
             lane_decimal[l] = lane_decimal[l] | is_decimal(value_tag[k]);
+            lane_tag[l] = field_tag_e'(lane_tag[l] | value_tag[k]);
             lane_start[l] = lane_start[l] | value_start[k];
             lane_end[l] = lane_end[l] | value_end[k];
             lane_continues[l] = lane_continues[l] | value_continues[k];
@@ -1384,40 +1459,40 @@ module fse_delimiter
     end
   end
 
+  logic slots_short;
+
   always_comb begin
+    slots_short = 1'b0;
     slot_valid = '0;
     for (int s = 0; s < FIELD_SLOTS; s++) begin
       slot_tag[s] = TAG_OTHER;
     end
-    slot_final = '0;
     slot_start = '0;
     slot_count = '0;
     slot_offset = '0;
     slot_position = '0;
-    slot_lane = '0;
     for (int k = 0; k < N; k++) begin
       logic [3:0] index;
       index = need_long[k] ? 4'(longs_through[k]) - 4'd1 : 4'(others_through[k]) + 4'(LONG_SLOTS - 1);
-      if (in_pass[k] && need_slot[k]) begin
+      if (in_pass[k] && (need_long[k] || need_other[k])) begin
+        slots_short = slots_short || (index >= 4'(need_long[k] ? LONG_SLOTS : FIELD_SLOTS));
         for (int s = 0; s < FIELD_SLOTS; s++) begin
           if ((k >= first_reach((s < LONG_SLOTS) ? s : s - LONG_SLOTS)) && (index == 4'(s))) begin
             slot_valid[s] = 1'b1;
             slot_tag[s] = field_tag_e'(slot_tag[s] | value_tag[k]);
-            slot_final[s] = slot_final[s] | ends_in_beat[k];
             slot_start[s] = slot_start[s] | value_start[k];
             slot_count[s] = slot_count[s] | value_count[k];
             slot_position[s] = slot_position[s] | 5'(k);
-            if (s >= LONG_SLOTS) begin
-              slot_lane[s] = slot_lane[s] | (lanes_through[k] - 4'd1);
-            end
           end
         end
       end
     end
-    if (head_value && in_pass[pass_start] && need_slot[6'(pass_start)]) begin
+    if (head_value && in_pass[pass_start] && (need_long[6'(pass_start)] || need_other[6'(pass_start)])) begin
       slot_offset[need_long[6'(pass_start)] ? 0 : LONG_SLOTS] = state.value_offset;
     end
   end
+
+  slot_overflow: assert property (@(posedge clk) disable iff (rst) (advance && live) |-> !slots_short);
 
   // Find the body end after the last BodyLength of the pass
   logic [N-1:0] body_open;
@@ -1752,6 +1827,7 @@ module fse_delimiter
       out_check_digits <= check_digits;
       out_lane_valid <= live ? lane_valid : '0;
       out_lane_decimal <= lane_decimal;
+      out_lane_tag <= lane_tag;
       out_lane_start <= lane_start;
       out_lane_end <= lane_end;
       out_lane_continues <= lane_continues;
@@ -1761,12 +1837,10 @@ module fse_delimiter
       out_carry_lane <= carry_lane;
       out_slot_valid <= live ? slot_valid : '0;
       out_slot_tag <= slot_tag;
-      out_slot_final <= slot_final;
       out_slot_start <= slot_start;
       out_slot_count <= slot_count;
       out_slot_offset <= slot_offset;
       out_slot_position <= slot_position;
-      out_slot_lane <= slot_lane;
     end
   end
 

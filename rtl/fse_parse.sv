@@ -42,7 +42,8 @@ module fse_parse
   output logic                         out_msg_ok,
   output msg_reason_e                  out_msg_reason,
   output logic                         out_msg_start,
-  output field_slot_t [FIELD_SLOTS-1:0] out_slots
+  output field_slot_t [FIELD_SLOTS-1:0] out_slots,
+  output field_lane_t [CONVERTER_LANES-1:0] out_lanes
 );
 
   localparam int LANES = CONVERTER_LANES;
@@ -94,6 +95,7 @@ module fse_parse
   logic [2:0]                   d_check_digits;
   logic [LANES-1:0]             d_lane_valid;
   logic [LANES-1:0]             d_lane_decimal;
+  field_tag_e [LANES-1:0]       d_lane_tag;
   logic [LANES-1:0][4:0]        d_lane_start;
   logic [LANES-1:0][5:0]        d_lane_end;
   logic [LANES-1:0]             d_lane_continues;
@@ -103,12 +105,10 @@ module fse_parse
   logic [3:0]                   d_carry_lane;
   logic [FIELD_SLOTS-1:0]       d_slot_valid;
   field_tag_e [FIELD_SLOTS-1:0] d_slot_tag;
-  logic [FIELD_SLOTS-1:0]       d_slot_final;
   logic [FIELD_SLOTS-1:0][4:0]  d_slot_start;
   logic [FIELD_SLOTS-1:0][5:0]  d_slot_count;
   logic [FIELD_SLOTS-1:0][3:0]  d_slot_offset;
   logic [FIELD_SLOTS-1:0][4:0]  d_slot_position;
-  logic [FIELD_SLOTS-1:LONG_SLOTS][3:0] d_slot_lane;
 
   fse_delimiter #(
     .LANES        (LANES),
@@ -165,6 +165,7 @@ module fse_parse
     .out_check_digits    (d_check_digits),
     .out_lane_valid      (d_lane_valid),
     .out_lane_decimal    (d_lane_decimal),
+    .out_lane_tag        (d_lane_tag),
     .out_lane_start      (d_lane_start),
     .out_lane_end        (d_lane_end),
     .out_lane_continues  (d_lane_continues),
@@ -174,12 +175,10 @@ module fse_parse
     .out_carry_lane      (d_carry_lane),
     .out_slot_valid      (d_slot_valid),
     .out_slot_tag        (d_slot_tag),
-    .out_slot_final      (d_slot_final),
     .out_slot_start      (d_slot_start),
     .out_slot_count      (d_slot_count),
     .out_slot_offset     (d_slot_offset),
-    .out_slot_position   (d_slot_position),
-    .out_slot_lane       (d_slot_lane)
+    .out_slot_position   (d_slot_position)
   );
 
   logic [COMMAND_BITS-1:0] d_payload;
@@ -249,12 +248,12 @@ module fse_parse
   logic [3:0]                               s8_carry_lane;
   logic                                     s8_lane_first_continues;
   logic [LANES-1:0][4:0]                    s8_lane_position;
+  field_tag_e [LANES-1:0]                   s8_lane_tag;
+  logic [LANES-1:0]                         s8_lane_final;
   logic [FIELD_SLOTS-1:0]                   s8_slot_valid;
   field_tag_e [FIELD_SLOTS-1:0]             s8_slot_tag;
-  logic [FIELD_SLOTS-1:0]                   s8_slot_final;
   logic [FIELD_SLOTS-1:0][3:0]              s8_slot_offset;
   logic [FIELD_SLOTS-1:0][4:0]              s8_slot_position;
-  logic [FIELD_SLOTS-1:LONG_SLOTS][3:0]     s8_slot_lane;
   logic [FIELD_SLOTS-1:0][4:0]              s8_slot_start;
   logic [FIELD_SLOTS-1:0][5:0]              s8_slot_count;
   logic [255:0]                             s8_data;
@@ -280,12 +279,12 @@ module fse_parse
       s8_carry_lane <= d_carry_lane;
       s8_lane_first_continues <= d_lane_continues[0];
       s8_lane_position <= d_lane_position;
+      s8_lane_tag <= d_lane_tag;
+      s8_lane_final <= d_lane_final;
       s8_slot_valid <= d_slot_valid;
       s8_slot_tag <= d_slot_tag;
-      s8_slot_final <= d_slot_final;
       s8_slot_offset <= d_slot_offset;
       s8_slot_position <= d_slot_position;
-      s8_slot_lane <= d_slot_lane;
       s8_slot_start <= d_slot_start;
       s8_slot_count <= d_slot_count;
       s8_data <= d_data;
@@ -410,12 +409,12 @@ module fse_parse
   parse_piece_t                             s9_parse_piece;
   logic                                     s9_carry_valid;
   logic [LANES-1:0][4:0]                    s9_lane_position;
+  field_tag_e [LANES-1:0]                   s9_lane_tag;
+  logic [LANES-1:0]                         s9_lane_final;
   logic [FIELD_SLOTS-1:0]                   s9_slot_valid;
   field_tag_e [FIELD_SLOTS-1:0]             s9_slot_tag;
-  logic [FIELD_SLOTS-1:0]                   s9_slot_final;
   logic [FIELD_SLOTS-1:0][3:0]              s9_slot_offset;
   logic [FIELD_SLOTS-1:0][4:0]              s9_slot_position;
-  logic [FIELD_SLOTS-1:LONG_SLOTS][3:0]     s9_slot_lane;
   logic [FIELD_SLOTS-1:0][4:0]              s9_slot_start;
   logic [FIELD_SLOTS-1:0][5:0]              s9_slot_count;
   logic [255:0]                             s9_data;
@@ -439,12 +438,12 @@ module fse_parse
       s9_parse_piece <= s8_parse_piece;
       s9_carry_valid <= s8_carry_valid;
       s9_lane_position <= s8_lane_position;
+      s9_lane_tag <= s8_lane_tag;
+      s9_lane_final <= s8_lane_final;
       s9_slot_valid <= s8_slot_valid;
       s9_slot_tag <= s8_slot_tag;
-      s9_slot_final <= s8_slot_final;
       s9_slot_offset <= s8_slot_offset;
       s9_slot_position <= s8_slot_position;
-      s9_slot_lane <= s8_slot_lane;
       s9_slot_start <= s8_slot_start;
       s9_slot_count <= s8_slot_count;
       s9_data <= s8_data;
@@ -612,41 +611,20 @@ module fse_parse
     end
   end
 
-  // Pick the number of each slot
-  // Numeric fields sit in the short slots, and none takes a lane above its place among them, because every
-  // earlier lane ends in the beat and holds a short slot too.
-  logic [FIELD_SLOTS-1:0][63:0] slot_number;
-
-  for (genvar s = 0; s < FIELD_SLOTS; s++) begin : g_number
-    if (s < LONG_SLOTS) begin : g_text
-      assign slot_number[s] = 64'd0;
-
+  // Check the kind of text in each slot
+  for (genvar s = 0; s < FIELD_SLOTS; s++) begin : g_kind
+    if (s < LONG_SLOTS) begin : g_long
       long_slot_text: assert property (@(posedge clk) disable iff (reset)
         (s9_valid && s9_slot_valid[s]) |-> is_long_text(s9_slot_tag[s]));
-    end else begin : g_numeric
-      localparam int REACH = (s - LONG_SLOTS + 1 < LANES) ? s - LONG_SLOTS + 1 : LANES;
-
-      if (REACH == 1) begin : g_first
-        assign slot_number[s] = lane_number[0];
-      end else begin : g_select
-        localparam int WIDTH = $clog2(REACH);
-
-        logic [WIDTH-1:0] index;
-
-        assign index = s9_slot_lane[s][WIDTH-1:0];
-        assign slot_number[s] = (32'(index) < REACH) ? lane_number[index] : lane_number[0];
-      end
-
+    end else begin : g_short
       short_slot_field: assert property (@(posedge clk) disable iff (reset)
         (s9_valid && s9_slot_valid[s]) |-> !is_long_text(s9_slot_tag[s]));
-
-      slot_lane_reach: assert property (@(posedge clk) disable iff (reset)
-        (s9_valid && s9_slot_valid[s] && is_numeric(s9_slot_tag[s])) |-> (32'(s9_slot_lane[s]) < REACH));
     end
   end
 
-  // Fill the field slots
+  // Fill the field slots and the lane values
   field_slot_t [FIELD_SLOTS-1:0] slots;
+  field_lane_t [LANES-1:0]       lanes;
 
   always_comb begin
     for (int s = 0; s < FIELD_SLOTS; s++) begin
@@ -657,11 +635,19 @@ module fse_parse
       slots[s].valid = s9_valid && s9_slot_valid[s] && in_message;
       slots[s].tag = s9_slot_tag[s];
       slots[s].after_start = after_start;
-      slots[s].is_final = s9_slot_final[s];
-      slots[s].number = slot_number[s];
       slots[s].text_offset = s9_slot_offset[s];
       slots[s].text = text[s];
       slots[s].text_count = text_count[s];
+    end
+    for (int l = 0; l < LANES; l++) begin
+      logic after_start;
+      logic in_message;
+      after_start = message_start && (s9_lane_position[l] >= start_position);
+      in_message = after_start || (open_before && (6'(s9_lane_position[l]) < end_position));
+      lanes[l].valid = s9_valid && lane_valid[l] && s9_lane_final[l] && in_message;
+      lanes[l].tag = s9_lane_tag[l];
+      lanes[l].after_start = after_start;
+      lanes[l].number = lane_number[l];
     end
   end
 
@@ -692,6 +678,7 @@ module fse_parse
       out_checksum_piece <= checksum_piece;
       out_msg_reason <= message.msg_reason;
       out_slots <= slots;
+      out_lanes <= lanes;
     end
   end
 

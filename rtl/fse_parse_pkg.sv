@@ -3,14 +3,17 @@
 package fse_parse_pkg;
 
   localparam int BEAT_BYTES = 32;
-  localparam int FIELD_SLOTS = 8;
+  // Text field slots of a pass
+  // A beat holds at most nine short text fields, and a pass needs a long slot for the last ClOrdID and the last
+  // Symbol or TestReqID of each of its two messages at most.
+  localparam int FIELD_SLOTS = 13;
   localparam int TEXT_BYTES = 15;
-  localparam int LONG_SLOTS = 2;
+  localparam int LONG_SLOTS = 4;
   localparam int SHORT_TEXT_BYTES = 2;
 
   // Field classes
   // Codes 1 to 16 are the tags given to session and record in the field
-  // slots. The codes from 17 up are consumed inside the parser.
+  // slots and lanes. The codes from 17 up are consumed inside the parser.
   typedef enum logic [4:0] {
     TAG_OTHER              = 5'd0,
     TAG_BEGIN_SEQ_NO       = 5'd1,
@@ -120,17 +123,23 @@ package fse_parse_pkg;
   localparam int CHECKSUM_PIECE_BITS = $bits(checksum_piece_t);
   localparam int PIECE_BITS = PARSE_PIECE_BITS + CONVERT_PIECE_BITS + CHECKSUM_PIECE_BITS;
 
-  // Field slot at the parser output
+  // Text field slot at the parser output
   typedef struct packed {
     logic                        valid;
     field_tag_e                  tag;
     logic                        after_start;
-    logic                        is_final;
-    logic [63:0]                 number;
     logic [3:0]                  text_offset;
     logic [8*TEXT_BYTES-1:0]     text;
     logic [4:0]                  text_count;
   } field_slot_t;
+
+  // Numeric value of a converter lane at the parser output
+  typedef struct packed {
+    logic                        valid;
+    field_tag_e                  tag;
+    logic                        after_start;
+    logic [63:0]                 number;
+  } field_lane_t;
 
   // Message events at the parser output
   typedef struct packed {
