@@ -276,7 +276,7 @@ A tag that appears more than once in a message keeps its last value. Every other
 
 A beat may hold more numeric fields than there are converter lanes (``CONVERTER_LANES``, register ``LANES``). Such a beat takes one extra core cycle for every further group of lanes. A beat in which a data length and the start of its data fall together may also take one extra cycle.
 
-A tag is 1 to 5 digits without a leading zero, followed by ``=``. Any other tag in an open message makes it garbled. A beat with no bytes has no effect on the parse. The delimiter decodes at most three of the BodyLength, data-length and CheckSum values in one beat, and a fourth in the same beat makes its message garbled. Ordinary traffic never comes near this, since each such field takes at least five bytes and a message holds one BodyLength and one CheckSum. A beat whose fields include more than two long text fields (ClOrdID, Symbol, TestReqID) or more than six other reported fields takes one extra core cycle.
+A tag is 1 to 5 digits without a leading zero, followed by ``=``. Any other tag in an open message makes it garbled. A beat with no bytes has no effect on the parse. The delimiter decodes at most three of the BodyLength, data-length and CheckSum values in one beat, and a fourth in the same beat makes its message garbled. Ordinary traffic never comes near this, since each such field takes at least five bytes and a message holds one BodyLength and one CheckSum.
 
 Sessions and sequence numbers
 -----------------------------
