@@ -126,6 +126,8 @@ A beat whose CheckSum field closes a valid order reaches ``rec_valid`` 14 cycles
 
 The whole pipeline advances together. S0 to S3 hold for an extra parser pass (more numeric values than lanes, two message ends in one beat, a data length whose data starts in the same beat), while the later stages drain. The whole pipeline stops while both record output registers are full, while the spare slot for the next order is still being found, and while more than four descriptors wait. The session engine and record assembly work out these waits for the next cycle, and the advance is registered once for each region of the pipeline (lookahead and FIFO, context, parser, parser table, field capture, session engine and record assembly). Every stall therefore comes from a register and adds no logic depth to the stages it holds, and every region moves in the same cycles while no single net carries the stop across the die.
 
+The delimiter hands each pass to the converter lanes and to 13 field slots. Numeric values reach field capture through their lanes, so the slots carry text alone, four long slots of 15 bytes for ClOrdID, Symbol and TestReqID and nine short slots of two bytes for the other text tags. A short text field takes at least four bytes of a beat, or three where its value starts in the next beat, and a field continued from the last beat can take just its SOH, so a beat holds at most nine. Field capture keeps only the last ClOrdID and the last Symbol or TestReqID of a message. The delimiter therefore gives no long slot to an earlier one that a later field of the same group follows before the next BeginString, CheckSum, length or bad tag, nor to a field between a message end and the next BeginString. A pass holds parts of two messages at most, so four long slots suffice, and no beat takes an extra pass for its text fields.
+
 Record assembly acts on each S10 verdict in the same cycle. The session engine compares the received number with the expected number of each piece that it may start from, and chooses between the results after the compares. Record assembly knows first whether a message's slot was reassigned, so it cancels the release or the close of a lost message itself, and no path runs from one unit to the other and back within the cycle. The pieces for the write-back leave both units from registers, and the counters take the message and record events a cycle late.
 
 Context and bypass
