@@ -1472,12 +1472,16 @@ module fse_delimiter
     slot_offset = '0;
     slot_position = '0;
     for (int k = 0; k < N; k++) begin
-      logic [3:0] index;
-      index = need_long[k] ? 4'(longs_through[k]) - 4'd1 : 4'(others_through[k]) + 4'(LONG_SLOTS - 1);
-      if (in_pass[k] && (need_long[k] || need_other[k])) begin
-        slots_short = slots_short || (index >= 4'(need_long[k] ? LONG_SLOTS : FIELD_SLOTS));
+      logic [FIELD_SLOTS-1:0] hit;
+      for (int s = 0; s < FIELD_SLOTS; s++) begin
+        hit[s] = (s < LONG_SLOTS) ? (need_long[k] && (4'(longs_through[k]) == 4'(s + 1)))
+                                  : (need_other[k] && (others_through[k] == 4'(s - LONG_SLOTS + 1)));
+      end
+      if (in_pass[k]) begin
+        slots_short = slots_short || (need_long[k] && (longs_through[k] > 3'(LONG_SLOTS)))
+                    || (need_other[k] && (others_through[k] > 4'(FIELD_SLOTS - LONG_SLOTS)));
         for (int s = 0; s < FIELD_SLOTS; s++) begin
-          if ((k >= first_reach((s < LONG_SLOTS) ? s : s - LONG_SLOTS)) && (index == 4'(s))) begin
+          if ((k >= first_reach((s < LONG_SLOTS) ? s : s - LONG_SLOTS)) && hit[s]) begin
             slot_valid[s] = 1'b1;
             slot_tag[s] = field_tag_e'(slot_tag[s] | value_tag[k]);
             slot_start[s] = slot_start[s] | value_start[k];
