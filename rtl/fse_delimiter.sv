@@ -657,10 +657,20 @@ module fse_delimiter
   always_comb begin
     state = (forward || !s6_segment_first || pass_later) ? loop_piece : s6_parse_piece;
     hunt = beat && s6_segment_first && !pass_later && (state.epoch != epoch);
+
+    // Drop the open message after an ingress reset
+    // The field position is kept, so a BeginString in the first bytes after the reset still starts a message,
+    // while a value or a data window cut by the reset is skipped as a plain value.
     if (hunt) begin
-      state = parse_piece_init(epoch);
-      state.mode = MODE_VALUE;
-      state.value_offset = 4'hF;
+      state.epoch = epoch;
+      state.field_index = 2'd0;
+      state.data_pending = 1'b0;
+      state.body_known = 1'b0;
+      if (state.mode != MODE_TAG) begin
+        state.mode = MODE_VALUE;
+        state.field = TAG_OTHER;
+        state.value_offset = 4'hF;
+      end
     end
   end
 
