@@ -782,7 +782,7 @@ module fse_delimiter
     window_end = 17'(window_low) + 17'(state.data_count);
     data_past = pending && tag_ok[pass_start] && state.body_known
               && ($signed(body_room) <= $signed(17'(pending_tag_bytes) + 17'd1));
-    window_on = head_data || (pending && tag_ok[pass_start] && !data_past);
+    window_on = head_data || (pending && state.body_known && tag_ok[pass_start] && !data_past);
     if (!window_on) begin
       mask_end = 6'(pass_start);
     end else if (window_end > 17'd32) begin
