@@ -38,6 +38,9 @@ module fse_checksum
   input  logic [2:0]            in_body_kind,
   input  logic [16:0]           in_body_value,
   input  logic [2:0]            in_body_digits,
+  input  logic [2:0]            in_start_body_kind,
+  input  logic [16:0]           in_start_body_value,
+  input  logic [2:0]            in_start_body_digits,
   input  logic [2:0]            in_check_kind,
   input  logic [16:0]           in_check_value,
   input  logic [2:0]            in_check_digits,
@@ -163,6 +166,9 @@ module fse_checksum
   logic [2:0]      s8_body_kind;
   logic [16:0]     s8_body_value;
   logic [2:0]      s8_body_digits;
+  logic [2:0]      s8_start_body_kind;
+  logic [16:0]     s8_start_body_value;
+  logic [2:0]      s8_start_body_digits;
   logic [2:0]      s8_check_kind;
   logic            s8_check_continues;
   logic            s8_check_complete;
@@ -251,6 +257,9 @@ module fse_checksum
       s8_body_kind <= in_body_kind;
       s8_body_value <= in_body_value;
       s8_body_digits <= in_body_digits;
+      s8_start_body_kind <= in_start_body_kind;
+      s8_start_body_value <= in_start_body_value;
+      s8_start_body_digits <= in_start_body_digits;
       s8_check_kind <= in_check_kind;
       s8_check_continues <= (in_check_kind == VALUE_CONTINUED) || (in_check_kind == VALUE_CONT_PARTIAL);
       s8_check_complete <= (in_check_kind == VALUE_NEW) || (in_check_kind == VALUE_CONTINUED);
@@ -305,7 +314,9 @@ module fse_checksum
                                        input logic [5:0]      body_add,
                                        input logic [5:0]      window_first,
                                        input logic [5:0]      window_through,
-                                       input logic            use_body,
+                                       input logic [2:0]      body_kind,
+                                       input logic [16:0]     body_value,
+                                       input logic [2:0]      body_digits,
                                        input logic            use_check,
                                        input logic            check_start,
                                        input logic [16:0]     appended,
@@ -324,16 +335,16 @@ module fse_checksum
     length = 17'd0;
     length_done = 1'b0;
     length_bad = 1'b0;
-    if (use_body && (s8_body_kind != VALUE_NONE)) begin
-      case (s8_body_kind)
+    if (body_kind != VALUE_NONE) begin
+      case (body_kind)
         VALUE_NEW: begin
-          length = s8_body_value;
+          length = body_value;
           length_done = 1'b1;
-          length_bad = s8_body_digits == 3'd0;
+          length_bad = body_digits == 3'd0;
         end
         VALUE_NEW_PARTIAL: begin
           result.body_state = BODY_DIGITS;
-          result.body = s8_body_value[15:0];
+          result.body = body_value[15:0];
         end
         VALUE_CONTINUED: begin
           length = appended;
@@ -441,10 +452,12 @@ module fse_checksum
     open_before = state.open;
     ends = (s8_event != EVENT_NONE) && open_before;
     starts = s8_start;
-    old_progress = follow(state, s8_sum_old, s8_body_old, s8_window_first, s8_window_through, !starts, 1'b1,
-                          s8_check_sum_start, head_append, max_body);
-    new_progress = follow(fresh, s8_sum_new, s8_body_new, 6'd0, 6'd0, 1'b1, 1'b0,
-                          1'b0, s8_body_value, max_body);
+    old_progress = follow(state, s8_sum_old, s8_body_old, s8_window_first, s8_window_through,
+                          s8_body_kind, s8_body_value, s8_body_digits, 1'b1, s8_check_sum_start, head_append,
+                          max_body);
+    new_progress = follow(fresh, s8_sum_new, s8_body_new, 6'd0, 6'd0,
+                          s8_start_body_kind, s8_start_body_value, s8_start_body_digits, 1'b0, 1'b0,
+                          s8_start_body_value, max_body);
     natural_end = ends && (s8_event == EVENT_CHECK_SUM);
     final_sum = state.sum + s8_sum_old;
     check_match = check_complete && (check_total == 4'd3) && (check_value == 10'(final_sum));

@@ -57,6 +57,9 @@ module fse_delimiter
   output logic [2:0]              out_body_kind,
   output logic [16:0]             out_body_value,
   output logic [2:0]              out_body_digits,
+  output logic [2:0]              out_start_body_kind,
+  output logic [16:0]             out_start_body_value,
+  output logic [2:0]              out_start_body_digits,
   output logic [2:0]              out_check_kind,
   output logic [16:0]             out_check_value,
   output logic [2:0]              out_check_digits,
@@ -1253,10 +1256,26 @@ module fse_delimiter
     return value;
   endfunction
 
+  // Mark the fields after the BeginString of the pass
+  logic [N-1:0] after_begin;
+
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    for (int k = 0; k < N; k++) begin
+      after_begin[k] = seen;
+      seen = seen || (field_start[k] && begin_string[k] && at_or_after_start[k]);
+    end
+  end
+
   // Report the BodyLength and CheckSum digits
+  // A BodyLength after the BeginString of the pass is reported apart, for the message that starts there.
   logic [2:0]  body_kind;
   logic [16:0] body_value;
   logic [2:0]  body_digits;
+  logic [2:0]  start_body_kind;
+  logic [16:0] start_body_value;
+  logic [2:0]  start_body_digits;
   logic [2:0]  check_kind;
   logic [16:0] check_value;
   logic [2:0]  check_digits;
@@ -1264,11 +1283,16 @@ module fse_delimiter
   always_comb begin
     logic       body_found;
     logic [4:0] body_position;
+    logic       start_body_found;
+    logic [4:0] start_body_position;
     logic       check_found;
     logic [4:0] check_position;
     body_kind = VALUE_NONE;
     body_value = 17'd0;
     body_digits = 3'd0;
+    start_body_kind = VALUE_NONE;
+    start_body_value = 17'd0;
+    start_body_digits = 3'd0;
     check_kind = VALUE_NONE;
     check_value = 17'd0;
     check_digits = 3'd0;
@@ -1284,16 +1308,25 @@ module fse_delimiter
     end
     body_found = 1'b0;
     body_position = 5'd0;
+    start_body_found = 1'b0;
+    start_body_position = 5'd0;
     check_found = 1'b0;
     check_position = 5'd0;
     for (int k = N - 1; k >= 0; k--) begin
       logic [2:0] kind;
       kind = decoded[k][21] ? VALUE_NEW : (decoded[k][20] ? VALUE_NEW_PARTIAL : VALUE_BAD);
       if (start_in_pass[k] && (field_class[k] == TAG_BODY_LENGTH) && (field_index[k] == 2'd1)) begin
-        body_kind = kind;
-        body_found = 1'b1;
-        body_position = 5'(k);
-        body_digits = decoded[k][19:17];
+        if (after_begin[k]) begin
+          start_body_kind = kind;
+          start_body_found = 1'b1;
+          start_body_position = 5'(k);
+          start_body_digits = decoded[k][19:17];
+        end else begin
+          body_kind = kind;
+          body_found = 1'b1;
+          body_position = 5'(k);
+          body_digits = decoded[k][19:17];
+        end
       end
       if (start_in_pass[k] && (field_class[k] == TAG_CHECK_SUM)) begin
         check_kind = kind;
@@ -1304,6 +1337,9 @@ module fse_delimiter
     end
     if (body_found) begin
       body_value = value_at(body_position);
+    end
+    if (start_body_found) begin
+      start_body_value = value_at(start_body_position);
     end
     if (check_found) begin
       check_value = value_at(check_position);
@@ -1757,6 +1793,9 @@ module fse_delimiter
       out_body_kind <= beat ? body_kind : VALUE_NONE;
       out_body_value <= body_value;
       out_body_digits <= body_digits;
+      out_start_body_kind <= beat ? start_body_kind : VALUE_NONE;
+      out_start_body_value <= start_body_value;
+      out_start_body_digits <= start_body_digits;
       out_check_kind <= beat ? check_kind : VALUE_NONE;
       out_check_value <= check_value;
       out_check_digits <= check_digits;

@@ -89,6 +89,9 @@ module fse_parse
   logic [2:0]                   d_body_kind;
   logic [16:0]                  d_body_value;
   logic [2:0]                   d_body_digits;
+  logic [2:0]                   d_start_body_kind;
+  logic [16:0]                  d_start_body_value;
+  logic [2:0]                   d_start_body_digits;
   logic [2:0]                   d_check_kind;
   logic [16:0]                  d_check_value;
   logic [2:0]                   d_check_digits;
@@ -160,6 +163,9 @@ module fse_parse
     .out_body_kind       (d_body_kind),
     .out_body_value      (d_body_value),
     .out_body_digits     (d_body_digits),
+    .out_start_body_kind (d_start_body_kind),
+    .out_start_body_value(d_start_body_value),
+    .out_start_body_digits(d_start_body_digits),
     .out_check_kind      (d_check_kind),
     .out_check_value     (d_check_value),
     .out_check_digits    (d_check_digits),
@@ -494,6 +500,9 @@ module fse_parse
     .in_body_kind       (d_body_kind),
     .in_body_value      (d_body_value),
     .in_body_digits     (d_body_digits),
+    .in_start_body_kind (d_start_body_kind),
+    .in_start_body_value(d_start_body_value),
+    .in_start_body_digits(d_start_body_digits),
     .in_check_kind      (d_check_kind),
     .in_check_value     (d_check_value),
     .in_check_digits    (d_check_digits),
