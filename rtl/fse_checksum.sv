@@ -344,7 +344,7 @@ module fse_checksum
         end
         VALUE_NEW_PARTIAL: begin
           result.body_state = BODY_DIGITS;
-          result.body = body_value[15:0];
+          result.body = body_value[16] ? 16'hFFFF : body_value[15:0];
         end
         VALUE_CONTINUED: begin
           length = appended;

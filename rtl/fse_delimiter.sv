@@ -352,44 +352,70 @@ module fse_delimiter
     end
   end
 
-  // Decode up to five digits from a value start
-  // Result: ended by SOH, open at the beat end, digit count, value.
-  function automatic logic [21:0] read_digits(input logic [N-1:0][3:0] nibble,
+  // Frame the digits of a value from its start
+  // A value takes up to 10 digits, and only the last five are kept. A digit other than 0 ahead of them puts
+  // the value above any MAX_BODY, so the five are then replaced by nines.
+  // Result: ended by SOH, open at the beat end, digit count up to 12, five digits.
+  function automatic logic [25:0] frame_value(input logic [N-1:0][3:0] nibble,
                                               input logic [N-1:0][2:0] run,
                                               input logic [31:0]       soh,
                                               input logic [5:0]        bytes,
                                               input logic [5:0]        start);
-    logic [2:0]  count;
-    logic [39:0] digits;
+    logic [3:0]  count;
+    logic [2:0]  skip;
+    logic        high;
+    logic [19:0] digits;
     logic [5:0]  stop;
-    count = (start < 6'(N)) ? run[start[4:0]] : 3'd0;
-    digits = 40'd0;
+    count = (start < 6'(N)) ? 4'(run[start[4:0]]) : 4'd0;
+    if ((count == 4'd6) && (start + 6'd6 < 6'(N))) begin
+      count = count + 4'(run[5'(start + 6'd6)]);
+    end
+    skip = (count > 4'd5) ? 3'(count - 4'd5) : 3'd0;
+    high = 1'b0;
     for (int i = 0; i < 5; i++) begin
-      if (3'(i) < count) begin
-        digits = {digits[35:0], nibble[(32'(start) + i) % N]};
+      if (3'(i) < skip) begin
+        high = high || (nibble[(32'(start) + i) % N] != 4'd0);
       end
     end
+    for (int i = 0; i < 5; i++) begin
+      logic [5:0] position;
+      position = start + 6'(skip) + 6'(i);
+      digits[4*(4-i) +: 4] = high ? 4'd9 : ((position < 6'(N)) ? nibble[position[4:0]] : 4'd0);
+    end
     stop = start + 6'(count);
-    return {(stop < 6'(N)) && soh[stop[4:0]] && (count <= 3'd5),
-            (stop == bytes) && (count <= 3'd5),
+    return {(stop < 6'(N)) && soh[stop[4:0]] && (count <= 4'd10),
+            (stop == bytes) && (count <= 4'd10),
             count,
-            digits_to_binary(digits)[16:0]};
+            digits};
   endfunction
 
-  // Describe the digits at every value start
-  logic [N:0][2:0] x_value_count;
-  logic [N:0]      x_value_ended;
-  logic [N:0]      x_value_open;
+  // Frame the digits at every value start, with the count saturated at 7
+  logic [N:0][25:0] x_framed;
+  logic [N:0][24:0] x_value;
+  logic [3:0]       x_lead_digits;
 
   always_comb begin
     for (int v = 0; v <= N; v++) begin
-      logic [5:0] stop;
-      x_value_count[v] = (v < N) ? s5_run[v % N] : 3'd0;
-      stop = 6'(v) + 6'(x_value_count[v]);
-      x_value_ended[v] = (stop < 6'(N)) && s5_soh[stop[4:0]] && (x_value_count[v] <= 3'd5);
-      x_value_open[v] = (stop == s5_bytes) && (x_value_count[v] <= 3'd5);
+      x_framed[v] = frame_value(s5_nibble, s5_run, s5_soh, s5_bytes, 6'(v));
+      x_value[v] = {x_framed[v][25:24], (x_framed[v][23:20] > 4'd7) ? 3'd7 : x_framed[v][22:20],
+                    x_framed[v][19:0]};
     end
   end
+
+  assign x_lead_digits = x_framed[0][23:20];
+
+  // Convert a framed value
+  // Result: ended by SOH, open at the beat end, digit count, value.
+  function automatic logic [21:0] read_digits(input logic [24:0] framed);
+    logic [39:0] digits;
+    digits = 40'd0;
+    for (int i = 0; i < 5; i++) begin
+      if (3'(i) < framed[22:20]) begin
+        digits = {digits[35:0], framed[4*(4-i) +: 4]};
+      end
+    end
+    return {framed[24:20], digits_to_binary(digits)[16:0]};
+  endfunction
 
   // Pick the first length, BodyLength and CheckSum fields
   // Decoder c takes the c-th first-choice field, or a late BodyLength when fewer first-choice fields
@@ -440,13 +466,8 @@ module fse_delimiter
       end
       x_decoder_window[c] = '0;
       for (int v = 0; v <= N; v++) begin
-        logic [19:0] nibbles;
-        for (int i = 0; i < 5; i++) begin
-          nibbles[4*(4-i) +: 4] = (v + i < N) ? s5_nibble[(v + i) % N] : 4'd0;
-        end
         if (at_value[v]) begin
-          x_decoder_window[c] = x_decoder_window[c]
-                              | {x_value_ended[v], x_value_open[v], x_value_count[v], nibbles};
+          x_decoder_window[c] = x_decoder_window[c] | x_value[v];
         end
       end
     end
@@ -456,8 +477,8 @@ module fse_delimiter
   logic [21:0] x_lead;
   logic [21:0] x_lead_value;
 
-  assign x_lead = read_digits(s5_nibble, s5_run, s5_soh, s5_bytes, 6'd0);
-  assign x_lead_value = read_digits(s5_nibble, s5_run, s5_soh, s5_bytes, 6'(s5_run[0]) + 6'd1);
+  assign x_lead = read_digits(x_value[0]);
+  assign x_lead_value = read_digits(x_value[6'(s5_run[0]) + 6'd1]);
 
   // Take the last five bytes of the beat
   logic [5:1][3:0] x_tail;
@@ -492,6 +513,7 @@ module fse_delimiter
   logic [DECODERS-1:0][4:0]  wait_decoder_position;
   logic [DECODERS-1:0][24:0] wait_decoder_window;
   logic [21:0]               wait_lead;
+  logic [3:0]                wait_lead_digits;
   logic [22:0]               wait_lead_value;
   logic [5:1][3:0]           wait_tail;
 
@@ -518,6 +540,7 @@ module fse_delimiter
       wait_decoder_position <= x_decoder_position;
       wait_decoder_window <= x_decoder_window;
       wait_lead <= x_lead;
+      wait_lead_digits <= x_lead_digits;
       wait_lead_value <= {x_lead_value[16:0] <= 17'(max_body), x_lead_value};
       wait_tail <= x_tail;
     end
@@ -545,6 +568,7 @@ module fse_delimiter
   logic [DECODERS-1:0][4:0]  s6_decoder_position;
   logic [DECODERS-1:0][24:0] s6_decoder_window;
   logic [21:0]               s6_lead;
+  logic [3:0]                s6_lead_digits;
   logic [22:0]               s6_lead_value;
   logic [5:1][3:0]           s6_tail;
 
@@ -601,6 +625,7 @@ module fse_delimiter
         s6_decoder_position <= wait_decoder_position;
         s6_decoder_window <= wait_decoder_window;
         s6_lead <= wait_lead;
+        s6_lead_digits <= wait_lead_digits;
         s6_lead_value <= wait_lead_value;
         s6_tail <= wait_tail;
       end else begin
@@ -622,6 +647,7 @@ module fse_delimiter
         s6_decoder_position <= x_decoder_position;
         s6_decoder_window <= x_decoder_window;
         s6_lead <= x_lead;
+        s6_lead_digits <= x_lead_digits;
         s6_lead_value <= {x_lead_value[16:0] <= 17'(max_body), x_lead_value};
         s6_tail <= x_tail;
       end
@@ -949,6 +975,19 @@ module fse_delimiter
     end
   end
 
+  // Count the digits of a value cut by the beat end
+  // Digits from both sides of the cut count against the limit of 10. The sum is formed for both sources of
+  // the pass state ahead of their select, to keep the adder off the pass loop.
+  logic lead_long;
+
+  always_comb begin
+    logic loop_long;
+    logic piece_long;
+    loop_long = 5'(loop_piece.value_offset) + 5'(s6_lead_digits) > 5'd10;
+    piece_long = 5'(s6_parse_piece.value_offset) + 5'(s6_lead_digits) > 5'd10;
+    lead_long = (forward || !s6_segment_first || pass_later) ? loop_long : piece_long;
+  end
+
   // Settle a length value cut by the beat end
   logic [16:0] settle_next;
   logic [33:0] settle_product;
@@ -981,8 +1020,8 @@ module fse_delimiter
       length_fault[k] = is_length && !decoded[k][20] && !length_ok[k];
     end
     if (head_value && (state.field == TAG_DATA_LENGTH)) begin
-      length_open[pass_start] = s6_lead[20] && (6'(lead_length) == s6_bytes);
-      length_ok[pass_start] = s6_lead[21] && (settle_value <= 17'(max_body));
+      length_open[pass_start] = s6_lead[20];
+      length_ok[pass_start] = s6_lead[21] && !lead_long && (settle_value <= 17'(max_body));
       length_fault[pass_start] = !length_open[pass_start] && !length_ok[pass_start];
     end
   end
@@ -1256,6 +1295,22 @@ module fse_delimiter
     return value;
   endfunction
 
+  // Look up the decoded value of a field as a 16-bit count
+  // The value saturates ahead of the position select, which arrives late.
+  function automatic logic [15:0] count_at(input logic [4:0] position);
+    logic [15:0] count;
+    count = 16'd0;
+    for (int c = 0; c < DECODERS; c++) begin
+      if (s6_decoder_valid[c] && (s6_decoder_position[c] == position)) begin
+        count = count | (decoder_value[c][16] ? 16'hFFFF : decoder_value[c][15:0]);
+      end
+    end
+    if (head_continued && (position == 5'd0)) begin
+      count = s6_lead_value[16] ? 16'hFFFF : s6_lead_value[15:0];
+    end
+    return count;
+  endfunction
+
   // Mark the fields after the BeginString of the pass
   logic [N-1:0] after_begin;
 
@@ -1297,7 +1352,8 @@ module fse_delimiter
     check_value = 17'd0;
     check_digits = 3'd0;
     if (head_body_length) begin
-      body_kind = s6_lead[21] ? VALUE_CONTINUED : (s6_lead[20] ? VALUE_CONT_PARTIAL : VALUE_BAD);
+      body_kind = lead_long ? VALUE_BAD
+                : (s6_lead[21] ? VALUE_CONTINUED : (s6_lead[20] ? VALUE_CONT_PARTIAL : VALUE_BAD));
       body_value = s6_lead[16:0];
       body_digits = s6_lead[19:17];
     end
@@ -1484,7 +1540,7 @@ module fse_delimiter
     if (head_body_length && ends_in_beat[pass_start]) begin
       found = 1'b1;
       position = pass_start;
-      known = s6_lead[21] && (settle_next <= 17'(max_body));
+      known = s6_lead[21] && !lead_long && (settle_next <= 17'(max_body));
       body_first = 6'(field_end[pass_start]) + 6'd1;
       body_size = settle_next;
     end
@@ -1590,7 +1646,7 @@ module fse_delimiter
         after.field = field_class[last];
         after.value_offset = (s6_bytes - equal_position[last] - 6'd1 > 6'd15) ? 4'hF
                            : 4'(s6_bytes - equal_position[last] - 6'd1);
-        after.data_count = (length_open[last] || body_open[last]) ? value_at(last)[15:0] : 16'd0;
+        after.data_count = (length_open[last] || body_open[last]) ? count_at(last) : 16'd0;
         if (bad_tag[last]) begin
           after.value_offset = 4'hF;
         end
