@@ -354,7 +354,7 @@ module fse_delimiter
 
   // Frame the digits of a value from its start
   // A value takes up to 10 digits, and only the last five are kept. A digit other than 0 ahead of them puts
-  // the value above any MAX_BODY, so the five are then replaced by nines.
+  // the value above any MAX_BODY, so such a value is neither ended nor open.
   // Result: ended by SOH, open at the beat end, digit count up to 12, five digits.
   function automatic logic [25:0] frame_value(input logic [N-1:0][3:0] nibble,
                                               input logic [N-1:0][2:0] run,
@@ -380,11 +380,11 @@ module fse_delimiter
     for (int i = 0; i < 5; i++) begin
       logic [5:0] position;
       position = start + 6'(skip) + 6'(i);
-      digits[4*(4-i) +: 4] = high ? 4'd9 : ((position < 6'(N)) ? nibble[position[4:0]] : 4'd0);
+      digits[4*(4-i) +: 4] = (position < 6'(N)) ? nibble[position[4:0]] : 4'd0;
     end
     stop = start + 6'(count);
-    return {(stop < 6'(N)) && soh[stop[4:0]] && (count <= 4'd10),
-            (stop == bytes) && (count <= 4'd10),
+    return {(stop < 6'(N)) && soh[stop[4:0]] && (count <= 4'd10) && !high,
+            (stop == bytes) && (count <= 4'd10) && !high,
             count,
             digits};
   endfunction
@@ -1295,22 +1295,6 @@ module fse_delimiter
     return value;
   endfunction
 
-  // Look up the decoded value of a field as a 16-bit count
-  // The value saturates ahead of the position select, which arrives late.
-  function automatic logic [15:0] count_at(input logic [4:0] position);
-    logic [15:0] count;
-    count = 16'd0;
-    for (int c = 0; c < DECODERS; c++) begin
-      if (s6_decoder_valid[c] && (s6_decoder_position[c] == position)) begin
-        count = count | (decoder_value[c][16] ? 16'hFFFF : decoder_value[c][15:0]);
-      end
-    end
-    if (head_continued && (position == 5'd0)) begin
-      count = s6_lead_value[16] ? 16'hFFFF : s6_lead_value[15:0];
-    end
-    return count;
-  endfunction
-
   // Mark the fields after the BeginString of the pass
   logic [N-1:0] after_begin;
 
@@ -1646,7 +1630,7 @@ module fse_delimiter
         after.field = field_class[last];
         after.value_offset = (s6_bytes - equal_position[last] - 6'd1 > 6'd15) ? 4'hF
                            : 4'(s6_bytes - equal_position[last] - 6'd1);
-        after.data_count = (length_open[last] || body_open[last]) ? count_at(last) : 16'd0;
+        after.data_count = (length_open[last] || body_open[last]) ? value_at(last)[15:0] : 16'd0;
         if (bad_tag[last]) begin
           after.value_offset = 4'hF;
         end
