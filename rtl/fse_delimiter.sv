@@ -58,6 +58,9 @@ module fse_delimiter
   output logic [2:0]              out_body_kind,
   output logic [16:0]             out_body_value,
   output logic [2:0]              out_body_digits,
+  output logic [2:0]              out_start_body_kind,
+  output logic [16:0]             out_start_body_value,
+  output logic [2:0]              out_start_body_digits,
   output logic [2:0]              out_check_kind,
   output logic [16:0]             out_check_value,
   output logic [2:0]              out_check_digits,
@@ -370,44 +373,70 @@ module fse_delimiter
     end
   end
 
-  // Decode up to five digits from a value start
-  // Result: ended by SOH, open at the beat end, digit count, value.
-  function automatic logic [21:0] read_digits(input logic [N-1:0][3:0] nibble,
+  // Frame the digits of a value from its start
+  // A value takes up to 10 digits, and only the last five are kept. A digit other than 0 ahead of them puts
+  // the value above any MAX_BODY, so such a value is neither ended nor open.
+  // Result: ended by SOH, open at the beat end, digit count up to 12, five digits.
+  function automatic logic [25:0] frame_value(input logic [N-1:0][3:0] nibble,
                                               input logic [N-1:0][2:0] run,
                                               input logic [31:0]       soh,
                                               input logic [5:0]        bytes,
                                               input logic [5:0]        start);
-    logic [2:0]  count;
-    logic [39:0] digits;
+    logic [3:0]  count;
+    logic [2:0]  skip;
+    logic        high;
+    logic [19:0] digits;
     logic [5:0]  stop;
-    count = (start < 6'(N)) ? run[start[4:0]] : 3'd0;
-    digits = 40'd0;
+    count = (start < 6'(N)) ? 4'(run[start[4:0]]) : 4'd0;
+    if ((count == 4'd6) && (start + 6'd6 < 6'(N))) begin
+      count = count + 4'(run[5'(start + 6'd6)]);
+    end
+    skip = (count > 4'd5) ? 3'(count - 4'd5) : 3'd0;
+    high = 1'b0;
     for (int i = 0; i < 5; i++) begin
-      if (3'(i) < count) begin
-        digits = {digits[35:0], nibble[(32'(start) + i) % N]};
+      if (3'(i) < skip) begin
+        high = high || (nibble[(32'(start) + i) % N] != 4'd0);
       end
     end
+    for (int i = 0; i < 5; i++) begin
+      logic [5:0] position;
+      position = start + 6'(skip) + 6'(i);
+      digits[4*(4-i) +: 4] = (position < 6'(N)) ? nibble[position[4:0]] : 4'd0;
+    end
     stop = start + 6'(count);
-    return {(stop < 6'(N)) && soh[stop[4:0]] && (count <= 3'd5),
-            (stop == bytes) && (count <= 3'd5),
+    return {(stop < 6'(N)) && soh[stop[4:0]] && (count <= 4'd10) && !high,
+            (stop == bytes) && (count <= 4'd10) && !high,
             count,
-            digits_to_binary(digits)[16:0]};
+            digits};
   endfunction
 
-  // Describe the digits at every value start
-  logic [N:0][2:0] x_value_count;
-  logic [N:0]      x_value_ended;
-  logic [N:0]      x_value_open;
+  // Frame the digits at every value start, with the count saturated at 7
+  logic [N:0][25:0] x_framed;
+  logic [N:0][24:0] x_value;
+  logic [3:0]       x_lead_digits;
 
   always_comb begin
     for (int v = 0; v <= N; v++) begin
-      logic [5:0] stop;
-      x_value_count[v] = (v < N) ? s5_run[v % N] : 3'd0;
-      stop = 6'(v) + 6'(x_value_count[v]);
-      x_value_ended[v] = (stop < 6'(N)) && s5_soh[stop[4:0]] && (x_value_count[v] <= 3'd5);
-      x_value_open[v] = (stop == s5_bytes) && (x_value_count[v] <= 3'd5);
+      x_framed[v] = frame_value(s5_nibble, s5_run, s5_soh, s5_bytes, 6'(v));
+      x_value[v] = {x_framed[v][25:24], (x_framed[v][23:20] > 4'd7) ? 3'd7 : x_framed[v][22:20],
+                    x_framed[v][19:0]};
     end
   end
+
+  assign x_lead_digits = x_framed[0][23:20];
+
+  // Convert a framed value
+  // Result: ended by SOH, open at the beat end, digit count, value.
+  function automatic logic [21:0] read_digits(input logic [24:0] framed);
+    logic [39:0] digits;
+    digits = 40'd0;
+    for (int i = 0; i < 5; i++) begin
+      if (3'(i) < framed[22:20]) begin
+        digits = {digits[35:0], framed[4*(4-i) +: 4]};
+      end
+    end
+    return {framed[24:20], digits_to_binary(digits)[16:0]};
+  endfunction
 
   // Pick the first length, BodyLength and CheckSum fields
   // Decoder c takes the c-th first-choice field, or a late BodyLength when fewer first-choice fields
@@ -458,13 +487,8 @@ module fse_delimiter
       end
       x_decoder_window[c] = '0;
       for (int v = 0; v <= N; v++) begin
-        logic [19:0] nibbles;
-        for (int i = 0; i < 5; i++) begin
-          nibbles[4*(4-i) +: 4] = (v + i < N) ? s5_nibble[(v + i) % N] : 4'd0;
-        end
         if (at_value[v]) begin
-          x_decoder_window[c] = x_decoder_window[c]
-                              | {x_value_ended[v], x_value_open[v], x_value_count[v], nibbles};
+          x_decoder_window[c] = x_decoder_window[c] | x_value[v];
         end
       end
     end
@@ -474,8 +498,8 @@ module fse_delimiter
   logic [21:0] x_lead;
   logic [21:0] x_lead_value;
 
-  assign x_lead = read_digits(s5_nibble, s5_run, s5_soh, s5_bytes, 6'd0);
-  assign x_lead_value = read_digits(s5_nibble, s5_run, s5_soh, s5_bytes, 6'(s5_run[0]) + 6'd1);
+  assign x_lead = read_digits(x_value[0]);
+  assign x_lead_value = read_digits(x_value[6'(s5_run[0]) + 6'd1]);
 
   // Take the last five bytes of the beat
   logic [5:1][3:0] x_tail;
@@ -510,6 +534,7 @@ module fse_delimiter
   logic [DECODERS-1:0][4:0]  wait_decoder_position;
   logic [DECODERS-1:0][24:0] wait_decoder_window;
   logic [21:0]               wait_lead;
+  logic [3:0]                wait_lead_digits;
   logic [22:0]               wait_lead_value;
   logic [5:1][3:0]           wait_tail;
 
@@ -536,6 +561,7 @@ module fse_delimiter
       wait_decoder_position <= x_decoder_position;
       wait_decoder_window <= x_decoder_window;
       wait_lead <= x_lead;
+      wait_lead_digits <= x_lead_digits;
       wait_lead_value <= {x_lead_value[16:0] <= 17'(max_body), x_lead_value};
       wait_tail <= x_tail;
     end
@@ -563,6 +589,7 @@ module fse_delimiter
   logic [DECODERS-1:0][4:0]  s6_decoder_position;
   logic [DECODERS-1:0][24:0] s6_decoder_window;
   logic [21:0]               s6_lead;
+  logic [3:0]                s6_lead_digits;
   logic [22:0]               s6_lead_value;
   logic [5:1][3:0]           s6_tail;
 
@@ -619,6 +646,7 @@ module fse_delimiter
         s6_decoder_position <= wait_decoder_position;
         s6_decoder_window <= wait_decoder_window;
         s6_lead <= wait_lead;
+        s6_lead_digits <= wait_lead_digits;
         s6_lead_value <= wait_lead_value;
         s6_tail <= wait_tail;
       end else begin
@@ -640,6 +668,7 @@ module fse_delimiter
         s6_decoder_position <= x_decoder_position;
         s6_decoder_window <= x_decoder_window;
         s6_lead <= x_lead;
+        s6_lead_digits <= x_lead_digits;
         s6_lead_value <= {x_lead_value[16:0] <= 17'(max_body), x_lead_value};
         s6_tail <= x_tail;
       end
@@ -678,10 +707,20 @@ module fse_delimiter
   always_comb begin
     state = (forward || !s6_segment_first || pass_later) ? loop_piece : s6_parse_piece;
     hunt = beat && s6_segment_first && !pass_later && (state.epoch != epoch);
+
+    // Drop the open message after an ingress reset
+    // The field position is kept, so a BeginString in the first bytes after the reset still starts a message,
+    // while a value or a data window cut by the reset is skipped as a plain value.
     if (hunt) begin
-      state = parse_piece_init(epoch);
-      state.mode = MODE_VALUE;
-      state.value_offset = 4'hF;
+      state.epoch = epoch;
+      state.field_index = 2'd0;
+      state.data_pending = 1'b0;
+      state.body_known = 1'b0;
+      if (state.mode != MODE_TAG) begin
+        state.mode = MODE_VALUE;
+        state.field = TAG_OTHER;
+        state.value_offset = 4'hF;
+      end
     end
   end
 
@@ -793,7 +832,7 @@ module fse_delimiter
     window_end = 17'(window_low) + 17'(state.data_count);
     data_past = pending && tag_ok[pass_start] && state.body_known
               && ($signed(body_room) <= $signed(17'(pending_tag_bytes) + 17'd1));
-    window_on = head_data || (pending && tag_ok[pass_start] && !data_past);
+    window_on = head_data || (pending && state.body_known && tag_ok[pass_start] && !data_past);
     if (!window_on) begin
       mask_end = 6'(pass_start);
     end else if (window_end > 17'd32) begin
@@ -957,6 +996,19 @@ module fse_delimiter
     end
   end
 
+  // Count the digits of a value cut by the beat end
+  // Digits from both sides of the cut count against the limit of 10. The sum is formed for both sources of
+  // the pass state ahead of their select, to keep the adder off the pass loop.
+  logic lead_long;
+
+  always_comb begin
+    logic loop_long;
+    logic piece_long;
+    loop_long = 5'(loop_piece.value_offset) + 5'(s6_lead_digits) > 5'd10;
+    piece_long = 5'(s6_parse_piece.value_offset) + 5'(s6_lead_digits) > 5'd10;
+    lead_long = (forward || !s6_segment_first || pass_later) ? loop_long : piece_long;
+  end
+
   // Settle a length value cut by the beat end
   logic [16:0] settle_next;
   logic [33:0] settle_product;
@@ -989,8 +1041,8 @@ module fse_delimiter
       length_fault[k] = is_length && !decoded[k][20] && !length_ok[k];
     end
     if (head_value && (state.field == TAG_DATA_LENGTH)) begin
-      length_open[pass_start] = s6_lead[20] && (6'(lead_length) == s6_bytes);
-      length_ok[pass_start] = s6_lead[21] && (settle_value <= 17'(max_body));
+      length_open[pass_start] = s6_lead[20];
+      length_ok[pass_start] = s6_lead[21] && !lead_long && (settle_value <= 17'(max_body));
       length_fault[pass_start] = !length_open[pass_start] && !length_ok[pass_start];
     end
   end
@@ -1316,10 +1368,26 @@ module fse_delimiter
     return value;
   endfunction
 
+  // Mark the fields after the BeginString of the pass
+  logic [N-1:0] after_begin;
+
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    for (int k = 0; k < N; k++) begin
+      after_begin[k] = seen;
+      seen = seen || (field_start[k] && begin_string[k] && at_or_after_start[k]);
+    end
+  end
+
   // Report the BodyLength and CheckSum digits
+  // A BodyLength after the BeginString of the pass is reported apart, for the message that starts there.
   logic [2:0]  body_kind;
   logic [16:0] body_value;
   logic [2:0]  body_digits;
+  logic [2:0]  start_body_kind;
+  logic [16:0] start_body_value;
+  logic [2:0]  start_body_digits;
   logic [2:0]  check_kind;
   logic [16:0] check_value;
   logic [2:0]  check_digits;
@@ -1327,16 +1395,22 @@ module fse_delimiter
   always_comb begin
     logic       body_found;
     logic [4:0] body_position;
+    logic       start_body_found;
+    logic [4:0] start_body_position;
     logic       check_found;
     logic [4:0] check_position;
     body_kind = VALUE_NONE;
     body_value = 17'd0;
     body_digits = 3'd0;
+    start_body_kind = VALUE_NONE;
+    start_body_value = 17'd0;
+    start_body_digits = 3'd0;
     check_kind = VALUE_NONE;
     check_value = 17'd0;
     check_digits = 3'd0;
     if (head_body_length) begin
-      body_kind = s6_lead[21] ? VALUE_CONTINUED : (s6_lead[20] ? VALUE_CONT_PARTIAL : VALUE_BAD);
+      body_kind = lead_long ? VALUE_BAD
+                : (s6_lead[21] ? VALUE_CONTINUED : (s6_lead[20] ? VALUE_CONT_PARTIAL : VALUE_BAD));
       body_value = s6_lead[16:0];
       body_digits = s6_lead[19:17];
     end
@@ -1347,16 +1421,25 @@ module fse_delimiter
     end
     body_found = 1'b0;
     body_position = 5'd0;
+    start_body_found = 1'b0;
+    start_body_position = 5'd0;
     check_found = 1'b0;
     check_position = 5'd0;
     for (int k = N - 1; k >= 0; k--) begin
       logic [2:0] kind;
       kind = decoded[k][21] ? VALUE_NEW : (decoded[k][20] ? VALUE_NEW_PARTIAL : VALUE_BAD);
       if (start_in_pass[k] && (field_class[k] == TAG_BODY_LENGTH) && (field_index[k] == 2'd1)) begin
-        body_kind = kind;
-        body_found = 1'b1;
-        body_position = 5'(k);
-        body_digits = decoded[k][19:17];
+        if (after_begin[k]) begin
+          start_body_kind = kind;
+          start_body_found = 1'b1;
+          start_body_position = 5'(k);
+          start_body_digits = decoded[k][19:17];
+        end else begin
+          body_kind = kind;
+          body_found = 1'b1;
+          body_position = 5'(k);
+          body_digits = decoded[k][19:17];
+        end
       end
       if (start_in_pass[k] && (field_class[k] == TAG_CHECK_SUM)) begin
         check_kind = kind;
@@ -1367,6 +1450,9 @@ module fse_delimiter
     end
     if (body_found) begin
       body_value = value_at(body_position);
+    end
+    if (start_body_found) begin
+      start_body_value = value_at(start_body_position);
     end
     if (check_found) begin
       check_value = value_at(check_position);
@@ -1518,7 +1604,7 @@ module fse_delimiter
     if (head_body_length && ends_in_beat[pass_start]) begin
       found = 1'b1;
       position = pass_start;
-      known = s6_lead[21] && (settle_next <= 17'(max_body));
+      known = s6_lead[21] && !lead_long && (settle_next <= 17'(max_body));
       body_first = 6'(field_end[pass_start]) + 6'd1;
       body_size = settle_next;
     end
@@ -1828,6 +1914,9 @@ module fse_delimiter
       out_body_kind <= beat ? body_kind : VALUE_NONE;
       out_body_value <= body_value;
       out_body_digits <= body_digits;
+      out_start_body_kind <= beat ? start_body_kind : VALUE_NONE;
+      out_start_body_value <= start_body_value;
+      out_start_body_digits <= start_body_digits;
       out_check_kind <= beat ? check_kind : VALUE_NONE;
       out_check_value <= check_value;
       out_check_digits <= check_digits;
