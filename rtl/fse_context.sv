@@ -138,7 +138,8 @@ module fse_context
   assign fetched = high_select ? high_half : low_half;
 
   // Register the parser pieces for the parser input
-  // They are taken with every slot, so that a fetch issued with the slot ahead cannot reach them early.
+  // They are taken with every slot, so that a fetch issued with the slot ahead cannot reach them early. After a
+  // stall a command can take the pieces fetched for the next slot of its session, which are never older.
   always_ff @(posedge clk) begin
     if (take) begin
       entry.parse <= fetched.parse;
@@ -202,8 +203,9 @@ module fse_context
     end
   end
 
-  // Hold the write-back for one cycle when the fetch reads its bank
-  // Fetches are three slots apart, so the retry never meets another read.
+  // Hold the write-back while a fetch reads its bank
+  // Only a command and the next slot of its session fetch in consecutive cycles, and other fetches are three slots
+  // apart, so a write-back waits at most two cycles and is written before the next session's write-back arrives.
   // A session read is never written back, because the parser gives it initial pieces that would erase an open message.
   assign write_conflict = read_valid && (write_session[2:0] == read_bank);
 

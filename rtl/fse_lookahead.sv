@@ -90,7 +90,6 @@ module fse_lookahead
   logic        issue_first;
   logic        fetch_wanted;
   logic        recent_same;
-  logic        continue_same;
   logic        entering_valid;
   wait_slot_t  entering;
   logic [WAIT_STAGES-1:0] stage_valid;
@@ -130,10 +129,9 @@ module fse_lookahead
   assign issue_command = issue && cmd_valid;
   assign issue_beat = issue && candidate_beat;
   // Join a segment to a beat of the same session one or two slots ahead, because every stage still holds its pieces
-  // A command of the same session one or two slots ahead needs no fetch either, for the same reason.
-  assign recent_same = last_valid && candidate_same && (since_last != 2'd2);
-  assign continue_same = recent_same && last_beat;
-  assign issue_first = issue_command || (issue_beat && !segment_open && !continue_same);
+  // The slot after a command fetches again, because a session read loads no stage's working piece.
+  assign recent_same = last_valid && last_beat && candidate_same && (since_last != 2'd2);
+  assign issue_first = issue_command || (issue_beat && !segment_open && !recent_same);
 
   // Take the head by the short form of issue_beat
   // A head that may be taken needs no command ahead and no open segment of another session, so only the beat
