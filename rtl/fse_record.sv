@@ -91,6 +91,7 @@ module fse_record
   logic            reload;
   logic            step_reload;
   logic            step_resume;
+  logic            resume_next;
   slot_piece_t     step_base;
   logic            read_row;
 
@@ -248,7 +249,9 @@ module fse_record
   end
 
   // Reload the held record when a segment of another session arrives
-  assign reload = in_valid && in_first && !(current_valid && (current_session == in_session)) && table_piece.held;
+  // A slot of the session at the sequence check resumes, a command included, since it need not have been fetched.
+  assign resume_next = !in_first || (step_valid ? same_session : (current_valid && (current_session == in_session)));
+  assign reload = in_valid && !resume_next && table_piece.held;
   assign store_read = reload;
   assign store_read_slot = table_piece.slot;
 
@@ -260,7 +263,7 @@ module fse_record
     end else if (advance) begin
       step_reload <= reload;
       step_order <= order_coming;
-      step_resume <= !in_first || (record_step ? same_session : (current_valid && (current_session == in_session)));
+      step_resume <= resume_next;
     end
   end
 
