@@ -67,7 +67,7 @@ module fse_lookahead
   logic        ready_q;
   logic        segment_open;
   logic        last_valid;
-  logic        last_beat;
+  logic        recent_beat;
   logic [10:0] last_session;
   logic [1:0]  since_last;
   logic        beat_seen;
@@ -130,7 +130,7 @@ module fse_lookahead
   assign issue_beat = issue && candidate_beat;
   // Join a segment to a beat of the same session one or two slots ahead, because every stage still holds its pieces
   // The slot after a command fetches again, because a session read loads no stage's working piece.
-  assign recent_same = last_valid && last_beat && candidate_same && (since_last != 2'd2);
+  assign recent_same = recent_beat && candidate_same;
   assign issue_first = issue_command || (issue_beat && !segment_open && !recent_same);
 
   // Take the head by the short form of issue_beat
@@ -176,21 +176,23 @@ module fse_lookahead
   end
 
   // Track the open segment and the slot spacing
+  // The flag of a beat one or two slots ahead is kept in a register, so the fetch waits only for the session compare.
   always_ff @(posedge clk) begin
     if (rst_q) begin
       segment_open <= 1'b0;
       last_valid <= 1'b0;
-      last_beat <= 1'b0;
+      recent_beat <= 1'b0;
       last_session <= '0;
       since_last <= 2'd0;
     end else if (take) begin
       if (entering_valid) begin
         segment_open <= issue_beat && !beat_last;
         last_valid <= 1'b1;
-        last_beat <= !entering.command;
+        recent_beat <= !entering.command;
         last_session <= entering.session;
         since_last <= 2'd0;
       end else if (since_last != 2'd2) begin
+        recent_beat <= recent_beat && (since_last == 2'd0);
         since_last <= since_last + 2'd1;
       end
     end
