@@ -135,6 +135,8 @@ A session's 256-bit context is split into pieces, one for each stage that owns a
 
 A short segment can bring a session back before its pieces are in the bank (A, B, A with a one-beat B). Each stage therefore keeps the pieces that it released in a table of six entries, each for 15 pipeline advances, and takes its own newest copy when the session returns. The figure 15 follows from the stage positions: a piece released at stage *s* is in the bank 13 - *s* + 1 advances later, and a fetch that read the bank just before that write reaches stage *s* another *s* advances later, which is 14 advances for every stage. One more advance is kept as margin. A switch costs at least three advances (two bubbles and a beat), so at most five sessions leave a stage within 15 advances. An assertion checks that no table overflows. The context pipeline model (``models.rst``) checks this rule cycle by cycle, including the case in which session A returns while its first bank read still finds the old entry.
 
+A session command is a slot of its own. A write (``SESSION_OPEN`` or ``SESSION_CLOSE``) resets the pieces of its session in every stage, but a read changes no piece and loads none into the delimiter, the converters or the checksum, so the slot after any command fetches the context again. A slot goes without a fetch only when a beat of its session is one or two slots ahead. The session engine and record assembly resume their working piece for any slot of the session at the sequence check, a command included, because such a slot need not have been fetched.
+
 A read and a write-back to the same single-port bank in one cycle cost the second switch cycle. Sessions are spread over the banks by the low three bits of the session number.
 
 Rules from the models
