@@ -40,6 +40,9 @@ HOOK_DECOYS = 12
 HOOK_REQUIRE_STALL = 13
 HOOK_RESTART_COST = 14
 HOOK_COMMAND_COST = 15
+HOOK_NUMERIC_BEATS = 16
+HOOK_FULL_RATE_START = 17
+HOOK_FULL_RATE_END = 18
 
 READY_HIGH = 0
 READY_RANDOM = 1
@@ -47,6 +50,8 @@ READY_LOW = 2
 
 NO_ENTRY = 0xFFFF
 NUMERIC_TAGS = {9, 34, 36, 7, 16, 38, 44, 10, 90, 93, 95, 212, 354}
+LONG_TEXT_TAGS = {11, 55, 112}
+CONVERTER_LANES = 8
 
 
 def fields_of(data):
@@ -260,7 +265,7 @@ class Case:
         return " ".join(f"{name}={value}" for name, value in counters.items())
 
     def check_numeric(self):
-        """Keep every beat within the smallest lane count, so that no beat may take an extra cycle."""
+        """Keep every beat within the run's limit of numeric fields."""
         for session, (stream, starts) in self.streams.items():
             complete = bytes(stream[:stream.rindex(b"\x0110=") + 8]) if b"\x0110=" in stream else b""
             whole = [start for start in starts if start < len(complete)]
@@ -377,11 +382,50 @@ def distinct_sessions(rng, count):
     return rng.sample(range(2048), count)
 
 
+def beat_field_counts(data, starts, tags, whole=False):
+    """Fields of the given tags that touch each beat, or lie wholly inside it, in a stream cut at the beat starts."""
+    spans = [(start, end) for tag, start, end in field_spans(data) if tag in tags]
+    counts = []
+    for index, start in enumerate(starts):
+        end = starts[index + 1] if index + 1 < len(starts) else len(data)
+        if whole:
+            counts.append(sum(1 for low, high in spans if low >= start and high <= end))
+        else:
+            counts.append(sum(1 for low, high in spans if low < end and high > start))
+    return counts
+
+
+def crowded_fields(rng, kind):
+    """Order fields, a share of them with a run of numeric values or of long text fields that crowds a beat."""
+    fields = order_fields(rng, kind, wide=True)
+    draw = rng.random()
+    if draw < 0.4:
+
+        # Keep each numeric field at five bytes or more, so that no beat touches more than eight
+        tags = [rng.choice((7, 16, 38, 44)) for _ in range(rng.randint(2, 10))]
+        run = [(tag, str(rng.randint(10, 99) if tag == 7 else rng.randint(1, 9))) for tag in tags]
+        at = [tag for tag, _ in fields].index(38)
+        fields[at:at] = run
+    elif draw < 0.6:
+        fields[1:1] = [(rng.choice((11, 55, 112)), random_id(rng, 1, 4)) for _ in range(rng.randint(3, 5))]
+    return fields
+
+
+def repeated_order(seq, unit, count):
+    """An order whose body repeats a 32-byte unit, every copy filling a beat of its own."""
+    assert len(unit) == 32
+    for pad in range(1, 40):
+        data = frame(b"35=D\x0134=%d\x0158=%s\x01" % (seq, b"P" * pad) + unit * count)
+        if data.index(unit) % 32 == 0:
+            return data
+    raise ValueError("no padding aligns the unit")
+
+
 # Runs
 
 def gen_workload():
     case = Case("workload", 101)
-    case.numeric_limit = 2
+    case.numeric_limit = CONVERTER_LANES
     rng = case.random
     sessions = distinct_sessions(rng, 96)
     expected = {session: rng.randint(1, 900000) for session in sessions}
@@ -399,11 +443,11 @@ def gen_workload():
         seq = next_seq[session]
         next_seq[session] += 1
         if draw < 0.90:
-            data = order_message(rng, seq, b"D", wide=True)
+            data = order_message(rng, seq, b"D", fields=crowded_fields(rng, b"D"))
         elif draw < 0.94:
-            data = order_message(rng, seq, b"F", wide=True)
+            data = order_message(rng, seq, b"F", fields=crowded_fields(rng, b"F"))
         elif draw < 0.97:
-            data = order_message(rng, seq, b"G", wide=True)
+            data = order_message(rng, seq, b"G", fields=crowded_fields(rng, b"G"))
         elif draw < 0.99:
             data = admin_message(rng, b"0", seq)
         else:
@@ -421,7 +465,7 @@ def gen_workload():
         beats += len(sizes)
         previous = session
 
-    case.hook(HOOK_WORKLOAD_START)
+    case.hook(HOOK_WORKLOAD_START, CONVERTER_LANES)
     while beats < target_beats:
         session = rng.choice([s for s in sessions if s != previous])
         size = rng.randint(7 * 32 + 1, 20 * 32)
@@ -441,9 +485,37 @@ def gen_workload():
         streams[session].clear()
 
     case.sync(quiet=300)
+
+    # Give the testbench the beats of each numeric count, from which it allows extra cycles below eight lanes
+    numeric = {}
+    long_text = 0
+    for stream, starts in case.streams.values():
+        for count in beat_field_counts(bytes(stream), starts, NUMERIC_TAGS):
+            numeric[count] = numeric.get(count, 0) + 1
+        long_text += sum(1 for count in beat_field_counts(bytes(stream), starts, LONG_TEXT_TAGS, whole=True)
+                         if count >= 3)
+    assert sorted(numeric) == list(range(CONVERTER_LANES + 1)), f"workload numeric counts {sorted(numeric)}"
+    assert long_text >= 50, f"workload has {long_text} beats with three long text fields"
+    print(f"  workload beats by numeric count: {dict(sorted(numeric.items()))}, {long_text} with three long texts")
+    for count, number in sorted(numeric.items()):
+        case.hook(HOOK_NUMERIC_BEATS, count | number << 8)
     case.hook(HOOK_WORKLOAD_END, case.engine.counters["SWITCHES"])
     case.mark("counters")
     case.counters()
+
+    # Offer crowded beats in every tcp_clk cycle and require tcp_ready high, for seven numeric values at seven lanes
+    case.mark("crowded beats at full rate")
+    case.ring_write(ADDR_MAX_BODY, 65535)
+    session = sessions[0]
+    units = [(2, b"11=A\x0155=B\x01112=C\x0158=xxxxxxxxxxxx\x01"), (7, b"7=1\x01" * 7 + b"5=x\x01")]
+    for lanes, unit in units:
+        case.hook(HOOK_FULL_RATE_START, lanes)
+        case.segment(session, repeated_order(case.engine.sessions[session].expected, unit, 600))
+        case.hook(HOOK_FULL_RATE_END)
+        case.sync()
+    case.ring_write(ADDR_MAX_BODY, 4096)
+    case.ring_read(ADDR_SESSION_OPEN + session)
+    case.counters(["MESSAGES", "RECORDS", "GARBLED"])
     case.write()
 
 

@@ -35,6 +35,9 @@ module fse_tb;
   localparam int HOOK_REQUIRE_STALL = 13;
   localparam int HOOK_RESTART_COST = 14;
   localparam int HOOK_COMMAND_COST = 15;
+  localparam int HOOK_NUMERIC_BEATS = 16;
+  localparam int HOOK_FULL_RATE_START = 17;
+  localparam int HOOK_FULL_RATE_END = 18;
 
   localparam int READY_HIGH = 0;
   localparam int READY_RANDOM = 1;
@@ -253,6 +256,16 @@ module fse_tb;
   int measured_allowances [$];
   bit abandon = 1'b0;
   bit sender_pause = 1'b0;
+  bit ready_fall_allowed = 1'b0;
+  longint numeric_beats [int];
+  bit rate_watch = 1'b0;
+  bit rate_required = 1'b0;
+  int rate_lanes = 0;
+  int rate_offered = 0;
+  int rate_low = 0;
+  int rate_beats = 0;
+  realtime rate_first = 0;
+  realtime rate_last = 0;
 
   function automatic bit tcp_idle_now();
     return tcp_queue.size() == 0 && !tcp_have && !tcp_waiting;
@@ -272,8 +285,12 @@ module fse_tb;
     // Check the port rules
     if (monitors_on && tcp_rst_n !== 1'b1 && tcp_ready !== 1'b0) fail("tcp_ready high while tcp_rst_n is low");
     if (watch_ready_fall && tcp_ready !== 1'b1) begin
-      if (ready_falls == 0) fail("tcp_ready fell during the workload");
+      if (ready_falls == 0 && !ready_fall_allowed) fail("tcp_ready fell during the workload");
       ready_falls++;
+    end
+    if (rate_watch && tcp_valid === 1'b1) begin
+      rate_offered++;
+      if (tcp_ready !== 1'b1) rate_low++;
     end
     if (count_stalls && tcp_ready === 1'b0) stall_edges++;
 
@@ -384,6 +401,11 @@ module fse_tb;
     last_accept_edge = core_edges;
     if (last_session >= 0 && session != last_session) switches_sent++;
     last_session = session;
+    if (rate_watch) begin
+      if (rate_beats == 0) rate_first = $realtime;
+      rate_last = $realtime;
+      rate_beats++;
+    end
     if (word[277]) begin
       measured_accepts.push_back($realtime);
       measured_allowances.push_back(int'(word[311:304]));
@@ -885,8 +907,11 @@ module fse_tb;
     logic [31:0] beats;
     logic [31:0] waits;
     logic [31:0] switches;
+    logic [31:0] lanes;
     longint sent_beats;
     longint sent_switches;
+    longint extra;
+    string text;
     int figure;
     watch_ready_fall = 1'b0;
     if (ready_falls > 0) say($sformatf("  tcp_ready was low at %0d tcp edges", ready_falls));
@@ -908,8 +933,46 @@ module fse_tb;
     end
     figure = int'((100 * longint'(beats)) / (longint'(waits) - 2 * longint'(switches)));
     if (!finished) $display("FIGURE beat_rate_pct %0d", figure);
-    if (longint'(waits) > longint'(beats) + 2 * longint'(switches) + 16)
-      fail($sformatf("WAIT_CYCLES %0d exceeds beats plus two per switch (%0d)", waits, beats + 2 * switches));
+
+    // Allow one cycle for each further group of lanes that a beat's numeric values need
+    ring_value(ADDR_LANES, lanes);
+    extra = 0;
+    text = "";
+    foreach (numeric_beats[count]) begin
+      if (count > 0) extra += numeric_beats[count] * longint'((count - 1) / int'(lanes));
+      text = $sformatf("%s %0d:%0d", text, count, numeric_beats[count]);
+    end
+    say($sformatf("  beats by numeric values:%s", text));
+    say($sformatf("  LANES %0d allows %0d extra cycles", lanes, extra));
+    if (longint'(waits) > longint'(beats) + 2 * longint'(switches) + extra + 16)
+      fail($sformatf("WAIT_CYCLES %0d exceeds beats plus two per switch plus the lane allowance (%0d)", waits,
+                     longint'(beats) + 2 * longint'(switches) + extra));
+  endtask
+
+  // Watch tcp_ready while beats are offered in every tcp_clk cycle
+  task automatic hook_full_rate_start(input int fewest_lanes);
+    logic [31:0] lanes;
+    ring_value(ADDR_LANES, lanes);
+    rate_lanes = int'(lanes);
+    rate_required = rate_lanes >= fewest_lanes;
+    rate_offered = 0;
+    rate_low = 0;
+    rate_beats = 0;
+    rate_watch = 1'b1;
+    if (rate_required) say($sformatf("  full-rate beats, tcp_ready required high at LANES %0d", rate_lanes));
+    else say($sformatf("  full-rate beats, tcp_ready free to fall at LANES %0d", rate_lanes));
+  endtask
+
+  task automatic hook_full_rate_end();
+    real per_us;
+    wait_tcp_idle();
+    rate_watch = 1'b0;
+    per_us = rate_beats > 1 ? 1000.0 * real'(rate_beats - 1) / (rate_last - rate_first) : 0.0;
+    say($sformatf("  %0d beats, %0.0f a microsecond; tcp_ready low at %0d of %0d tcp edges with a beat offered",
+                  rate_beats, per_us, rate_low, rate_offered));
+    if (rate_required && rate_low > 0)
+      fail($sformatf("tcp_ready low at %0d of %0d tcp edges at the full beat rate, %0.0f beats a microsecond",
+                     rate_low, rate_offered, per_us));
   endtask
 
   task automatic hook_switch_cost();
@@ -1340,9 +1403,18 @@ module fse_tb;
   task automatic hook(input int number, input int argument);
     case (number)
       HOOK_WORKLOAD_START: begin
+        logic [31:0] lanes;
+
+        // Let tcp_ready fall where the build has fewer lanes than the most crowded beat
+        ring_value(ADDR_LANES, lanes);
+        ready_fall_allowed = int'(lanes) < argument;
         watch_ready_fall = 1'b1;
-        say("  watching tcp_ready from here");
+        if (ready_fall_allowed) say($sformatf("  watching tcp_ready from here, free to fall at LANES %0d", lanes));
+        else say($sformatf("  watching tcp_ready from here, required high at LANES %0d", lanes));
       end
+      HOOK_NUMERIC_BEATS: numeric_beats[argument & 8'hFF] = longint'(argument >> 8);
+      HOOK_FULL_RATE_START: hook_full_rate_start(argument);
+      HOOK_FULL_RATE_END: hook_full_rate_end();
       HOOK_WORKLOAD_END: hook_workload_end(argument);
       HOOK_SWITCH_COST: hook_switch_cost();
       HOOK_RESTART_COST: hook_restart_cost(argument);
