@@ -1818,6 +1818,8 @@ def gen_garbled():
         case.sync(quiet=80)
     case.ring_read(ADDR_SESSION_OPEN + session)
 
+    body_length_cuts(case, 902)
+
     case.mark("garbage in a closed session")
     case.ring_write(ADDR_SESSION_CLOSE + sessions[2], 0)
     case.segment(sessions[2], frame(order_body(), checksum_delta=3))
@@ -1827,6 +1829,51 @@ def gen_garbled():
         case.ring_read(ADDR_SESSION_OPEN + s)
     case.counters()
     case.write()
+
+
+def body_length_cuts(case, session):
+    """Short messages cut so that a beat holds one message's BodyLength, or its last digits, and the next start."""
+    rng = case.random
+    case.ring_write(ADDR_SESSION_OPEN + session, 1)
+
+    def heartbeats(count):
+        start = case.engine.sessions[session].expected
+        return b"".join(frame(b"35=0\x0134=%d\x01" % seq) for seq in range(start, start + count))
+
+    case.mark("BodyLength and next message")
+    case.segment(session, heartbeats(3), [13, 22, 32, 29])
+    case.sync(quiet=80)
+    case.ring_read(ADDR_SESSION_OPEN + session)
+    case.segment(session, heartbeats(3), [20, 24, 32, 20])
+    case.sync(quiet=80)
+    case.ring_read(ADDR_SESSION_OPEN + session)
+    head = b"8=FIX.4.4\x019=20\x0135=D\x0134=%d\x01" % case.engine.sessions[session].expected
+    stream = head + heartbeats(3)
+    case.segment(session, stream, cut_sizes(len(stream), [9]))
+    case.sync(quiet=80)
+    case.ring_read(ADDR_SESSION_OPEN + session)
+
+    # Sweep the first beat size over streams of short messages with two- and three-digit BodyLengths
+    case.mark("short messages at every cut")
+    for begin_string in (b"FIX.4.4", b"FIX.4.2", b"F"):
+        for shift in range(1, 33):
+            stream = b""
+            seq = case.engine.sessions[session].expected
+            for _ in range(5):
+                draw = rng.random()
+                if draw < 0.4:
+                    text = b"35=0\x0134=%d\x01" % seq
+                elif draw < 0.8:
+                    text = b"35=D\x0134=%d\x0111=%s\x0154=1\x01" % (seq, random_id(rng, 1, 12).encode())
+                elif draw < 0.9:
+                    text = b"35=1\x0134=%d\x01112=T%d\x01" % (seq, seq)
+                else:
+                    text = b"35=D\x0134=%d\x0111=LONG%d\x0158=%s\x01" % (seq, seq, b"N" * rng.randint(70, 120))
+                stream += frame(text, begin_string=begin_string)
+                seq += 1
+            case.segment(session, stream, cut_sizes(len(stream), [shift]))
+        case.sync(quiet=80)
+        case.ring_read(ADDR_SESSION_OPEN + session)
 
 
 def gen_registers():
