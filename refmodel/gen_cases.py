@@ -1319,7 +1319,65 @@ def gen_sequence():
     case.mark("counters")
     case.counters()
     message_rules(case)
+    closed_beats(case, 1205)
+    shared_price(case, 1206)
     case.write()
+
+
+def closed_beats(case, session):
+    """Beats of a closed session that need extra parser passes, each counted once in CLOSED_BEATS."""
+    messages = [frame(b"35=0\x0134=%d\x01" % seq, begin_string=b"F") for seq in range(1, 11)]
+    heartbeats = b"".join(messages)
+    sizes = [32, 14, 32, 20, 32, 20, 32, 20, 32, 27]
+    ends = list(itertools.accumulate(len(data) for data in messages))
+    starts = list(itertools.accumulate([0] + sizes[:-1]))
+    doubles = sum(1 for start, size in zip(starts, sizes) if sum(1 for end in ends if start < end <= start + size) == 2)
+    assert sum(sizes) == len(heartbeats) and doubles == 4
+    data = message(b"D", 1, [(95, "3"), (96, "a=b"), (11, "X"), (54, "2")])
+    start = data.index(b"\x0195=") + 1
+    plans = [("two message ends", heartbeats, sizes),
+             ("data length and data", data, cut_sizes(len(data), [start, start + 12])),
+             ("eight numeric values", message(b"D", 1, [(7, "1")] * 16), None)]
+    for label, stream, cuts in plans:
+        case.mark(f"closed, {label}")
+        case.ring_write(COUNTERS["CLOSED_BEATS"], 0)
+        case.ring_write(COUNTERS["BEATS"], 0)
+        case.segment(session, stream, cuts)
+        case.sync()
+        case.counters(["CLOSED_BEATS", "BEATS"])
+
+
+def shared_price(case, session):
+    """Price, OrderQty and Symbol against the tags that share their storage, in every order, in one beat and cut."""
+    rng = case.random
+    case.ring_write(ADDR_SESSION_OPEN + session, 1)
+    other = 1207
+    case.ring_write(ADDR_SESSION_OPEN + other, 1)
+    groups = [[(36, "12")], [(44, "5"), (36, "12")], [(36, "12"), (44, "5")], [(7, "12")], [(44, "5"), (7, "12")],
+              [(7, "12"), (44, "5")], [(36, "3"), (7, "4")], [(7, "4"), (36, "3")], [(44, "2.5"), (7, "9"), (36, "14")],
+              [(36, "14"), (44, "-2.5"), (7, "9")], [(16, "8")], [(38, "3"), (16, "4")], [(16, "4"), (38, "3")],
+              [(55, "SYM"), (112, "TR")], [(112, "TR"), (55, "SYM")]]
+    case.mark("Price shared with sequence tags")
+    for group in groups:
+        for layout in ("one beat", "cut before", "cut inside", "segments"):
+            seq = case.engine.sessions[session].expected
+            fields = b"".join(b"%d=%s\x01" % (tag, value.encode()) for tag, value in group)
+            data = frame(b"35=D\x0134=%d\x0111=SH%d\x01" % (seq, seq) + fields)
+            first = data.index(b"\x0111=") + 1
+            last = data.rindex(b"\x01%d=" % group[-1][0]) + 1
+            if layout == "one beat":
+                case.segment(session, data, cut_sizes(len(data), [first]))
+            elif layout == "cut before":
+                case.segment(session, data, cut_sizes(len(data), [last]))
+            elif layout == "cut inside":
+                case.segment(session, data, cut_sizes(len(data), [data.index(b"=", last) + 2]))
+            else:
+                case.segment(session, data[:last])
+                case.segment(other, order_message(rng, case.engine.sessions[other].expected))
+                case.segment(session, data[last:])
+    case.sync()
+    case.ring_read(ADDR_SESSION_OPEN + session)
+    case.ring_read(ADDR_SESSION_OPEN + other)
 
 
 def message_rules(case):
