@@ -43,6 +43,7 @@ HOOK_COMMAND_COST = 15
 HOOK_NUMERIC_BEATS = 16
 HOOK_FULL_RATE_START = 17
 HOOK_FULL_RATE_END = 18
+HOOK_TCP_PULSE = 19
 
 READY_HIGH = 0
 READY_RANDOM = 1
@@ -919,11 +920,81 @@ def gen_rawdata():
     case.mark("long text fields cut by beats")
     seq[sessions[4]] = text_cuts(case, sessions[4], seq[sessions[4]])
     case.sync()
+
+    case.mark("lengths of six to ten digits")
+    seq[sessions[5]] = long_lengths(case, sessions[5], seq[sessions[5]])
+    case.sync()
+
+    unbounded_data(case, [1900, 1901, 1902])
     for session in sessions:
         case.ring_read(ADDR_SESSION_OPEN + session)
         case.ring_read(ADDR_SESSION_CLOSE + session)
     case.counters()
     case.write()
+
+
+def long_lengths(case, session, seq):
+    """BodyLength and data lengths with leading zeros up to ten digits, cut at every digit, and one digit too many."""
+    for digits in range(5, 12):
+        for offset in range(digits + 1):
+            text = b"35=D\x0134=%d\x0111=Z%d\x0138=1\x01" % (seq, offset)
+            data = frame(text, length_text=b"%0*d" % (digits, len(text)))
+            cut = data.index(b"\x019=") + 3 + offset
+            case.segment(session, data, cut_sizes(len(data), [cut]))
+            seq += int(digits <= 10)
+    pairs = [(354, 355), (95, 96), (90, 91), (93, 89), (212, 213)]
+    for digits in range(5, 12):
+        for offset in range(digits + 1):
+            length_tag, data_tag = pairs[offset % len(pairs)]
+            text = b"35=D\x0134=%d\x01%d=%0*d\x01%d=abcdefg\x0111=F%d\x01" % (seq, length_tag, digits, 7, data_tag,
+                                                                               offset)
+            data = frame(text)
+            cut = data.index(b"\x01%d=" % length_tag) + len(b"%d" % length_tag) + 2 + offset
+            case.segment(session, data, cut_sizes(len(data), [cut]))
+            seq += int(digits <= 10)
+    return seq
+
+
+def unbounded_data(case, sessions):
+    """A data length that no known BodyLength bounds: in a garbled message, after an open and after an ingress reset."""
+    def orders(session, count=10):
+        data = b""
+        for index in range(count):
+            seq = case.engine.sessions[session].expected + index
+            data += frame(b"35=D\x0134=%d\x0111=AFTER%d\x0155=SYM\x0154=1\x0138=100\x0140=2\x0144=10.5\x0159=0\x01"
+                          % (seq, index + 1))
+        return data
+
+    def damaged(length_tag, length, data_tag, length_text=None):
+        text = b"35=D\x0134=1\x0111=X\x01%d=%d\x01%d=jFoV\x019=12\x01" % (length_tag, length, data_tag)
+        return frame(text, length_text=length_text)
+
+    case.open_sessions(sessions, [1] * len(sessions))
+    garbled, reopened, reset = sessions
+    for length_tag, length, data_tag in ((95, 32, 96), (354, 200, 355)):
+        case.mark(f"data length {length_tag}, BodyLength bad")
+        case.segment(garbled, damaged(length_tag, length, data_tag, b"1a") + orders(garbled))
+        case.sync()
+        case.ring_read(ADDR_SESSION_OPEN + garbled)
+
+        case.mark(f"data length {length_tag} after an open")
+        data = damaged(length_tag, length, data_tag)
+        cut = data.index(b"\x01%d=" % length_tag) + 1
+        case.segment(reopened, data[:cut])
+        case.sync()
+        case.ring_write(ADDR_SESSION_OPEN + reopened, case.engine.sessions[reopened].expected + 4)
+        case.segment(reopened, data[cut:] + orders(reopened))
+        case.sync()
+        case.ring_read(ADDR_SESSION_OPEN + reopened)
+
+        case.mark(f"data length {length_tag} after a reset")
+        case.segment(reset, data[:cut - 1])
+        case.sync()
+        case.hook(HOOK_TCP_PULSE, 5)
+        case.engine.tcp_reset()
+        case.segment(reset, data[cut - 1:] + orders(reset))
+        case.sync()
+        case.ring_read(ADDR_SESSION_OPEN + reset)
 
 
 def run_fields(tag, count, rng):

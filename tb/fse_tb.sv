@@ -38,6 +38,7 @@ module fse_tb;
   localparam int HOOK_NUMERIC_BEATS = 16;
   localparam int HOOK_FULL_RATE_START = 17;
   localparam int HOOK_FULL_RATE_END = 18;
+  localparam int HOOK_TCP_PULSE = 19;
 
   localparam int READY_HIGH = 0;
   localparam int READY_RANDOM = 1;
@@ -975,6 +976,23 @@ module fse_tb;
                      rate_low, rate_offered, per_us));
   endtask
 
+  // Pulse tcp_rst_n while no beat is offered or in flight
+  task automatic hook_tcp_pulse(input int cycles);
+    int edge_number;
+    wait_tcp_idle();
+    wait_core(100);
+    after_edge_of(1, 0.3);
+    say($sformatf("  tcp_rst_n low for %0d tcp cycles at idle", cycles));
+    tcp_rst_n = 1'b0;
+    repeat (cycles) @(posedge tcp_clk);
+    #(0.1 * TCP_PERIOD);
+    tcp_rst_n = 1'b1;
+    measure_tcp_rise(40, edge_number);
+    say($sformatf("  tcp_ready rose at tcp edge %0d after tcp_rst_n rose", edge_number));
+    if (edge_number < 5 || edge_number > 8)
+      fail($sformatf("tcp_ready rose at edge %0d after an idle tcp_rst_n pulse, outside 5 to 8", edge_number));
+  endtask
+
   task automatic hook_switch_cost();
     logic [31:0] beats;
     logic [31:0] waits;
@@ -1415,6 +1433,7 @@ module fse_tb;
       HOOK_NUMERIC_BEATS: numeric_beats[argument & 8'hFF] = longint'(argument >> 8);
       HOOK_FULL_RATE_START: hook_full_rate_start(argument);
       HOOK_FULL_RATE_END: hook_full_rate_end();
+      HOOK_TCP_PULSE: hook_tcp_pulse(argument);
       HOOK_WORKLOAD_END: hook_workload_end(argument);
       HOOK_SWITCH_COST: hook_switch_cost();
       HOOK_RESTART_COST: hook_restart_cost(argument);
