@@ -44,6 +44,7 @@ HOOK_NUMERIC_BEATS = 16
 HOOK_FULL_RATE_START = 17
 HOOK_FULL_RATE_END = 18
 HOOK_TCP_PULSE = 19
+HOOK_DESCRIPTOR_INDEX = 20
 
 READY_HIGH = 0
 READY_RANDOM = 1
@@ -2142,7 +2143,53 @@ def gen_tcp_reset():
     case.hook(HOOK_TCP_RESET, 100)
     case.reactive_sync(quiet=300)
     case.hook(HOOK_REACTIVE_CHECK)
+    idle_reset(case)
     case.write()
+
+
+def idle_reset(case):
+    """Sessions idle, between fields and inside a field across an ingress reset, and the message after it."""
+    case.mark("sessions across an idle reset")
+    case.hook(HOOK_DESCRIPTOR_INDEX, len(case.engine.descriptors))
+    unused, boundary, between, value, tag, begin, late = range(31, 38)
+    case.open_sessions([unused, boundary, between, value, tag, begin], [1] * 6)
+
+    def logon(seq):
+        return frame(b"35=A\x0134=%d\x0198=0\x01108=30\x01" % seq)
+
+    def heartbeat(seq):
+        return frame(b"35=0\x0134=%d\x01" % seq)
+
+    order = frame(b"35=D\x0134=2\x0111=CUT\x0154=1\x01")
+    for session in (boundary, between, value):
+        case.segment(session, heartbeat(1))
+    case.segment(between, heartbeat(2)[:heartbeat(2).index(b"\x0134=") + 1])
+    case.segment(value, order[:order.index(b"\x0111=") + 5])
+    case.segment(tag, order[:order.index(b"\x0111=") + 2])
+    case.segment(begin, order[:7])
+    case.reactive_sync()
+    sessions = [unused, boundary, between, value, tag, begin]
+    for session in sessions:
+        case.ring_read(ADDR_SESSION_OPEN + session)
+        case.ring_read(ADDR_SESSION_CLOSE + session)
+    case.hook(HOOK_TCP_PULSE, 5)
+    case.engine.tcp_reset()
+    case.ring_write(COUNTERS["DESCRIPTORS"], 0)
+    case.ring_write(ADDR_SESSION_OPEN + late, 1)
+
+    # Start each session's first segment after the reset with its next message, or with the rest of the cut one
+    case.segment(unused, logon(1))
+    case.segment(boundary, heartbeat(2))
+    case.segment(between, logon(2))
+    case.segment(value, order[order.index(b"\x0111=") + 5:] + frame(b"35=1\x0134=2\x01112=PING\x01"))
+    case.segment(tag, order[order.index(b"\x0111=") + 2:] + logon(1))
+    case.segment(begin, order[7:] + heartbeat(1))
+    case.segment(late, logon(1))
+    case.reactive_sync()
+    for session in sessions + [late]:
+        case.ring_read(ADDR_SESSION_OPEN + session)
+        case.ring_read(ADDR_SESSION_CLOSE + session)
+    case.counter("DESCRIPTORS")
 
 
 def gen_core_reset():

@@ -39,6 +39,7 @@ module fse_tb;
   localparam int HOOK_FULL_RATE_START = 17;
   localparam int HOOK_FULL_RATE_END = 18;
   localparam int HOOK_TCP_PULSE = 19;
+  localparam int HOOK_DESCRIPTOR_INDEX = 20;
 
   localparam int READY_HIGH = 0;
   localparam int READY_RANDOM = 1;
@@ -1434,6 +1435,13 @@ module fse_tb;
       HOOK_FULL_RATE_START: hook_full_rate_start(argument);
       HOOK_FULL_RATE_END: hook_full_rate_end();
       HOOK_TCP_PULSE: hook_tcp_pulse(argument);
+
+      // Compare the descriptors that follow from this entry of the case's list
+      // An ingress reset with the FIFO full loses a varying number of the descriptors before it.
+      HOOK_DESCRIPTOR_INDEX: begin
+        ordered_descriptors = argument;
+        desc_swapped = 1'b0;
+      end
       HOOK_WORKLOAD_END: hook_workload_end(argument);
       HOOK_SWITCH_COST: hook_switch_cost();
       HOOK_RESTART_COST: hook_restart_cost(argument);
