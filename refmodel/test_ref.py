@@ -174,3 +174,47 @@ def test_reassigned_order_clears_gap():
     assert engine.read(ADDR_SESSION_CLOSE + 0) == (0, 0b001)
     run(engine, 0, frame(b"35=0\x0134=3\x01"))
     assert kinds(engine) == [(RESEND_REQUEST, 1, 0), (RESEND_REQUEST, 1, 0)]
+
+
+def test_new_seq_no_shares_price():
+    engine = Engine()
+    open_at(engine, 7, 1)
+    run(engine, 7, frame(b"35=D\x0134=1\x0111=NSN\x0136=12\x01"))
+    run(engine, 7, frame(b"35=D\x0134=2\x0111=PN\x0144=5\x0136=12\x01"))
+    run(engine, 7, frame(b"35=D\x0134=3\x0111=NP\x0136=12\x0144=5\x01"))
+    assert [record.price for record in engine.records] == [12, 12, 500000000]
+
+
+def test_ingress_reset_keeps_field_boundary():
+    engine = Engine()
+    for session in (1, 2, 3):
+        open_at(engine, session, 1)
+    heartbeat = frame(b"35=0\x0134=1\x01")
+    run(engine, 2, heartbeat)
+    run(engine, 3, frame(b"35=0\x0134=1\x01")[:heartbeat.index(b"\x0134=") + 1])
+    engine.tcp_reset()
+    for session in (1, 2, 3):
+        run(engine, session, frame(b"35=A\x0134=%d\x0198=0\x01108=30\x01" % engine.sessions[session].expected))
+    assert kinds(engine) == [(LOGON, 1, 0), (LOGON, 2, 0), (LOGON, 1, 0)]
+    assert [engine.read(ADDR_SESSION_OPEN + session)[1] for session in (1, 2, 3)] == [2, 3, 2]
+
+
+def test_data_length_needs_body_length():
+    engine = Engine()
+    open_at(engine, 4, 1)
+    head = b"8=FIX.4.4\x019=34\x0135=D\x0134=1\x0111=X\x01"
+    run(engine, 4, head)
+    open_at(engine, 4, 5)
+    tail = b"95=32\x0196=jFoV\x019=12\x0110=196\x01"
+    orders = b"".join(frame(b"35=D\x0134=%d\x0111=AFTER\x0138=100\x01" % seq) for seq in range(5, 15))
+    run(engine, 4, tail + orders)
+    assert [record.seq for record in engine.records] == list(range(5, 15))
+    assert engine.counters["GARBLED"] == 0
+
+
+def test_leading_zeros():
+    body = b"35=D\x0134=1\x0111=Z\x0138=1\x01"
+    assert feed(frame(body, length_text=b"%010d" % len(body)))[-1][0] == "valid"
+    assert feed(frame(body, length_text=b"%011d" % len(body)))[-1][0] == "garbled"
+    data = frame(b"35=D\x0134=1\x01354=000000007\x01355=ab\x01=\x01cd\x0111=F4\x01")
+    assert feed(data)[-1][0] == "valid"
