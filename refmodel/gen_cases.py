@@ -958,9 +958,9 @@ def long_lengths(case, session, seq):
 
 def unbounded_data(case, sessions):
     """A data length that no known BodyLength bounds: in a garbled message, after an open and after an ingress reset."""
-    def orders(session, count=10):
+    def orders(session):
         data = b""
-        for index in range(count):
+        for index in range(10):
             seq = case.engine.sessions[session].expected + index
             data += frame(b"35=D\x0134=%d\x0111=AFTER%d\x0155=SYM\x0154=1\x0138=100\x0140=2\x0144=10.5\x0159=0\x01"
                           % (seq, index + 1))
