@@ -2005,6 +2005,20 @@ def body_length_cuts(case, session):
         case.sync(quiet=80)
         case.ring_read(ADDR_SESSION_OPEN + session)
 
+    # End a segment at every position of a short message and send another session's message between
+    case.mark("short messages across segments")
+    other = session + 1
+    case.ring_write(ADDR_SESSION_OPEN + other, 1)
+    for shift in range(1, 33):
+        seq = case.engine.sessions[session].expected
+        stream = b"".join(frame(b"35=0\x0134=%d\x01" % number, begin_string=b"F") for number in range(seq, seq + 3))
+        case.segment(session, stream[:26 + shift])
+        case.segment(other, frame(b"35=0\x0134=%d\x01" % case.engine.sessions[other].expected))
+        case.segment(session, stream[26 + shift:])
+    case.sync(quiet=80)
+    case.ring_read(ADDR_SESSION_OPEN + session)
+    case.ring_read(ADDR_SESSION_OPEN + other)
+
 
 def gen_registers():
     case = Case("registers", 112)
