@@ -973,10 +973,11 @@ def unbounded_data(case, sessions):
     case.open_sessions(sessions, [1] * len(sessions))
     garbled, reopened, reset = sessions
     for length_tag, length, data_tag in ((95, 32, 96), (354, 200, 355)):
-        case.mark(f"data length {length_tag}, BodyLength bad")
-        case.segment(garbled, damaged(length_tag, length, data_tag, b"1a") + orders(garbled))
-        case.sync()
-        case.ring_read(ADDR_SESSION_OPEN + garbled)
+        for length_text in (b"1a", b"99999"):
+            case.mark(f"data length {length_tag}, BodyLength {length_text.decode()}")
+            case.segment(garbled, damaged(length_tag, length, data_tag, length_text) + orders(garbled))
+            case.sync()
+            case.ring_read(ADDR_SESSION_OPEN + garbled)
 
         case.mark(f"data length {length_tag} after an open")
         data = damaged(length_tag, length, data_tag)
