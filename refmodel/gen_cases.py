@@ -40,7 +40,12 @@ HOOK_DECOYS = 12
 HOOK_REQUIRE_STALL = 13
 HOOK_RESTART_COST = 14
 HOOK_COMMAND_COST = 15
-HOOK_RING_RESET_BEFORE_EDGE = 16
+HOOK_NUMERIC_BEATS = 16
+HOOK_FULL_RATE_START = 17
+HOOK_FULL_RATE_END = 18
+HOOK_TCP_PULSE = 19
+HOOK_DESCRIPTOR_INDEX = 20
+HOOK_RING_RESET_BEFORE_EDGE = 21
 
 READY_HIGH = 0
 READY_RANDOM = 1
@@ -49,6 +54,8 @@ READY_LOW = 2
 NO_ENTRY = 0xFFFF
 SCRIPT_WORDS = 32768
 NUMERIC_TAGS = {9, 34, 36, 7, 16, 38, 44, 10, 90, 93, 95, 212, 354}
+LONG_TEXT_TAGS = {11, 55, 112}
+CONVERTER_LANES = 8
 
 
 def fields_of(data):
@@ -262,7 +269,7 @@ class Case:
         return " ".join(f"{name}={value}" for name, value in counters.items())
 
     def check_numeric(self):
-        """Keep every beat within the smallest lane count, so that no beat may take an extra cycle."""
+        """Keep every beat within the run's limit of numeric fields."""
         for session, (stream, starts) in self.streams.items():
             complete = bytes(stream[:stream.rindex(b"\x0110=") + 8]) if b"\x0110=" in stream else b""
             whole = [start for start in starts if start < len(complete)]
@@ -380,11 +387,50 @@ def distinct_sessions(rng, count):
     return rng.sample(range(2048), count)
 
 
+def beat_field_counts(data, starts, tags, whole=False):
+    """Fields of the given tags that touch each beat, or lie wholly inside it, in a stream cut at the beat starts."""
+    spans = [(start, end) for tag, start, end in field_spans(data) if tag in tags]
+    counts = []
+    for index, start in enumerate(starts):
+        end = starts[index + 1] if index + 1 < len(starts) else len(data)
+        if whole:
+            counts.append(sum(1 for low, high in spans if low >= start and high <= end))
+        else:
+            counts.append(sum(1 for low, high in spans if low < end and high > start))
+    return counts
+
+
+def crowded_fields(rng, kind):
+    """Order fields, a share of them with a run of numeric values or of long text fields that crowds a beat."""
+    fields = order_fields(rng, kind, wide=True)
+    draw = rng.random()
+    if draw < 0.4:
+
+        # Keep each numeric field at five bytes or more, so that no beat touches more than eight
+        tags = [rng.choice((7, 16, 38, 44)) for _ in range(rng.randint(2, 10))]
+        run = [(tag, str(rng.randint(10, 99) if tag == 7 else rng.randint(1, 9))) for tag in tags]
+        at = [tag for tag, _ in fields].index(38)
+        fields[at:at] = run
+    elif draw < 0.6:
+        fields[1:1] = [(rng.choice((11, 55, 112)), random_id(rng, 1, 4)) for _ in range(rng.randint(3, 5))]
+    return fields
+
+
+def repeated_order(seq, unit, count):
+    """An order whose body repeats a 32-byte unit, every copy filling a beat of its own."""
+    assert len(unit) == 32
+    for pad in range(1, 40):
+        data = frame(b"35=D\x0134=%d\x0158=%s\x01" % (seq, b"P" * pad) + unit * count)
+        if data.index(unit) % 32 == 0:
+            return data
+    raise ValueError("no padding aligns the unit")
+
+
 # Runs
 
 def gen_workload():
     case = Case("workload", 101)
-    case.numeric_limit = 2
+    case.numeric_limit = CONVERTER_LANES
     rng = case.random
     sessions = distinct_sessions(rng, 96)
     expected = {session: rng.randint(1, 900000) for session in sessions}
@@ -402,11 +448,11 @@ def gen_workload():
         seq = next_seq[session]
         next_seq[session] += 1
         if draw < 0.90:
-            data = order_message(rng, seq, b"D", wide=True)
+            data = order_message(rng, seq, b"D", fields=crowded_fields(rng, b"D"))
         elif draw < 0.94:
-            data = order_message(rng, seq, b"F", wide=True)
+            data = order_message(rng, seq, b"F", fields=crowded_fields(rng, b"F"))
         elif draw < 0.97:
-            data = order_message(rng, seq, b"G", wide=True)
+            data = order_message(rng, seq, b"G", fields=crowded_fields(rng, b"G"))
         elif draw < 0.99:
             data = admin_message(rng, b"0", seq)
         else:
@@ -424,7 +470,7 @@ def gen_workload():
         beats += len(sizes)
         previous = session
 
-    case.hook(HOOK_WORKLOAD_START)
+    case.hook(HOOK_WORKLOAD_START, CONVERTER_LANES)
     while beats < target_beats:
         session = rng.choice([s for s in sessions if s != previous])
         size = rng.randint(7 * 32 + 1, 20 * 32)
@@ -444,9 +490,37 @@ def gen_workload():
         streams[session].clear()
 
     case.sync(quiet=300)
+
+    # Give the testbench the beats of each numeric count, from which it allows extra cycles below eight lanes
+    numeric = {}
+    long_text = 0
+    for stream, starts in case.streams.values():
+        for count in beat_field_counts(bytes(stream), starts, NUMERIC_TAGS):
+            numeric[count] = numeric.get(count, 0) + 1
+        long_text += sum(1 for count in beat_field_counts(bytes(stream), starts, LONG_TEXT_TAGS, whole=True)
+                         if count >= 3)
+    assert sorted(numeric) == list(range(CONVERTER_LANES + 1)), f"workload numeric counts {sorted(numeric)}"
+    assert long_text >= 50, f"workload has {long_text} beats with three long text fields"
+    print(f"  workload beats by numeric count: {dict(sorted(numeric.items()))}, {long_text} with three long texts")
+    for count, number in sorted(numeric.items()):
+        case.hook(HOOK_NUMERIC_BEATS, count | number << 8)
     case.hook(HOOK_WORKLOAD_END, case.engine.counters["SWITCHES"])
     case.mark("counters")
     case.counters()
+
+    # Offer crowded beats in every tcp_clk cycle and require tcp_ready high, for seven numeric values at seven lanes
+    case.mark("crowded beats at full rate")
+    case.ring_write(ADDR_MAX_BODY, 65535)
+    session = sessions[0]
+    units = [(2, b"11=A\x0155=B\x01112=C\x0158=xxxxxxxxxxxx\x01"), (7, b"7=1\x01" * 7 + b"5=x\x01")]
+    for lanes, unit in units:
+        case.hook(HOOK_FULL_RATE_START, lanes)
+        case.segment(session, repeated_order(case.engine.sessions[session].expected, unit, 600))
+        case.hook(HOOK_FULL_RATE_END)
+        case.sync()
+    case.ring_write(ADDR_MAX_BODY, 4096)
+    case.ring_read(ADDR_SESSION_OPEN + session)
+    case.counters(["MESSAGES", "RECORDS", "GARBLED"])
     case.write()
 
 
@@ -1009,11 +1083,82 @@ def gen_rawdata():
     case.mark("long text fields cut by beats")
     seq[sessions[4]] = text_cuts(case, sessions[4], seq[sessions[4]])
     case.sync()
+
+    case.mark("lengths of six to ten digits")
+    seq[sessions[5]] = long_lengths(case, sessions[5], seq[sessions[5]])
+    case.sync()
+
+    unbounded_data(case, [1900, 1901, 1902])
     for session in sessions:
         case.ring_read(ADDR_SESSION_OPEN + session)
         case.ring_read(ADDR_SESSION_CLOSE + session)
     case.counters()
     case.write()
+
+
+def long_lengths(case, session, seq):
+    """BodyLength and data lengths with leading zeros up to ten digits, cut at every digit, and one digit too many."""
+    for digits in range(5, 12):
+        for offset in range(digits + 1):
+            text = b"35=D\x0134=%d\x0111=Z%d\x0138=1\x01" % (seq, offset)
+            data = frame(text, length_text=b"%0*d" % (digits, len(text)))
+            cut = data.index(b"\x019=") + 3 + offset
+            case.segment(session, data, cut_sizes(len(data), [cut]))
+            seq += int(digits <= 10)
+    pairs = [(354, 355), (95, 96), (90, 91), (93, 89), (212, 213)]
+    for digits in range(5, 12):
+        for offset in range(digits + 1):
+            length_tag, data_tag = pairs[offset % len(pairs)]
+            text = b"35=D\x0134=%d\x01%d=%0*d\x01%d=abcdefg\x0111=F%d\x01" % (seq, length_tag, digits, 7, data_tag,
+                                                                               offset)
+            data = frame(text)
+            cut = data.index(b"\x01%d=" % length_tag) + len(b"%d" % length_tag) + 2 + offset
+            case.segment(session, data, cut_sizes(len(data), [cut]))
+            seq += int(digits <= 10)
+    return seq
+
+
+def unbounded_data(case, sessions):
+    """A data length that no known BodyLength bounds: in a garbled message, after an open and after an ingress reset."""
+    def orders(session):
+        data = b""
+        for index in range(10):
+            seq = case.engine.sessions[session].expected + index
+            data += frame(b"35=D\x0134=%d\x0111=AFTER%d\x0155=SYM\x0154=1\x0138=100\x0140=2\x0144=10.5\x0159=0\x01"
+                          % (seq, index + 1))
+        return data
+
+    def damaged(length_tag, length, data_tag, length_text=None):
+        text = b"35=D\x0134=1\x0111=X\x01%d=%d\x01%d=jFoV\x019=12\x01" % (length_tag, length, data_tag)
+        return frame(text, length_text=length_text)
+
+    case.open_sessions(sessions, [1] * len(sessions))
+    garbled, reopened, reset = sessions
+    for length_tag, length, data_tag in ((95, 32, 96), (354, 200, 355)):
+        for length_text in (b"1a", b"99999"):
+            case.mark(f"data length {length_tag}, BodyLength {length_text.decode()}")
+            case.segment(garbled, damaged(length_tag, length, data_tag, length_text) + orders(garbled))
+            case.sync()
+            case.ring_read(ADDR_SESSION_OPEN + garbled)
+
+        case.mark(f"data length {length_tag} after an open")
+        data = damaged(length_tag, length, data_tag)
+        cut = data.index(b"\x01%d=" % length_tag) + 1
+        case.segment(reopened, data[:cut])
+        case.sync()
+        case.ring_write(ADDR_SESSION_OPEN + reopened, case.engine.sessions[reopened].expected + 4)
+        case.segment(reopened, data[cut:] + orders(reopened))
+        case.sync()
+        case.ring_read(ADDR_SESSION_OPEN + reopened)
+
+        case.mark(f"data length {length_tag} after a reset")
+        case.segment(reset, data[:cut - 1])
+        case.sync()
+        case.hook(HOOK_TCP_PULSE, 5)
+        case.engine.tcp_reset()
+        case.segment(reset, data[cut - 1:] + orders(reset))
+        case.sync()
+        case.ring_read(ADDR_SESSION_OPEN + reset)
 
 
 def run_fields(tag, count, rng):
@@ -1409,7 +1554,65 @@ def gen_sequence():
     case.mark("counters")
     case.counters()
     message_rules(case)
+    closed_beats(case, 1205)
+    shared_price(case, 1206)
     case.write()
+
+
+def closed_beats(case, session):
+    """Beats of a closed session that need extra parser passes, each counted once in CLOSED_BEATS."""
+    messages = [frame(b"35=0\x0134=%d\x01" % seq, begin_string=b"F") for seq in range(1, 11)]
+    heartbeats = b"".join(messages)
+    sizes = [32, 14, 32, 20, 32, 20, 32, 20, 32, 27]
+    ends = list(itertools.accumulate(len(data) for data in messages))
+    starts = list(itertools.accumulate([0] + sizes[:-1]))
+    doubles = sum(1 for start, size in zip(starts, sizes) if sum(1 for end in ends if start < end <= start + size) == 2)
+    assert sum(sizes) == len(heartbeats) and doubles == 4
+    data = message(b"D", 1, [(95, "3"), (96, "a=b"), (11, "X"), (54, "2")])
+    start = data.index(b"\x0195=") + 1
+    plans = [("two message ends", heartbeats, sizes),
+             ("data length and data", data, cut_sizes(len(data), [start, start + 12])),
+             ("eight numeric values", message(b"D", 1, [(7, "1")] * 16), None)]
+    for label, stream, cuts in plans:
+        case.mark(f"closed, {label}")
+        case.ring_write(COUNTERS["CLOSED_BEATS"], 0)
+        case.ring_write(COUNTERS["BEATS"], 0)
+        case.segment(session, stream, cuts)
+        case.sync()
+        case.counters(["CLOSED_BEATS", "BEATS"])
+
+
+def shared_price(case, session):
+    """Price, OrderQty and Symbol against the tags that share their storage, in every order, in one beat and cut."""
+    rng = case.random
+    case.ring_write(ADDR_SESSION_OPEN + session, 1)
+    other = 1207
+    case.ring_write(ADDR_SESSION_OPEN + other, 1)
+    groups = [[(36, "12")], [(44, "5"), (36, "12")], [(36, "12"), (44, "5")], [(7, "12")], [(44, "5"), (7, "12")],
+              [(7, "12"), (44, "5")], [(36, "3"), (7, "4")], [(7, "4"), (36, "3")], [(44, "2.5"), (7, "9"), (36, "14")],
+              [(36, "14"), (44, "-2.5"), (7, "9")], [(16, "8")], [(38, "3"), (16, "4")], [(16, "4"), (38, "3")],
+              [(55, "SYM"), (112, "TR")], [(112, "TR"), (55, "SYM")]]
+    case.mark("Price shared with sequence tags")
+    for group in groups:
+        for layout in ("one beat", "cut before", "cut inside", "segments"):
+            seq = case.engine.sessions[session].expected
+            fields = b"".join(b"%d=%s\x01" % (tag, value.encode()) for tag, value in group)
+            data = frame(b"35=D\x0134=%d\x0111=SH%d\x01" % (seq, seq) + fields)
+            first = data.index(b"\x0111=") + 1
+            last = data.rindex(b"\x01%d=" % group[-1][0]) + 1
+            if layout == "one beat":
+                case.segment(session, data, cut_sizes(len(data), [first]))
+            elif layout == "cut before":
+                case.segment(session, data, cut_sizes(len(data), [last]))
+            elif layout == "cut inside":
+                case.segment(session, data, cut_sizes(len(data), [data.index(b"=", last) + 2]))
+            else:
+                case.segment(session, data[:last])
+                case.segment(other, order_message(rng, case.engine.sessions[other].expected))
+                case.segment(session, data[last:])
+    case.sync()
+    case.ring_read(ADDR_SESSION_OPEN + session)
+    case.ring_read(ADDR_SESSION_OPEN + other)
 
 
 def message_rules(case):
@@ -1908,6 +2111,8 @@ def gen_garbled():
         case.sync(quiet=80)
     case.ring_read(ADDR_SESSION_OPEN + session)
 
+    body_length_cuts(case, 902)
+
     case.mark("garbage in a closed session")
     case.ring_write(ADDR_SESSION_CLOSE + sessions[2], 0)
     case.segment(sessions[2], frame(order_body(), checksum_delta=3))
@@ -1917,6 +2122,65 @@ def gen_garbled():
         case.ring_read(ADDR_SESSION_OPEN + s)
     case.counters()
     case.write()
+
+
+def body_length_cuts(case, session):
+    """Short messages cut so that a beat holds one message's BodyLength, or its last digits, and the next start."""
+    rng = case.random
+    case.ring_write(ADDR_SESSION_OPEN + session, 1)
+
+    def heartbeats(count):
+        start = case.engine.sessions[session].expected
+        return b"".join(frame(b"35=0\x0134=%d\x01" % seq) for seq in range(start, start + count))
+
+    case.mark("BodyLength and next message")
+    case.segment(session, heartbeats(3), [13, 22, 32, 29])
+    case.sync(quiet=80)
+    case.ring_read(ADDR_SESSION_OPEN + session)
+    case.segment(session, heartbeats(3), [20, 24, 32, 20])
+    case.sync(quiet=80)
+    case.ring_read(ADDR_SESSION_OPEN + session)
+    head = b"8=FIX.4.4\x019=20\x0135=D\x0134=%d\x01" % case.engine.sessions[session].expected
+    stream = head + heartbeats(3)
+    case.segment(session, stream, cut_sizes(len(stream), [9]))
+    case.sync(quiet=80)
+    case.ring_read(ADDR_SESSION_OPEN + session)
+
+    # Sweep the first beat size over streams of short messages with two- and three-digit BodyLengths
+    case.mark("short messages at every cut")
+    for begin_string in (b"FIX.4.4", b"FIX.4.2", b"F"):
+        for shift in range(1, 33):
+            stream = b""
+            seq = case.engine.sessions[session].expected
+            for _ in range(5):
+                draw = rng.random()
+                if draw < 0.4:
+                    text = b"35=0\x0134=%d\x01" % seq
+                elif draw < 0.8:
+                    text = b"35=D\x0134=%d\x0111=%s\x0154=1\x01" % (seq, random_id(rng, 1, 12).encode())
+                elif draw < 0.9:
+                    text = b"35=1\x0134=%d\x01112=T%d\x01" % (seq, seq)
+                else:
+                    text = b"35=D\x0134=%d\x0111=LONG%d\x0158=%s\x01" % (seq, seq, b"N" * rng.randint(70, 120))
+                stream += frame(text, begin_string=begin_string)
+                seq += 1
+            case.segment(session, stream, cut_sizes(len(stream), [shift]))
+        case.sync(quiet=80)
+        case.ring_read(ADDR_SESSION_OPEN + session)
+
+    # End a segment at every position of a short message and send another session's message between
+    case.mark("short messages across segments")
+    other = session + 1
+    case.ring_write(ADDR_SESSION_OPEN + other, 1)
+    for shift in range(1, 33):
+        seq = case.engine.sessions[session].expected
+        stream = b"".join(frame(b"35=0\x0134=%d\x01" % number, begin_string=b"F") for number in range(seq, seq + 3))
+        case.segment(session, stream[:26 + shift])
+        case.segment(other, frame(b"35=0\x0134=%d\x01" % case.engine.sessions[other].expected))
+        case.segment(session, stream[26 + shift:])
+    case.sync(quiet=80)
+    case.ring_read(ADDR_SESSION_OPEN + session)
+    case.ring_read(ADDR_SESSION_OPEN + other)
 
 
 def gen_registers():
@@ -2056,7 +2320,53 @@ def gen_tcp_reset():
     case.hook(HOOK_TCP_RESET, 100)
     case.reactive_sync(quiet=300)
     case.hook(HOOK_REACTIVE_CHECK)
+    idle_reset(case)
     case.write()
+
+
+def idle_reset(case):
+    """Sessions idle, between fields and inside a field across an ingress reset, and the message after it."""
+    case.mark("sessions across an idle reset")
+    case.hook(HOOK_DESCRIPTOR_INDEX, len(case.engine.descriptors))
+    unused, boundary, between, value, tag, begin, late = range(31, 38)
+    case.open_sessions([unused, boundary, between, value, tag, begin], [1] * 6)
+
+    def logon(seq):
+        return frame(b"35=A\x0134=%d\x0198=0\x01108=30\x01" % seq)
+
+    def heartbeat(seq):
+        return frame(b"35=0\x0134=%d\x01" % seq)
+
+    order = frame(b"35=D\x0134=2\x0111=CUT\x0154=1\x01")
+    for session in (boundary, between, value):
+        case.segment(session, heartbeat(1))
+    case.segment(between, heartbeat(2)[:heartbeat(2).index(b"\x0134=") + 1])
+    case.segment(value, order[:order.index(b"\x0111=") + 5])
+    case.segment(tag, order[:order.index(b"\x0111=") + 2])
+    case.segment(begin, order[:7])
+    case.reactive_sync()
+    sessions = [unused, boundary, between, value, tag, begin]
+    for session in sessions:
+        case.ring_read(ADDR_SESSION_OPEN + session)
+        case.ring_read(ADDR_SESSION_CLOSE + session)
+    case.hook(HOOK_TCP_PULSE, 5)
+    case.engine.tcp_reset()
+    case.ring_write(COUNTERS["DESCRIPTORS"], 0)
+    case.ring_write(ADDR_SESSION_OPEN + late, 1)
+
+    # Start each session's first segment after the reset with its next message, or with the rest of the cut one
+    case.segment(unused, logon(1))
+    case.segment(boundary, heartbeat(2))
+    case.segment(between, logon(2))
+    case.segment(value, order[order.index(b"\x0111=") + 5:] + frame(b"35=1\x0134=2\x01112=PING\x01"))
+    case.segment(tag, order[order.index(b"\x0111=") + 2:] + logon(1))
+    case.segment(begin, order[7:] + heartbeat(1))
+    case.segment(late, logon(1))
+    case.reactive_sync()
+    for session in sessions + [late]:
+        case.ring_read(ADDR_SESSION_OPEN + session)
+        case.ring_read(ADDR_SESSION_CLOSE + session)
+    case.counter("DESCRIPTORS")
 
 
 def gen_core_reset():
