@@ -239,3 +239,53 @@ Bench runs are named by their ``+test=`` plusarg (``tb/fse_tb.sv``). Model names
      - serious
      - The session engine and record assembly work out the next cycle's wait, and the advance is registered once for each region of the pipeline (commit 4dcc2bf, ``doc/specification.rst``, Pipeline).
      - Runs 43 and 44: those units within 0.15 ns at placement; the bench's log lines are the same as before the change, apart from the simulator's run-time lines. The seven advance copies miss by up to 482 ps at placement, which stays open
+   * - L21
+     - Found at the ports: a beat that holds the BodyLength of one message, or its continued digits, and the start of the next lost a message. The delimiter reported one BodyLength a pass, and the checksum stage gave it to the starting message, so three Heartbeats cut 13, 22, 32 and 29 bytes left E at 1 with a RESEND_REQUEST.
+     - serious
+     - The delimiter reports the starting message's BodyLength apart from the ending one's, and the checksum stage follows each message with its own (commit 607611f).
+     - Bench run ``garbled``, section "BodyLength and next message", with a cut at every byte
+   * - L22
+     - Found at the ports: a BodyLength or data length of six to ten digits (``9=00000020``, ``354=000000007``) garbled a valid message, because the delimiter ended a value only at five digits or fewer.
+     - minor
+     - Length values take up to 10 digits, the last five kept and a non-zero digit ahead of them reported as bad, also across a beat end (commits 836ab9a and 7c9035d).
+     - Bench run ``rawdata``, lengths of 6 to 10 digits in and across beats
+   * - L23
+     - Found at the ports: ten short Heartbeats in ten beats to a closed session counted 14 in ``CLOSED_BEATS``, one for each parser pass.
+     - minor
+     - A closed beat is counted on its first pass alone (commit 7d82b0a).
+     - Bench run ``sequence``, beats with two message ends, a data length with its data and eight numeric fields
+   * - L24
+     - Found at the ports: SESSION_STATE reads racing a session's traffic changed its descriptors and records. The lookahead skipped the fetch for a slot after a command of the same session, and record assembly reloaded its held record without looking at the slot at the sequence check, but a read loads no stage's pieces.
+     - serious
+     - The slot after any command fetches the context again, and record assembly resumes its working piece for any slot of the session at the sequence check (commits d9a70f1, 327e304 and 2ea35f3, ``doc/specification.rst``, Context and bypass).
+     - Bench run ``switch``, reads of SESSION_STATE and SESSION_EXPECTED racing the same traffic that a set of sessions without reads gets
+   * - L25
+     - Found at the ports: a data length in a message whose BodyLength is not a number, or in a tail after SESSION_OPEN or an ingress reset, opened a data window of up to MAX_BODY bytes that hid the next BeginString, and the next ten orders were lost.
+     - minor
+     - A data length opens a window only inside a message whose BodyLength is known (commit a4d825e, ``doc/interface.rst``, Length-prefixed data).
+     - Bench run ``rawdata``, the three cases with tags 95 and 354
+   * - L26
+     - Found at the ports: after an ingress reset a session with no message open lost its next message, because the epoch hunt put every session into the middle of a value, so an ``8=`` first after the reset was not a field start.
+     - serious
+     - The hunt keeps the session's field position and closes only an open message (commit 5786701).
+     - Bench run ``tcp_reset``, sessions idle and between fields across an idle ingress reset
+   * - L27
+     - Found at the ports: beats of three long text fields, or of seven numeric values on eight lanes, took two core cycles, so such traffic ran at 854 to 910 beats a microsecond with ``tcp_ready`` falling. The delimiter cut a pass for more than two long or six other slots, and numeric values took slots too. The workload offered no such beat, so its figure did not show it.
+     - serious
+     - Numeric values reach field capture through their lanes, the slots carry text alone, and 13 slots (four long) cover any beat (commits eed1a49 and 864a7e3, ``doc/specification.rst``, Pipeline). The workload offers beats of 0 to 8 numeric values and of three or more long text fields (commit 403b1e7).
+     - Bench run ``workload``: 102%, and ``tcp_ready`` high throughout at the full rate for both kinds of beat
+   * - L28
+     - Found at the ports: NewSeqNo never reached an order's Price field, and a Price followed by NewSeqNo in one beat was lost, against the shared-storage rule of the interface.
+     - minor
+     - Record assembly keeps the Price group's value whichever of tags 44, 7 and 36 it came from, and the sequence check takes NewSeqNo from a select of its own (commits 2933843 and ddc0bb0).
+     - Bench run ``sequence``, each order of Price and tags 7, 16 and 36 in and across beats
+   * - L29
+     - Found at the ports: a ring reset within about 1.1 ns before a ``ring_clk`` edge repeated the last core access. The ring half cleared its request toggle at the first edge of the reset, and the core half saw the flip before its own copy of the reset had made it idle. A repeated SESSION_OPEN rewound a live session.
+     - serious
+     - The request toggle is cleared only by the core reset as seen in the ring domain, as the acknowledge toggle is by the ring reset (commit 1552b4b, ``doc/specification.rst``, Crossings).
+     - Bench run ``ring_reset``, 16 resets from 10 to 1,135 ps before a ring edge after a counter write and after a SESSION_OPEN
+   * - L30
+     - Found in the hand-off: the views held the functional SDC alone, the shift constraints read only with the sign-off installation's helper, and the chain listing that the interface names did not exist.
+     - minor
+     - ``make views`` writes the shift-mode SDC with its port delays as numbers and the chain listing, and ``make scan-listing`` writes ``doc/scan.rst`` from the stitched layout (commit 4d39ffb).
+     - Run 49: both SDC views read into a timer without the helper
