@@ -96,34 +96,6 @@ module fse_capture
     return picked[0];
   endfunction
 
-  // Tell which message the highest lane of a mask belongs to
-  function automatic part_t lane_part_of(input lane_mask_t mask, input lane_mask_t after_start);
-    lane_mask_t picked;
-    lane_mask_t any;
-    part_t      part;
-    picked = mask & after_start;
-    any = mask;
-    for (int step = 1; step < LANES; step = 2 * step) begin
-      for (int i = 0; i + step < LANES; i = i + 2 * step) begin
-        picked[i] = any[i + step] ? picked[i + step] : picked[i];
-        any[i] = any[i] | any[i + step];
-      end
-    end
-    part.new_part = (|mask) && picked[0];
-    part.old_part = (|mask) && !picked[0];
-    return part;
-  endfunction
-
-  // Tell which message the highest slot of a mask belongs to
-  function automatic part_t part_of(input slot_mask_t mask, input slot_mask_t after_start);
-    part_t part;
-    logic  new_message;
-    new_message = pick_flag(mask, after_start);
-    part.new_part = (|mask) && new_message;
-    part.old_part = (|mask) && !new_message;
-    return part;
-  endfunction
-
   // Prepare each slot and lane
   always_comb begin
     for (int i = 0; i < FIELD_SLOTS; i++) begin
@@ -140,10 +112,17 @@ module fse_capture
     end
   end
 
-  // Select one value per group of tags
+  // Select one value per group of tags for each message of the pass
+  // Part 0 is the message open at the beat start and part 1 the one that starts in the pass, so a message that
+  // ends in the pass keeps its own fields even where the next message has the same tags.
   always_comb begin
-    lane_mask_t numeric [4];
-    slot_mask_t match [3:11];
+    lane_mask_t      numeric [4];
+    slot_mask_t      match [3:11];
+    lane_mask_t      lane_part;
+    slot_mask_t      slot_part;
+    lane_mask_t      lane_mask [4];
+    slot_mask_t      slot_mask [3:11];
+    message_fields_t part [2];
 
     for (int i = 0; i < LANES; i++) begin
       numeric[0][i] = numeric_start[i] && (lanes[i].tag == TAG_MSG_SEQ_NUM);
@@ -169,42 +148,55 @@ module fse_capture
     match[10] = match[10] & LONG_MASK;
     match[11] = match[11] & LONG_MASK;
 
-    fields_next = '0;
+    for (int p = 0; p < 2; p++) begin
+      lane_part = (p == 1) ? lane_after : ~lane_after;
+      slot_part = (p == 1) ? after : ~after;
+      for (int g = 0; g < 4; g++) begin
+        lane_mask[g] = numeric[g] & lane_part;
+      end
+      for (int g = 3; g < 12; g++) begin
+        slot_mask[g] = match[g] & slot_part;
+      end
 
-    // Numbers
-    fields_next.seq_part = lane_part_of(numeric[0], lane_after);
-    fields_next.seq = pick_number(numeric[0], number)[31:0];
-    fields_next.first_part = lane_part_of(numeric[1], lane_after);
-    fields_next.first_value = pick_number(numeric[1], number);
-    fields_next.second_part = lane_part_of(numeric[2], lane_after);
-    fields_next.second_value = pick_number(numeric[2], number);
+      // Numbers
+      part[p].seq = pick_number(lane_mask[0], number)[31:0];
+      part[p].first_value = pick_number(lane_mask[1], number);
+      part[p].second_value = pick_number(lane_mask[2], number);
 
-    // Pick NewSeqNo on its own for the sequence check, because a later Price or BeginSeqNo takes the shared value
-    fields_next.new_seq_part = lane_part_of(numeric[3], lane_after);
-    fields_next.new_seq = pick_number(numeric[3], number)[31:0];
+      // Pick NewSeqNo on its own for the sequence check, because a later Price or BeginSeqNo takes the shared value
+      part[p].new_seq = pick_number(lane_mask[3], number)[31:0];
 
-    // One-byte values
-    fields_next.type_part = part_of(match[3], after);
-    fields_next.type_byte = pick_value(match[3], text)[7:0];
-    fields_next.type_long = pick_flag(match[3], long_value);
-    fields_next.poss_dup_part = part_of(match[4], after);
-    fields_next.poss_dup = pick_flag(match[4], yes);
-    fields_next.gap_fill_part = part_of(match[5], after);
-    fields_next.gap_fill = pick_flag(match[5], yes);
-    fields_next.reset_part = part_of(match[6], after);
-    fields_next.reset = pick_flag(match[6], yes);
-    fields_next.side_part = part_of(match[7], after);
-    fields_next.side = pick_value(match[7], text)[7:0];
-    fields_next.ord_type_part = part_of(match[8], after);
-    fields_next.ord_type = pick_value(match[8], text)[7:0];
-    fields_next.time_in_force_part = part_of(match[9], after);
-    fields_next.time_in_force = pick_value(match[9], text)[7:0];
+      // One-byte values
+      part[p].type_byte = pick_value(slot_mask[3], text)[7:0];
+      part[p].type_long = pick_flag(slot_mask[3], long_value);
+      part[p].poss_dup = pick_flag(slot_mask[4], yes);
+      part[p].gap_fill = pick_flag(slot_mask[5], yes);
+      part[p].reset = pick_flag(slot_mask[6], yes);
+      part[p].side = pick_value(slot_mask[7], text)[7:0];
+      part[p].ord_type = pick_value(slot_mask[8], text)[7:0];
+      part[p].time_in_force = pick_value(slot_mask[9], text)[7:0];
 
-    // Longer text
-    fields_next.symbol_part = part_of(match[10], after);
-    fields_next.symbol = pick_value(match[10], text)[63:0];
-    fields_next.cl_ord_id_part = part_of(match[11], after);
-    fields_next.cl_ord_id = pick_value(match[11], text);
+      // Longer text
+      part[p].symbol = pick_value(slot_mask[10], text)[63:0];
+      part[p].cl_ord_id = pick_value(slot_mask[11], text);
+    end
+
+    // Mark the groups present in the message open at the beat start
+    fields_next.old_found.seq = |(numeric[0] & ~lane_after);
+    fields_next.old_found.first_value = |(numeric[1] & ~lane_after);
+    fields_next.old_found.second_value = |(numeric[2] & ~lane_after);
+    fields_next.old_found.new_seq = |(numeric[3] & ~lane_after);
+    fields_next.old_found.type_byte = |(match[3] & ~after);
+    fields_next.old_found.poss_dup = |(match[4] & ~after);
+    fields_next.old_found.gap_fill = |(match[5] & ~after);
+    fields_next.old_found.reset = |(match[6] & ~after);
+    fields_next.old_found.side = |(match[7] & ~after);
+    fields_next.old_found.ord_type = |(match[8] & ~after);
+    fields_next.old_found.time_in_force = |(match[9] & ~after);
+    fields_next.old_found.symbol = |(match[10] & ~after);
+    fields_next.old_found.cl_ord_id = |(match[11] & ~after);
+    fields_next.old_part = part[0];
+    fields_next.new_part = part[1];
   end
 
   // Place the bytes of a text field cut by the beat start

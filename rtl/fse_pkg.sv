@@ -145,43 +145,49 @@ package fse_pkg;
   localparam int EVENT_WAIT_CYCLES = 10;
   localparam int EVENT_SWITCHES = 11;
 
-  // Where a captured field belongs: the message open at the beat start, or the one that starts in it
-  typedef struct packed {
-    logic old_part;
-    logic new_part;
-  } part_t;
-
-  // Fields of one parser slot, one value per group of tags
+  // Last value of each group of tags among the fields of one message in a pass, zero where it has none
   // Tags of a group share a value: Price, BeginSeqNo and NewSeqNo; OrderQty and EndSeqNo; Symbol and TestReqID.
   // NewSeqNo also has a field of its own for the sequence check.
   typedef struct packed {
-    part_t        seq_part;
     logic [31:0]  seq;
-    part_t        first_part;
     logic [63:0]  first_value;
-    part_t        second_part;
     logic [63:0]  second_value;
-    part_t        new_seq_part;
     logic [31:0]  new_seq;
-    part_t        type_part;
     logic [7:0]   type_byte;
     logic         type_long;
-    part_t        poss_dup_part;
     logic         poss_dup;
-    part_t        gap_fill_part;
     logic         gap_fill;
-    part_t        reset_part;
     logic         reset;
-    part_t        side_part;
     logic [7:0]   side;
-    part_t        ord_type_part;
     logic [7:0]   ord_type;
-    part_t        time_in_force_part;
     logic [7:0]   time_in_force;
-    part_t        symbol_part;
     logic [63:0]  symbol;
-    part_t        cl_ord_id_part;
     logic [119:0] cl_ord_id;
+  } message_fields_t;
+
+  // Groups present in the message open at the beat start, which keeps its earlier values of the others
+  typedef struct packed {
+    logic seq;
+    logic first_value;
+    logic second_value;
+    logic new_seq;
+    logic type_byte;
+    logic poss_dup;
+    logic gap_fill;
+    logic reset;
+    logic side;
+    logic ord_type;
+    logic time_in_force;
+    logic symbol;
+    logic cl_ord_id;
+  } fields_found_t;
+
+  // Fields of a pass, apart for the message open at the beat start and the one that starts in the pass
+  // A message that starts in the pass has no earlier values, so its zeros stand for the groups it lacks.
+  typedef struct packed {
+    fields_found_t   old_found;
+    message_fields_t old_part;
+    message_fields_t new_part;
   } fields_t;
 
   // Continuation of a text field cut by the beat start

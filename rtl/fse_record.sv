@@ -323,29 +323,29 @@ module fse_record
   always_comb begin
     record_old = record_in;
     record_old.session = step_session;
-    if (fields.type_part.old_part) begin
-      record_old.kind = {2'd0, order_kind(fields.type_byte)};
+    if (fields.old_found.type_byte) begin
+      record_old.kind = {2'd0, order_kind(fields.old_part.type_byte)};
     end
-    if (fields.seq_part.old_part) begin
-      record_old.seq = fields.seq;
+    if (fields.old_found.seq) begin
+      record_old.seq = fields.old_part.seq;
     end
-    if (fields.poss_dup_part.old_part) begin
-      record_old.poss_dup = fields.poss_dup;
+    if (fields.old_found.poss_dup) begin
+      record_old.poss_dup = fields.old_part.poss_dup;
     end
-    if (fields.side_part.old_part) begin
-      record_old.side = fields.side;
+    if (fields.old_found.side) begin
+      record_old.side = fields.old_part.side;
     end
-    if (fields.ord_type_part.old_part) begin
-      record_old.ord_type = fields.ord_type;
+    if (fields.old_found.ord_type) begin
+      record_old.ord_type = fields.old_part.ord_type;
     end
-    if (fields.time_in_force_part.old_part) begin
-      record_old.time_in_force = fields.time_in_force;
+    if (fields.old_found.time_in_force) begin
+      record_old.time_in_force = fields.old_part.time_in_force;
     end
-    if (fields.first_part.old_part) begin
-      record_old.price = fields.first_value;
+    if (fields.old_found.first_value) begin
+      record_old.price = fields.old_part.first_value;
     end
-    if (fields.second_part.old_part) begin
-      record_old.quantity = fields.second_value;
+    if (fields.old_found.second_value) begin
+      record_old.quantity = fields.old_part.second_value;
     end
     if (continuation.valid && ((continuation.tag == TAG_SYMBOL) || (continuation.tag == TAG_TEST_REQ_ID))) begin
       for (int j = 0; j < 8; j++) begin
@@ -354,8 +354,8 @@ module fse_record
         end
       end
     end
-    if (fields.symbol_part.old_part) begin
-      record_old.symbol = fields.symbol;
+    if (fields.old_found.symbol) begin
+      record_old.symbol = fields.old_part.symbol;
     end
     if (continuation.valid && (continuation.tag == TAG_CL_ORD_ID)) begin
       for (int j = 0; j < TEXT_BYTES; j++) begin
@@ -364,8 +364,8 @@ module fse_record
         end
       end
     end
-    if (fields.cl_ord_id_part.old_part) begin
-      record_old.cl_ord_id = fields.cl_ord_id;
+    if (fields.old_found.cl_ord_id) begin
+      record_old.cl_ord_id = fields.old_part.cl_ord_id;
     end
   end
 
@@ -373,32 +373,16 @@ module fse_record
   always_comb begin
     record_new = '0;
     record_new.session = step_session;
-    record_new.kind = {2'd0, order_kind(fields.type_byte)};
-    if (fields.seq_part.new_part) begin
-      record_new.seq = fields.seq;
-    end
-    record_new.poss_dup = fields.poss_dup_part.new_part && fields.poss_dup;
-    if (fields.side_part.new_part) begin
-      record_new.side = fields.side;
-    end
-    if (fields.ord_type_part.new_part) begin
-      record_new.ord_type = fields.ord_type;
-    end
-    if (fields.time_in_force_part.new_part) begin
-      record_new.time_in_force = fields.time_in_force;
-    end
-    if (fields.first_part.new_part) begin
-      record_new.price = fields.first_value;
-    end
-    if (fields.second_part.new_part) begin
-      record_new.quantity = fields.second_value;
-    end
-    if (fields.symbol_part.new_part) begin
-      record_new.symbol = fields.symbol;
-    end
-    if (fields.cl_ord_id_part.new_part) begin
-      record_new.cl_ord_id = fields.cl_ord_id;
-    end
+    record_new.kind = {2'd0, order_kind(fields.new_part.type_byte)};
+    record_new.seq = fields.new_part.seq;
+    record_new.poss_dup = fields.new_part.poss_dup;
+    record_new.side = fields.new_part.side;
+    record_new.ord_type = fields.new_part.ord_type;
+    record_new.time_in_force = fields.new_part.time_in_force;
+    record_new.price = fields.new_part.first_value;
+    record_new.quantity = fields.new_part.second_value;
+    record_new.symbol = fields.new_part.symbol;
+    record_new.cl_ord_id = fields.new_part.cl_ord_id;
   end
 
   // Take the new record even where the session closes in the same slot

@@ -322,8 +322,8 @@ module fse_session
       piece_old.poss_dup = 1'b0;
       piece_old.admin = '0;
     end
-    if (fields.type_part.old_part && (piece_old.state == STATE_OTHER)) begin
-      piece_old.state = type_state(fields.type_byte, fields.type_long);
+    if (fields.old_found.type_byte && (piece_old.state == STATE_OTHER)) begin
+      piece_old.state = type_state(fields.old_part.type_byte, fields.old_part.type_long);
       old_became_held = state_held(piece_old.state);
     end
     if (continuation.valid && (continuation.tag == TAG_MSG_TYPE) && continuation.mask[1]
@@ -331,24 +331,24 @@ module fse_session
       piece_old.state = STATE_OTHER;
       type_to_other = 1'b1;
     end
-    if (fields.seq_part.old_part) begin
-      piece_old.seq = fields.seq;
+    if (fields.old_found.seq) begin
+      piece_old.seq = fields.old_part.seq;
     end
-    if (fields.poss_dup_part.old_part) begin
-      piece_old.poss_dup = fields.poss_dup;
+    if (fields.old_found.poss_dup) begin
+      piece_old.poss_dup = fields.old_part.poss_dup;
     end
     case (piece_old.state)
       STATE_LOGON: begin
-        if (fields.reset_part.old_part) begin
-          piece_old.admin[0] = fields.reset;
+        if (fields.old_found.reset) begin
+          piece_old.admin[0] = fields.old_part.reset;
         end
       end
       STATE_SEQ_RESET: begin
-        if (fields.new_seq_part.old_part) begin
-          piece_old.admin[31:0] = fields.new_seq;
+        if (fields.old_found.new_seq) begin
+          piece_old.admin[31:0] = fields.old_part.new_seq;
         end
-        if (fields.gap_fill_part.old_part) begin
-          piece_old.admin[32] = fields.gap_fill;
+        if (fields.old_found.gap_fill) begin
+          piece_old.admin[32] = fields.old_part.gap_fill;
         end
       end
       default: begin
@@ -360,8 +360,8 @@ module fse_session
   // Every verdict result is used only in a data slot of an open session, where the stale flag alone decides what
   // the piece held before the fields. So the operands wait for no state decode.
   always_comb begin
-    if (fields.seq_part.old_part) begin
-      seq = fields.seq;
+    if (fields.old_found.seq) begin
+      seq = fields.old_part.seq;
     end else if (stale_in) begin
       seq = '0;
     end else begin
@@ -370,8 +370,8 @@ module fse_session
   end
 
   always_comb begin
-    if (fields.new_seq_part.old_part) begin
-      new_seq = fields.new_seq;
+    if (fields.old_found.new_seq) begin
+      new_seq = fields.old_part.new_seq;
     end else if (stale_in) begin
       new_seq = '0;
     end else begin
@@ -385,17 +385,17 @@ module fse_session
   // Compare the received number with the expected one for every source, then choose
   // The choice of the received number waits for the stale flag, so each source is compared with the expected
   // number of its own piece straight from the registers.
-  assign equal_field_base = (fields.seq == step_base.expected);
-  assign equal_field_current = (fields.seq == current.expected);
+  assign equal_field_base = (fields.old_part.seq == step_base.expected);
+  assign equal_field_current = (fields.old_part.seq == current.expected);
   assign equal_base = (step_base.seq == step_base.expected);
   assign equal_current = (current.seq == current.expected);
-  assign above_field_base = number_above(fields.seq, step_base.expected);
-  assign above_field_current = number_above(fields.seq, current.expected);
+  assign above_field_base = number_above(fields.old_part.seq, step_base.expected);
+  assign above_field_current = number_above(fields.old_part.seq, current.expected);
   assign above_base = number_above(step_base.seq, step_base.expected);
   assign above_current = number_above(current.seq, current.expected);
 
   always_comb begin
-    if (fields.seq_part.old_part) begin
+    if (fields.old_found.seq) begin
       equal = operand_fresh[0] ? equal_field_base : equal_field_current;
       above = operand_fresh[0] ? above_field_base : above_field_current;
     end else if (stale_in) begin
@@ -566,28 +566,14 @@ module fse_session
         end
       end
       if (step_event.msg_start && (piece_out.state != STATE_CLOSED)) begin
-        piece_out.state = STATE_OTHER;
         piece_out.in_message = 1'b1;
-        piece_out.seq = '0;
-        piece_out.poss_dup = 1'b0;
+        piece_out.state = type_state(fields.new_part.type_byte, fields.new_part.type_long);
+        piece_out.seq = fields.new_part.seq;
+        piece_out.poss_dup = fields.new_part.poss_dup;
         piece_out.admin = '0;
-        if (fields.type_part.new_part) begin
-          piece_out.state = type_state(fields.type_byte, fields.type_long);
-        end
-        if (fields.seq_part.new_part) begin
-          piece_out.seq = fields.seq;
-        end
-        if (fields.poss_dup_part.new_part) begin
-          piece_out.poss_dup = fields.poss_dup;
-        end
         case (piece_out.state)
-          STATE_LOGON: piece_out.admin[0] = fields.reset_part.new_part && fields.reset;
-          STATE_SEQ_RESET: begin
-            if (fields.new_seq_part.new_part) begin
-              piece_out.admin[31:0] = fields.new_seq;
-            end
-            piece_out.admin[32] = fields.gap_fill_part.new_part && fields.gap_fill;
-          end
+          STATE_LOGON: piece_out.admin[0] = fields.new_part.reset;
+          STATE_SEQ_RESET: piece_out.admin = {fields.new_part.gap_fill, fields.new_part.new_seq};
           default: begin
           end
         endcase
@@ -695,8 +681,8 @@ module fse_session
   assign record_closing = valid_message && close_kept;
   assign record_allocate = data_slot && open && old_became_held && !step_event.msg_end;
   assign record_start = data_slot && open && step_event.msg_start;
-  assign record_start_held = record_start && fields.type_part.new_part
-                           && state_held(type_state(fields.type_byte, fields.type_long));
+  assign record_start_held = record_start
+                           && state_held(type_state(fields.new_part.type_byte, fields.new_part.type_long));
   assign record_reset = (step_valid && step_command && step_payload.write && state_held(piece_in.state))
                       || (data_slot && open && type_to_other && state_held(piece_in.state))
                       || (stale && state_held(piece_in.state));
