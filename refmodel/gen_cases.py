@@ -2178,7 +2178,11 @@ def body_length_cuts(case, session):
         case.segment(session, stream[:26 + shift])
         case.segment(other, frame(b"35=0\x0134=%d\x01" % case.engine.sessions[other].expected))
         case.segment(session, stream[26 + shift:])
-    case.sync(quiet=80)
+
+    # Wait for the FIFO to drain before the reads
+    # These one-beat segments switch every beat and back the FIFO up, and a session read is ordered behind the
+    # beats still in it. 128 beats at three cycles each drain within 400 core cycles.
+    case.sync(quiet=400)
     case.ring_read(ADDR_SESSION_OPEN + session)
     case.ring_read(ADDR_SESSION_OPEN + other)
 
