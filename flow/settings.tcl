@@ -40,8 +40,10 @@ set synth_parser_bound 3200
 # Floorplan
 set target_utilization 0.62
 set aspect_ratio 5.0
-# Outline fixed at RTL freeze (commit 16188b3), die width and height in um
-set frozen_outline {694.332 138.780}
+# Outline fixed at RTL freeze, die width and height in um
+# The mended RTL of commit cb18c85 synthesizes about 17,000 cells larger than the first freeze (commit 16188b3,
+# 694.332 by 138.780 um), so the outline was derived again at 62% from its synthesis.
+set frozen_outline {706.536 141.480}
 set core_margin 2.16
 set channel_width 9.72
 set regfile_gap 2.16
@@ -90,7 +92,9 @@ set scan_exclude_rules {
 }
 
 # Placement
-set place_density 0.70
+# Place at 0.60 of each bin, well above the 42% that the cells fill of the free rows. At 0.70 the parser's
+# east end packed to 141% of what detailed routing can fill and the router did not converge (run 49).
+set place_density 0.60
 set place_padding 1
 set global_route_adjustment 0.25
 set dont_use_place {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_*}
