@@ -259,7 +259,7 @@ The die has a 5:1 outline with its long axis east to west, between the TCP offlo
 
 The macros cover 37,920 um\ :sup:`2`: 22 ``fakeram_256x128`` of 1,404 um\ :sup:`2`, 8 ``fakeram_256x64`` of 702 um\ :sup:`2` and 5 register files of 281 um\ :sup:`2`. The plan's estimate of about 12,000 um\ :sup:`2` of standard cells gave a core of 80,500 um\ :sup:`2`, about 634 by 127 um.
 
-The outline is fixed at RTL freeze from the frozen RTL's synthesis. Its cells cover 17,934 um\ :sup:`2`, the scan flops add 1,470 um\ :sup:`2` and the taps about 100 um\ :sup:`2`, so with the macros 57,430 um\ :sup:`2` stand in the core. At 62% and 5:1 the core is 690.012 by 134.460 um (92,779 um\ :sup:`2`, 498 rows), and with the 2.16 um margin the die is 694.332 by 138.780 um, 96,359 um\ :sup:`2` (5.003:1). The floorplan stage computes this outline from the netlist, and its report gives 61.90% for the frozen RTL.
+The outline is fixed at RTL freeze from the frozen RTL's synthesis (commit cb18c85). Its cells cover 19,881 um\ :sup:`2`, the scan flops add 1,586 um\ :sup:`2` and the taps about 130 um\ :sup:`2`, so with the macros 59,520 um\ :sup:`2` stand in the core. At 62% and 5:1 the core is 702.216 by 137.160 um (96,316 um\ :sup:`2`, 508 rows), and with the 2.16 um margin the die is 706.536 by 141.480 um, 99,961 um\ :sup:`2` (4.994:1). The floorplan stage computes this outline from the netlist, and its report gives 61.79% for the frozen RTL.
 
 The 84 um macros stand in one row along the south edge. The row holds 26 columns of 16.72 um (16 context macros, 6 held-record macros, and the 8 pending-range macros stacked two high) in pairs whose pin edges face a shared channel of 8 to 10 um: 435 um of macros and 130 um of channels, 565 um in all. The fakeram pins lie on the west edge on M4, so each pair is a mirrored (MY) macro, the channel, and an R0 macro. Channels carry no logic, and signals leave the pins over the macros on M5 to M7, since the macros block only M1 to M4. The floorplan script checks the row against the outline and reports what is left for the datapath at the west end. A band about 40 um tall runs along the north edge above the row.
 
