@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. A second review of the plan followed with six more cases. Each fault below was worked through a concrete case, and each is fixed in the specification. The last column names the bench run, model or layout run that covers it. Every bench run named passes at commit 838cce0.
+The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. A second review of the plan followed with six more cases. Each fault below was worked through a concrete case, and each is fixed in the specification. The last column names the bench run, model or layout run that covers it. Every bench run named passes at commit 16d1b52.
 
 Bench runs are named by their ``+test=`` plusarg (``tb/fse_tb.sv``). Model names refer to ``models.rst``.
 
@@ -289,3 +289,8 @@ Bench runs are named by their ``+test=`` plusarg (``tb/fse_tb.sv``). Model names
      - minor
      - ``make views`` writes the shift-mode SDC with its port delays as numbers and the chain listing, and ``make scan-listing`` writes ``doc/scan.rst`` from the stitched layout (commit 4d39ffb).
      - Run 49: both SDC views read into a timer without the helper
+   * - L31
+     - Found at the ports: when one message ends and the next starts in one beat and both hold a field of the same group (MsgSeqNum, MsgType, Symbol and the rest), field capture kept one value a group, so the ending message lost its own. Short messages (``8=F``) then closed a session for a MsgSeqNum too low.
+     - serious
+     - Field capture picks each group's last value apart for the ending and the starting message, and the session engine and record assembly take each message's own (commit 0856fb5).
+     - Bench run ``garbled``, short messages cut at every position with three BeginStrings
