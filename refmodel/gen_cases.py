@@ -1864,8 +1864,29 @@ def gen_backpressure():
         case.segment(session, stream, cut_sizes(len(stream), cuts))
     case.sync()
     case.ready(READY_HIGH, READY_HIGH)
+    closed_beats_held(case, sessions)
     case.counters()
     case.write()
+
+
+def closed_beats_held(case, sessions):
+    """Beats of a closed session with two passes each, between orders, while the record port stalls the pipeline."""
+    rng = case.random
+    closed = next(number for number in range(2048) if number not in sessions)
+    messages = [frame(b"35=0\x0134=%d\x01" % seq, begin_string=b"F") for seq in range(1, 11)]
+    heartbeats = b"".join(messages)
+    sizes = [32, 14, 32, 20, 32, 20, 32, 20, 32, 27]
+    case.mark("closed beats, records held")
+    case.ring_write(COUNTERS["CLOSED_BEATS"], 0)
+    case.ready(READY_RANDOM, READY_HIGH, 20, 50)
+    for group in range(32):
+        session = sessions[group % 4]
+        expected = case.engine.sessions[session].expected
+        case.segment(session, order_message(rng, expected) + order_message(rng, expected + 1))
+        case.segment(closed, heartbeats, sizes)
+    case.sync()
+    case.ready(READY_HIGH, READY_HIGH)
+    case.counters(["CLOSED_BEATS"])
 
 
 def gen_garbled():
