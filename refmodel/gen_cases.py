@@ -1865,6 +1865,7 @@ def gen_backpressure():
     case.sync()
     case.ready(READY_HIGH, READY_HIGH)
     closed_beats_held(case, sessions)
+    descriptor_bursts(case, sessions[5], seq)
     case.counters()
     case.write()
 
@@ -1887,6 +1888,30 @@ def closed_beats_held(case, sessions):
     case.sync()
     case.ready(READY_HIGH, READY_HIGH)
     case.counters(["CLOSED_BEATS"])
+
+
+def descriptor_bursts(case, session, seq):
+    """Short messages of one session that give one or two descriptors each, sent from a full FIFO."""
+    expected = case.engine.sessions[session].expected
+    stream = b""
+    for number in range(48):
+        stream += frame(b"35=A\x0134=%d\x01141=Y\x01" % expected, begin_string=b"F")
+        stream += frame(b"35=1\x0134=%d\x01112=T%d\x01" % (expected + 4, number), begin_string=b"F")
+
+    # Fill the FIFO while no descriptor is taken, then let the queue fill and drain at full rate
+    for label, desc_ready in (("descriptor bursts, port ready", READY_HIGH),
+                              ("descriptor bursts, port random", READY_RANDOM)):
+        case.mark(label)
+        case.ready(READY_HIGH, READY_LOW)
+        case.segment(session, stream)
+        case.wait(400)
+        case.ready(READY_HIGH, desc_ready, 50, 50)
+        case.sync()
+    case.ready(READY_HIGH, READY_HIGH)
+    case.segment(session, frame(b"35=A\x0134=%d\x01141=Y\x01" % expected, begin_string=b"F"))
+    seq[session] = expected + 1
+    case.sync()
+    case.ring_read(ADDR_SESSION_OPEN + session)
 
 
 def gen_garbled():
