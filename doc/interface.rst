@@ -560,7 +560,7 @@ Each domain has its own reset pin. A reset of one domain leaves the other domain
    * - Reset
      - Effect
    * - ``tcp_rst_n``
-     - ``tcp_ready`` falls at once, without waiting for a clock edge. The FIFO is emptied, with both pointers held at 0. The core finishes the beats already read and then sees no more. Every session that had a message open discards its bytes up to its next BeginString. Sessions stay open and keep their expected numbers.
+     - ``tcp_ready`` falls at once, without waiting for a clock edge. The FIFO is emptied, with both pointers held at 0. The core finishes the beats already read and then sees no more. Every session that had a message open discards its bytes up to its next BeginString. Each session keeps its place between fields: a tag begun before the reset continues after it, and a value or data field cut by the reset is skipped to the next SOH. Sessions stay open and keep their expected numbers.
    * - ``core_rst_n``
      - ``desc_valid`` and ``rec_valid`` fall at once. Records and descriptors not yet taken are lost. In the ingress domain, ``tcp_ready`` falls at the second or third ``tcp_clk`` edge after ``core_rst_n`` falls, from a register. The FIFO is emptied. The counters are cleared and every session is closed. After the reset the engine clears every context entry (256 cycles) before it takes a beat. The ring node answers core registers with status 1 until the clear is done, and a request held when the core reset arrives is answered with status 1 even if its write had reached the core. A request whose answer had already reached the node is answered with that answer.
    * - ``ring_rst_n``

@@ -210,7 +210,7 @@ Each domain has an asynchronous, active-low reset pin. In its own domain the pin
 
 The halves of a crossing are reset together. Each reset therefore also reaches its partner domains, where it passes through two more flops for both edges, so it asserts and deasserts synchronously there and a running partner never sees an asynchronous change. In the ingress domain, ``tcp_ready`` after a core reset comes from a ``tcp_clk`` flop. What each reset does at the ports, and when it ends, is in ``interface.rst``.
 
-After ``tcp_rst_n`` alone, the core increments an 8-bit epoch number. A session whose parse state carries another epoch hunts for its next BeginString, so the bytes that the offload engine lost are never joined to a new message. The epoch wraps after 256 ingress resets. A session idle across exactly 256 of them would then keep its old parse state, which is accepted.
+After ``tcp_rst_n`` alone, the core increments an 8-bit epoch number. A session whose parse state carries another epoch hunts for its next BeginString, so the bytes that the offload engine lost are never joined to a new message. The hunt keeps each session's place between fields. The epoch wraps after 256 ingress resets. A session idle across exactly 256 of them would then keep its old parse state, which is accepted.
 
 Crossings
 ---------
