@@ -187,7 +187,7 @@ A message that breaks any rule is garbled. It is discarded without effect on the
 Length-prefixed data
 ~~~~~~~~~~~~~~~~~~~~
 
-The tags 90, 93, 95, 212 and 354 give the length of the data field that follows them (SecureData, Signature, RawData, XmlData and EncodedText). The engine decodes these lengths itself and treats exactly that many bytes after the ``=`` of the next field as the value, so SOH and ``=`` inside the data are not delimiters. A data length acts only inside a message whose BodyLength is known. The data field must follow its length field directly and its value must end with an SOH. A length that would carry the data past the end of the body (from BodyLength) makes the message garbled at once, and the engine returns to hunting for a BeginString.
+The tags 90, 93, 95, 212 and 354 give the length of the data field that follows them (SecureData, Signature, RawData, XmlData and EncodedText). The engine decodes these lengths itself and treats exactly that many bytes after the ``=`` of the next field as the value, unless that field has tag 8 and so is a BeginString. SOH and ``=`` inside the data are not delimiters. A data length acts only inside a message whose BodyLength is known. The data field must follow its length field directly and its value must end with an SOH. A length that would carry the data past the end of the body (from BodyLength) makes the message garbled at once, and the engine returns to hunting for a BeginString.
 
 Converted fields
 ~~~~~~~~~~~~~~~~
@@ -276,9 +276,9 @@ Text fields are captured by position. Each keeps its first bytes, padded with ze
 
 A tag that appears more than once in a message keeps its last value. Every other tag is checked for framing and otherwise ignored.
 
-A beat may hold more numeric fields than there are converter lanes (``CONVERTER_LANES``, register ``LANES``). Such a beat takes one extra core cycle for every further group of lanes. A beat in which a data length and the start of its data fall together may also take one extra cycle.
+A beat may hold more numeric fields than there are converter lanes (``CONVERTER_LANES``, register ``LANES``). Such a beat takes one extra core cycle for every further group of lanes. A beat in which a data length and the start of its data fall together may also take one extra cycle. A beat with more than three fields whose tag reads as BodyLength, data length or CheckSum, counting such tags inside data, takes up to two extra cycles for every further three.
 
-A tag is 1 to 5 digits without a leading zero, followed by ``=``. Any other tag in an open message makes it garbled. A beat with no bytes has no effect on the parse. The delimiter decodes at most three of the BodyLength, data-length and CheckSum values in one beat, and a fourth in the same beat makes its message garbled. Ordinary traffic never comes near this, since each such field takes at least five bytes and a message holds one BodyLength and one CheckSum.
+A tag is 1 to 5 digits without a leading zero, followed by ``=``. Any other tag in an open message makes it garbled. A beat with no bytes has no effect on the parse.
 
 Sessions and sequence numbers
 -----------------------------

@@ -75,7 +75,11 @@ module fse_context
 
   // Place the expected number and the gap end in the pending-range bank
   function automatic logic [319:0] pack_word(input context_t value);
-    return {value[CONTEXT_BITS-1 -: PEND_BITS], {(ENTRY_BITS - CTX_BITS){1'b0}}, value[CTX_BITS-1:0]};
+    logic [319:0] word;
+    word = '0;
+    word[319:256] = value[CONTEXT_BITS-1 -: PEND_BITS];
+    word[CTX_BITS-1:0] = value[CTX_BITS-1:0];
+    return word;
   endfunction
 
   function automatic context_t unpack_word(input logic [319:0] word);

@@ -363,6 +363,37 @@ module fse_delimiter
     end
   end
 
+  // Stage S6 registers
+  logic                      s6_valid;
+  logic                      s6_command;
+  logic                      s6_command_write;
+  logic [COMMAND_BITS-1:0]   s6_payload;
+  logic [10:0]               s6_session;
+  logic                      s6_segment_first;
+  logic                      s6_segment_last;
+  logic [255:0]              s6_data;
+  logic [5:0]                s6_bytes;
+  logic [31:0]               s6_soh;
+  parse_piece_t              s6_parse_piece;
+  logic [N-1:0]              s6_equal;
+  logic [N-1:0][2:0]         s6_run;
+  logic [N-1:0]              s6_tag_ok;
+  logic [N-1:0]              s6_tag_open;
+  logic [N:0]                s6_free;
+  logic [N-1:0]              s6_candidate;
+  field_tag_e                s6_code [N];
+  logic [DECODERS-1:0]       s6_decoder_valid;
+  logic [DECODERS-1:0][4:0]  s6_decoder_position;
+  logic [DECODERS-1:0][24:0] s6_decoder_window;
+  logic [21:0]               s6_lead;
+  logic [3:0]                s6_lead_digits;
+  logic [22:0]               s6_lead_value;
+  logic [5:1][3:0]           s6_tail;
+
+  // Pass control shared with stage S6
+  logic       redo;
+  logic [4:0] pass_start;
+
   // Stage S5
 
   logic [N-1:0][3:0] s5_nibble;
@@ -410,6 +441,23 @@ module fse_delimiter
             digits};
   endfunction
 
+  // Choose the beat to frame
+  // A redo frames the beat of stage S6 again while the next beat waits, so that its decoders go to the fields
+  // after the pass start.
+  logic [N-1:0][3:0] frame_nibble;
+  logic [N-1:0][2:0] frame_run;
+  logic [31:0]       frame_soh;
+  logic [5:0]        frame_bytes;
+
+  always_comb begin
+    for (int k = 0; k < N; k++) begin
+      frame_nibble[k] = redo ? s6_data[8*k +: 4] : s5_nibble[k];
+    end
+    frame_run = redo ? s6_run : s5_run;
+    frame_soh = redo ? s6_soh : s5_soh;
+    frame_bytes = redo ? s6_bytes : s5_bytes;
+  end
+
   // Frame the digits at every value start, with the count saturated at 7
   logic [N:0][25:0] x_framed;
   logic [N:0][24:0] x_value;
@@ -417,7 +465,7 @@ module fse_delimiter
 
   always_comb begin
     for (int v = 0; v <= N; v++) begin
-      x_framed[v] = frame_value(s5_nibble, s5_run, s5_soh, s5_bytes, 6'(v));
+      x_framed[v] = frame_value(frame_nibble, frame_run, frame_soh, frame_bytes, 6'(v));
       x_value[v] = {x_framed[v][25:24], (x_framed[v][23:20] > 4'd7) ? 3'd7 : x_framed[v][22:20],
                     x_framed[v][19:0]};
     end
@@ -438,37 +486,34 @@ module fse_delimiter
     return {framed[24:20], digits_to_binary(digits)[16:0]};
   endfunction
 
-  // Pick the first length, BodyLength and CheckSum fields
-  // Decoder c takes the c-th first-choice field, or a late BodyLength when fewer first-choice fields
-  // are in the beat. Ranks are counted in parallel rather than by repeated search.
-  logic [N:0]                x_first;
-  logic [N:0]                x_late;
+  // Pick the length, BodyLength and CheckSum fields
+  // Decoder c takes the c-th such field of the beat, or after a redo the c-th at or after the pass start. A tag 9
+  // counts only when the field before it in the beat is tag 8 or when it is the first or second field of the
+  // beat. Tags inside data take decoders too, because the data window is not known before stage S6, which asks
+  // for a redo when a field of the pass is left without one. Ranks are counted in parallel.
+  logic [N-1:0]              x_candidate;
   logic [DECODERS-1:0]       x_decoder_valid;
   logic [DECODERS-1:0][4:0]  x_decoder_position;
   logic [DECODERS-1:0][24:0] x_decoder_window;
 
   always_comb begin
-    logic [N:0][1:0] first_before;
-    logic [N:0][1:0] late_before;
-    logic [1:0]      first_total;
-    x_first = '0;
-    x_late = '0;
+    logic [N:0]      chosen;
+    logic [N:0][1:0] rank;
     for (int j = 0; j < N; j++) begin
-      logic start;
-      start = s5_tag_ok[j] && s5_free[j];
-      x_first[j + 1] = start && (((s5_code[j] == TAG_BODY_LENGTH) && s5_body_first[j])
-                                 || (s5_code[j] == TAG_DATA_LENGTH) || (s5_code[j] == TAG_CHECK_SUM));
-      x_late[j + 1] = start && (s5_code[j] == TAG_BODY_LENGTH) && s5_body_late[j];
+      x_candidate[j] = s5_tag_ok[j] && s5_free[j]
+                     && (((s5_code[j] == TAG_BODY_LENGTH) && (s5_body_first[j] || s5_body_late[j]))
+                         || (s5_code[j] == TAG_DATA_LENGTH) || (s5_code[j] == TAG_CHECK_SUM));
     end
-    first_before = running_count_3(x_first);
-    late_before = running_count_3(x_late);
-    first_total = first_before[N];
+    chosen = '0;
+    for (int j = 0; j < N; j++) begin
+      chosen[j + 1] = redo ? (s6_candidate[j] && (5'(j) >= pass_start)) : x_candidate[j];
+    end
+    rank = running_count_3(chosen);
     for (int c = 0; c < DECODERS; c++) begin
       logic [N-1:0] pick;
       logic [N:0]   at_value;
       for (int j = 0; j < N; j++) begin
-        pick[j] = (x_first[j + 1] && (first_before[j] == 2'(c)))
-                || (x_late[j + 1] && (first_total <= 2'(c)) && (late_before[j] == 2'(c) - first_total));
+        pick[j] = chosen[j + 1] && (rank[j] == 2'(c));
       end
       x_decoder_valid[c] = |pick;
       x_decoder_position[c] = 5'd0;
@@ -481,7 +526,7 @@ module fse_delimiter
       for (int j = 0; j < N; j++) begin
         for (int w = 1; w <= 5; w++) begin
           if (j + w + 1 <= N) begin
-            at_value[j + w + 1] = at_value[j + w + 1] || (pick[j] && (s5_run[j] == 3'(w)));
+            at_value[j + w + 1] = at_value[j + w + 1] || (pick[j] && (frame_run[j] == 3'(w)));
           end
         end
       end
@@ -529,6 +574,7 @@ module fse_delimiter
   logic [N-1:0]              wait_tag_ok;
   logic [N-1:0]              wait_tag_open;
   logic [N:0]                wait_free;
+  logic [N-1:0]              wait_candidate;
   field_tag_e                wait_code [N];
   logic [DECODERS-1:0]       wait_decoder_valid;
   logic [DECODERS-1:0][4:0]  wait_decoder_position;
@@ -556,6 +602,7 @@ module fse_delimiter
       wait_tag_ok <= s5_tag_ok;
       wait_tag_open <= s5_tag_open;
       wait_free <= s5_free;
+      wait_candidate <= x_candidate;
       wait_code <= s5_code;
       wait_decoder_valid <= x_decoder_valid;
       wait_decoder_position <= x_decoder_position;
@@ -566,32 +613,6 @@ module fse_delimiter
       wait_tail <= x_tail;
     end
   end
-
-  // Stage S6 registers
-  logic                      s6_valid;
-  logic                      s6_command;
-  logic                      s6_command_write;
-  logic [COMMAND_BITS-1:0]   s6_payload;
-  logic [10:0]               s6_session;
-  logic                      s6_segment_first;
-  logic                      s6_segment_last;
-  logic [255:0]              s6_data;
-  logic [5:0]                s6_bytes;
-  logic [31:0]               s6_soh;
-  parse_piece_t              s6_parse_piece;
-  logic [N-1:0]              s6_equal;
-  logic [N-1:0][2:0]         s6_run;
-  logic [N-1:0]              s6_tag_ok;
-  logic [N-1:0]              s6_tag_open;
-  logic [N:0]                s6_free;
-  field_tag_e                s6_code [N];
-  logic [DECODERS-1:0]       s6_decoder_valid;
-  logic [DECODERS-1:0][4:0]  s6_decoder_position;
-  logic [DECODERS-1:0][24:0] s6_decoder_window;
-  logic [21:0]               s6_lead;
-  logic [3:0]                s6_lead_digits;
-  logic [22:0]               s6_lead_value;
-  logic [5:1][3:0]           s6_tail;
 
   // Look up the newest released parse piece of the entering session
   logic [TABLE_ENTRIES-1:0]       table_valid;
@@ -641,6 +662,7 @@ module fse_delimiter
         s6_tag_ok <= wait_tag_ok;
         s6_tag_open <= wait_tag_open;
         s6_free <= wait_free;
+        s6_candidate <= wait_candidate;
         s6_code <= wait_code;
         s6_decoder_valid <= wait_decoder_valid;
         s6_decoder_position <= wait_decoder_position;
@@ -663,6 +685,7 @@ module fse_delimiter
         s6_tag_ok <= s5_tag_ok;
         s6_tag_open <= s5_tag_open;
         s6_free <= s5_free;
+        s6_candidate <= x_candidate;
         s6_code <= s5_code;
         s6_decoder_valid <= x_decoder_valid;
         s6_decoder_position <= x_decoder_position;
@@ -672,6 +695,10 @@ module fse_delimiter
         s6_lead_value <= {x_lead_value[16:0] <= 17'(max_body), x_lead_value};
         s6_tail <= x_tail;
       end
+    end else if (advance && redo) begin
+      s6_decoder_valid <= x_decoder_valid;
+      s6_decoder_position <= x_decoder_position;
+      s6_decoder_window <= x_decoder_window;
     end
   end
 
@@ -680,7 +707,6 @@ module fse_delimiter
   // Hold the pass state
   logic         pass_later;
   logic         emitted;
-  logic [4:0]   pass_start;
   logic         settled;
   logic [16:0]  settle_value;
   logic         loop_valid;
@@ -738,10 +764,9 @@ module fse_delimiter
   assign head_continued = head_tag && (state.tag_count != 3'd0);
   assign head_value = state.mode == MODE_VALUE;
   assign head_data = state.mode == MODE_DATA;
-  assign pending = head_tag && state.data_pending;
   assign head_body_length = head_value && (state.field == TAG_BODY_LENGTH) && (state.field_index == 2'd2);
   assign settle = beat && head_value && (state.field == TAG_DATA_LENGTH) && !settled;
-  assign live = beat && !settle;
+  assign live = beat && !settle && !redo;
 
   // Finish a tag cut by the beat end
   logic [2:0]  lead_length;
@@ -812,6 +837,10 @@ module fse_delimiter
     end
   end
 
+  // Take the field after a data length as the data, unless it is a BeginString
+  assign pending = head_tag && state.data_pending
+                 && !(tag_ok[pass_start] && (tag_code[pass_start] == TAG_BEGIN_STRING));
+
   // Place the data window
   // Every byte between the pass start and the window start belongs to a tag, so the window acts as a
   // single threshold: an SOH delimits a field only at or above mask_end.
@@ -820,18 +849,18 @@ module fse_delimiter
   logic [16:0] window_end;
   logic [5:0]  mask_end;
   logic        window_bad_end;
-  logic [16:0] body_room;
+  logic [17:0] body_room;
   logic [2:0]  pending_tag_bytes;
   logic        data_past;
 
-  assign body_room = 17'(state.body_left) - 17'(state.data_count);
+  assign body_room = 18'(state.body_left) - 18'(state.data_count);
   assign pending_tag_bytes = head_continued ? lead_length : s6_run[pass_start];
 
   always_comb begin
     window_low = head_data ? 6'd0 : equal_position[pass_start] + 6'd1;
     window_end = 17'(window_low) + 17'(state.data_count);
     data_past = pending && tag_ok[pass_start] && state.body_known
-              && ($signed(body_room) <= $signed(17'(pending_tag_bytes) + 17'd1));
+              && ($signed(body_room) <= $signed(18'(pending_tag_bytes) + 18'd1));
     window_on = head_data || (pending && state.body_known && tag_ok[pass_start] && !data_past);
     if (!window_on) begin
       mask_end = 6'(pass_start);
@@ -996,6 +1025,20 @@ module fse_delimiter
     end
   end
 
+  // Find the fields that need a decoded value and have none
+  logic [N-1:0] undecoded;
+
+  always_comb begin
+    for (int k = 0; k < N; k++) begin
+      logic held;
+      held = head_continued && (k == 0);
+      for (int c = 0; c < DECODERS; c++) begin
+        held = held || (s6_decoder_valid[c] && (s6_decoder_position[c] == 5'(k)));
+      end
+      undecoded[k] = s6_candidate[k] && !held;
+    end
+  end
+
   // Count the digits of a value cut by the beat end
   // Digits from both sides of the cut count against the limit of 10. The sum is formed for both sources of
   // the pass state ahead of their select, to keep the adder off the pass loop.
@@ -1150,7 +1193,7 @@ module fse_delimiter
       logic begins;
       ends = s6_free[k] && ((!s6_tag_ok[k] && !s6_tag_open[k]) || (s6_tag_ok[k] && (s6_code[k] == TAG_CHECK_SUM)));
       begins = s6_free[k] && s6_tag_ok[k] && (s6_code[k] == TAG_BEGIN_STRING);
-      entry[k + 1] = {(k > 0) && open_side[k] && (ends || begins), 7'd0, ends};
+      entry[k + 1] = {(k > 0) && open_side[(k + N - 1) % N] && (ends || begins), 7'd0, ends};
     end
     last = last_marked(entry);
     for (int k = 0; k < N; k++) begin
@@ -1236,6 +1279,7 @@ module fse_delimiter
       cut_at[k] = field_start[k] && (5'(k) > pass_start)
                 && ((lanes_through[k] > 4'(LANES))
                     || second_event
+                    || undecoded[k]
                     || ((k > 0) && length_end[(k + N - 1) % N]));
     end
     pass_end = s6_bytes;
@@ -1247,7 +1291,17 @@ module fse_delimiter
     cut = pass_end < s6_bytes;
   end
 
-  assign more = beat && (settle || cut);
+  assign more = beat && (redo || settle || cut);
+
+  // Ask for a redo when a field after the cut has no decoder
+  logic redo_next;
+
+  always_comb begin
+    redo_next = 1'b0;
+    for (int k = 0; k < N; k++) begin
+      redo_next = redo_next || (undecoded[k] && (6'(k) >= pass_end));
+    end
+  end
 
   // Keep what lies inside the pass
   logic [N-1:0] in_pass;
@@ -1675,20 +1729,20 @@ module fse_delimiter
       after.value_offset = 4'd0;
       after.field_index = cut ? field_index[pass_end[4:0]] : field_index[N];
       after.data_pending = length_end[final_byte];
-      after.data_count = 16'd0;
+      after.data_count = 17'd0;
       if (after.data_pending) begin
         if (any_start) begin
-          after.data_count = value_at(last)[15:0];
+          after.data_count = value_at(last);
         end else if (head_value && (state.field == TAG_DATA_LENGTH)) begin
-          after.data_count = settle_value[15:0];
+          after.data_count = settle_value;
         end else begin
-          after.data_count = value_at(pass_start)[15:0];
+          after.data_count = value_at(pass_start);
         end
       end
     end else if (window_on && (window_end >= 17'(s6_bytes)) && (!any_start || (last == pass_start))) begin
       after.mode = MODE_DATA;
       after.data_pending = 1'b0;
-      after.data_count = 16'(window_end - 17'(s6_bytes));
+      after.data_count = window_end - 17'(s6_bytes);
       after.field = TAG_DATA;
       after.field_index = field_index[N];
     end else if (any_start) begin
@@ -1710,7 +1764,7 @@ module fse_delimiter
         after.field = field_class[last];
         after.value_offset = (s6_bytes - equal_position[last] - 6'd1 > 6'd15) ? 4'hF
                            : 4'(s6_bytes - equal_position[last] - 6'd1);
-        after.data_count = (length_open[last] || body_open[last]) ? value_at(last)[15:0] : 16'd0;
+        after.data_count = (length_open[last] || body_open[last]) ? value_at(last) : 17'd0;
         if (bad_tag[last]) begin
           after.value_offset = 4'hF;
         end
@@ -1719,10 +1773,10 @@ module fse_delimiter
       after.value_offset = (5'(state.value_offset) + 5'(s6_bytes) > 5'd15) ? 4'hF
                          : 4'(state.value_offset) + 4'(s6_bytes);
       if (state.field == TAG_DATA_LENGTH) begin
-        after.data_count = settle_value[15:0];
+        after.data_count = settle_value;
       end
       if (head_body_length) begin
-        after.data_count = settle_next[16] ? 16'hFFFF : settle_next[15:0];
+        after.data_count = settle_next;
       end
     end else begin
       after.mode = MODE_VALUE;
@@ -1750,9 +1804,13 @@ module fse_delimiter
       pass_start <= 5'd0;
       settled <= 1'b0;
       loop_valid <= 1'b0;
+      redo <= 1'b0;
     end else if (advance) begin
       emitted <= beat && cut;
-      if (beat && settle) begin
+      redo <= 1'b0;
+      if (beat && redo) begin
+        emitted <= emitted;
+      end else if (beat && settle) begin
         emitted <= emitted;
         settled <= 1'b1;
         pass_later <= 1'b1;
@@ -1762,6 +1820,7 @@ module fse_delimiter
         pass_start <= pass_end[4:0];
         settled <= 1'b0;
         loop_valid <= 1'b1;
+        redo <= redo_next;
       end else begin
         pass_later <= 1'b0;
         pass_start <= 5'd0;
@@ -1774,7 +1833,7 @@ module fse_delimiter
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (advance && !(beat && redo)) begin
       if (beat && settle) begin
         settle_value <= settle_next;
         loop_session <= s6_session;
@@ -1878,7 +1937,7 @@ module fse_delimiter
     if (rst) begin
       out_valid <= 1'b0;
     end else if (advance) begin
-      out_valid <= s6_valid && !(beat && settle);
+      out_valid <= s6_valid && !(beat && (settle || redo));
     end
   end
 

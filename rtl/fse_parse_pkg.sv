@@ -66,7 +66,7 @@ package fse_parse_pkg;
     logic [2:0]  tag_count;
     field_tag_e  field;
     logic [3:0]  value_offset;
-    logic [15:0] data_count;
+    logic [16:0] data_count;
     logic        body_known;
     logic [15:0] body_left;
   } parse_piece_t;
