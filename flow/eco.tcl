@@ -149,6 +149,14 @@ repair_design
 unset_case_analysis [get_ports $test_ports]
 repair_design
 set_case_analysis 0 [get_ports $test_ports]
+
+# Guard the hold of the ring inputs
+# Sign-off times a port from the register nearest the mean arrival of its clock at each corner alone. At FF it
+# took a ring_clk register 44 ps ahead of the ring_in_frame flops, which then missed hold by 4.5 ps, while this
+# stage, with both corners loaded, showed them above +7 ps (run 50). A ring input has 3 ns for setup, so its hold
+# is repaired against an arrival 50 ps earlier than the constraint gives, up to the final report.
+set_input_delay {*}[at_mean_arrival ring_clk] -min -$ring_input_hold_guard [get_ports ring_in_*]
+
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
@@ -398,6 +406,9 @@ if {$hold_slack < 0} {
 }
 set antennas [check_antennas -report_file $report_dir/eco_antenna.txt]
 puts "eco: $antennas antenna violations"
+
+# Time the ring inputs by the constraint again
+set_input_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports ring_in_*]
 
 # Fill and join the supplies
 filler_placement $fill_cells

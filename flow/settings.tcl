@@ -127,6 +127,7 @@ set clock_offset_guard 15
 set context_clock_reason "context bank read ahead of the fetch path, and hold on its inputs"
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_margin 5
+set ring_input_hold_guard 50
 
 # Routing and ECO
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
