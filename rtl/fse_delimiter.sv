@@ -838,8 +838,15 @@ module fse_delimiter
   end
 
   // Take the field after a data length as the data, unless it is a BeginString
-  assign pending = head_tag && state.data_pending
-                 && !(tag_ok[pass_start] && (tag_code[pass_start] == TAG_BEGIN_STRING));
+  // A continued tag 8 is read from the carried digits rather than through the tag class, to keep the test short
+  // at the head of the pass loop.
+  logic begin_at_start;
+
+  assign begin_at_start = head_continued
+                        ? ((state.tag_count == 3'd1) && (state.tag_digits[3:0] == 4'd8) && (lead_length == 3'd0)
+                           && (s6_bytes != 6'd0) && s6_equal[0])
+                        : (s6_tag_ok[pass_start] && (s6_code[pass_start] == TAG_BEGIN_STRING));
+  assign pending = head_tag && state.data_pending && !begin_at_start;
 
   // Place the data window
   // Every byte between the pass start and the window start belongs to a tag, so the window acts as a
