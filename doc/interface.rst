@@ -187,7 +187,7 @@ A message that breaks any rule is garbled. It is discarded without effect on the
 Length-prefixed data
 ~~~~~~~~~~~~~~~~~~~~
 
-The tags 90, 93, 95, 212 and 354 give the length of the data field that follows them (SecureData, Signature, RawData, XmlData and EncodedText). The engine decodes these lengths itself and treats exactly that many bytes after the ``=`` of the next field as the value, so SOH and ``=`` inside the data are not delimiters. A data length acts only inside a message whose BodyLength is known. The data field must follow its length field directly and its value must end with an SOH. A length that would carry the data past the end of the body (from BodyLength) makes the message garbled at once, and the engine returns to hunting for a BeginString.
+The tags 90, 93, 95, 212 and 354 give the length of the data field that follows them (SecureData, Signature, RawData, XmlData and EncodedText). The engine decodes these lengths itself and treats exactly that many bytes after the ``=`` of the next field as the value, so SOH and ``=`` inside the data are not delimiters. A next field with tag 8 is a BeginString, not data, and ends the message as garbled like any other BeginString inside a message. A data length acts only inside a message whose BodyLength is known. The data field must follow its length field directly and its value must end with an SOH. A length that would carry the data past the end of the body (from BodyLength) makes the message garbled at once, and the engine returns to hunting for a BeginString.
 
 Converted fields
 ~~~~~~~~~~~~~~~~
