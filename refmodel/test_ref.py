@@ -218,3 +218,77 @@ def test_leading_zeros():
     assert feed(frame(body, length_text=b"%011d" % len(body)))[-1][0] == "garbled"
     data = frame(b"35=D\x0134=1\x01354=000000007\x01355=ab\x01=\x01cd\x0111=F4\x01")
     assert feed(data)[-1][0] == "valid"
+
+
+def soh(text):
+    return text.replace(b"|", b"\x01")
+
+
+def test_text_after_data_ending_with_soh():
+    engine = Engine()
+    open_at(engine, 101, 1)
+    open_at(engine, 102, 1)
+    run(engine, 101, soh(b"8=FIX.4.4|9=61|35=D|34=1|95=3|96=ab||55=SYMBOLX|11=CLORDID12345|54=1|38=100|10=151|"))
+    run(engine, 102, soh(b"8=FIX.4.4|9=34|35=1|34=1|95=2|96=a||112=TRQID123|10=133|"))
+    record = engine.records[0]
+    assert (record.symbol, record.cl_ord_id) == (b"SYMBOLX\0", b"CLORDID12345\0\0\0")
+    assert kinds(engine) == [(HEARTBEAT, 1, 0)]
+    assert engine.descriptors[0].text == b"TRQID123"
+
+
+def test_begin_string_after_data_length():
+    heartbeat = frame(b"35=0\x0134=1\x01")
+    for length in (1, 6, 11, 12, 13):
+        engine = Engine()
+        open_at(engine, 103, 1)
+        cut = b"35=D\x0134=1\x0111=CUT\x01354=%d\x01" % length
+        whole = cut + b"355=" + b"e" * length + b"\x01"
+        order = frame(whole)[:len(b"8=FIX.4.4\x019=%d\x01" % len(whole)) + len(cut)]
+        events = feed(order + heartbeat)
+        assert [event[0] for event in events] == ["held", "garbled", "valid"]
+        assert events[1] == ("garbled", "BeginString inside message")
+        run(engine, 103, order + heartbeat)
+        assert engine.counters["GARBLED"] == 1 and engine.counters["MESSAGES"] == 1
+        assert engine.read(ADDR_SESSION_OPEN + 103) == (0, 2)
+
+
+def test_data_length_above_16_bits():
+    for value in (b"65539", b"0065539", b"0000065539", b"131075", b"4294901763", b"4294967299"):
+        engine = Engine()
+        open_at(engine, 5, 1)
+        run(engine, 5, frame(b"35=D\x0134=1\x0111=BIG\x0195=" + value + b"\x0196=abc\x0138=5\x01"))
+        assert not engine.records
+        assert engine.counters["GARBLED"] == 1
+        assert engine.read(ADDR_SESSION_OPEN + 5) == (0, 1)
+
+
+def test_length_tags_inside_data():
+    for signature in (b"fP|10=123|xx|10=", b"|95=1|212=2|ab", b"|9=99|9=5|90=1|"):
+        signature = soh(signature)
+        data = frame(b"35=0\x0134=10\x0193=%d\x0189=%s\x01" % (len(signature), signature))
+        assert feed(data)[-1][0] == "valid"
+        engine = Engine()
+        open_at(engine, 24, 10)
+        run(engine, 24, data)
+        assert engine.counters["GARBLED"] == 0
+        assert engine.read(ADDR_SESSION_OPEN + 24) == (0, 11)
+    assert frame(b"35=0\x0134=10\x0193=16\x0189=" + soh(b"fP|10=123|xx|10=") + b"\x01") == soh(
+        b"8=FIX.4.4|9=37|35=0|34=10|93=16|89=fP|10=123|xx|10=|10=025|")
+
+
+def main():
+    tests = [(name, function) for name, function in globals().items() if name.startswith("test_")]
+    failed = 0
+    for name, function in tests:
+        try:
+            function()
+            print(f"pass  {name}")
+        except Exception as error:
+            failed += 1
+            print(f"FAIL  {name}: {error!r}")
+    print(f"{len(tests) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
