@@ -144,6 +144,9 @@ module fse_tb;
   int errors = 0;
   string scenario = "";
   int scenario_errors [string];
+  int error_limit = 50;
+  int scenario_shown = 10;
+  bit error_shown = 1'b1;
   bit finished = 1'b0;
   bit monitors_on = 1'b0;
   bit reactive = 1'b0;
@@ -161,23 +164,41 @@ module fse_tb;
     if (!finished) $display("%10.1f ns  %s", $realtime, text);
   endfunction
 
+  // Print the lines that explain an error only when the error itself was printed
+  function automatic void detail(input string text);
+    if (error_shown) say(text);
+  endfunction
+
   function automatic void fail(input string text);
     if (finished) return;
-    errors++;
     if (scenario_errors.exists(scenario)) scenario_errors[scenario]++;
     else scenario_errors[scenario] = 1;
+
+    // Count a scenario's errors past its first few without printing them or stopping the run, so that one failing
+    // section cannot hide the misses of the sections after it. The script is finite and sync realigns the outputs.
+    error_shown = scenario_errors[scenario] <= scenario_shown;
+    if (!error_shown) begin
+      if (scenario_errors[scenario] == scenario_shown + 1)
+        say({"ERROR ", scenario == "" ? "" : {"[", scenario, "] "}, "further errors counted, not shown"});
+      return;
+    end
+    errors++;
     say({"ERROR ", scenario == "" ? "" : {"[", scenario, "] "}, text});
-    if (errors >= 50) finish_run();
+    if (errors >= error_limit) finish_run();
   endfunction
 
   function automatic void finish_run();
+    int total;
     if (finished) return;
     finished = 1'b1;
-    foreach (scenario_errors[name])
+    total = 0;
+    foreach (scenario_errors[name]) begin
       $display("%10.1f ns  %s: %0d error(s) in %s", $realtime, test_name, scenario_errors[name],
                name == "" ? "set-up" : name);
-    $display("%10.1f ns  %s: %0d error(s)", $realtime, test_name, errors);
-    if (errors == 0) $display("BENCH PASS");
+      total += scenario_errors[name];
+    end
+    $display("%10.1f ns  %s: %0d error(s)", $realtime, test_name, total);
+    if (total == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
   endfunction
@@ -579,8 +600,8 @@ module fse_tb;
     end
     if (record !== expected[383:0]) begin
       fail($sformatf("record %0d mismatch", records_seen));
-      say($sformatf("      got      %s", record_text(record)));
-      say($sformatf("      expected %s", record_text(expected[383:0])));
+      detail($sformatf("      got      %s", record_text(record)));
+      detail($sformatf("      expected %s", record_text(expected[383:0])));
     end
     if (expected[384]) check_latency(record);
   endfunction
@@ -613,8 +634,8 @@ module fse_tb;
     end
     if (record !== table_record_mem[entry][383:0]) begin
       fail("record mismatch");
-      say($sformatf("      got      %s", record_text(record)));
-      say($sformatf("      expected %s", record_text(table_record_mem[entry][383:0])));
+      detail($sformatf("      got      %s", record_text(record)));
+      detail($sformatf("      expected %s", record_text(table_record_mem[entry][383:0])));
     end
     if (delivered.exists(key(session, seq)))
       fail($sformatf("order released twice: session %0d seq %0d", session, seq));
@@ -656,8 +677,8 @@ module fse_tb;
     end
     if (descriptor !== expected[142:0]) begin
       fail($sformatf("descriptor %0d mismatch", ordered_descriptors));
-      say($sformatf("      got      %s", descriptor_text(descriptor)));
-      say($sformatf("      expected %s", descriptor_text(expected[142:0])));
+      detail($sformatf("      got      %s", descriptor_text(descriptor)));
+      detail($sformatf("      expected %s", descriptor_text(expected[142:0])));
     end
   endfunction
 
@@ -1541,6 +1562,8 @@ module fse_tb;
     string folder;
     real limit_us;
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("error_limit=%d", error_limit));
+    void'($value$plusargs("scenario_shown=%d", scenario_shown));
     folder = {"tests/cases/", test_name, "/"};
     reactive = test_name == "tcp_reset" || test_name == "core_reset" || test_name == "slots";
     limit_us = test_name == "slots" ? 600.0 : 300.0;
