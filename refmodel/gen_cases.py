@@ -1089,6 +1089,8 @@ def gen_rawdata():
     case.sync()
 
     unbounded_data(case, [1900, 1901, 1902])
+    tags_inside_data(case, 600)
+    text_after_data(case, 101, 102)
     for session in sessions:
         case.ring_read(ADDR_SESSION_OPEN + session)
         case.ring_read(ADDR_SESSION_CLOSE + session)
@@ -1159,6 +1161,54 @@ def unbounded_data(case, sessions):
         case.segment(reset, data[cut - 1:] + orders(reset))
         case.sync()
         case.ring_read(ADDR_SESSION_OPEN + reset)
+
+
+def tags_inside_data(case, first):
+    """Heartbeats whose Signature reads like CheckSum, BodyLength and data-length fields, at every first-beat size."""
+    signatures = [b"fP\x0110=123\x01xx\x0110=", b"\x0195=1\x01212=2\x01ab", b"\x019=99\x019=5\x0110=1\x01"]
+    sessions = list(range(first, first + len(signatures) * 31))
+    case.mark("Signature holding tag bytes")
+    case.open_sessions(sessions, [10] * len(sessions))
+    for index, session in enumerate(sessions):
+        signature = signatures[index // 31]
+        data = frame(b"35=0\x0134=10\x0193=%d\x0189=%s\x01" % (len(signature), signature))
+        case.segment(session, data, cut_sizes(len(data), [index % 31 + 1]))
+    case.sync()
+    for session in sessions:
+        case.ring_read(ADDR_SESSION_OPEN + session)
+    case.counters(["MESSAGES", "GARBLED"])
+
+
+def text_after_data(case, orders, requests):
+    """Symbol, ClOrdID and TestReqID right after data that ends with an SOH, at every first-beat size."""
+    pairs = [(95, 96), (90, 91), (93, 89), (212, 213), (354, 355)]
+    case.open_sessions([orders, requests], [1, 1])
+
+    # Sweep the order twice, the second time with a one-byte data and a ClOrdID replaced after it
+    case.mark("text after data ending in SOH")
+    seq = 1
+    for variant in range(2):
+        for size in range(1, 32):
+            if variant == 0:
+                text = b"35=D\x0134=%d\x0195=3\x0196=ab\x01\x01" % seq
+                text += b"55=SYMBOLX\x0111=CLORDID12345\x0154=1\x0138=100\x01"
+            else:
+                length_tag, data_tag = pairs[size % len(pairs)]
+                text = b"35=D\x0134=%d\x01%d=1\x01%d=\x01\x0111=OLDID\x0155=SYMBOLY\x0111=CLORD%d\x0154=2\x01" % (
+                    seq, length_tag, data_tag, seq)
+            data = frame(text)
+            case.segment(orders, data, cut_sizes(len(data), [size]))
+            seq += 1
+    case.sync()
+    case.ring_read(ADDR_SESSION_OPEN + orders)
+
+    case.mark("TestReqID after data ending SOH")
+    for size in range(1, 32):
+        data = frame(b"35=1\x0134=%d\x0195=2\x0196=a\x01\x01112=TRQID%03d\x01" % (size, size))
+        case.segment(requests, data, cut_sizes(len(data), [size]))
+    case.sync()
+    case.ring_read(ADDR_SESSION_OPEN + requests)
+    case.counters(["MESSAGES", "GARBLED", "RECORDS", "DESCRIPTORS"])
 
 
 def run_fields(tag, count, rng):
@@ -2158,6 +2208,8 @@ def gen_garbled():
     case.ring_read(ADDR_SESSION_OPEN + session)
 
     body_length_cuts(case, 902)
+    long_data_lengths(case, 1400)
+    begin_string_after_length(case, 1600)
 
     case.mark("garbage in a closed session")
     case.ring_write(ADDR_SESSION_CLOSE + sessions[2], 0)
@@ -2231,6 +2283,61 @@ def body_length_cuts(case, session):
     case.sync(quiet=400)
     case.ring_read(ADDR_SESSION_OPEN + session)
     case.ring_read(ADDR_SESSION_OPEN + other)
+
+
+def long_data_lengths(case, first):
+    """Data lengths of 65,536 and above, whose low 16 bits would fit the body, with the value cut at a beat end and
+    elsewhere."""
+    values = [b"65539", b"065539", b"0065539", b"00065539", b"000065539", b"0000065539", b"131075", b"1048579",
+              b"16777219", b"268435459", b"4294901763", b"4294967299"]
+    plans = []
+    for value in values:
+        data = frame(b"35=D\x0134=1\x0111=BIG\x0195=%s\x0196=abc\x0138=5\x01" % value)
+        start = data.index(b"\x0195=") + 4
+        end = start + len(value)
+        plans.append((data, "segment", [end]))
+        for cuts in ([end], [start - 3, end], [start + 2, end], [start - 3], [start], [start + len(value) // 2],
+                     [end + 1]):
+            plans.append((data, "beat", cuts))
+    sessions = list(range(first, first + len(plans)))
+    case.mark("data length of 65,536 and above")
+    case.open_sessions(sessions, [1] * len(sessions))
+    for session, (data, style, cuts) in zip(sessions, plans):
+        if style == "segment":
+            case.segment(session, data[:cuts[0]])
+            case.segment(session, data[cuts[0]:])
+        else:
+            case.segment(session, data, cut_sizes(len(data), cuts))
+    case.sync()
+    for session in sessions:
+        case.ring_read(ADDR_SESSION_OPEN + session)
+    case.counters(["MESSAGES", "GARBLED", "RECORDS"])
+
+
+def begin_string_after_length(case, first):
+    """An order cut right after its data length and followed at once by a Heartbeat, at every first-beat size."""
+    pairs = [(95, 96), (90, 91), (93, 89), (212, 213), (354, 355)]
+    heartbeat = frame(b"35=0\x0134=1\x01")
+    plans = []
+    for length in (1, 6, 11, 12, 13):
+        for size in range(1, 33):
+            length_tag, data_tag = pairs[size % len(pairs)]
+            head = b"35=D\x0134=1\x0111=CUT\x01%d=%d\x01" % (length_tag, length)
+            whole = head + b"%d=%s\x01" % (data_tag, b"e" * length)
+
+            # Give the cut order the BodyLength of the whole order it would have been
+            order = b"8=FIX.4.4\x019=%d\x01" % len(whole) + head
+            stream = order + heartbeat
+            plans.append((stream, cut_sizes(len(stream), [size])))
+    sessions = list(range(first, first + len(plans)))
+    case.mark("BeginString after data length")
+    case.open_sessions(sessions, [1] * len(sessions))
+    for session, (stream, sizes) in zip(sessions, plans):
+        case.segment(session, stream, sizes)
+    case.sync()
+    for session in sessions:
+        case.ring_read(ADDR_SESSION_OPEN + session)
+    case.counters(["MESSAGES", "GARBLED"])
 
 
 def gen_registers():
