@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. A second review of the plan followed with six more cases. Each fault below was worked through a concrete case, and each is fixed in the specification. The last column names the bench run, model or layout run that covers it. Every bench run named passes at commit 16d1b52.
+The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. A second review of the plan followed with six more cases. Each fault below was worked through a concrete case, and each is fixed in the specification. The last column names the bench run, model or layout run that covers it. Every bench run named passes at commit 76d6026.
 
 Bench runs are named by their ``+test=`` plusarg (``tb/fse_tb.sv``). Model names refer to ``models.rst``.
 
@@ -294,3 +294,23 @@ Bench runs are named by their ``+test=`` plusarg (``tb/fse_tb.sv``). Model names
      - serious
      - Field capture picks each group's last value apart for the ending and the starting message, and the session engine and record assembly take each message's own (commit 0856fb5).
      - Bench run ``garbled``, short messages cut at every position with three BeginStrings
+   * - L32
+     - Found at the ports: when length-prefixed data ended with an SOH, the delimiter marked the fields after the message end at positions outside the data window, not at those whose previous byte lies outside it. The SOH after such data read as an empty tag, and the ClOrdID, Symbol or TestReqID after it lost its slot (order ``95=3|96=ab||55=SYMBOLX|...``).
+     - serious
+     - The marks read the byte before the position, as field starts do (commit 56bae5f).
+     - Bench run ``rawdata``, an order and a TestRequest whose data ends with an SOH, at every first-beat size
+   * - L33
+     - Found at the ports: the field after a data length opened the data window whatever its tag, so a BeginString right after a cut message's EncodedTextLen was taken as data and the next message was lost.
+     - serious
+     - A field with tag 8 after a data length is a BeginString and ends the open message as garbled (commits 56bae5f and 11534a1, ``doc/interface.rst``, Length-prefixed data).
+     - Bench run ``garbled``, data lengths of 1, 6 and 11 to 13 followed by a BeginString, at every cut
+   * - L34
+     - Found at the ports: a data length carried to the next pass kept 16 bits, so 65,539 ended at a beat end became 3 and a message whose data ran past its body was taken.
+     - serious
+     - The parse piece carries 17 bits, the context entry's spare bit (commit 56bae5f).
+     - Bench run ``garbled``, data lengths of 65,536 and above in 5 to 10 digits, cut at every beat end
+   * - L35
+     - Found at the ports: the three value decoders went to the first three BodyLength, data-length and CheckSum tags of a beat, tags inside data included, so a valid message's own CheckSum had none and the message was garbled.
+     - serious
+     - A pass that reaches a field without a decoder is cut before it, and the beat is framed again from there for the next pass (a redo), so every such value is decoded at up to two extra cycles for each further three (commit 56bae5f, ``doc/interface.rst``, Converted fields).
+     - Bench run ``rawdata``, Signatures holding CheckSum and data-length tags at every first-beat size
