@@ -276,7 +276,7 @@ Text fields are captured by position. Each keeps its first bytes, padded with ze
 
 A tag that appears more than once in a message keeps its last value. Every other tag is checked for framing and otherwise ignored.
 
-A beat may hold more numeric fields than there are converter lanes (``CONVERTER_LANES``, register ``LANES``). Such a beat takes one extra core cycle for every further group of lanes. A beat in which a data length and the start of its data fall together may also take one extra cycle. A beat with more than three fields whose tag reads as BodyLength, data length or CheckSum, counting such tags inside data, takes up to two extra cycles for every further three.
+A beat may hold more numeric fields than there are converter lanes (``CONVERTER_LANES``, register ``LANES``). Such a beat takes one extra core cycle for every further group of lanes. A beat in which a data length and the start of its data fall together may also take one extra cycle. A beat with more than three fields whose tag reads as BodyLength, data length or CheckSum takes up to two extra cycles for every further three.
 
 A tag is 1 to 5 digits without a leading zero, followed by ``=``. Any other tag in an open message makes it garbled. A beat with no bytes has no effect on the parse.
 

@@ -99,7 +99,7 @@ module fse_delimiter
   localparam logic [2:0] VALUE_CONT_PARTIAL = 3'd4;
   localparam logic [2:0] VALUE_BAD          = 3'd5;
 
-  localparam int DECODERS = 3;
+  localparam int GROUPS = (N + 2) / 3;
 
   localparam int TAGS = 24;
   localparam logic [11:0] TAG_DIGITS [TAGS] = '{
@@ -288,10 +288,8 @@ module fse_delimiter
     end
   end
 
-  // Rank the BodyLength tags by the field before them
-  // A tag 9 decodes first when the field before it in the beat is tag 8, only when a decoder is left when
-  // that field lies in an earlier beat, and never otherwise, so that a tag 9 inside a body cannot take the
-  // decoder of the real BodyLength.
+  // Find the BodyLength tags by the field before them
+  // A tag 9 is decoded only when the field before it in the beat is tag 8 or lies in an earlier beat.
   logic [N-1:0] x_body_first;
   logic [N-1:0] x_body_late;
 
@@ -380,18 +378,14 @@ module fse_delimiter
   logic [N-1:0]              s6_tag_ok;
   logic [N-1:0]              s6_tag_open;
   logic [N:0]                s6_free;
-  logic [N-1:0]              s6_candidate;
   field_tag_e                s6_code [N];
-  logic [DECODERS-1:0]       s6_decoder_valid;
-  logic [DECODERS-1:0][4:0]  s6_decoder_position;
-  logic [DECODERS-1:0][24:0] s6_decoder_window;
+  logic [GROUPS-1:0][24:0]   s6_window;
   logic [21:0]               s6_lead;
   logic [3:0]                s6_lead_digits;
   logic [22:0]               s6_lead_value;
   logic [5:1][3:0]           s6_tail;
 
   // Pass control shared with stage S6
-  logic       redo;
   logic [4:0] pass_start;
 
   // Stage S5
@@ -441,23 +435,6 @@ module fse_delimiter
             digits};
   endfunction
 
-  // Choose the beat to frame
-  // A redo frames the beat of stage S6 again while the next beat waits, so that its decoders go to the fields
-  // after the pass start.
-  logic [N-1:0][3:0] frame_nibble;
-  logic [N-1:0][2:0] frame_run;
-  logic [31:0]       frame_soh;
-  logic [5:0]        frame_bytes;
-
-  always_comb begin
-    for (int k = 0; k < N; k++) begin
-      frame_nibble[k] = redo ? s6_data[8*k +: 4] : s5_nibble[k];
-    end
-    frame_run = redo ? s6_run : s5_run;
-    frame_soh = redo ? s6_soh : s5_soh;
-    frame_bytes = redo ? s6_bytes : s5_bytes;
-  end
-
   // Frame the digits at every value start, with the count saturated at 7
   logic [N:0][25:0] x_framed;
   logic [N:0][24:0] x_value;
@@ -465,7 +442,7 @@ module fse_delimiter
 
   always_comb begin
     for (int v = 0; v <= N; v++) begin
-      x_framed[v] = frame_value(frame_nibble, frame_run, frame_soh, frame_bytes, 6'(v));
+      x_framed[v] = frame_value(s5_nibble, s5_run, s5_soh, s5_bytes, 6'(v));
       x_value[v] = {x_framed[v][25:24], (x_framed[v][23:20] > 4'd7) ? 3'd7 : x_framed[v][22:20],
                     x_framed[v][19:0]};
     end
@@ -486,54 +463,26 @@ module fse_delimiter
     return {framed[24:20], digits_to_binary(digits)[16:0]};
   endfunction
 
-  // Pick the length, BodyLength and CheckSum fields
-  // Decoder c takes the c-th such field of the beat, or after a redo the c-th at or after the pass start. A tag 9
-  // counts only when the field before it in the beat is tag 8 or when it is the first or second field of the
-  // beat. Tags inside data take decoders too, because the data window is not known before stage S6, which asks
-  // for a redo when a field of the pass is left without one. Ranks are counted in parallel.
-  logic [N-1:0]              x_candidate;
-  logic [DECODERS-1:0]       x_decoder_valid;
-  logic [DECODERS-1:0][4:0]  x_decoder_position;
-  logic [DECODERS-1:0][24:0] x_decoder_window;
+  // Frame the length, BodyLength and CheckSum values
+  // Two such tags lie at least three bytes apart (9=<SOH>9=), so every group of three bytes holds at most one,
+  // and each group has its own decoder. Tags inside data are framed as well, since the data window is only
+  // known in stage S6, and their values go unused there.
+  logic [N-1:0]            x_candidate;
+  logic [GROUPS-1:0][24:0] x_window;
 
   always_comb begin
-    logic [N:0]      chosen;
-    logic [N:0][1:0] rank;
     for (int j = 0; j < N; j++) begin
       x_candidate[j] = s5_tag_ok[j] && s5_free[j]
                      && (((s5_code[j] == TAG_BODY_LENGTH) && (s5_body_first[j] || s5_body_late[j]))
                          || (s5_code[j] == TAG_DATA_LENGTH) || (s5_code[j] == TAG_CHECK_SUM));
     end
-    chosen = '0;
-    for (int j = 0; j < N; j++) begin
-      chosen[j + 1] = redo ? (s6_candidate[j] && (5'(j) >= pass_start)) : x_candidate[j];
-    end
-    rank = running_count_3(chosen);
-    for (int c = 0; c < DECODERS; c++) begin
-      logic [N-1:0] pick;
-      logic [N:0]   at_value;
-      for (int j = 0; j < N; j++) begin
-        pick[j] = chosen[j + 1] && (rank[j] == 2'(c));
-      end
-      x_decoder_valid[c] = |pick;
-      x_decoder_position[c] = 5'd0;
-      for (int j = 0; j < N; j++) begin
-        if (pick[j]) begin
-          x_decoder_position[c] = x_decoder_position[c] | 5'(j);
-        end
-      end
-      at_value = '0;
-      for (int j = 0; j < N; j++) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      x_window[g] = '0;
+      for (int j = 3 * g; (j < 3 * g + 3) && (j < N); j++) begin
         for (int w = 1; w <= 5; w++) begin
-          if (j + w + 1 <= N) begin
-            at_value[j + w + 1] = at_value[j + w + 1] || (pick[j] && (frame_run[j] == 3'(w)));
+          if ((j + w + 1 <= N) && x_candidate[j] && (s5_run[j] == 3'(w))) begin
+            x_window[g] = x_window[g] | x_value[j + w + 1];
           end
-        end
-      end
-      x_decoder_window[c] = '0;
-      for (int v = 0; v <= N; v++) begin
-        if (at_value[v]) begin
-          x_decoder_window[c] = x_decoder_window[c] | x_value[v];
         end
       end
     end
@@ -574,11 +523,8 @@ module fse_delimiter
   logic [N-1:0]              wait_tag_ok;
   logic [N-1:0]              wait_tag_open;
   logic [N:0]                wait_free;
-  logic [N-1:0]              wait_candidate;
   field_tag_e                wait_code [N];
-  logic [DECODERS-1:0]       wait_decoder_valid;
-  logic [DECODERS-1:0][4:0]  wait_decoder_position;
-  logic [DECODERS-1:0][24:0] wait_decoder_window;
+  logic [GROUPS-1:0][24:0]   wait_window;
   logic [21:0]               wait_lead;
   logic [3:0]                wait_lead_digits;
   logic [22:0]               wait_lead_value;
@@ -602,11 +548,8 @@ module fse_delimiter
       wait_tag_ok <= s5_tag_ok;
       wait_tag_open <= s5_tag_open;
       wait_free <= s5_free;
-      wait_candidate <= x_candidate;
       wait_code <= s5_code;
-      wait_decoder_valid <= x_decoder_valid;
-      wait_decoder_position <= x_decoder_position;
-      wait_decoder_window <= x_decoder_window;
+      wait_window <= x_window;
       wait_lead <= x_lead;
       wait_lead_digits <= x_lead_digits;
       wait_lead_value <= {x_lead_value[16:0] <= 17'(max_body), x_lead_value};
@@ -662,11 +605,8 @@ module fse_delimiter
         s6_tag_ok <= wait_tag_ok;
         s6_tag_open <= wait_tag_open;
         s6_free <= wait_free;
-        s6_candidate <= wait_candidate;
         s6_code <= wait_code;
-        s6_decoder_valid <= wait_decoder_valid;
-        s6_decoder_position <= wait_decoder_position;
-        s6_decoder_window <= wait_decoder_window;
+        s6_window <= wait_window;
         s6_lead <= wait_lead;
         s6_lead_digits <= wait_lead_digits;
         s6_lead_value <= wait_lead_value;
@@ -685,20 +625,13 @@ module fse_delimiter
         s6_tag_ok <= s5_tag_ok;
         s6_tag_open <= s5_tag_open;
         s6_free <= s5_free;
-        s6_candidate <= x_candidate;
         s6_code <= s5_code;
-        s6_decoder_valid <= x_decoder_valid;
-        s6_decoder_position <= x_decoder_position;
-        s6_decoder_window <= x_decoder_window;
+        s6_window <= x_window;
         s6_lead <= x_lead;
         s6_lead_digits <= x_lead_digits;
         s6_lead_value <= {x_lead_value[16:0] <= 17'(max_body), x_lead_value};
         s6_tail <= x_tail;
       end
-    end else if (advance && redo) begin
-      s6_decoder_valid <= x_decoder_valid;
-      s6_decoder_position <= x_decoder_position;
-      s6_decoder_window <= x_decoder_window;
     end
   end
 
@@ -766,7 +699,7 @@ module fse_delimiter
   assign head_data = state.mode == MODE_DATA;
   assign head_body_length = head_value && (state.field == TAG_BODY_LENGTH) && (state.field_index == 2'd2);
   assign settle = beat && head_value && (state.field == TAG_DATA_LENGTH) && !settled;
-  assign live = beat && !settle && !redo;
+  assign live = beat && !settle;
 
   // Finish a tag cut by the beat end
   logic [2:0]  lead_length;
@@ -996,22 +929,22 @@ module fse_delimiter
     end
   end
 
-  // Convert the decoder windows to binary
-  logic [DECODERS-1:0][22:0] decoder_value;
+  // Convert the group windows to binary
+  logic [GROUPS-1:0][22:0] group_value;
 
   always_comb begin
-    for (int c = 0; c < DECODERS; c++) begin
+    for (int g = 0; g < GROUPS; g++) begin
       logic [2:0]  count;
       logic [39:0] digits;
-      count = s6_decoder_window[c][22:20];
+      count = s6_window[g][22:20];
       digits = 40'd0;
       for (int i = 0; i < 5; i++) begin
         if (3'(i) < count) begin
-          digits = {digits[35:0], s6_decoder_window[c][4*(4-i) +: 4]};
+          digits = {digits[35:0], s6_window[g][4*(4-i) +: 4]};
         end
       end
-      decoder_value[c][21:0] = {s6_decoder_window[c][24:23], count, digits_to_binary(digits)[16:0]};
-      decoder_value[c][22] = decoder_value[c][16:0] <= 17'(max_body);
+      group_value[g][21:0] = {s6_window[g][24:23], count, digits_to_binary(digits)[16:0]};
+      group_value[g][22] = group_value[g][16:0] <= 17'(max_body);
     end
   end
 
@@ -1020,29 +953,10 @@ module fse_delimiter
 
   always_comb begin
     for (int k = 0; k < N; k++) begin
-      decoded[k] = '0;
-      for (int c = 0; c < DECODERS; c++) begin
-        if (s6_decoder_valid[c] && (s6_decoder_position[c] == 5'(k))) begin
-          decoded[k] = decoder_value[c];
-        end
-      end
+      decoded[k] = group_value[k / 3];
     end
     if (head_continued) begin
       decoded[0] = s6_lead_value;
-    end
-  end
-
-  // Find the fields that need a decoded value and have none
-  logic [N-1:0] undecoded;
-
-  always_comb begin
-    for (int k = 0; k < N; k++) begin
-      logic held;
-      held = head_continued && (k == 0);
-      for (int c = 0; c < DECODERS; c++) begin
-        held = held || (s6_decoder_valid[c] && (s6_decoder_position[c] == 5'(k)));
-      end
-      undecoded[k] = s6_candidate[k] && !held;
     end
   end
 
@@ -1286,7 +1200,6 @@ module fse_delimiter
       cut_at[k] = field_start[k] && (5'(k) > pass_start)
                 && ((lanes_through[k] > 4'(LANES))
                     || second_event
-                    || undecoded[k]
                     || ((k > 0) && length_end[(k + N - 1) % N]));
     end
     pass_end = s6_bytes;
@@ -1298,17 +1211,7 @@ module fse_delimiter
     cut = pass_end < s6_bytes;
   end
 
-  assign more = beat && (redo || settle || cut);
-
-  // Ask for a redo when a field after the cut has no decoder
-  logic redo_next;
-
-  always_comb begin
-    redo_next = 1'b0;
-    for (int k = 0; k < N; k++) begin
-      redo_next = redo_next || (undecoded[k] && (6'(k) >= pass_end));
-    end
-  end
+  assign more = beat && (settle || cut);
 
   // Keep what lies inside the pass
   logic [N-1:0] in_pass;
@@ -1418,9 +1321,9 @@ module fse_delimiter
   function automatic logic [16:0] value_at(input logic [4:0] position);
     logic [16:0] value;
     value = 17'd0;
-    for (int c = 0; c < DECODERS; c++) begin
-      if (s6_decoder_valid[c] && (s6_decoder_position[c] == position)) begin
-        value = value | decoder_value[c][16:0];
+    for (int k = 0; k < N; k++) begin
+      if (position == 5'(k)) begin
+        value = value | group_value[k / 3][16:0];
       end
     end
     if (head_continued && (position == 5'd0)) begin
@@ -1811,13 +1714,9 @@ module fse_delimiter
       pass_start <= 5'd0;
       settled <= 1'b0;
       loop_valid <= 1'b0;
-      redo <= 1'b0;
     end else if (advance) begin
       emitted <= beat && cut;
-      redo <= 1'b0;
-      if (beat && redo) begin
-        emitted <= emitted;
-      end else if (beat && settle) begin
+      if (beat && settle) begin
         emitted <= emitted;
         settled <= 1'b1;
         pass_later <= 1'b1;
@@ -1827,7 +1726,6 @@ module fse_delimiter
         pass_start <= pass_end[4:0];
         settled <= 1'b0;
         loop_valid <= 1'b1;
-        redo <= redo_next;
       end else begin
         pass_later <= 1'b0;
         pass_start <= 5'd0;
@@ -1840,7 +1738,7 @@ module fse_delimiter
   end
 
   always_ff @(posedge clk) begin
-    if (advance && !(beat && redo)) begin
+    if (advance) begin
       if (beat && settle) begin
         settle_value <= settle_next;
         loop_session <= s6_session;
@@ -1944,7 +1842,7 @@ module fse_delimiter
     if (rst) begin
       out_valid <= 1'b0;
     end else if (advance) begin
-      out_valid <= s6_valid && !(beat && (settle || redo));
+      out_valid <= s6_valid && !(beat && settle);
     end
   end
 
