@@ -53,9 +53,15 @@ for model in "$cell_folder"/asap7sc7p5t_*.v; do
   [ -f "$model" ] && cell_models+=(-v "$model")
 done
 
-echo "building the testbench in $build"
+# Build for another lane count when BENCH_LANES is set
+lanes_option=()
+if [ -n "${BENCH_LANES:-}" ]; then
+  lanes_option=(-GCONVERTER_LANES="$BENCH_LANES")
+fi
+
+echo "building the testbench in $build${BENCH_LANES:+ for CONVERTER_LANES=$BENCH_LANES}"
 if ! verilator --binary --timing --assert -j 2 --threads 1 --top-module fse_tb --timescale 1ns/1ps \
-      -Wno-fatal -Wno-lint -Wno-style --Mdir "$build/obj" "${cell_models[@]}" \
+      -Wno-fatal -Wno-lint -Wno-style --Mdir "$build/obj" "${lanes_option[@]}" "${cell_models[@]}" \
       $rtl_files $bench_files > "$build/logs/build.log" 2>&1; then
   grep -m 20 '%Error' "$build/logs/build.log"
   echo "build failed; see $build/logs/build.log"
