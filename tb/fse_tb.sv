@@ -43,6 +43,7 @@ module fse_tb #(
   localparam int HOOK_TCP_PULSE = 19;
   localparam int HOOK_DESCRIPTOR_INDEX = 20;
   localparam int HOOK_RING_RESET_BEFORE_EDGE = 21;
+  localparam int HOOK_BEAT_COST = 22;
 
   localparam int READY_HIGH = 0;
   localparam int READY_RANDOM = 1;
@@ -1003,6 +1004,28 @@ module fse_tb #(
                      rate_low, rate_offered, per_us));
   endtask
 
+  // Check the core cycles of the beats read since the counters were cleared
+  // WAIT_CYCLES shows the extra cycles of a beat only while the next beat already waits, so the case must offer
+  // these beats in every tcp_clk cycle.
+  task automatic hook_beat_cost(input int sent, input int extra);
+    logic [31:0] beats;
+    logic [31:0] waits;
+    logic [31:0] switches;
+    longint allowed;
+    real per_beat;
+    ring_value(ADDR_BEATS, beats);
+    ring_value(ADDR_WAIT_CYCLES, waits);
+    ring_value(ADDR_SWITCHES, switches);
+    allowed = longint'(beats) + extra + 2 * longint'(switches) + 2;
+    per_beat = beats > 0 ? real'(waits) / real'(beats) : 0.0;
+    say($sformatf("  BEATS %0d WAIT_CYCLES %0d SWITCHES %0d: %0.2f core cycles a beat, %0d allowed in all", beats,
+                  waits, switches, per_beat, allowed));
+    if (beats != sent) fail($sformatf("BEATS %0d, but the case sent %0d beats", beats, sent));
+    if (longint'(waits) > allowed)
+      fail($sformatf("WAIT_CYCLES %0d over %0d (BEATS, %0d extra, two a switch, two spare): %0.2f core cycles a beat",
+                     waits, allowed, extra, per_beat));
+  endtask
+
   // Pulse tcp_rst_n while no beat is offered or in flight
   task automatic hook_tcp_pulse(input int cycles);
     int edge_number;
@@ -1509,6 +1532,7 @@ module fse_tb #(
         end
       end
       HOOK_RING_RESET_BEFORE_EDGE: hook_ring_reset_before_edge(argument);
+      HOOK_BEAT_COST: hook_beat_cost(argument & 16'hFFFF, argument >> 16);
       default: fail($sformatf("unknown hook %0d", number));
     endcase
   endtask
