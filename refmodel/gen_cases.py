@@ -46,6 +46,7 @@ HOOK_FULL_RATE_END = 18
 HOOK_TCP_PULSE = 19
 HOOK_DESCRIPTOR_INDEX = 20
 HOOK_RING_RESET_BEFORE_EDGE = 21
+HOOK_BEAT_COST = 22
 
 READY_HIGH = 0
 READY_RANDOM = 1
@@ -144,13 +145,13 @@ class Case:
         self.words.append((op << 312) | data)
 
     def beat(self, session, data, first=True, last=True, idle=0, entry=NO_ENTRY, msg_first=False, msg_last=False,
-             byte_count=None, measure=False, model=True):
+             byte_count=None, measure=False, model=True, extra=0):
         count = len(data) if byte_count is None else byte_count
         assert len(data) <= 32 and 0 <= count < 64
         if self.last_session is not None and session != self.last_session:
             self.burst_switches += 1
         self.last_session = session
-        allowance = 2 * self.burst_switches if measure else 0
+        allowance = 2 * self.burst_switches + extra if measure else 0
         payload = int.from_bytes(data.ljust(32, b"\0"), "little")
         word = payload | count << 256 | session << 262 | int(first) << 273 | int(last) << 274
         word |= int(msg_first) << 275 | int(msg_last) << 276 | int(measure) << 277 | entry << 280 | idle << 296
@@ -166,7 +167,7 @@ class Case:
                 assert len(self.engine.records) == records + 1
                 self.measured.add(records)
 
-    def segment(self, session, data, sizes=None, idle=0, measure_last=False, opened=True, close=True):
+    def segment(self, session, data, sizes=None, idle=0, measure_last=False, opened=True, close=True, extra=0):
         """Send data as one segment, in full beats unless sizes are given; a segment may be left open."""
         if sizes is None:
             sizes = [32] * (len(data) // 32) + ([len(data) % 32] if len(data) % 32 else [])
@@ -175,7 +176,7 @@ class Case:
         for index, size in enumerate(sizes):
             self.beat(session, data[offset:offset + size], first=opened and index == 0,
                       last=close and index == len(sizes) - 1, idle=idle if index == 0 else 0,
-                      measure=measure_last and index == len(sizes) - 1)
+                      measure=measure_last and index == len(sizes) - 1, extra=extra)
             offset += size
 
     def ring_write(self, address, data, status=None):
@@ -967,7 +968,62 @@ def gen_latency():
     case.sync(quiet=60)
     case.hook(HOOK_COMMAND_COST, reads)
     case.counters(["BEATS", "MESSAGES", "RECORDS", "GARBLED"])
+    checksum_beat_data(case, 1500)
+    case.counters(["MESSAGES", "RECORDS", "GARBLED"])
     case.write()
+
+
+def checksum_beat_data(case, session):
+    """Orders whose CheckSum beat holds data with tag-like bytes, after beats of such data with data lengths."""
+    case.open_sessions([session], [1])
+    case.segment(session, frame(b"35=D\x0134=1\x0111=LATWARM\x01"))
+    case.sync(quiet=60)
+
+    # Data begun before the CheckSum beat: data length, data bytes ahead of that beat, tags and their offset in it
+    before = [(24, 0, ["10"] * 6, 0), (20, 4, ["10"] * 3, 2), (30, 8, ["10"], 10), (30, 8, ["10", "9"], 3),
+              (30, 8, ["9", "10", "93", "9"], 6), (30, 8, ["10"] * 5, 2),
+              (30, 8, ["9", "9", "10", "9", "9", "9", "9"], 0), (40, 16, ["9"] * 8, 0)]
+
+    # Data length and all its data in the CheckSum beat, which may take one extra cycle
+    within = [(12, ["10"] * 3, 0), (15, ["9"] * 5, 0), (14, ["10", "9", "93", "9"], 0), (10, ["10"], 6),
+              (15, ["10"] * 2, 7)]
+
+    layouts = [(length, ahead, kinds, offset, units, False) for length, ahead, kinds, offset in before
+               for units in (0, 1, 3)]
+    layouts += [(length, 0, kinds, offset, units, True) for length, kinds, offset in within for units in (0, 3)]
+    for length, ahead, kinds, offset, units, inside in layouts:
+        for plain_data in (False, True):
+            kind = "plain" if plain_data else "tags"
+            if inside:
+                case.mark(f"{kind} length + tag 10: {len(kinds)}, {units} lead")
+            else:
+                case.mark(f"{kind} data to tag 10: {len(kinds)}, {units} lead")
+
+            # Lead beats each hold data with tags and then the next data length, or a text field before the last
+            seq = case.engine.sessions[session].expected
+            lead_data = b"89=" + tag_data(22, ["10"] * 3, 0, plain_data) + b"\x01"
+            lead = b""
+            if units:
+                lead = b"93=22\x01" + (lead_data + b"93=22\x01") * (units - 1) + lead_data
+                lead += b"58=yy\x01" if inside else b""
+            data = tag_data(ahead, [], 0, plain_data) + tag_data(length - ahead, kinds, offset, plain_data)
+            text = b"35=D\x0134=%d\x0111=LATDATA%d\x0155=SYM\x0154=1\x0138=5\x0144=1.25\x01" % (seq, seq)
+            message_data = frame(text + lead + b"93=%d\x0189=" % length + data + b"\x01")
+
+            # Send the text fields, then the rest back to back with the length apart from the start of its data
+            start = message_data.index(text) + len(text)
+            case.segment(session, message_data[:start])
+            case.sync(quiet=60)
+            checksum_size = len(b"93=%d\x0189=" % length) + length + 8 if inside else length - ahead + 8
+            sizes = [len(b"93=22\x01")] + [32] * units if units else []
+            if not inside:
+                sizes += [] if units else [len(b"93=%d\x01" % length)]
+                sizes.append(3 + ahead)
+            sizes.append(checksum_size)
+            assert sum(sizes) == len(message_data) - start and checksum_size <= 32
+            case.segment(session, message_data[start:], sizes, measure_last=True, extra=int(inside))
+            case.sync(quiet=60)
+    case.ring_read(ADDR_SESSION_OPEN + session)
 
 
 def with_data(rng, seq, length_tag, data_tag, data):
@@ -1091,6 +1147,8 @@ def gen_rawdata():
     unbounded_data(case, [1900, 1901, 1902])
     tags_inside_data(case, 600)
     text_after_data(case, 101, 102)
+    tags_before_length(case, 1210, 1211)
+    length_with_tagged_data(case, 1220, 1221)
     for session in sessions:
         case.ring_read(ADDR_SESSION_OPEN + session)
         case.ring_read(ADDR_SESSION_CLOSE + session)
@@ -1177,6 +1235,100 @@ def tags_inside_data(case, first):
     for session in sessions:
         case.ring_read(ADDR_SESSION_OPEN + session)
     case.counters(["MESSAGES", "GARBLED"])
+
+
+TAG_LIKE = {"10": b"\x0110=", "9": b"\x019=", "93": b"\x0193=", "95": b"\x0195=", "90": b"\x0190=",
+            "212": b"\x01212=", "354": b"\x01354="}
+
+
+def tag_data(length, kinds, offset, plain=False):
+    """Data of the given length with the tag-like runs of kinds from offset on, or all 'x' when plain."""
+    if plain:
+        return b"x" * length
+    run = b"".join(TAG_LIKE[kind] for kind in kinds)
+    assert offset + len(run) <= length, f"{len(run)} bytes of tags at {offset} do not fit {length} bytes of data"
+    return b"y" * offset + run + b"y" * (length - offset - len(run))
+
+
+def rate_stream(case, session, head, unit, count, tail, extra=0, full_rate=False):
+    """An order whose body repeats a unit of whole beats, sent in every tcp_clk cycle with its cycles checked."""
+    seq = case.engine.sessions[session].expected
+    data = frame(b"35=D\x0134=%d\x0111=RATE%d\x01" % (seq, seq) + head + unit * count + tail)
+    assert fields_of(data)
+    start = len(data) - len(unit) * count - len(tail) - len(b"10=000\x01")
+    assert len(unit) % 32 == 0 and data[start:start + len(unit)] == unit
+    case.segment(session, data[:start], cut_sizes(start))
+    case.sync(quiet=60)
+    for name in ("WAIT_CYCLES", "BEATS", "SWITCHES"):
+        case.ring_write(COUNTERS[name], 0)
+
+    # Keep the measured beats within two numeric values, so that two lanes take them at full rate too
+    sizes = [32] * (len(unit) * count // 32) + cut_sizes(len(data) - start - len(unit) * count)
+    starts = [start + sum(sizes[:index]) for index in range(len(sizes))]
+    lanes = numeric_per_beat(data, starts)
+    assert lanes <= 2, f"a measured beat holds {lanes} numeric values"
+    if full_rate:
+        case.hook(HOOK_FULL_RATE_START, lanes)
+    case.segment(session, data[start:], sizes)
+    if full_rate:
+        case.hook(HOOK_FULL_RATE_END)
+    case.sync(quiet=60)
+    case.hook(HOOK_BEAT_COST, len(sizes) | extra << 16)
+
+
+def tags_before_length(case, tagged, plain):
+    """Beats of data begun in an earlier beat, holding tag-like bytes, with a data length after them."""
+    case.open_sessions([tagged, plain], [1, 1])
+
+    # One beat a unit: data of 22 bytes, or of fewer with a text field, then the next data length
+    single = [(12, ["10"] * 3, 0), (22, ["10"], 0), (22, ["10"] * 2, 9), (22, ["10"] * 3, 0), (22, ["10"] * 3, 10),
+              (22, ["10"] * 4, 3), (22, ["10"] * 5, 2), (22, ["9", "93", "10"], 5), (22, ["212", "10", "354"], 4),
+              (22, ["9", "10", "9", "95", "9", "9"], 1)]
+    for length, kinds, offset in single:
+        for session, plain_data in ((tagged, False), (plain, True)):
+            case.mark(f"{'plain' if plain_data else 'tags'} before length: {len(kinds)} at {offset}/{length}")
+            data = tag_data(length, kinds, offset, plain_data)
+            filler = b"58=%s\x01" % (b"y" * (18 - length)) if length < 22 else b""
+            unit = b"89=" + data + b"\x01" + filler + b"93=%d\x01" % length
+            rate_stream(case, session, b"93=%d\x01" % length, unit, 24, b"89=" + data + b"\x01")
+
+    # Two beats a unit: 29 bytes of data alone, then 25 bytes and the next data length
+    double = [([], 0, ["10"] + ["9"] * 7, 0), ([], 0, ["10"] * 6, 1), (["10"] + ["9"] * 7, 2, ["10"] * 3, 13),
+              ([], 0, ["93", "10", "9", "10"], 6)]
+    for lead_kinds, lead_offset, kinds, offset in double:
+        for session, plain_data in ((tagged, False), (plain, True)):
+            case.mark(f"{'plain' if plain_data else 'tags'} before length: {len(lead_kinds)}+{len(kinds)} at {offset}")
+            data = tag_data(29, lead_kinds, lead_offset, plain_data) + tag_data(25, kinds, offset, plain_data)
+            unit = b"89=" + data + b"\x0193=54\x01"
+            rate_stream(case, session, b"93=54\x01", unit, 12, b"89=" + data + b"\x01")
+
+    # A stream long enough to fill the FIFO at three cycles a beat
+    case.ring_write(ADDR_MAX_BODY, 65535)
+    for session, plain_data in ((tagged, False), (plain, True)):
+        case.mark(f"{'plain' if plain_data else 'tags'} before length, full rate")
+        data = tag_data(12, ["10"] * 3, 0, plain_data)
+        unit = b"89=" + data + b"\x0158=yyyyyy\x0193=12\x01"
+        rate_stream(case, session, b"93=12\x01", unit, 320, b"89=" + data + b"\x01", full_rate=True)
+    case.ring_write(ADDR_MAX_BODY, 4096)
+    case.ring_read(ADDR_SESSION_OPEN + tagged)
+    case.ring_read(ADDR_SESSION_OPEN + plain)
+
+
+def length_with_tagged_data(case, tagged, plain):
+    """Beats that each hold a data length and all of its data, the data holding tag-like bytes."""
+    case.open_sessions([tagged, plain], [1, 1])
+    layouts = [(12, ["10"] * 3, 0), (22, ["10"], 0), (22, ["10"] * 2, 14), (22, ["10"] * 3, 0), (22, ["10"] * 3, 10),
+               (22, ["10"] * 4, 6), (22, ["10"] * 5, 2), (22, ["9", "10", "9", "93", "9", "9"], 1),
+               (16, ["95", "10", "90", "9"], 1)]
+    for length, kinds, offset in layouts:
+        for session, plain_data in ((tagged, False), (plain, True)):
+            case.mark(f"length, {'plain' if plain_data else 'tagged'} data: {len(kinds)} at {offset}/{length}")
+            data = tag_data(length, kinds, offset, plain_data)
+            filler = b"58=%s\x01" % (b"y" * (18 - length)) if length < 22 else b""
+            unit = b"93=%d\x0189=" % length + data + b"\x01" + filler
+            rate_stream(case, session, b"", unit, 24, b"", extra=24)
+    case.ring_read(ADDR_SESSION_OPEN + tagged)
+    case.ring_read(ADDR_SESSION_OPEN + plain)
 
 
 def text_after_data(case, orders, requests):
