@@ -1023,6 +1023,22 @@ def checksum_beat_data(case, session):
             assert sum(sizes) == len(message_data) - start and checksum_size <= 32
             case.segment(session, message_data[start:], sizes, measure_last=True, extra=int(inside))
             case.sync(quiet=60)
+
+    # Send the CheckSum beat as a segment of its own, once the rest of the message has drained
+    for length, ahead, kinds, offset in before:
+        for plain_data in (False, True):
+            kind = "plain" if plain_data else "tags"
+            case.mark(f"{kind} data to tag 10 in a segment of its own: {len(kinds)}")
+            seq = case.engine.sessions[session].expected
+            data = tag_data(ahead, [], 0, plain_data) + tag_data(length - ahead, kinds, offset, plain_data)
+            text = b"35=D\x0134=%d\x0111=LATDATA\x0155=SYM\x0154=1\x0138=5\x0144=1.25\x01" % seq
+            message_data = frame(text + b"93=%d\x0189=" % length + data + b"\x01")
+            checksum_size = length - ahead + 8
+            head = message_data[:-checksum_size]
+            case.segment(session, head, cut_sizes(len(head), [head.index(b"\x0138=") + 1, head.index(b"\x0193=") + 1]))
+            case.sync(quiet=60)
+            case.segment(session, message_data[-checksum_size:], measure_last=True)
+            case.sync(quiet=60)
     case.ring_read(ADDR_SESSION_OPEN + session)
 
 
