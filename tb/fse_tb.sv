@@ -8,8 +8,8 @@ module fse_tb #(
 
   // Script operations
   // A beat word holds the payload in 255:0, tcp_bytes in 261:256, the session in 272:262, first and last in
-  // 274:273, message start and end in 276:275, the latency flag in 277, the table entry in 295:280, idle
-  // cycles before it in 303:296, extra latency cycles in 311:304 and the operation in 319:312.
+  // 274:273, message start and end in 276:275, the latency flag in 277, the twin role in 279:278, the table entry
+  // in 295:280, idle cycles before it in 303:296, extra latency cycles in 311:304 and the operation in 319:312.
   localparam int OP_END = 0;
   localparam int OP_BEAT = 1;
   localparam int OP_RING_WRITE = 2;
@@ -44,6 +44,18 @@ module fse_tb #(
   localparam int HOOK_DESCRIPTOR_INDEX = 20;
   localparam int HOOK_RING_RESET_BEFORE_EDGE = 21;
   localparam int HOOK_BEAT_COST = 22;
+
+  // Twin roles of a measured beat
+  localparam int TWIN_NONE = 0;
+  localparam int TWIN_REFERENCE = 1;
+  localparam int TWIN_COMPARED = 2;
+
+  // Allow one core cycle between twins for the clock crossing
+  // The latency runs from a tcp_clk edge to a core_clk edge, and only the wait for the first core edge after the
+  // beat crosses depends on the phase of the two clocks. That wait lies within one core period, so twins that take
+  // the same core cycles differ by less than one cycle and two lost cycles always show. One lost cycle shows only
+  // where the phase of the compared twin is the later one.
+  localparam real TWIN_TOLERANCE = 1.0;
 
   localparam int READY_HIGH = 0;
   localparam int READY_RANDOM = 1;
@@ -283,6 +295,7 @@ module fse_tb #(
   int message_ends = 0;
   realtime measured_accepts [$];
   int measured_allowances [$];
+  int measured_twins [$];
   bit abandon = 1'b0;
   bit sender_pause = 1'b0;
   bit ready_fall_allowed = 1'b0;
@@ -438,6 +451,7 @@ module fse_tb #(
     if (word[277]) begin
       measured_accepts.push_back($realtime);
       measured_allowances.push_back(int'(word[311:304]));
+      measured_twins.push_back(int'(word[279:278]));
     end
     entry = int'(word[295:280]);
     if (entry != 16'hFFFF) begin
@@ -535,6 +549,9 @@ module fse_tb #(
   realtime previous_core_edge = 0;
   bit desc_swapped = 1'b0;
   int latency_index = 0;
+  bit twin_pending = 1'b0;
+  real twin_cycles = 0.0;
+  int twin_allowance = 0;
 
   function automatic string record_text(logic [383:0] record);
     return $sformatf("s=%0d dup=%0d kind=%0d seq=%0d side=%02h type=%02h tif=%02h price=%0d qty=%0d sym=%h id=%h",
@@ -615,15 +632,50 @@ module fse_tb #(
     realtime accepted;
     real cycles;
     real bound;
+    int allowance;
+    int twin;
     if (measured_accepts.size() == 0) begin
       fail("latency record without a measured beat");
       return;
     end
     accepted = measured_accepts.pop_front();
+    allowance = measured_allowances.pop_front();
+    twin = measured_twins.pop_front();
     cycles = (rec_offer_time - accepted) / core_period;
-    bound = (2.0 * TCP_PERIOD + (19.0 + real'(measured_allowances.pop_front())) * core_period) / core_period;
+    bound = (2.0 * TCP_PERIOD + (19.0 + real'(allowance)) * core_period) / core_period;
     say($sformatf("  tag-10 beat to rec_valid: %0.2f core cycles (bound %0.2f), session %0d seq %0d", cycles, bound, record[10:0], record[47:16]));
     if (cycles > bound) fail($sformatf("record latency %0.2f core cycles over %0.2f", cycles, bound));
+    check_twin(twin, cycles, allowance);
+  endfunction
+
+  // Compare a measured order with the latency of its plain twin, sent just before it
+  function automatic void check_twin(int twin, real cycles, int allowance);
+    real limit;
+    case (twin)
+      TWIN_NONE: ;
+      TWIN_REFERENCE: begin
+        if (twin_pending) fail("plain twin measured twice without a compared order");
+        twin_pending = 1'b1;
+        twin_cycles = cycles;
+        twin_allowance = allowance;
+      end
+      TWIN_COMPARED: begin
+        if (!twin_pending) begin
+          fail("compared order without a measured plain twin");
+          return;
+        end
+        twin_pending = 1'b0;
+
+        // Add the extra cycles that the interface allows this order beyond its twin
+        limit = twin_cycles + TWIN_TOLERANCE + real'(allowance > twin_allowance ? allowance - twin_allowance : 0);
+        say($sformatf("  against plain twin: %0.2f core cycles, twin %0.2f, limit %0.2f", cycles, twin_cycles,
+                      limit));
+        if (cycles > limit)
+          fail($sformatf("latency %0.2f core cycles, %0.2f over its plain twin's %0.2f (limit %0.2f)", cycles,
+                         cycles - twin_cycles, twin_cycles, limit));
+      end
+      default: fail($sformatf("bad twin role %0d", twin));
+    endcase
   endfunction
 
   function automatic void record_reactive(logic [383:0] record);
@@ -1642,6 +1694,7 @@ module fse_tb #(
 
     run_script();
     sync(100, 0, 0, 1'b0);
+    if (twin_pending) fail("plain twin measured without a compared order");
     finish_run();
   end
 
