@@ -48,6 +48,10 @@ HOOK_DESCRIPTOR_INDEX = 20
 HOOK_RING_RESET_BEFORE_EDGE = 21
 HOOK_BEAT_COST = 22
 
+TWIN_NONE = 0
+TWIN_REFERENCE = 1
+TWIN_COMPARED = 2
+
 READY_HIGH = 0
 READY_RANDOM = 1
 READY_LOW = 2
@@ -145,17 +149,18 @@ class Case:
         self.words.append((op << 312) | data)
 
     def beat(self, session, data, first=True, last=True, idle=0, entry=NO_ENTRY, msg_first=False, msg_last=False,
-             byte_count=None, measure=False, model=True, extra=0):
+             byte_count=None, measure=False, model=True, extra=0, twin=TWIN_NONE):
         count = len(data) if byte_count is None else byte_count
         assert len(data) <= 32 and 0 <= count < 64
+        assert measure or twin == TWIN_NONE
         if self.last_session is not None and session != self.last_session:
             self.burst_switches += 1
         self.last_session = session
         allowance = 2 * self.burst_switches + extra if measure else 0
         payload = int.from_bytes(data.ljust(32, b"\0"), "little")
         word = payload | count << 256 | session << 262 | int(first) << 273 | int(last) << 274
-        word |= int(msg_first) << 275 | int(msg_last) << 276 | int(measure) << 277 | entry << 280 | idle << 296
-        word |= allowance << 304
+        word |= int(msg_first) << 275 | int(msg_last) << 276 | int(measure) << 277 | twin << 278 | entry << 280
+        word |= idle << 296 | allowance << 304
         self.word(OP_BEAT, word)
         stream, starts = self.streams.setdefault(session, (bytearray(), []))
         starts.append(len(stream))
@@ -167,7 +172,8 @@ class Case:
                 assert len(self.engine.records) == records + 1
                 self.measured.add(records)
 
-    def segment(self, session, data, sizes=None, idle=0, measure_last=False, opened=True, close=True, extra=0):
+    def segment(self, session, data, sizes=None, idle=0, measure_last=False, opened=True, close=True, extra=0,
+                twin=TWIN_NONE):
         """Send data as one segment, in full beats unless sizes are given; a segment may be left open."""
         if sizes is None:
             sizes = [32] * (len(data) // 32) + ([len(data) % 32] if len(data) % 32 else [])
@@ -176,7 +182,8 @@ class Case:
         for index, size in enumerate(sizes):
             self.beat(session, data[offset:offset + size], first=opened and index == 0,
                       last=close and index == len(sizes) - 1, idle=idle if index == 0 else 0,
-                      measure=measure_last and index == len(sizes) - 1, extra=extra)
+                      measure=measure_last and index == len(sizes) - 1, extra=extra,
+                      twin=twin if index == len(sizes) - 1 else TWIN_NONE)
             offset += size
 
     def ring_write(self, address, data, status=None):
@@ -974,7 +981,8 @@ def gen_latency():
 
 
 def checksum_beat_data(case, session):
-    """Orders whose CheckSum beat holds data with tag-like bytes, after beats of such data with data lengths."""
+    """Orders whose CheckSum beat holds data with tag-like bytes, each measured against its plain twin sent just
+    before it."""
     case.open_sessions([session], [1])
     case.segment(session, frame(b"35=D\x0134=1\x0111=LATWARM\x01"))
     case.sync(quiet=60)
@@ -992,8 +1000,9 @@ def checksum_beat_data(case, session):
                for units in (0, 1, 3)]
     layouts += [(length, 0, kinds, offset, units, True) for length, kinds, offset in within for units in (0, 3)]
     for length, ahead, kinds, offset, units, inside in layouts:
-        for plain_data in (False, True):
+        for plain_data in (True, False):
             kind = "plain" if plain_data else "tags"
+            twin = TWIN_REFERENCE if plain_data else TWIN_COMPARED
             if inside:
                 case.mark(f"{kind} length + tag 10: {len(kinds)}, {units} lead")
             else:
@@ -1021,14 +1030,15 @@ def checksum_beat_data(case, session):
                 sizes.append(3 + ahead)
             sizes.append(checksum_size)
             assert sum(sizes) == len(message_data) - start and checksum_size <= 32
-            case.segment(session, message_data[start:], sizes, measure_last=True, extra=int(inside))
+            case.segment(session, message_data[start:], sizes, measure_last=True, extra=int(inside), twin=twin)
             case.sync(quiet=60)
 
     # Send the CheckSum beat as a segment of its own, once the rest of the message has drained
     for length, ahead, kinds, offset in before:
-        for plain_data in (False, True):
+        for plain_data in (True, False):
             kind = "plain" if plain_data else "tags"
-            case.mark(f"{kind} data to tag 10 in a segment of its own: {len(kinds)}")
+            twin = TWIN_REFERENCE if plain_data else TWIN_COMPARED
+            case.mark(f"{kind} data to tag 10 alone: {len(kinds)}")
             seq = case.engine.sessions[session].expected
             data = tag_data(ahead, [], 0, plain_data) + tag_data(length - ahead, kinds, offset, plain_data)
             text = b"35=D\x0134=%d\x0111=LATDATA\x0155=SYM\x0154=1\x0138=5\x0144=1.25\x01" % seq
@@ -1037,7 +1047,7 @@ def checksum_beat_data(case, session):
             head = message_data[:-checksum_size]
             case.segment(session, head, cut_sizes(len(head), [head.index(b"\x0138=") + 1, head.index(b"\x0193=") + 1]))
             case.sync(quiet=60)
-            case.segment(session, message_data[-checksum_size:], measure_last=True)
+            case.segment(session, message_data[-checksum_size:], measure_last=True, twin=twin)
             case.sync(quiet=60)
     case.ring_read(ADDR_SESSION_OPEN + session)
 
