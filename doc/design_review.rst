@@ -312,5 +312,10 @@ Bench runs are named by their ``+test=`` plusarg (``tb/fse_tb.sv``). Model names
    * - L35
      - Found at the ports: the three value decoders went to the first three BodyLength, data-length and CheckSum tags of a beat, tags inside data included, so a valid message's own CheckSum had none and the message was garbled.
      - serious
-     - A pass that reaches a field without a decoder is cut before it, and the beat is framed again from there for the next pass (a redo), so every such value is decoded at up to two extra cycles for each further three (commit 56bae5f, ``doc/interface.rst``, Converted fields).
+     - A pass that reaches a field without a decoder is cut before it, and the beat is framed again from there for the next pass (a redo), so every such value is decoded at up to two extra cycles for each further three (commit 56bae5f). Row L36 replaces this mend.
      - Bench run ``rawdata``, Signatures holding CheckSum and data-length tags at every first-beat size
+   * - L36
+     - Found at the ports: with the mend of L35, tags inside data still took the three decoders, and the redo for a real field after them cost two core cycles. On commit 30a763c a stream of beats such as ``89=|10=|10=|10=|58=yyyyyy|93=12|``, inside a Signature, ran at 2.95 core cycles a beat, and a CheckSum beat holding such data reached ``rec_valid`` up to 8.9 core cycles later than the same beat with plain data, past the tag-10 bound after beats of such data.
+     - serious
+     - Two such tags lie at least three bytes apart, so every group of three bytes has a decoder of its own, and every such field of a beat is decoded in its first pass, inside data or not. The redo is removed (commit d785476, ``doc/interface.rst``, Converted fields).
+     - Bench run ``rawdata``, sections "tags before length" (sessions 1210 and 1211) and "length, tagged data" (1220 and 1221), each against its plain twin; bench run ``latency``, session 1500, CheckSum beats of such data after 0 to 3 beats of it and alone in a segment, each within one core cycle of its plain twin; at 8 and at 2 converter lanes
