@@ -2,9 +2,7 @@
 
 `timescale 1ns/1ps
 
-module fse_tb #(
-  parameter int CONVERTER_LANES = 8
-);
+module fse_tb;
 
   // Script operations
   // A beat word holds the payload in 255:0, tcp_bytes in 261:256, the session in 272:262, first and last in
@@ -122,9 +120,7 @@ module fse_tb #(
   logic ring_out_valid;
   logic [63:0] ring_out_frame;
 
-  fse #(
-    .CONVERTER_LANES(CONVERTER_LANES)
-  ) dut (
+  fse dut (
     .core_clk(core_clk),
     .tcp_clk(tcp_clk),
     .ring_clk(ring_clk),

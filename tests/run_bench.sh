@@ -54,14 +54,26 @@ for model in "$cell_folder"/asap7sc7p5t_*.v; do
 done
 
 # Build for another lane count when BENCH_LANES is set
-lanes_option=()
+# The bench instantiates fse with its own default, so a copy of the top with that default changed stands in for
+# rtl/fse.sv, and neither the bench nor the netlists ever override the parameter.
 if [ -n "${BENCH_LANES:-}" ]; then
-  lanes_option=(-GCONVERTER_LANES="$BENCH_LANES")
+  mkdir -p "$build/lanes"
+  default='parameter int CONVERTER_LANES = 8'
+  if [ "$(grep -c "^ *$default\b" rtl/fse.sv)" != 1 ]; then
+    echo "BENCH_LANES: rtl/fse.sv does not hold exactly one line '$default'"
+    exit 1
+  fi
+  sed "s/^\( *\)$default\b/\1parameter int CONVERTER_LANES = $BENCH_LANES/" rtl/fse.sv > "$build/lanes/fse.sv"
+  rtl_files=$(echo " $(echo $rtl_files) " | sed "s# rtl/fse.sv # $build/lanes/fse.sv #")
+  if ! echo "$rtl_files" | grep -q "$build/lanes/fse.sv"; then
+    echo "BENCH_LANES: rtl/fse.sv is not in the file list"
+    exit 1
+  fi
 fi
 
 echo "building the testbench in $build${BENCH_LANES:+ for CONVERTER_LANES=$BENCH_LANES}"
 if ! verilator --binary --timing --assert -j 2 --threads 1 --top-module fse_tb --timescale 1ns/1ps \
-      -Wno-fatal -Wno-lint -Wno-style --Mdir "$build/obj" "${lanes_option[@]}" "${cell_models[@]}" \
+      -Wno-fatal -Wno-lint -Wno-style --Mdir "$build/obj" "${cell_models[@]}" \
       $rtl_files $bench_files > "$build/logs/build.log" 2>&1; then
   grep -m 20 '%Error' "$build/logs/build.log"
   echo "build failed; see $build/logs/build.log"
