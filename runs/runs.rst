@@ -536,10 +536,20 @@ Each row is one run of the flow. Runs of the sign-off command's function checks 
      - 0
      - 62,381 with macros
      - ``51_length_data_mends.rst``
+   * - 53
+     - d785476
+     - views; sign-off
+     - -1,710
+     - -6,548
+     - +5.29
+     - 0
+     - 0
+     - 62,429 with macros
+     - ``53_data_decoders.rst``
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit 16188b3, whose RTL is that of commit a254701 (run 11). The changes for setup that run 13 tried and could not route are not part of it, and the delimiter's per-beat loop keeps its miss, which seven attempts (runs 06, 07, 12 and 25) did not close. The freeze fixes the outline at 694.332 by 138.780 um (96,359 um\ :sup:`2`, 5.003:1), which the floorplan stage derives from the frozen RTL's synthesis at 62% utilization (``doc/specification.rst``, Floorplan). A later RTL change needs a reason from a report, a review row or a failing test, and its run record names it. Commit 852c77f is such a change: it gives ``desc_valid`` and ``rec_valid`` reset synchronizers of their own, for review row L14 and the ``rec_valid`` miss of run 26 (``27_reset_copies_and_padding.rst``). The outline stays that of the freeze, which the settings now hold (commit 45f0ca9). The run 13 changes were tried again on top of it (run 34) and taken out again (commit 4ee3cfa).
 
-The RTL is frozen again at commit cb18c85, after the mends of review rows L21 to L31, which make its synthesis about 17,000 cells larger. The outline is derived again from it at 62% (706.536 by 141.480 um, 4.994:1), and the floorplan stage's report gives 61.79% (run 50). Commit 11534a1 changes the frozen RTL for review rows L32 to L35, about 1,200 cells in synthesis, and keeps the outline, at which the floorplan stage gives 62.01% (run 52).
+The RTL is frozen again at commit cb18c85, after the mends of review rows L21 to L31, which make its synthesis about 17,000 cells larger. The outline is derived again from it at 62% (706.536 by 141.480 um, 4.994:1), and the floorplan stage's report gives 61.79% (run 50). Commit 11534a1 changes the frozen RTL for review rows L32 to L35, about 1,200 cells in synthesis, and keeps the outline, at which the floorplan stage gives 62.01% (run 52). Commit d785476 changes it for review row L36, about 2,000 cells fewer in synthesis, and keeps the outline, at which the floorplan stage gives 61.98% (run 53).
