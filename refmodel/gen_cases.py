@@ -47,6 +47,7 @@ HOOK_TCP_PULSE = 19
 HOOK_DESCRIPTOR_INDEX = 20
 HOOK_RING_RESET_BEFORE_EDGE = 21
 HOOK_BEAT_COST = 22
+HOOK_HELD_TCP_RESET = 23
 
 TWIN_NONE = 0
 TWIN_REFERENCE = 1
@@ -2094,6 +2095,7 @@ def gen_backpressure():
     case.ready(READY_HIGH, READY_HIGH)
     closed_beats_held(case, sessions)
     descriptor_bursts(case, sessions[5], seq)
+    held_ingress_reset(case, sessions)
     case.counters()
     case.write()
 
@@ -2116,6 +2118,56 @@ def closed_beats_held(case, sessions):
     case.sync()
     case.ready(READY_HIGH, READY_HIGH)
     case.counters(["CLOSED_BEATS"])
+
+
+def held_ingress_reset(case, taken):
+    """Ingress resets while the descriptor queue holds the pipeline with an order's last beat just read."""
+    rng = case.random
+    free = [number for number in range(2047, 0, -1) if number not in taken]
+
+    # Move the order's last beat toward the front of the held pipeline, one beat of the next request at a time
+    # The pipeline stops a fixed number of cycles after the fifth request ends, so with six more beats the order's
+    # last beat is among the last read before the stop. The hook fails if it was not read.
+    for filler in range(0, 7):
+        for left_open in (False, True):
+            holder, sender = free.pop(0), free.pop(0)
+            case.mark(f"held reset, filler {filler}{', next open' if left_open else ''}")
+            case.open_sessions([holder, sender], [1, 1])
+            case.sync()
+            case.ring_write(COUNTERS["BEATS"], 0)
+            beats = 0
+
+            # Send the order but its last bytes
+            order = order_message(rng, 1)
+            following = order_message(rng, 2)
+            head = order[:-8]
+            case.segment(sender, head)
+            beats += (len(head) + 31) // 32
+
+            # Hold the pipeline with five descriptors behind a closed port, then send the start of one more request
+            case.ready(READY_HIGH, READY_LOW)
+            requests = b"".join(admin_message(rng, b"1", seq, [(112, f"HOLD{seq}")]) for seq in range(1, 6))
+            later = admin_message(rng, b"1", 6, [(112, "AFTER")])
+            sizes = cut_sizes(len(requests)) + [4] * filler
+            case.segment(holder, requests + later[:4 * filler], sizes)
+            beats += len(sizes)
+
+            # Put the order's last bytes, and the start of the next order where asked, in a segment of their own
+            tail = order[-8:] + (following[:20] if left_open else b"")
+            case.segment(sender, tail)
+            beats += 1
+            case.hook(HOOK_HELD_TCP_RESET, beats)
+            case.ready(READY_HIGH, READY_HIGH)
+            case.engine.tcp_reset()
+
+            # Send the rest of the open order, then the next messages of both sessions
+            rest = following[20:] if left_open else following
+            case.segment(sender, rest + order_message(rng, 3))
+            case.segment(holder, later)
+            case.sync()
+            for session in (holder, sender):
+                case.ring_read(ADDR_SESSION_OPEN + session)
+                case.ring_read(ADDR_SESSION_CLOSE + session)
 
 
 def descriptor_bursts(case, session, seq):

@@ -42,6 +42,7 @@ module fse_tb;
   localparam int HOOK_DESCRIPTOR_INDEX = 20;
   localparam int HOOK_RING_RESET_BEFORE_EDGE = 21;
   localparam int HOOK_BEAT_COST = 22;
+  localparam int HOOK_HELD_TCP_RESET = 23;
 
   // Twin roles of a measured beat
   localparam int TWIN_NONE = 0;
@@ -1091,6 +1092,31 @@ module fse_tb;
       fail($sformatf("tcp_ready rose at edge %0d after an idle tcp_rst_n pulse, outside 5 to 8", edge_number));
   endtask
 
+  // Reset the ingress domain while the descriptor queue holds the pipeline with every sent beat read
+  // BEATS shows that no beat is left in the FIFO, so the reset must cost none of them. The descriptor port opens
+  // only after the reset has had time to reach the core.
+  task automatic hook_held_tcp_reset(input int beats_read);
+    logic [31:0] beats;
+    int edge_number;
+    wait_tcp_idle();
+    wait_core(60);
+    ring_value(ADDR_BEATS, beats);
+    say($sformatf("  pipeline held with BEATS %0d, desc_valid %b", beats, desc_valid));
+    if (beats != 32'(beats_read))
+      fail($sformatf("BEATS %0d before the reset, expected all %0d beats read", beats, beats_read));
+    if (desc_valid !== 1'b1) fail("no descriptor waiting, so the pipeline is not held");
+    after_edge_of(1, 0.3);
+    tcp_rst_n = 1'b0;
+    repeat (5) @(posedge tcp_clk);
+    desc_mode = READY_HIGH;
+    #(0.1 * TCP_PERIOD);
+    tcp_rst_n = 1'b1;
+    measure_tcp_rise(40, edge_number);
+    say($sformatf("  tcp_ready rose at tcp edge %0d after tcp_rst_n rose", edge_number));
+    if (edge_number < 5 || edge_number > 8)
+      fail($sformatf("tcp_ready rose at edge %0d after tcp_rst_n, outside 5 to 8", edge_number));
+  endtask
+
   task automatic hook_switch_cost();
     logic [31:0] beats;
     logic [31:0] waits;
@@ -1543,6 +1569,7 @@ module fse_tb;
       HOOK_FULL_RATE_START: hook_full_rate_start(argument);
       HOOK_FULL_RATE_END: hook_full_rate_end();
       HOOK_TCP_PULSE: hook_tcp_pulse(argument);
+      HOOK_HELD_TCP_RESET: hook_held_tcp_reset(argument);
 
       // Compare the descriptors that follow from this entry of the case's list
       // An ingress reset with the FIFO full loses a varying number of the descriptors before it.
